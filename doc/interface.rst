@@ -1,0 +1,441 @@
+Interface
+=========
+
+This chapter gives what is seen at the ports and registers of ``aligner`` and
+``band``. The behaviour behind them is in :doc:`specification`.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk_smp``
+     - in
+     - 1
+     -
+     - north, middle
+     - sample clock, 133.0 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - north
+     - block reset, active low
+   * - ``clk_bN`` (N = 0 to 3)
+     - in
+     - 1
+     -
+     - south, at partition N
+     - converter N forwarded clock
+   * - ``cvN_rst_n``
+     - in
+     - 1
+     - ``clk_bN``
+     - south
+     - converter N reset, active low, synchronous
+   * - ``cvN_i``, ``cvN_q``
+     - in
+     - 12 each
+     - ``clk_bN``
+     - south
+     - converter N sample
+   * - ``rc_data``
+     - out
+     - 96
+     - ``clk_smp``
+     - north
+     - band N in bits ``24N+23:24N``, I in the upper 12 bits
+   * - ``rc_valid``
+     - out
+     - 1
+     - ``clk_smp``
+     - north
+     - lanes carry the sample stream
+   * - ``rc_side``
+     - out
+     - 8
+     - ``clk_smp``
+     - north
+     - read response byte
+   * - ``rc_side_valid``
+     - out
+     - 1
+     - ``clk_smp``
+     - north
+     - ``rc_side`` holds a byte
+   * - ``rc_pkt``
+     - in
+     - 8
+     - ``clk_smp``
+     - north
+     - configuration packet byte
+   * - ``rc_pkt_valid``
+     - in
+     - 1
+     - ``clk_smp``
+     - north
+     - ``rc_pkt`` holds a byte
+   * - ``rc_pkt_frame``
+     - in
+     - 1
+     - ``clk_smp``
+     - north
+     - high from the first to the last byte of a packet
+   * - ``clk_scan``
+     - in
+     - 1
+     -
+     - west
+     - scan clock, 25 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - selects ``clk_scan`` at every clock entry and opens every gate
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk_scan``
+     - west
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - ``clk_scan``
+     - west
+     - chains 0 to 7 in the partitions (two each), 8 to 15 in the top
+
+Converter port timing
+~~~~~~~~~~~~~~~~~~~~~
+
+``cvN_i``, ``cvN_q`` and ``cvN_rst_n`` are valid 1.2 to 3.4 ns after the
+rising edge of ``clk_bN`` at the port and are captured on the next rising
+edge. The four converter resets must be released on samples whose indices are
+equal modulo 8.
+
+Recombiner port timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Inputs arrive 1.5 to 4.9 ns after the rising edge of ``clk_smp`` at the port.
+Outputs must be valid 4.9 ns before the next rising edge at the port.
+
+Recombiner lanes
+~~~~~~~~~~~~~~~~
+
+``rc_valid`` rises 16 cycles after each load of the common read index (see
+:doc:`specification`) and is low during reset and in those 16 cycles. While
+it is high, ``rc_data`` carries one sample of every band per cycle, and
+sample n of every band is on the same cycle. A band's lanes read zero while it
+is not good or in the 16 cycles after it becomes good again.
+
+Configuration packets
+---------------------
+
+Packets use the data-packet framing of the Universal Serial Bus 2.0, as
+summarized in *Fault-Tolerant Design and Testing of USB2.0 Peripheral Devices
+IP Core System* (Tsinghua Science and Technology, vol. 12, 2007), section 1.3
+for the packet identifier and sections 1.4 and 2.3 for the CRC-16.
+
+Framing
+~~~~~~~
+
+A byte is taken in each cycle in which ``rc_pkt_valid`` and ``rc_pkt_frame``
+are both high. ``rc_pkt_frame`` is high from the first byte of a packet to its
+last and low for at least one cycle between packets, so a packet ends in the
+first cycle in which the frame is low. After reset the receiver arms in the
+first cycle in which it sees the frame low. A frame already high when the
+receiver leaves reset is discarded and not counted. A frame that holds no byte
+is ignored.
+
+.. list-table:: Packets
+   :header-rows: 1
+
+   * - packet
+     - PID byte
+     - bytes, in order
+     - length
+   * - write request
+     - ``0xC3`` (type ``0011``)
+     - PID, address low, address high, data bits 7:0 to 31:24, CRC low, CRC
+       high
+     - 9
+   * - read request
+     - ``0x4B`` (type ``1011``)
+     - PID, address low, address high, CRC low, CRC high
+     - 5
+   * - read response (on ``rc_side``)
+     - ``0x87`` (type ``0111``)
+     - PID, address low, address high, data bits 7:0 to 31:24, CRC low, CRC
+       high
+     - 9
+
+The PID's type is in bits 3:0 and its ones' complement in bits 7:4.
+
+CRC-16
+~~~~~~
+
+The CRC covers every byte after the PID. The generator polynomial is
+x^16 + x^15 + x^2 + 1 and the register starts at all ones. Bytes are taken
+least significant bit first, which is the reflected form: for each byte,
+``crc ^= byte``, then eight times ``crc = (crc >> 1) ^ (crc & 1 ? 0xA001 :
+0)``. The complement of the register is sent low byte first. A receiver that
+runs the same register over the covered bytes and the two CRC bytes ends with
+``0xB001``, which is the residual ``1000000000001101`` (``0x800D``) of the
+reference written with x^15 as its most significant bit. For example, a write
+of ``0x00000033`` to address ``0x0004`` covers the bytes ``04 00 33 00 00 00``
+and its CRC bytes are given by this rule.
+
+Checks and counters
+~~~~~~~~~~~~~~~~~~~
+
+A packet is checked when its frame ends, in this order. The first failure
+drops the packet and increments one counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - counter
+   * - PID check field is the complement of its type, and the type is
+       ``0011`` or ``1011``
+     - ``ERR_PID``
+   * - length is 9 for a write and 5 for a read
+     - ``ERR_LEN``
+   * - CRC residual
+     - ``ERR_CRC``
+   * - a read finds the response queue full
+     - ``ERR_OVERRUN``
+
+A good write takes effect in the cycle after its frame ends. A good read
+samples its register in the cycle after its frame ends and queues a response.
+A register read therefore returns the value before any update made in the
+same cycle.
+
+Responses
+~~~~~~~~~
+
+Responses leave in the order of their requests, as 9 consecutive bytes with
+``rc_side_valid`` high, with at least one idle cycle between responses. The
+first byte leaves at least 2 cycles after the request's frame ends. The
+response queue holds 4 responses. A response takes 10 cycles, so the
+recombiner must start read requests at least 10 cycles apart. At that spacing
+no read is lost. A read that breaks the spacing and finds the queue full is
+dropped and counted in ``ERR_OVERRUN``. Reset empties the queue and cuts off a
+response in progress.
+
+Register map
+------------
+
+Addresses are byte addresses of 32-bit registers. An unmapped address reads
+zero and ignores writes. A write to a read-only register is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x0000``
+     - ``ID``
+     - read
+     - ``0x42534131``
+     - constant
+   * - ``0x0004``
+     - ``CTRL``
+     - read, write
+     - ``0x000004F0``
+     - bit 0 ``ADAPT``; bit 1 ``FETCH``; bits 7:4 ``BAND_EN``; bits 11:8
+       ``GAIN_STEP``
+   * - ``0x0008``
+     - ``STATUS``
+     - read
+     -
+     - bits 3:0 converter running; bits 7:4 ``lane_ok``; bit 8 ``rc_valid``;
+       bits 14:12 common read index; bits 18:16 seam valid in the last LMS
+       update
+   * - ``0x000C``
+     - ``WINDOW``
+     - read
+     - 0
+     - window count, 32 bits, wraps
+   * - ``0x0010``
+     - ``ERR_PID``
+     - read, write clears
+     - 0
+     - 16-bit count, stops at ``0xFFFF``
+   * - ``0x0014``
+     - ``ERR_LEN``
+     - read, write clears
+     - 0
+     - as above
+   * - ``0x0018``
+     - ``ERR_CRC``
+     - read, write clears
+     - 0
+     - as above
+   * - ``0x001C``
+     - ``ERR_OVERRUN``
+     - read, write clears
+     - 0
+     - as above
+   * - ``0x0020``
+     - ``ERR_TAPHALF``
+     - read, write clears
+     - 0
+     - as above
+   * - ``0x0040 + 8N``
+     - ``DELAY_N`` (N = 0 to 3)
+     - read, write
+     - 0
+     - bits 7:0 delay index
+   * - ``0x0044 + 8N``
+     - ``GAIN_N``
+     - read, write
+     - ``0x00000400``
+     - bits 11:0 gI, bits 27:16 gQ
+   * - ``0x1000 + 8S``
+     - ``TAP_LO_S`` (S = 0 to 255)
+     - read, write
+     - undefined
+     - bits 29:0 taps ``h2:h0``
+   * - ``0x1004 + 8S``
+     - ``TAP_HI_S``
+     - read, write
+     - undefined
+     - bits 29:0 taps ``h5:h3``
+
+Tap-table writes
+~~~~~~~~~~~~~~~~
+
+A write of ``TAP_LO_S`` is staged with its set number S and a valid bit, and
+replaces any staged half. A write of ``TAP_HI_S`` writes the whole 64-bit word
+of set S in one access if a low half of set S is staged, and then clears the
+valid bit. Otherwise it is dropped and counted in ``ERR_TAPHALF``. A fetch
+therefore never sees half a set, and a set whose low half was lost is never
+written with another set's low half. After a CRC or length error on either
+half, the host resends both halves. Tap-table reads return the stored word,
+not the staged half. The table's contents after power-up are undefined, so
+the host writes every set that the delay indices can reach before it sets
+``FETCH``.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - tap-table write or read against the tap fetch (cycles 8000 to 8003)
+     - the fetch goes first and reads the table as it was; the access waits
+       in the one-entry buffer and is made after cycle 8003
+   * - configuration write of ``DELAY_N`` or ``GAIN_N`` in the LMS update
+       cycle (7040)
+     - the configuration write wins and the LMS update of that register is
+       lost
+   * - counter read in a cycle in which it counts
+     - the response holds the value before the count
+   * - counter write (clear) in a cycle in which it counts
+     - the counter reads zero afterwards
+   * - write of ``DELAY_N`` or ``GAIN_N`` before the tap fetch
+     - applied by the fetch at cycle 8000 and the swap that follows, if
+       ``FETCH`` is set
+   * - read that breaks the spacing
+     - queued if the queue has room, else dropped and counted
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``clk_smp``
+     - in
+     - 1
+     -
+     - sample clock
+   * - ``clk_b``
+     - in
+     - 1
+     -
+     - converter clock
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk_smp``
+     - region reset from the top, active low
+   * - ``cv_rst_n``, ``cv_i``, ``cv_q``
+     - in
+     - 1, 12, 12
+     - ``clk_b``
+     - converter port
+   * - ``rd_index``
+     - in
+     - 3
+     - ``clk_smp``
+     - common read index
+   * - ``band_en``
+     - in
+     - 1
+     - ``clk_smp``
+     - band gate enable
+   * - ``swap``
+     - in
+     - 1
+     - ``clk_smp``
+     - active set load
+   * - ``load``, ``load_data``
+     - in
+     - 1, 84
+     - ``clk_smp``
+     - shadow set load
+   * - ``lane_i``, ``lane_q``
+     - out
+     - 12 each
+     - ``clk_smp``
+     - partition output register
+   * - ``edge_lo_i``, ``edge_lo_q``, ``edge_hi_i``, ``edge_hi_q``
+     - out
+     - 12 each
+     - ``clk_smp``
+     - edge samples
+   * - ``edge_valid``
+     - out
+     - 1
+     - ``clk_smp``
+     - one cycle per edge sample
+   * - ``wr_ptr_sync``
+     - out
+     - 3
+     - ``clk_smp``
+     - synchronized write pointer, binary
+   * - ``cv_run``
+     - out
+     - 1
+     - ``clk_smp``
+     - synchronized converter-running flag
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     -
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - ``clk_scan``
+     - two scan chains

@@ -1,0 +1,530 @@
+Band-seam aligner specification
+===============================
+
+The band-seam aligner sits between four on-die band converters and the
+recombiner of a four-band frequency-interleaved digitizer. Each converter
+delivers one band as 12-bit complex baseband at 133.0 MHz on its own forwarded
+clock. The aligner corrects the fractional delay and complex gain of each band
+so that the overlapping band edges line up, and passes the four corrected
+bands to the recombiner at one sample per clock per band. The correction is
+blind. Each band's overlap edges are correlated against its neighbour's on
+live signal, and a sign-error LMS loop moves bands 1 to 3 toward band 0 once
+per 8,192-cycle window.
+
+The design is implemented in IHP SG13G2 as a two-level hierarchy. The hardened
+partition ``band`` holds one band's signal path and is placed four times
+(``u_band0`` to ``u_band3``). The top level ``aligner`` holds the seam
+history memories, the correlator, the LMS loop, the tap table, the
+configuration port and the recombiner port. Ports, packets and registers are
+specified in :doc:`interface`, and what chip integration provides in
+:doc:`integration`.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - source
+     - use
+   * - ``clk_smp``
+     - 133.0 MHz (7.518 ns)
+     - chip clock pad, north edge
+     - everything but the capture FIFO write side
+   * - ``clk_b0`` to ``clk_b3``
+     - 133.0 MHz, mesochronous
+     - forwarded by each converter, south edge
+     - write side of that band's capture FIFO
+   * - ``clk_scan``
+     - 25 MHz (40 ns)
+     - test pad, west edge
+     - every flop in scan shift
+
+The converter clocks have the frequency of ``clk_smp`` and a phase that is
+unknown and drifts slowly. They are treated as asynchronous to ``clk_smp``.
+At each clock entry a scan clock mux selects ``clk_scan`` when ``test_mode``
+is high.
+
+Every flop has a synchronous reset. ``rst_n`` is asynchronous at the block
+edge. It passes a two-flop synchronizer in the top and then one register stage
+for each region (the top's own logic and each partition), so every
+``clk_smp`` region leaves reset on the same edge. If ``rst_n`` is first
+sampled high at edge E0, the regions are out of reset from the cycle after
+edge E0+2. ``cvN_rst_n`` is a synchronous input of the ``clk_bN`` domain,
+timed like the converter data, so that its release falls on a known sample.
+It resets the write side of band N's capture FIFO only.
+
+.. list-table:: Minimum reset widths
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - reason
+   * - ``rst_n``
+     - 4 ``clk_smp`` cycles
+     - two synchronizer stages and one region stage, then one full cycle of
+       synchronous reset with every clock gate held open
+   * - ``cvN_rst_n``
+     - 4 ``clk_bN`` cycles
+     - the converter-running flag must be seen low by the two-flop
+       synchronizer in the ``clk_smp`` domain
+
+Every regional clock gate is held open while its region is in reset, so that
+the synchronous resets reach the flops behind it.
+
+Signal path
+-----------
+
+Number formats
+~~~~~~~~~~~~~~
+
+All values are two's complement. ``sat12(x)`` limits ``x`` to -2048 to 2047.
+``x >>> k`` is an arithmetic right shift, so ``(x + 2^(k-1)) >>> k`` rounds
+half up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - scale
+   * - converter sample I, Q
+     - 12 bits
+     - integer
+   * - FIR tap
+     - 10 bits
+     - value / 256 (unit gain is 256)
+   * - complex gain gI, gQ
+     - 12 bits each
+     - value / 1024 (unit gain is 1024 + j0)
+   * - band output, edge sample
+     - 12 + 12 bits
+     - integer
+   * - delay index
+     - 8 bits unsigned
+     - 0 to 255, selects a tap set whose delay grows with the index
+
+Capture FIFO
+~~~~~~~~~~~~
+
+Each partition captures its converter's sample into an 8-entry register FIFO
+on every ``clk_b`` edge at which ``cv_rst_n`` is high, at write index ``w``,
+and then increments ``w`` modulo 8. While ``cv_rst_n`` is low, ``w`` is
+cleared and nothing is written, so the first sample after a release goes to
+entry 0. The write pointer (``w`` after the increment) is kept in Gray code in
+the ``clk_b`` domain and passes a two-flop synchronizer into the partition's
+ungated ``clk_smp`` logic. A second two-flop synchronizer carries the
+converter-running flag (``cv_rst_n`` registered in the ``clk_b`` domain).
+
+All four partitions are read at one common read index ``r``, which is kept in
+the top's ungated ``clk_smp`` logic and advances by one every cycle. The
+partition's read register captures entry ``r`` on every cycle in which its
+band clock runs.
+
+The read index is loaded from the synchronized write pointer ``ws`` of the
+reference band, which is the lowest-numbered band whose converter runs:
+``r = ws - 1`` (modulo 8), the newest entry that the synchronizer shows as
+written. A load happens:
+
+* 4 cycles after reset ends, or as soon after as some converter runs;
+* 4 cycles after a common converter release, which is the first cycle in
+  which all four converter-running flags are high after a cycle in which all
+  four were low.
+
+After a load, the measured lag of band N is ``L_N = (ws_N - r) mod 8``. The
+reference band has ``L = 1`` at the load. A band released in step with the
+reference has ``L_N`` of 0, 1 or 2, depending on its clock phase. Band N's
+lanes are enabled (``lane_ok_N``) when ``L_N`` is 0 to 3, evaluated one cycle
+after each load and 4 cycles after each release of band N alone. Outside that
+range a read could meet a write of the same entry, so the lanes stay at zero
+until the next load. ``lane_ok_N`` is cleared when the converter-running flag
+of band N falls.
+
+Derivation of the lag. The sample written into entry ``e`` at time ``t`` is
+seen by the synchronizer at the first ``clk_smp`` edge after ``t`` (after
+``δ``, 0 < δ <= T) and leaves it one cycle later. The top loads ``r = e`` at
+the next edge, and the read register captures entry ``e`` one edge after
+that, at ``t + δ + 3T``. That is 3 to 4 cycles for the reference band. Another
+band's write time differs from the reference band's by less than one cycle,
+so over all phases an entry is read 2 to 5 cycles after it is written. It is
+overwritten 8 cycles after it is written, which leaves 3 cycles of margin
+against drift and against the synchronizer's decision at a load.
+
+Why the read index reloads. After a common converter release all write
+indices restart at 0. Without a reload the old read index could sit anywhere
+relative to the new writes, so latency could grow past 12 cycles or a read
+could tear an entry that ``clk_b`` is writing.
+
+Fractional-delay FIR
+~~~~~~~~~~~~~~~~~~~~
+
+``FIR_TAPS`` is 6. The same real taps ``h0`` to ``h5`` filter I and Q:
+``y[n] = sat12((h0 x[n] + h1 x[n-1] + ... + h5 x[n-5] + 128) >>> 8)``,
+where ``x[n]`` is the newest sample. The FIR has three pipeline stages
+(products, adder tree, round and saturate). Every output uses one tap set
+throughout, either the old or the new one across a swap.
+
+Tap and gain registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition holds a shadow set (six taps and the complex gain, 84 bits)
+and an active set. The top writes the shadow set over the shared 84-bit load
+bus with the partition's own ``load`` strobe. The active set is clocked
+through its own clock gate, whose enable is ``swap``, so it copies the shadow
+set on the edge that ends the swap cycle in all four partitions at once.
+After reset both sets hold taps ``{0, 0, 256, 0, 0, 0}`` (a pure delay of two
+samples) and gain 1024 + j0.
+
+.. list-table:: Load bus
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 9:0 ... 59:50
+     - taps ``h0`` to ``h5``, 10 bits each
+   * - 71:60
+     - gI
+   * - 83:72
+     - gQ
+
+Complex gain
+~~~~~~~~~~~~
+
+``zI = sat12((yI gI - yQ gQ + 512) >>> 10)`` and
+``zQ = sat12((yI gQ + yQ gI + 512) >>> 10)``, in two pipeline stages. The
+gain products use the active gain directly, so a new gain reaches
+``rc_data`` three cycles ahead of the new taps (from ``c = 5`` of the window,
+against ``c = 8`` for the taps).
+
+Edge extraction
+~~~~~~~~~~~~~~~
+
+The partition rotates each gain output by ``j^n`` for the lower edge and by
+``(-j)^n`` for the upper edge, where ``n`` counts gain outputs from the phase
+restart. ``j^n`` maps (I, Q) to (I, Q), (-Q, I), (-I, -Q) and (Q, -I) for
+``n mod 4`` = 0 to 3, and ``(-j)^n`` to (I, Q), (Q, -I), (-I, -Q) and
+(-Q, I). Each edge is summed over 16 consecutive outputs with 13-bit rotated
+terms and a 17-bit sum, and gives one edge sample
+``sat12((sum + 8) >>> 4)`` per component every 16 cycles. The sum phase
+restarts on ``swap``, so that edge sample 0 of every window starts with the
+first sample filtered by the new taps.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Stages from the converter port to the recombiner port
+   :header-rows: 1
+
+   * - stage
+     - clock
+     - cycles
+   * - capture FIFO write at the ``clk_b`` edge
+     - ``clk_bN``
+     - 0
+   * - synchronizer, read index and read register
+     - ``clk_smp``
+     - 2 to 5 (3 to 4 for the reference band)
+   * - FIR: products, adder tree, round and saturate
+     - ``clk_smp``
+     - 3
+   * - gain: products, sum with round and saturate
+     - ``clk_smp``
+     - 2
+   * - partition output register
+     - ``clk_smp``
+     - 1
+   * - recombiner port register
+     - ``clk_smp``
+     - 1
+
+Latency is the time from the ``clk_bN`` edge that writes a sample to the
+``clk_smp`` edge that launches it onto ``rc_data``, rounded up to whole
+``clk_smp`` cycles. It is 10 + δ/T cycles for the reference band, so it
+rounds to 11, or to 12 when the synchronizer takes its later decision at the
+load. Over all converter phases it is at most 12. Because every band is read
+at the common index, sample n of every band leaves on the same ``rc_data``
+cycle whatever the ``clk_b`` phases, and the alignment of the bands holds
+however their clocks drift within the FIFO's margin.
+
+Window schedule
+---------------
+
+A 13-bit window counter ``c`` in the top's ungated logic runs from 0 to 8191
+from the end of reset, and a window count increments when it wraps. The
+``swap`` flop is high during cycle ``c = 0`` of every window, and the first
+``rc_data`` sample filtered by the new taps appears at ``c = 8``.
+
+.. list-table:: Window w, by cycle of ``c``
+   :header-rows: 1
+
+   * - cycles
+     - unit
+     - action
+   * - 0
+     - tap fetch
+     - ``swap`` high: active taps and gain copy the shadow sets at the end of
+       the cycle
+   * - 8 to 8191, 0 to 7 of w+1
+     - partitions, history write
+     - edge samples 0 to 511 of window w; each pair is written to bank
+       ``w mod 2`` of its stream at word address ``m / 2``
+   * - 64 to 6975
+     - correlator
+     - reads bank ``(w-1) mod 2``; seam s (0 to 2), pass q (0 to 3) runs in
+       cycles 64 + 576 (4s + q) onwards
+   * - 7040
+     - LMS
+     - updates the delay index and gain of bands 1 to 3 from the results
+       of window w-1's data
+   * - 8000 to 8003
+     - tap fetch
+     - reads the tap table at the delay index of band 0 to 3
+   * - 8004 to 8011
+     - tap fetch
+     - loads each partition's shadow set (taps and gain register)
+   * - 8191
+     - tap fetch
+     - sets the ``swap`` flop for cycle 0
+
+The partition presents edge sample ``m`` on its ``edge_*`` outputs with
+``edge_valid`` high in cycle ``c = 16m + 22`` (modulo 8192), so edge samples
+510 and 511 of window w arrive at ``c = 6`` of window w+1. Edge sample ``m``
+of window w for band N is the sum of the rotated band
+outputs that appear on band N's ``rc_data`` lanes (before the lane mask) at
+``c = 8 + 16m`` to ``8 + 16m + 15``, with rotation index ``n = c - 8``
+modulo 4.
+
+The correlator, the LMS and the history write run only while ``ADAPT`` is
+set. The tap fetch and the shadow loads run only while ``FETCH`` is set. The
+``swap`` pulse comes in every window, so with ``FETCH`` clear the active set
+is reloaded with an unchanged shadow set.
+
+Seams and streams
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - seam
+     - stream a (reference side)
+     - stream b (adapting side)
+     - adapting band
+   * - 0
+     - band 0 upper edge
+     - band 1 lower edge
+     - 1
+   * - 1
+     - band 1 upper edge
+     - band 2 lower edge
+     - 2
+   * - 2
+     - band 2 upper edge
+     - band 3 lower edge
+     - 3
+
+Each of the six streams has a ping and a pong memory
+(``RM_IHPSG13_1P_256x48_c2_bm_bist``). A 48-bit word holds two edge samples:
+bits 11:0 I and 23:12 Q of the even sample, bits 35:24 I and 47:36 Q of the
+odd one.
+
+Stream validity
+~~~~~~~~~~~~~~~
+
+Each stream and bank has a valid bit. It is set when the last word of the
+window is written if the band's lane mask (see `Gating, freeze and restart`_)
+was open on every ``rc_data`` cycle of the window's edge span (``c = 8`` of
+window w to ``c = 7`` of window w+1) and ``ADAPT`` was set in every cycle
+from ``c = 0`` of the window to that write. It is cleared when the bank is
+written again. A seam
+adapts only when both of its streams are valid in the bank that the
+correlator reads. A window that holds reset, stopped, unwritten or
+out-of-phase data is therefore never used.
+
+Correlator
+~~~~~~~~~~
+
+For seam s, with ``a[m]`` and ``b[m]`` the two streams (m = 0 to 511):
+
+* ``Pa = sum |a[m]|^2`` and ``Pb = sum |b[m]|^2`` (33 bits unsigned);
+* ``Con = sum a[m] conj(b[m])``;
+* ``Cearly = sum over m = 1 to 511 of a[m] conj(b[m-1])``;
+* ``Clate = sum over m = 0 to 510 of a[m] conj(b[m+1])``.
+
+``a conj(b)`` has real part ``aI bI + aQ bQ`` and imaginary part
+``aQ bI - aI bQ``. The sums are exact (34 bits signed). One complex
+multiply-accumulate computes them in four passes a seam: powers, on-time,
+early and late.
+
+LMS
+~~~
+
+``mag(z) = max(|Re z|, |Im z|) + (min(|Re z|, |Im z|) >> 1)``. For seam s and
+adapting band k = s + 1, with ``Tg = (Pa + Pb) >> 3`` and
+``Td = (Pa + Pb) >> 6``:
+
+* gain: only if ``mag(Con) > Tg``,
+  ``gI = sat12(gI + STEP sgn(Re Con - Pb))`` and
+  ``gQ = sat12(gQ + STEP sgn(Im Con))``;
+* delay: only if ``mag(Con) > Tg`` and
+  ``|mag(Clate) - mag(Cearly)| > Td``, the delay index moves by one toward
+  ``-sgn(mag(Clate) - mag(Cearly))`` and stays within 0 to 255.
+
+``sgn`` is -1, 0 or +1, and ``STEP`` is the ``GAIN_STEP`` field of ``CTRL``.
+A seam without usable signal (the on-time correlation below an eighth of the
+summed edge powers) makes no update, so a seam that holds only independent
+noise keeps the last good delay and gain. A stronger late correlation means
+that band k lags its neighbour, so its delay index falls. Band 0 is the
+reference and is set only by configuration.
+
+Tap fetch and swap
+~~~~~~~~~~~~~~~~~~
+
+The tap table (``RM_IHPSG13_1P_256x64_c2_bm_bist``) holds 256 sets of six
+10-bit taps, tap ``hi`` in bits ``10i+9:10i``. At ``c = 8000`` the tap fetch
+reads the set at each band's delay index as it stands in that cycle, and
+then loads each partition's shadow set with that set and the band's gain
+register. The fetch has priority over the configuration port, whose waiting
+access is held in a one-entry buffer and made after cycle 8003. The swap at
+the next window boundary then applies the new sets to all four bands on the
+same sample.
+
+Gating, freeze and restart
+--------------------------
+
+.. list-table:: Regional clock gates
+   :header-rows: 1
+
+   * - region
+     - enable
+   * - partition N (root of its ``clk_smp`` tree)
+     - ``BAND_EN[N]``, or ``swap``, or partition N's ``load``, or reset
+   * - active tap set in each partition
+     - ``swap``, or reset
+   * - history write
+     - ``ADAPT``, or reset
+   * - correlator and LMS
+     - ``ADAPT`` and ``64 <= c <= 7047``, or reset
+
+In ``shift`` mode every gate passes its clock.
+
+Lane mask. The top keeps a flag ``index_ok``, which is low in reset and
+between a common converter release and the load that follows it, and rises
+in the cycle in which the loaded index is first used. ``lane_ok_N`` takes its
+value in that same cycle. Band N is good in a cycle when ``BAND_EN[N]``,
+its converter-running flag, ``lane_ok_N`` and ``index_ok`` are all high. On
+an ``rc_data`` cycle the lanes of band N carry its output only if band N was
+good in each of the previous 16 cycles, and read zero otherwise.
+``rc_valid`` is high on a cycle only if ``index_ok`` was high in each of the
+previous 16 cycles.
+
+When ``BAND_EN[N]`` falls the band's ``clk_smp`` logic stops with its state
+held. Its gate still opens for the swap and shadow-load cycles, so a stopped
+band never misses a tap set, and its lanes read zero. When ``BAND_EN[N]`` rises again the read
+side resumes at the running common index, the FIR delay line refills, and
+the lanes carry output again 16 cycles later, with the same latency and taps
+as before the stop.
+
+A converter reset of one band stops that band's writes and zeroes its lanes.
+A release in step with the other bands (on a sample whose index is equal
+modulo 8) gives the same lag as before, so the band resumes aligned. A
+release k samples out of step moves the band's lag by k. If the lag stays
+within 0 to 3 the band resumes k samples away from the others, and otherwise
+its lanes stay at zero, until the next common release.
+
+When ``ADAPT`` is clear, the history write and the correlator are stopped,
+the LMS makes no update and the delay and gain registers hold their values.
+``rst_n`` alone resets every ``clk_smp`` region, including the read index and
+the configuration port, and leaves the FIFO write sides running. Each
+``cvN_rst_n`` alone resets only band N's FIFO write side.
+
+Scan
+----
+
+In ``shift`` mode (``test_mode`` high) ``clk_scan`` drives every clock tree,
+every clock gate passes its clock, and the SRAMs are disabled. Every flop but
+the first stage of each synchronizer is on a chain of at most 600 flops. Each
+partition has two chains, on ``scan_in[2N+1:2N]`` and ``scan_out[2N+1:2N]``,
+and the top's flops make up chains 8 to 15. A lockup latch is placed wherever
+a chain passes from one clock tree to another. ``scan_en`` selects shift.
+
+Floorplan
+---------
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - level
+     - shape
+     - starting utilization
+   * - ``band``
+     - 1.6:1, long side vertical
+     - 58 %
+   * - ``aligner``
+     - rectangle
+     - 52 %
+
+Starting utilization counts standard cells, macros and partition outlines
+over the core area, after scan insertion and before the tree and repair.
+
+The partition places its logic in data-flow order from south to north. The
+converter pins, ``clk_b`` and ``cv_rst_n`` are on the south edge, every other
+pin is on the north edge, and ``clk_smp`` is at the middle of the north edge.
+It routes and straps on Metal1 to Metal4, with supply pins on Metal4.
+
+The four partitions sit in a row along the top's south edge, at most 30 um
+apart, each under its converter pins. The three seam columns of four history
+macros sit above them in facing pairs around 80 to 100 um pin channels that
+hold the read capture and write logic. A column (596 um) is wider than a
+partition pitch, so the columns are spaced to leave two inner vertical
+channels of at least 150 um and two outer ones, each column as near its seam
+as that allows. The macros and partitions block Metal1 to Metal4, so every
+north-south wire uses these channels. The tap table, correlator, LMS and
+configuration logic fill a strip below the north edge. The recombiner pins
+are grouped on the north edge within about 300 um of the ``clk_smp`` entry.
+The test pins are on the west edge. The top builds its grid on Metal5,
+TopMetal1 and TopMetal2, with Metal5 straps crossing the SRAM and partition
+supply pins, and routes signals up to Metal5. The static IR-drop limit of 3 %
+is shared as 1.5 % to the top and 1.5 % to each partition.
+
+Clocking
+--------
+
+``clk_smp`` enters at the middle of the north edge. A short local tree clocks
+the recombiner port registers. A trunk runs south down an inner channel and
+splits as an H-tree to the four partition clock pins. Branches off the trunk
+clock the top's logic and memories, and each regional gate sits at the root
+of its region, so every gate is clocked earlier than the flops it drives.
+
+.. list-table:: Clock targets at the slow corner
+   :header-rows: 1
+
+   * - region
+     - insertion delay from the port
+     - skew
+   * - recombiner port registers
+     - 1.2 ns max
+     - 0.5 ns max
+   * - top registers and SRAM clock pins
+     - 3.0 ns max
+     - 0.5 ns max
+   * - partition clock pins
+     - arrivals within 0.3 ns of one another
+     -
+   * - partition registers
+     - 4.6 ns max
+     - 0.5 ns max in each partition
+   * - ``clk_bN`` capture registers
+     - 1.0 ns max from the ``clk_bN`` port
+     - 0.5 ns max
+
+The SRAM clock pins are placed on the early side of their region, because a
+read has 5.6 ns of clock-to-output at the slow corner while the inputs need up
+to 1.38 ns of hold. Paths from top flops into the partitions cross up to about
+2.1 ns of skew in the hold direction (top flops as early as 2.5 ns, partition
+flops as late as 4.6 ns), and paths from the partitions to the recombiner
+registers cross up to about 3.9 ns in the setup direction and stay
+single-cycle. The trunk aims at partition flops near 3.5 ns to shrink both.
+Each ``clk_bN`` enters at the south edge beside its partition, through its
+scan mux, and reaches only that partition's capture FIFO.
