@@ -190,14 +190,18 @@ least significant bit first, which is the reflected form: for each byte,
 runs the same register over the covered bytes and the two CRC bytes ends with
 ``0xB001``, which is the residual ``1000000000001101`` (``0x800D``) of the
 reference written with x^15 as its most significant bit. For example, a write
-of ``0x00000033`` to address ``0x0004`` covers the bytes ``04 00 33 00 00 00``
-and its CRC bytes are given by this rule.
+of ``0x00000033`` to address ``0x0004`` is the packet
+``C3 04 00 33 00 00 00 F1 24``, and a read of address ``0x0004`` is
+``4B 04 00 FC 8F``.
 
 Checks and counters
 ~~~~~~~~~~~~~~~~~~~
 
 A packet is checked when its frame ends, in this order. The first failure
-drops the packet and increments one counter.
+drops the packet and increments one counter. The length counts every byte of
+the frame, PID and CRC included. A frame with a bad PID counts in
+``ERR_PID`` whatever its length, and so does the response PID ``0x87`` when
+it arrives on ``rc_pkt``.
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +238,11 @@ response in progress.
 Register map
 ------------
 
-Addresses are byte addresses of 32-bit registers. An unmapped address reads
-zero and ignores writes. A write to a read-only register is ignored.
+Addresses are byte addresses of 32-bit registers. Only the listed addresses
+are mapped. An unmapped address, including one that is not a multiple of 4,
+reads zero and ignores writes. A write to a read-only register is ignored.
+Reserved bits read zero and ignore writes. A write of any value clears an
+``ERR_*`` counter.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +327,9 @@ Tap-table writes
 A write of ``TAP_LO_S`` is staged with its set number S and a valid bit, and
 replaces any staged half. A write of ``TAP_HI_S`` writes the whole 64-bit word
 of set S in one access if a low half of set S is staged, and then clears the
-valid bit. Otherwise it is dropped and counted in ``ERR_TAPHALF``. A fetch
+valid bit. Otherwise it is dropped and counted in ``ERR_TAPHALF``, and a
+staged low half of another set stays staged. Reset clears the staged half but
+not the table. A fetch
 therefore never sees half a set, and a set whose low half was lost is never
 written with another set's low half. After a CRC or length error on either
 half, the host resends both halves. Tap-table reads return the stored word,

@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. A
+second reading of the plan added cases S1 to S5. Each row gives the failing
+case, its severity, the fix now in the specification (or the reason for none)
+and the bench run or flow run that covers it. Bench runs are named by their
+plusargs (``+test=NAME``) in ``tb/aligner_tb.sv``. A row whose cover is not
+yet run says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 40 30 14
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - Four separate synchronizer decisions set the four read pointers, so
+       bands captured 0.4 ns apart around a ``clk_smp`` edge left the FIFOs a
+       cycle apart and ``rc_data`` carried one band a sample late.
+     - One common read index in the top's ungated logic, loaded from the
+       reference band's synchronized write pointer; converter resets are
+       synchronous inputs released in step modulo 8; a gate restart resumes
+       at the running index.
+     - ``phases``, ``gate``
+   * - R2
+     - serious
+     - A 4-entry FIFO was overwritten 5.5 ns before the read at a fill of
+       two, and latency counted from an edge after the port read 13 at half
+       of all phases.
+     - 8-entry FIFO, read index one entry behind the synchronized pointer,
+       latency counted from the converter port over all phases (at most 12).
+     - ``phases`` (``FIGURE latency_cycles``)
+   * - R3
+     - serious
+     - Synchronous resets never reached flops behind a closed gate, so taps,
+       a gated band and the LMS state stayed unknown after reset.
+     - Every gate is held open in reset; minimum reset widths are stated.
+     - ``reset_smp``; four-state reset simulation (not yet run)
+   * - R4
+     - serious
+     - A tap set written as two halves could be fetched between them, so a
+       band ran a window on a mixed set.
+     - The low half is staged and the 64-bit word is written in one access
+       with the high half.
+     - ``taptable``
+   * - R5
+     - serious
+     - Without visible packet boundaries a bad PID lost the next good packet,
+       and after reset the receiver could start in mid-frame.
+     - Frame low between packets, end at the frame's fall, length checked by
+       type, arming on the first low frame after reset, one idle cycle
+       between responses.
+     - ``packets``, ``reset_smp``
+   * - R6
+     - serious
+     - 9-byte responses outran back-to-back 5-byte reads, so about the 16th
+       read of a burst was lost silently.
+     - Stated read spacing of 10 cycles, a 4-entry queue, and an overrun
+       counter for reads that break the spacing.
+     - ``reads``
+   * - R7
+     - serious
+     - Seam columns (596 um) are wider than a partition pitch, and the
+       north-south wiring channels were not budgeted.
+     - Columns spaced for two inner channels of at least 150 um, die widened
+       as needed, trunk down an inner channel.
+     - top global route with per-channel overflow (run record in runs/)
+   * - R8
+     - not changed
+     - The cell ceilings are twice the estimates.
+     - None; the counts are estimates. Each level's synthesized count is
+       compared with 17,500 and 13,500.
+     - first synthesis (run record in runs/)
+   * - R9
+     - minor
+     - The 60-bit load bus had no room for the gain.
+     - 84-bit bus, one load per band.
+     - ``taptable``
+   * - R10
+     - minor
+     - Early SRAM clocks still leave about 0.5 ns of input hold to repair at
+       the slow corner.
+     - About 900 delay cells budgeted at the macro inputs.
+     - per-pin SRAM hold report after the tree (not yet run)
+   * - R11
+     - minor
+     - Inter-region skews read from the region maxima: up to 2.1 ns of hold
+       skew into the partitions and 3.9 ns of setup skew to the recombiner
+       registers.
+     - Skews restated, delay cells near the partition pins, partition flops
+       aimed near 3.5 ns.
+     - flat timing across the hierarchy (not yet run)
+   * - R12
+     - minor
+     - The CRC residual holds for one bit order only.
+     - The bit order is stated with the residual and a worked example.
+     - ``packets``
+   * - S1
+     - serious
+     - A common converter release while ``rst_n`` stays high restarts the
+       write indices but not the read index, so the lag could become 7
+       (latency 3 cycles too long) or 0 (torn samples).
+     - The read index reloads 4 cycles after every common release; a band
+       released alone keeps its lanes at zero if its lag is outside 0 to 3.
+     - ``reset_cv``
+   * - S2
+     - serious
+     - A dropped low half left the previous set's low half staged, so the
+       next high half wrote a mixed set, and resending the low half alone
+       never repaired it.
+     - The staged half holds its set number and a valid bit; a high half
+       that does not match is dropped and counted in ``ERR_TAPHALF``; both
+       halves are resent.
+     - ``taptable``
+   * - S3
+     - serious
+     - A seam with only independent noise in its overlap still took a full
+       sign-error step every window, so the delay index random-walked.
+     - No update when the on-time correlation is at most an eighth of the
+       summed edge powers, or (for delay) when the early-late difference is
+       at most a sixty-fourth of them.
+     - ``lms_limits``
+   * - S4
+     - serious
+     - The LMS adapted on windows holding reset, stopped, out-of-phase or
+       unwritten data (for example band 0 held in converter reset).
+     - A valid bit per stream and bank, set only if the band's lanes were
+       open for the whole edge span and adaptation was on; a seam adapts only
+       when both of its streams are valid.
+     - ``lms_limits``
+   * - S5
+     - serious
+     - Subtracting three or four entries from the synchronized pointer put
+       the read 5 to 7 cycles behind the write, and latency reached 13 or 14.
+     - The read index is the synchronized pointer less one; the derivation
+       (2 to 5 cycles from write to read over all phases) is in the
+       specification.
+     - ``phases``
