@@ -289,8 +289,8 @@ from the end of reset, and a window count increments when it wraps. The
      - sets the ``swap`` flop for cycle 0
 
 The partition presents edge sample ``m`` on its ``edge_*`` outputs with
-``edge_valid`` high in cycle ``c = 16m + 22`` (modulo 8192), so edge samples
-510 and 511 of window w arrive at ``c = 6`` of window w+1. Edge sample ``m``
+``edge_valid`` high in cycle ``c = 16m + 22`` (modulo 8192), so the pair of edge
+samples 510 and 511 of window w is complete at ``c = 6`` of window w+1. Edge sample ``m``
 of window w for band N is the sum of the rotated band
 outputs that appear on band N's ``rc_data`` lanes (before the lane mask) at
 ``c = 8 + 16m`` to ``8 + 16m + 15``, with rotation index ``n = c - 8``
@@ -337,7 +337,9 @@ window is written if the band's lane mask (see `Gating, freeze and restart`_)
 was open on every ``rc_data`` cycle of the window's edge span (``c = 8`` of
 window w to ``c = 7`` of window w+1) and ``ADAPT`` was set in every cycle
 from ``c = 0`` of the window to that write. It is cleared when the bank is
-written again. A seam
+written again and in any cycle in which ``ADAPT`` is low, so an update needs
+``ADAPT`` high without a break from ``c = 0`` of the window that wrote the
+data to the LMS update that uses it. A seam
 adapts only when both of its streams are valid in the bank that the
 correlator reads. A window that holds reset, stopped, unwritten or
 out-of-phase data is therefore never used.

@@ -36,9 +36,8 @@ module aligner_adapt (
   logic [3:0]          result_step;
 
   // gate enables
-  // The enables are flops that run one cycle behind adapt. The lag is harmless
-  // because the stream valid bits clear in every cycle with adapt low, so no
-  // window that the lag touches ever reaches the LMS.
+  // the enables are flops and follow adapt one cycle late; no window touched by
+  // the lag reaches the lms, because the stream valid bits clear whenever adapt is low
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       history_run    <= 1'b1;

@@ -63,8 +63,8 @@ module aligner_history (
   end
 
   // write schedule
-  // The pair 510/511 completes at c = 6 of the next window and still belongs
-  // to the bank of the window that is ending.
+  // the pair 510/511 completes at c = 6 of the next window and still goes to
+  // the bank of the window that has ended
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
@@ -166,8 +166,8 @@ module aligner_history (
   assign band_good   = band_run & lane_open;
 
   // stream valid bits
-  // They also clear in any cycle with adapt low, because the regions stop then
-  // and a bank or a correlation that missed cycles must never be used.
+  // they also clear in any cycle with adapt low, because the regions stop then
+  // and a bank or a correlation that missed cycles must never be used
   for (genvar j = 0; j < STREAMS; j++) begin : g_valid
     for (genvar p = 0; p < 2; p++) begin : g_bank
       always_ff @(posedge clk) begin
