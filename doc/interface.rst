@@ -227,8 +227,12 @@ Responses
 ~~~~~~~~~
 
 Responses leave in the order of their requests, as 9 consecutive bytes with
-``rc_side_valid`` high, with at least one idle cycle between responses. The
-first byte leaves at least 2 cycles after the request's frame ends. The
+``rc_side_valid`` high, with one idle cycle between responses, and
+``rc_side`` reads zero when idle. If T is the first cycle with the frame low,
+a register read's first byte is on ``rc_side`` in cycle T+3, and a tap-table
+read's in T+5, or 4 cycles after the end of the tap fetch if T+1 falls in
+cycles 8000 to 8003 of the window. The queue's 4 slots include the response
+being sent. The
 response queue holds 4 responses. A response takes 10 cycles, so the
 recombiner must start read requests at least 10 cycles apart. At that spacing
 no read is lost. A read that breaks the spacing and finds the queue full is

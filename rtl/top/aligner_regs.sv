@@ -31,7 +31,7 @@ module aligner_regs (
 
   logic [4:0]  counter_increment;
   logic [4:0]  counter_clear;
-  logic [15:0] counter [5];
+  logic [4:0][15:0] counter;
   logic [3:0]  delay_select;
   logic [3:0]  gain_select;
   logic [3:0]  lms_load;

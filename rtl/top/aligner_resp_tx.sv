@@ -17,8 +17,8 @@ module aligner_resp_tx (
 
   localparam logic [7:0] RESPONSE_PID = 8'h87;
 
-  logic [15:0] slot_address [4];
-  logic [31:0] slot_data [4];
+  logic [3:0][15:0] slot_address;
+  logic [3:0][31:0] slot_data;
   logic [3:0]  slot_ready;
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
