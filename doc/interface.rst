@@ -130,8 +130,10 @@ Outputs must be valid 4.9 ns before the next rising edge at the port.
 Recombiner lanes
 ~~~~~~~~~~~~~~~~
 
-``rc_valid`` rises 16 cycles after each load of the common read index (see
-:doc:`specification`) and is low during reset and in those 16 cycles. While
+``rc_valid`` is high when ``index_ok`` (see :doc:`specification`) was high
+in each of the previous 16 cycles. It rises 16 cycles after the first use of
+each newly loaded common read index, and is low during reset and in those 16
+cycles. While
 it is high, ``rc_data`` carries one sample of every band per cycle, and
 sample n of every band is on the same cycle. A band's lanes read zero while it
 is not good or in the 16 cycles after it becomes good again.

@@ -253,8 +253,11 @@ Window schedule
 
 A 13-bit window counter ``c`` in the top's ungated logic runs from 0 to 8191
 from the end of reset, and a window count increments when it wraps. The
-``swap`` flop is high during cycle ``c = 0`` of every window, and the first
-``rc_data`` sample filtered by the new taps appears at ``c = 8``.
+``swap`` flop is high during cycle ``c = 0`` of every window, including the
+first cycle after reset, and the first ``rc_data`` sample filtered by the new
+taps appears at ``c = 8``. For a load at cycle t the loaded index is first
+used in cycle t+1. The converter-running flags are ignored in the first two
+cycles after reset, while the partitions' synchronizers refill.
 
 .. list-table:: Window w, by cycle of ``c``
    :header-rows: 1
