@@ -63,8 +63,9 @@ module band_capture_fifo (
   assign wr_ptr_sync[0] = gray_sync[2] ^ gray_sync[1] ^ gray_sync[0];
 
   // read register
-  // the entries belong to clk_b, so this mux is a crossing held in place by the
-  // common read index lag and closed with a max delay constraint
+  // the entries are clk_b registers read here without a synchronizer. The common
+  // read index stays 2 to 5 cycles behind the write, and the path is timed with a
+  // max delay rather than a clock relation.
   always_ff @(posedge clk_band) begin
     if (!rst_n) begin
       sample_i <= '0;

@@ -11,8 +11,8 @@ module band_edges (
   output logic               edge_valid
 );
 
-  // the gain output of window cycle 6 takes phase 0, so a swap in cycle 0
-  // loads 11 and reset loads 10, which is the phase of cycle 0 in steady state
+  // phase 0 falls on the gain output of window cycle 6. A swap in cycle 0 loads
+  // 11 for cycle 1, and reset loads 10, the steady-state phase of cycle 0.
   localparam logic [3:0] PhaseAtSwap = 4'd11;
   localparam logic [3:0] PhaseAtReset = 4'd10;
 
