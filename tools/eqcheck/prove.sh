@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+set -euo pipefail
+if (( $# < 5 )); then
+  echo "usage: prove.sh TOP NETLIST SYNTH_DIR WORK_DIR RTL_FILES..." >&2
+  exit 5
+fi
+top=$1 netlist=$2 synth=$3 work=$4
+shift 4
+here=$(cd "$(dirname "$0")" && pwd)
+job=$here/$top.yaml
+for input in "$job" "$netlist" "$synth/stages" "$synth/hints" "$SLOW_LIB"; do
+  [[ -e $input ]] || { echo "equivalence: $input is missing" >&2; exit 5; }
+done
+
+# eqcheck refuses paths through links and inputs in its own folder
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work/in" "$work/out"
+mkdir -p "$work/in" "$work/out"
+
+# reference and netlist
+# the rtl ties the scan outputs low, so they come off both sides
+gatesyn ref --top "$top" --lib "$SLOW_LIB" --remove-port scan_out --findings "$work/in/reference.found" \
+  -o "$work/in/reference.v" "$@" > "$work/out/reference.log" 2>&1
+python3 "$here/drop_ports.py" "$netlist" "$work/in/netlist.v" "$top" scan_out
+cp -r "$synth/stages" "$work/in/stages"
+cp -r "$synth/hints" "$work/in/hints"
+sed "s|@LIBERTY@|$SLOW_LIB|" "$job" > "$work/job.yaml"
+
+# proof
+cd "$work"
+status=0
+timeout 1500 eqcheck --config job.yaml > out/verdict.txt 2>&1 || status=$?
+grep -h "Verdict" out/verdict.txt || tail -5 out/verdict.txt
+exit $status
