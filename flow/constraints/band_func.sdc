@@ -10,18 +10,21 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_smp clk_b}]
 
 # planned tree
 # until the tree is built, the registers sit about 1.0 ns behind clk_smp and
-# 0.6 ns behind clk_b, and the clock gates near the root at 0.3 ns, so that
-# placed timing sees the gates clocked ahead of the registers behind them
+# 0.6 ns behind clk_b, and the clock gates near the root at 0.3 ns. A pin
+# latency carries on to the registers behind the pin, so the gate outputs
+# take the registers' value again.
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-set gate_clock_pins [get_pins -of_objects $clock_gates -filter "direction == input && is_clock"]
+set gate_inputs [get_pins -of_objects $clock_gates -filter "direction == input && is_clock"]
+set gate_outputs [get_pins -of_objects $clock_gates -filter "direction == output"]
 if {$tree_built} {
   unset_clock_latency [get_clocks {clk_smp clk_b}]
-  unset_clock_latency $gate_clock_pins
+  unset_clock_latency [concat $gate_inputs $gate_outputs]
   set_propagated_clock [get_clocks {clk_smp clk_b}]
 } else {
   set_clock_latency 1.0 [get_clocks clk_smp]
   set_clock_latency 0.6 [get_clocks clk_b]
-  set_clock_latency 0.3 $gate_clock_pins
+  set_clock_latency 0.3 $gate_inputs
+  set_clock_latency 1.0 $gate_outputs
 }
 
 # mode
@@ -56,6 +59,13 @@ set_input_delay {*}$outside -min 0.3 $smp_inputs
 set_output_delay {*}$outside -max 5.0 $smp_outputs
 set_output_delay {*}$outside -min 0.0 $smp_outputs
 
+# chain ports on clk_smp
+# they carry data only in shift, and take the budgets of their neighbours
+set_input_delay {*}$outside -max 3.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.3 [get_ports scan_in*]
+set_output_delay {*}$outside -max 5.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
 # converter port on clk_b
 # the top's window of 1.2 to 3.4 ns at its pin, less the short clk_b tree
 set cv_inputs [get_ports {cv_rst_n cv_i* cv_q*}]
@@ -69,8 +79,3 @@ set_input_delay {*}$converter -min 0.2 $cv_inputs
 # the path delay is bounded and the hold check is left out
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_b] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_b] -to [get_clocks clk_smp]
-
-# scan ports
-# the chain ports carry data only in shift, where they are timed on clk_scan
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
