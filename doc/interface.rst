@@ -153,8 +153,9 @@ A byte is taken in each cycle in which ``rc_pkt_valid`` and ``rc_pkt_frame``
 are both high. ``rc_pkt_frame`` is high from the first byte of a packet to its
 last and low for at least one cycle between packets, so a packet ends in the
 first cycle in which the frame is low. After reset the receiver arms in the
-first cycle in which it sees the frame low. A frame already high when the
-receiver leaves reset is discarded and not counted. A frame that holds no byte
+first cycle in which it sees the frame low. A frame that is high at the port
+in the first cycle after reset is discarded and not counted, and a frame
+that rises later, after at least one low cycle, is accepted. A frame that holds no byte
 is ignored.
 
 .. list-table:: Packets
@@ -220,8 +221,11 @@ it arrives on ``rc_pkt``.
    * - a read finds the response queue full
      - ``ERR_OVERRUN``
 
-A good write takes effect in the cycle after its frame ends. A good read
-samples its register in the cycle after its frame ends and queues a response.
+The packet lane and the sideband pass one register each at the recombiner
+port, so the receiver sees each input one cycle after the port. If T is the
+first cycle in which the frame is low at the port, a good write takes effect
+in cycle T+2 and is seen by a read from T+3. A good read samples its register
+in cycle T+2 and queues a response.
 A register read therefore returns the value before any update made in the
 same cycle.
 
@@ -230,10 +234,10 @@ Responses
 
 Responses leave in the order of their requests, as 9 consecutive bytes with
 ``rc_side_valid`` high, with one idle cycle between responses, and
-``rc_side`` reads zero when idle. If T is the first cycle with the frame low,
-a register read's first byte is on ``rc_side`` in cycle T+3, and a tap-table
-read's in T+5, or 4 cycles after the end of the tap fetch if T+1 falls in
-cycles 8000 to 8003 of the window. The queue's 4 slots include the response
+``rc_side`` reads zero when idle. A register read's first byte is on
+``rc_side`` in cycle T+5, and a tap-table read's in T+7, or later if T+2
+falls in cycles 8000 to 8003 of the window, when the access waits for the tap
+fetch. The queue's 4 slots include the response
 being sent. The
 response queue holds 4 responses. A response takes 10 cycles, so the
 recombiner must start read requests at least 10 cycles apart. At that spacing

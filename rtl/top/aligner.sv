@@ -67,6 +67,11 @@ module aligner (
   logic [95:0] edge_lo;
   logic [95:0] edge_hi;
   logic [3:0]  edge_valid;
+  logic [7:0]  pkt;
+  logic        pkt_valid;
+  logic        pkt_frame;
+  logic [7:0]  side;
+  logic        side_valid;
 
   assign scan_out[15:8] = 8'h00;
 
@@ -122,16 +127,32 @@ module aligner (
     .load_data    (load_data)
   );
 
+  // recombiner port registers of the packet lane and the sideband
+  aligner_rc_port u_rc_port (
+    .clk           (clk),
+    .rst_n         (top_rst_n),
+    .rc_pkt        (rc_pkt),
+    .rc_pkt_valid  (rc_pkt_valid),
+    .rc_pkt_frame  (rc_pkt_frame),
+    .pkt           (pkt),
+    .pkt_valid     (pkt_valid),
+    .pkt_frame     (pkt_frame),
+    .side          (side),
+    .side_valid    (side_valid),
+    .rc_side       (rc_side),
+    .rc_side_valid (rc_side_valid)
+  );
+
   // configuration port and tap table
   aligner_config u_config (
     .clk           (clk),
     .rst_n         (top_rst_n),
     .test_mode     (test_mode),
-    .rc_pkt        (rc_pkt),
-    .rc_pkt_valid  (rc_pkt_valid),
-    .rc_pkt_frame  (rc_pkt_frame),
-    .rc_side       (rc_side),
-    .rc_side_valid (rc_side_valid),
+    .rc_pkt        (pkt),
+    .rc_pkt_valid  (pkt_valid),
+    .rc_pkt_frame  (pkt_frame),
+    .rc_side       (side),
+    .rc_side_valid (side_valid),
     .adapt         (adapt),
     .fetch         (fetch),
     .band_en       (band_en),
