@@ -1,0 +1,105 @@
+{
+  "top": "band",
+  "files": [
+    "rtl/common/bsa_clock_gate.sv",
+    "rtl/common/bsa_clock_mux.sv",
+    "rtl/common/bsa_sram_256x48.sv",
+    "rtl/common/bsa_sram_256x64.sv",
+    "rtl/common/bsa_sync2.sv",
+    "rtl/band/band.sv",
+    "rtl/band/band_capture_fifo.sv",
+    "rtl/band/band_edge_sum.sv",
+    "rtl/band/band_edges.sv",
+    "rtl/band/band_fir.sv",
+    "rtl/band/band_gain.sv",
+    "rtl/band/band_saturate.sv",
+    "rtl/band/band_taps.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_smp",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "clk_b",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cv_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "aligner_tb",
+    "files": [
+      "rtl/common/bsa_clock_gate.sv",
+      "rtl/common/bsa_clock_mux.sv",
+      "rtl/common/bsa_sram_256x48.sv",
+      "rtl/common/bsa_sram_256x64.sv",
+      "rtl/common/bsa_sync2.sv",
+      "rtl/top/aligner.sv",
+      "rtl/top/aligner_adapt.sv",
+      "rtl/top/aligner_clocking.sv",
+      "rtl/top/aligner_config.sv",
+      "rtl/top/aligner_correlator.sv",
+      "rtl/top/aligner_crc16.sv",
+      "rtl/top/aligner_history.sv",
+      "rtl/top/aligner_lms.sv",
+      "rtl/top/aligner_pkt_rx.sv",
+      "rtl/top/aligner_rc_out.sv",
+      "rtl/top/aligner_read_index.sv",
+      "rtl/top/aligner_regs.sv",
+      "rtl/top/aligner_resp_tx.sv",
+      "rtl/top/aligner_tap_fetch.sv",
+      "rtl/top/aligner_tap_table.sv",
+      "rtl/top/aligner_window.sv",
+      "model/bsa_model_pkg.sv",
+      "tb/aligner_tb_pkg.sv",
+      "tb/aligner_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_band0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bsa_model_pkg.sv",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/band/config.mk",
+    "sdc": [
+      "flow/constraints/band_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Fault-Tolerant Design and Testing of USB2.0 Peripheral Devices IP Core System, Tsinghua Science and Technology 12(S1), 2007, sections 1.3, 1.4 and 2.3"
+    ]
+  }
+}

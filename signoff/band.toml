@@ -1,0 +1,113 @@
+include = "signoff/band.limits.toml"
+design = "designs/band.json"
+
+[files]
+synth = "build/band/results/ihp-sg13g2/band/base/1_2_yosys.v"
+def = "build/band/results/ihp-sg13g2/band/base/6_final.def"
+gds = "build/band/results/ihp-sg13g2/band/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/band_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/band_shift.sdc"]
+
+# partition budgets, counted from the mean register clock arrival
+[[timing.port]]
+name = "cv_*"
+modes = ["func"]
+input_ns = [0.2, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.3, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rd_index*"
+modes = ["func"]
+input_ns = [0.3, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "band_en"
+modes = ["func"]
+input_ns = [0.3, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "swap"
+modes = ["func"]
+input_ns = [0.3, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "load*"
+modes = ["func"]
+input_ns = [0.3, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "edge_*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "wr_ptr_sync*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cv_run"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.3, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [2.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
