@@ -94,8 +94,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       lassign [$previous_inst getLocation] x y
       set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_$lockups"]
       set tie [odb::dbInst_create $block [$db findMaster $tie_high_master] "scan_lockup_tie_$lockups"]
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_$lockups"]
-      set latch_net [odb::dbNet_create $block "scan_lockup_$lockups"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_tie_${lockups}_net"]
+      set latch_net [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
       foreach cell [list $latch $tie] {
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
