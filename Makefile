@@ -23,6 +23,7 @@ all: band-place
 
 help:
 	@echo "partition: band-synth band-floorplan band-place band-checks band-timing band-picture band-equivalence"
+	@echo "           band-cts band-route band-finish band-views"
 	@echo "top:       aligner-synth aligner-floorplan aligner-place aligner-timing aligner-picture"
 	@echo "ci:        ci-band"
 
@@ -30,12 +31,16 @@ help:
 BAND_SYNTH = build/synth/band
 BAND_WORK = $(CURDIR)/build/band
 BAND_RESULTS = $(BAND_WORK)/results/ihp-sg13g2/band/base
+BAND_LOGS = $(BAND_WORK)/logs/ihp-sg13g2/band/base
 BAND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/band/config.mk WORK_HOME=$(BAND_WORK) \
 	-o $(BAND_RESULTS)/1_2_yosys.v -o $(BAND_RESULTS)/1_2_yosys.sdc
-BAND_SCRIPTS = $(wildcard flow/common/*.tcl flow/band/*.tcl) flow/band/config.mk
+# scripts of the floorplan and placement; the later stages name their own
+BAND_SCRIPTS = flow/band/config.mk flow/band/pdn.tcl flow/band/pins.tcl \
+	$(addprefix flow/common/,tracks.tcl fastroute.tcl scan_cells.tcl scan_swap.tcl scan_stitch.tcl write_def.tcl)
 
 .PHONY: band-synth band-floorplan band-place band-checks band-timing band-picture band-equivalence ci-band band-clean
+.PHONY: band-cts band-route band-finish band-views
 
 band-synth: $(BAND_SYNTH)/band.v
 
@@ -99,6 +104,78 @@ doc/figures/band_placed.png: build/band/band_place.def flow/common/picture.tcl
 
 band-equivalence: build/band/band_place.def
 	$(PROVE_EQUIVALENCE) band build/band/band_place.v $(BAND_SYNTH) build/band/equivalence $(BAND_RTL)
+
+# clock tree, routing, finishing and views
+# each stage starts from the database that the stage before it saved, with
+# a thread count of its own, so that its results repeat
+BAND_BACKEND = $(BAND_FLOW) NUM_CORES=8
+BAND_STAGES = build/band/stages
+BAND_VIEW_DIR = build/band/views
+BAND_CORNERS = slow fast
+BAND_LIB_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+BAND_LIB_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# slack, clock arrivals and area of a stage in each mode and corner
+# arguments: stage, database, parasitics (placement or extracted)
+define band-stage-report
+	rm -f $(BAND_STAGES)/$(1)_* && mkdir -p $(BAND_STAGES)
+	$(foreach mode,$(BAND_MODES),$(foreach corner,$(BAND_CORNERS),\
+		STAGE=$(1) DATABASE=$(2) PARASITICS=$(3) MODE=$(mode) CORNER=$(corner) \
+			SDC_FILE=flow/constraints/band_$(mode).sdc LIB_FILES=$(BAND_LIB_$(corner)) \
+			REPORT_DIR=$(BAND_STAGES) PLATFORM_DIR=$(PLATFORM_DIR) \
+			timeout 1200 $(ROUTER) flow/common/stage_report.tcl > $(BAND_STAGES)/$(1)_$(mode)_$(corner).log 2>&1 \
+			|| { tail -20 $(BAND_STAGES)/$(1)_$(mode)_$(corner).log; exit 1; };))
+	grep -h '^report:' $(BAND_STAGES)/$(1)_*.log | sed 's/^report: //' | tee $(BAND_STAGES)/$(1).txt
+endef
+
+band-cts: build/band/band_cts.def
+
+build/band/band_cts.def: build/band/band_place.def flow/band/clock.mk flow/band/pre_cts.tcl \
+		flow/common/post_cts.tcl flow/common/repair_modes.tcl \
+		flow/common/stage_report.tcl flow/constraints/band_func.sdc flow/constraints/band_shift.sdc
+	rm -f $(BAND_RESULTS)/4_* $(BAND_LOGS)/4_*
+	$(BAND_BACKEND) do-cts
+	DATABASE=$(BAND_RESULTS)/4_cts.odb DEF_FILE=$@ $(ROUTER) flow/common/write_def.tcl > build/band/write_def.log 2>&1
+	$(call band-stage-report,cts,$(BAND_RESULTS)/4_cts.odb,placement)
+
+band-route: build/band/band_route.def
+
+build/band/band_route.def: build/band/band_cts.def flow/band/route.mk flow/band/route_inputs.tcl flow/common/repair_modes.tcl
+	rm -f $(BAND_RESULTS)/5_* $(BAND_LOGS)/5_*
+	$(BAND_BACKEND) do-5_1_grt
+	$(BAND_BACKEND) do-5_2_route
+	DATABASE=$(BAND_RESULTS)/5_2_route.odb DEF_FILE=$@ $(ROUTER) flow/common/write_def.tcl > build/band/write_def.log 2>&1
+	$(call band-stage-report,route,$(BAND_RESULTS)/5_2_route.odb,extracted)
+	{ grep -A8 'GRT-0096' $(BAND_LOGS)/5_1_grt.log | grep '^Total' | tail -1 | sed 's/^/global route overflow H V total: /'; \
+		grep 'Number of violations' $(BAND_LOGS)/5_2_route.log | tail -1 | sed 's/.*=/router violations:/'; \
+		grep 'ANT-000[12]' $(BAND_LOGS)/5_2_route.log | tail -2 | sed 's/.*Found/antennas:/'; } | tee -a $(BAND_STAGES)/route.txt
+	grep -qx 'router violations: 0\.' $(BAND_STAGES)/route.txt || { echo "band-route: the router left violations"; exit 1; }
+
+band-finish: build/band/band_final.def
+
+build/band/band_final.def: build/band/band_route.def flow/band/finish.mk
+	rm -f $(BAND_RESULTS)/5_3_* $(BAND_RESULTS)/5_route.* $(BAND_RESULTS)/6_*
+	$(BAND_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(BAND_BACKEND) do-gds
+	DATABASE=$(BAND_RESULTS)/6_final.odb DEF_FILE=$@ $(ROUTER) flow/common/write_def.tcl > build/band/write_def.log 2>&1
+	$(call band-stage-report,final,$(BAND_RESULTS)/6_final.odb,extracted)
+
+# timing views, each corner in a session of its own
+# the views are written from constraints without the driving cells, which
+# name the slow library and would count into every arc of the fast view
+band-views: $(BAND_VIEW_DIR)/band.lef
+
+$(BAND_VIEW_DIR)/band.lef: build/band/band_final.def
+	rm -rf $(BAND_VIEW_DIR) && mkdir -p $(BAND_VIEW_DIR)
+	grep -v '^set_driving_cell' $(BAND_RESULTS)/6_final.sdc > $(BAND_RESULTS)/6_views.sdc
+	cp $(BAND_RESULTS)/6_final.odb $(BAND_RESULTS)/6_views.odb
+	cp $(BAND_RESULTS)/6_final.spef $(BAND_RESULTS)/6_views.spef
+	for corner in fast typ slow; do \
+		$(BAND_BACKEND) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract > $(BAND_VIEW_DIR)/$$corner.log 2>&1 \
+			|| { tail -20 $(BAND_VIEW_DIR)/$$corner.log; exit 1; }; \
+		mv $(BAND_RESULTS)/band_$$corner.lib $(BAND_VIEW_DIR)/; \
+	done
+	cp $(BAND_RESULTS)/band.lef $@
 
 # continuous integration from the rtl
 ci-band:

@@ -111,3 +111,10 @@ load_ff = 10
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# the bench is the top's, which holds the memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

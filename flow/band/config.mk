@@ -29,16 +29,7 @@ export IO_PLACER_H = Metal3
 # a little above the starting utilization, which leaves room for buffers
 export PLACE_DENSITY = 0.66
 
-# clock tree
-# the kit's fanout limit of 8 binds the tree's leaves as well
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
-# the flow repairs both corners in one session, and a small margin covers
-# what sign-off sees one corner at a time
-export HOLD_SLACK_MARGIN = 0.05
-
-# finishing
-# no decap cells, which break the kit's metal1 spacing rule beside the rails
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# clock tree, routing and finishing
+include $(FLOW_DIR)/band/clock.mk
+include $(FLOW_DIR)/band/route.mk
+include $(FLOW_DIR)/band/finish.mk
