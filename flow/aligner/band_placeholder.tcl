@@ -1,6 +1,5 @@
-# Writes a stand-in abstract of the partition (LEF and one Liberty per corner)
-# until the partition flow delivers its own. Usage:
-#   tclsh band_placeholder.tcl OUT_DIR WIDTH HEIGHT
+# stand-in abstract of the partition, a LEF and a Liberty view per corner, for
+# the top's floorplan until the partition flow writes its own
 
 lassign $argv out_dir width height
 if {$out_dir eq "" || $width eq "" || $height eq ""} {
@@ -50,30 +49,19 @@ proc direction {ports name} {
   return input
 }
 
-# pins on Metal2 at a 0.96 um grid, centred on their edge
+# pins on Metal2, on a 0.96 um grid
 set pin_width 0.2
-set pin_depth 0.6
+set pin_depth 0.8
 set grid 0.96
 
-proc pin_row {names count_x0 grid} {
-  set xs {}
-  set x $count_x0
-  foreach name $names {
-    lappend xs [format %.3f $x]
-    set x [expr {$x + $grid}]
-  }
-  return $xs
-}
-
 set south [bits $south_pins]
-set north_left {}
-set north_right {}
 set north_all [bits $north_pins]
 set half [expr {[llength $north_all] / 2}]
 set north_left [lrange $north_all 0 [expr {$half - 1}]]
 set north_right [lrange $north_all $half end]
 
-# north: clk_smp at the middle, the rest spread either side of it at four grid steps
+# clk_smp at the middle of the north edge, every other pin three grid steps
+# from the next
 set middle [expr {round($width / 2.0 / $grid) * $grid}]
 set spread [expr {$grid * 3}]
 set north_x {}
@@ -127,8 +115,8 @@ foreach entry $south_x {
 
 # supply straps on Metal4, as the partition grid leaves them
 set strap_width 2.2
-set strap_pitch 75.6
-foreach {net use offset} {VDD POWER 10.0 VSS GROUND 47.8} {
+set strap_pitch 48.0
+foreach {net use offset} {VDD POWER 12.0 VSS GROUND 36.0} {
   puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER Metal4 ;"
   for {set x $offset} {$x + $strap_width < $width} {set x [expr {$x + $strap_pitch}]} {
     puts $lef [format "        RECT %.3f %.3f %.3f %.3f ;" $x 1.0 [expr {$x + $strap_width}] [expr {$height - 1.0}]]
@@ -138,21 +126,21 @@ foreach {net use offset} {VDD POWER 10.0 VSS GROUND 47.8} {
 
 # the partition owns Metal1 to Metal4 inside its outline
 puts $lef "  OBS"
-foreach layer {Metal1 Metal2 Metal3} {
+foreach layer {Metal1 Metal2 Metal3 Metal4} {
   puts $lef "    LAYER $layer ;"
   puts $lef [format "      RECT 0 %.3f %.3f %.3f ;" 1.0 $width [expr {$height - 1.0}]]
 }
 puts $lef "  END\nEND band\n\nEND LIBRARY"
 close $lef
 
-# liberty, one per corner; the arcs carry the partition's planned clock latency
-proc write_liberty {path corner scale} {
+# liberty views
+proc write_liberty {path corner scale voltage} {
   global all_ports
   set fh [open $path w]
   puts $fh "library (band_$corner) \{"
   puts $fh "  delay_model : table_lookup ;\n  time_unit : \"1ns\" ;\n  voltage_unit : \"1V\" ;"
   puts $fh "  current_unit : \"1uA\" ;\n  capacitive_load_unit (1, pf) ;\n  leakage_power_unit : \"1nW\" ;"
-  puts $fh "  pulling_resistance_unit : \"1kohm\" ;"
+  puts $fh "  pulling_resistance_unit : \"1kohm\" ;\n  nom_voltage : $voltage ;"
   foreach item {input_threshold_pct_rise input_threshold_pct_fall output_threshold_pct_rise output_threshold_pct_fall} {
     puts $fh "  $item : 50 ;"
   }
@@ -172,9 +160,11 @@ proc write_liberty {path corner scale} {
     }
   }
   puts $fh "  cell (band) \{\n    area : 0 ;\n    is_macro_cell : true ;\n    dont_touch : true ;\n    dont_use : true ;"
-  set clock_q [expr {4.1 * $scale}]
-  set setup_smp [expr {-2.5 * $scale}]
-  set setup_b [expr {-0.5 * $scale}]
+  # the partition's own tree of about 1.3 ns on clk_smp and 0.7 ns on clk_b
+  # sits inside these arcs, behind the top's latency to the clock pins
+  set clock_q [expr {(1.3 + 0.6) * $scale}]
+  set setup_smp [expr {(0.3 - 1.3) * $scale}]
+  set setup_b [expr {(0.3 - 0.7) * $scale}]
   foreach port $all_ports {
     lassign $port name width dir domain
     set group pin
@@ -197,6 +187,8 @@ proc write_liberty {path corner scale} {
         puts $fh "      timing () \{\n        related_pin : \"$domain\" ;\n        timing_type : setup_rising ;"
         puts $fh "        rise_constraint (scalar) \{ values (\"$setup\") ; \}"
         puts $fh "        fall_constraint (scalar) \{ values (\"$setup\") ; \}\n      \}"
+        # hold is left at zero, since the stand-in only serves the floorplan
+        # and placed setup timing
         puts $fh "      timing () \{\n        related_pin : \"$domain\" ;\n        timing_type : hold_rising ;"
         puts $fh "        rise_constraint (scalar) \{ values (\"0.0\") ; \}"
         puts $fh "        fall_constraint (scalar) \{ values (\"0.0\") ; \}\n      \}"
@@ -218,5 +210,5 @@ proc write_liberty {path corner scale} {
   close $fh
 }
 
-write_liberty [file join $out_dir band_slow.lib] slow 1.0
-write_liberty [file join $out_dir band_fast.lib] fast 0.5
+write_liberty [file join $out_dir band_slow.lib] slow 1.0 1.08
+write_liberty [file join $out_dir band_fast.lib] fast 0.5 1.32
