@@ -24,6 +24,7 @@
     "rtl/top/aligner_lms.sv",
     "rtl/top/aligner_pkt_rx.sv",
     "rtl/top/aligner_rc_out.sv",
+    "rtl/top/aligner_rc_port.sv",
     "rtl/top/aligner_read_index.sv",
     "rtl/top/aligner_regs.sv",
     "rtl/top/aligner_resp_tx.sv",
@@ -60,8 +61,8 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": 40.0,
-      "target_ns": 40.0
+      "period_ns": null,
+      "target_ns": null
     }
   ],
   "reset": {

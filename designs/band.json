@@ -29,8 +29,8 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": 40.0,
-      "target_ns": 40.0
+      "period_ns": null,
+      "target_ns": null
     }
   ],
   "reset": {
@@ -48,11 +48,6 @@
   "bench": {
     "top": "aligner_tb",
     "files": [
-      "rtl/common/bsa_clock_gate.sv",
-      "rtl/common/bsa_clock_mux.sv",
-      "rtl/common/bsa_sram_256x48.sv",
-      "rtl/common/bsa_sram_256x64.sv",
-      "rtl/common/bsa_sync2.sv",
       "rtl/top/aligner.sv",
       "rtl/top/aligner_adapt.sv",
       "rtl/top/aligner_clocking.sv",
@@ -63,6 +58,7 @@
       "rtl/top/aligner_lms.sv",
       "rtl/top/aligner_pkt_rx.sv",
       "rtl/top/aligner_rc_out.sv",
+      "rtl/top/aligner_rc_port.sv",
       "rtl/top/aligner_read_index.sv",
       "rtl/top/aligner_regs.sv",
       "rtl/top/aligner_resp_tx.sv",

@@ -118,3 +118,27 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# scan and lockup latches come from the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from the clk_b tree to the clk_smp tree"
+
+# capture fifo crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.running"]
+reason = "Gray write pointer and converter-running flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entries"]
+to = ["u_fifo.sample_i", "u_fifo.sample_q"]
+reason = "FIFO words read two to five cycles after they are written, at the common read index derived from the synchronized write pointer"
