@@ -62,7 +62,7 @@
     {
       "port": "clk_scan",
       "period_ns": null,
-      "target_ns": null
+      "target_ns": 40.0
     }
   ],
   "reset": {
@@ -120,7 +120,8 @@
   "model": "model/bsa_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "band"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -30,7 +30,7 @@
     {
       "port": "clk_scan",
       "period_ns": null,
-      "target_ns": null
+      "target_ns": 40.0
     }
   ],
   "reset": {

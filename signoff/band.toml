@@ -137,8 +137,11 @@ scheme = "synchroniser"
 from = ["u_fifo.write_gray", "u_fifo.running"]
 reason = "Gray write pointer and converter-running flag, each through a two-flop synchronizer"
 
+# the read select is the common read index from the top, which the
+# partition cannot trace to its synchronizer; the phases and reset_cv bench
+# runs check that no entry is read while it is written
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["u_fifo.entries"]
 to = ["u_fifo.sample_i", "u_fifo.sample_q"]
-reason = "FIFO words read two to five cycles after they are written, at the common read index derived from the synchronized write pointer"
+reason = "FIFO words read two to five cycles after they are written, at the top's common read index, which is loaded from the synchronized write pointer"
