@@ -1,0 +1,148 @@
+set passed 0
+set failed 0
+
+proc verdict {ok text} {
+  global passed failed
+  if {$ok} {
+    puts "PASS $text"
+    incr passed
+  } else {
+    puts "FAIL $text"
+    incr failed
+  }
+}
+
+# pre-route top
+# the router's top database is turned into a netlist and a SPEF of wires
+# estimated from placement with the platform's RC, for the flat session
+if {$::env(FLAT_STEP) eq "estimate"} {
+  foreach library $::env(LIB_FILES) {
+    read_liberty $library
+  }
+  if {[file extension $::env(LAYOUT)] eq ".def"} {
+    foreach lef $::env(LEF_FILES) {
+      read_lef $lef
+    }
+    read_def $::env(LAYOUT)
+  } else {
+    read_db $::env(LAYOUT)
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement -spef_file $::env(TOP_SPEF)
+  write_verilog $::env(TOP_NETLIST)
+  puts "flat timing done: estimated top written"
+  exit
+}
+
+set corner $::env(CORNER)
+set mode $::env(MODE)
+
+# flat design
+define_corners $corner
+foreach library $::env(LIB_FILES) {
+  read_liberty -corner $corner $library
+}
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(BAND_NETLIST)
+link_design aligner
+read_spef $::env(TOP_SPEF)
+foreach index {0 1 2 3} {
+  read_spef -path u_band$index $::env(BAND_SPEF)
+}
+# a driver without loads, such as the unused tap table bits, carries no
+# wire in any SPEF and is not counted
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+foreach line [split [string trim $annotation] "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $name]} {
+    continue
+  }
+  set object [get_pins -quiet $name]
+  if {![llength $object]} {
+    set object [get_ports -quiet $name]
+  }
+  if {![llength $object]} {
+    error "unparsed annotation report line: $line"
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+    incr unannotated
+  }
+}
+verdict [expr {$unannotated == 0}] "flat $mode $corner parasitics: $unannotated drivers without wires"
+
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+
+# capture fifo crossing
+# the top's constraints leave it to the partition's, which bound the delay
+# from each converter clock into clk_smp and drop its hold check, so the
+# flat session repeats that for every band
+if {$mode eq "func"} {
+  foreach index {0 1 2 3} {
+    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_b$index] -to [get_clocks clk_smp]
+    set_false_path -hold -from [get_clocks clk_b$index] -to [get_clocks clk_smp]
+  }
+}
+
+proc last_number {text what} {
+  set value [lindex [string trim $text] end]
+  if {![string is double -strict $value]} {
+    error "unparsed $what: [string trim $text]"
+  }
+  return $value
+}
+
+set label $::env(FLAT_LABEL)
+puts "flat timing: $mode, $corner, top $label, partitions extracted"
+puts [format "table: %-32s %9s %11s" check wns tns]
+foreach {delay check} {max setup min hold} {
+  # the report runs in a scope of its own, so its arguments are filled in here
+  with_output_to_variable text "report_worst_slack -$delay -digits 3"
+  set worst [last_number $text "worst $check slack"]
+  with_output_to_variable text "report_tns -$delay -digits 3"
+  set total [last_number $text "$check tns"]
+  puts [format "table: %-32s %9.3f %11.3f" "$check" $worst $total]
+  verdict [expr {$worst >= 0}] [format "flat %s %s %s wns %.3f ns tns %.3f ns%s" $mode $corner $check $worst $total \
+    [expr {$label eq "extracted" ? "" : " ($label)"}]]
+}
+
+# worst paths across the partition boundary
+set inputs {}
+set outputs {}
+foreach index {0 1 2 3} {
+  foreach pin [get_pins u_band$index/*] {
+    # is_clock is not asked of a hierarchical pin, where the timer crashes
+    if {[get_property $pin name] in {clk_smp clk_b}} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+}
+if {![llength $inputs] || ![llength $outputs]} {
+  error "no partition pins found"
+}
+set paths $::env(FLAT_PATHS)
+file delete $paths
+foreach {direction pins} [list "into the partitions" $inputs "out of the partitions" $outputs] {
+  foreach {delay check} {max setup min hold} {
+    set found [find_timing_paths -through $pins -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $found]} {
+      error "no $check path $direction"
+    }
+    set worst [lmap path $found {
+      list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+    }]
+    foreach entry [lrange [lsort -real -index 0 $worst] 0 4] {
+      puts [format "table: %-5s %-22s %8.3f  %s -> %s" $check $direction {*}$entry]
+    }
+    report_checks -through $pins -path_delay $delay -group_path_count 3 -format full_clock_expanded -digits 3 >> $paths
+  }
+}
+puts "flat timing done: $passed passed, $failed failed"

@@ -1,0 +1,218 @@
+set level $::env(TRUNK_LEVEL)
+set corner $::env(CORNER)
+set passed 0
+set failed 0
+
+proc verdict {ok text} {
+  global passed failed
+  if {$ok} {
+    puts "PASS $text"
+    incr passed
+  } else {
+    puts "FAIL $text"
+    incr failed
+  }
+}
+
+# late rising arrival of each clock pin
+# a pin that the clock never reaches has no number, and stops the report
+proc arrivals {pins} {
+  set times {}
+  foreach pin $pins {
+    set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+      error "no clock arrival at [get_full_name $pin] ($time)"
+    }
+    lappend times $time
+  }
+  return $times
+}
+
+proc spread {times} {
+  list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+# design and libraries
+define_corners $corner
+foreach library $::env(LIB_FILES) {
+  read_liberty -corner $corner $library
+}
+set layout $::env(LAYOUT)
+if {[file extension $layout] eq ".def"} {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_def $layout
+} else {
+  read_db $layout
+}
+
+# parasitics
+# without a SPEF the wires are estimated from placement with the platform's
+# RC, and every figure says so
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set parasitics "extracted ($::env(SPEF))"
+  # a driver without loads, such as the unused tap table bits, carries no
+  # wire in any SPEF and is not counted
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set unannotated 0
+  foreach line [split [string trim $annotation] "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $name]} {
+      continue
+    }
+    set object [get_pins -quiet $name]
+    if {![llength $object]} {
+      set object [get_ports -quiet $name]
+    }
+    if {![llength $object]} {
+      error "unparsed annotation report line: $line"
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+      incr unannotated
+    }
+  }
+  verdict [expr {$unannotated == 0}] "$level $corner parasitics: $unannotated drivers without extracted wires"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+set label [expr {[string match estimated* $parasitics] ? " (pre-route estimate)" : ""}]
+
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+
+# clock pins by region
+set gates [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+proc registers {clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master eq "sg13g2_slgcp_1" || $master eq "band" || [string match RM_IHPSG13_* $master]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+set rows {}
+proc row {region pins} {
+  global rows
+  set times [arrivals $pins]
+  if {![llength $times]} {
+    error "no clock pins in region '$region'"
+  }
+  lassign [spread $times] first last
+  lappend rows [list $region [llength $times] $first $last [expr {$last - $first}]]
+  list $first $last
+}
+
+if {$level eq "band"} {
+  set pins [registers clk_smp]
+  lassign [row "partition registers from clk_smp" $pins] first last
+  verdict [expr {$last - $first <= 0.5}] [format "band partition registers skew %.3f ns <= 0.5%s" [expr {$last - $first}] $label]
+  set smp [list $first $last [llength $pins]]
+
+  set pins [registers clk_b]
+  lassign [row "clk_b capture registers from clk_b" $pins] first last
+  verdict [expr {$last - $first <= 0.5}] [format "band clk_b capture registers skew %.3f ns <= 0.5%s" [expr {$last - $first}] $label]
+  set converter [list $first $last [llength $pins]]
+
+  # figures for the top, which adds them to its own pin arrivals
+  if {[info exists ::env(TRUNK_FIGURES)]} {
+    set out [open $::env(TRUNK_FIGURES) w]
+    puts $out "clk_smp $smp"
+    puts $out "clk_b $converter"
+    puts $out "parasitics $parasitics"
+    close $out
+  }
+} else {
+  # partition figures from its own report
+  set in [open $::env(TRUNK_FIGURES)]
+  while {[gets $in line] >= 0} {
+    set partition([lindex $line 0]) [lrange $line 1 end]
+  }
+  close $in
+  foreach key {clk_smp clk_b parasitics} {
+    if {![info exists partition($key)]} {
+      error "partition figures lack '$key'"
+    }
+  }
+  set band_label [expr {[string match estimated* [join $partition(parasitics)]] ? " (pre-route estimate)" : $label}]
+
+  # recombiner port registers, as the constraints find them
+  set outputs [get_ports {rc_data* rc_valid rc_side*}]
+  set inputs [get_ports {rc_pkt*}]
+  set recombiner_cells [concat \
+    [get_fanin -to $outputs -startpoints_only -only_cells] \
+    [get_fanout -from $inputs -endpoints_only -only_cells]]
+  set recombiner {}
+  foreach cell $recombiner_cells {
+    set name [get_full_name $cell]
+    foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+      lappend recombiner $pin
+      set port_register($name) 1
+    }
+  }
+  lassign [row "recombiner port registers" $recombiner] first last
+  verdict [expr {$last <= 1.2}] [format "recombiner port registers insertion %.3f ns <= 1.2%s" $last $label]
+  verdict [expr {$last - $first <= 0.5}] [format "recombiner port registers skew %.3f ns <= 0.5%s" [expr {$last - $first}] $label]
+
+  # top registers and memories
+  set top {}
+  foreach pin [registers clk_smp] {
+    if {![info exists port_register([get_full_name [get_cells -of_objects $pin]])]} {
+      lappend top $pin
+    }
+  }
+  # the BIST clock pin is tied off and carries no clock
+  set memories [get_pins -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name == A_CLK"]
+  row "top registers" $top
+  row "SRAM clock pins" $memories
+  lassign [row "top registers and SRAM clock pins" [concat $top $memories]] first last
+  verdict [expr {$last <= 3.0}] [format "top registers and SRAM clock pins insertion %.3f ns <= 3.0%s" $last $label]
+  verdict [expr {$last - $first <= 0.5}] [format "top registers and SRAM clock pins skew %.3f ns <= 0.5%s" [expr {$last - $first}] $label]
+
+  # partitions
+  # the partition's figures count from its port through the driving cell of
+  # its own constraints, so each sum is pessimistic by that cell's delay
+  set pins {}
+  foreach index {0 1 2 3} {
+    lassign [row "u_band$index clk_smp pin" [get_pins u_band$index/clk_smp]] at
+    lappend pins $at
+    lassign $partition(clk_smp) first last count
+    set low [expr {$at + $first}]
+    set high [expr {$at + $last}]
+    lappend rows [list "u_band$index registers" $count $low $high [expr {$high - $low}]]
+    verdict [expr {$high <= 4.6}] [format "u_band%d registers insertion %.3f ns <= 4.6%s" $index $high $band_label]
+    verdict [expr {$high - $low <= 0.5}] [format "u_band%d registers skew %.3f ns <= 0.5%s" $index [expr {$high - $low}] $band_label]
+
+    lassign [row "u_band$index clk_b pin from clk_b$index" [get_pins u_band$index/clk_b]] at
+    lassign $partition(clk_b) first last count
+    set low [expr {$at + $first}]
+    set high [expr {$at + $last}]
+    lappend rows [list "u_band$index clk_b registers" $count $low $high [expr {$high - $low}]]
+    verdict [expr {$high <= 1.0}] [format "u_band%d clk_b%d capture registers insertion %.3f ns <= 1.0%s" $index $index $high $band_label]
+    verdict [expr {$high - $low <= 0.5}] [format "u_band%d clk_b%d capture registers skew %.3f ns <= 0.5%s" $index $index [expr {$high - $low}] $band_label]
+  }
+  lassign [spread $pins] first last
+  verdict [expr {$last - $first <= 0.3}] [format "partition clk_smp pins spread %.3f ns <= 0.3%s" [expr {$last - $first}] $label]
+}
+
+# table
+puts "trunk report: $level, $corner, func, propagated clocks, late arrivals, parasitics $parasitics"
+puts [format "table: %-40s %6s %8s %8s %8s" region pins first last skew]
+foreach entry $rows {
+  puts [format "table: %-40s %6d %8.3f %8.3f %8.3f" {*}$entry]
+}
+foreach gate $gates {
+  set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  puts [format "table: %-40s %6s %8.3f" "gate [get_full_name $gate]" 1 [lindex [arrivals $pin] 0]]
+}
+puts "trunk report done: $passed passed, $failed failed"
