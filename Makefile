@@ -189,3 +189,6 @@ band-clean:
 
 # aligner targets are filled in by the top's own include
 -include flow/aligner/aligner.mk
+
+# continuous integration
+include flow/ci.mk

@@ -493,6 +493,33 @@ TopMetal1 and TopMetal2, with Metal5 straps crossing the SRAM and partition
 supply pins, and routes signals up to Metal5. The static IR-drop limit of 3 %
 is shared as 1.5 % to the top and 1.5 % to each partition.
 
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The partition synthesizes to 12,826 cells and 163,641 um2 (run record
+``runs/band-first-placement.rst``). Counting every flop as its scan version
+and one tie cell per tied pin gives 187,752 um2, which at 58 % needs a core
+of about 323,700 um2. On the site and track grid that is a core of
+450.24 x 721.98 um with margins of 4.8 um at the sides and 7.56 um at top
+and bottom, so the die is 459.84 x 737.10 um (1.60:1).
+
+The top row holds four partitions with three gaps of 29.76 um, 1928.64 um
+in all. Each seam column is one memory wide (596.48 um). Three columns with
+two inner channels of 150.4 um and two outer channels of about 100 um need
+about 2290 um, which is wider than the partition row, so the die
+(2324.64 x 2222.64 um) is widened by about 181 um on each side of the row.
+Each column holds stream a of its seam in the lower pair and stream b in the
+upper pair, bank 0 in the lower, mirrored macro of a pair. A column stands
+90 um above the partitions, and the north strip above the columns (about
+660 um) holds the tap table on the north edge and the control logic. Memories
+have a 10 um halo and partitions a 5 um halo, and soft blockages keep
+standard cells out of the four vertical channels beside the columns.
+
+The inner channels carry the lanes, the load bus, the control bits and the
+read data, some 400 to 550 wires, on Metal2 and Metal4 at about 2.5 usable
+tracks per um, so 150 um gives about 375 tracks a layer against at most 550
+wires over two layers.
+
 Clocking
 --------
 

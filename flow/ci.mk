@@ -1,0 +1,48 @@
+# continuous integration, run by .ci/run on every landing
+
+CI_OUT = build/signoff/ci
+CI_STEPS = ci-tools ci-function ci-band ci-early ci-floorplan ci-reset ci-scan ci-mutants
+
+.PHONY: ci $(CI_STEPS)
+
+# every step runs, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "ci: $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-tools:
+	tools/check_tools.sh
+
+# lock, design description and the bench on both levels
+ci-function:
+	signoff run signoff/aligner.toml --only lock,design,bench --out $(CI_OUT)/aligner-function -j 4
+	signoff run signoff/band.toml --only lock,design,bench --out $(CI_OUT)/band-function -j 4
+
+# constraints of each level before routing
+ci-early: build/band/band_place.def aligner-synth
+	signoff run signoff/band.toml --early build/band/band_place.def --out $(CI_OUT)/band-early -j 4
+	signoff run signoff/aligner.toml --early $(ALIGNER_SYNTH)/aligner.v -D band_views=$(BAND_VIEWS) \
+		--out $(CI_OUT)/aligner-early -j 4
+
+# outlines, pins, macros, channels, layers and chains of both placed levels
+ci-floorplan: build/band/band_place.def build/aligner/aligner_place.def
+	flow/checks/run_floorplan_check.sh band build/band/band_place.def flow/band/config.mk
+	BAND_LEF=$(BAND_LEF) flow/checks/run_floorplan_check.sh aligner build/aligner/aligner_place.def flow/aligner/config.mk
+
+ci-reset:
+	tools/reset_check.sh
+
+ci-scan: build/band/band_place.def
+	tools/scan_shift.sh band build/band/band_place.v
+
+ci-mutants:
+	signoff run signoff/aligner.toml --only coverage,mutants --out $(CI_OUT)/aligner-mutants -j 8
