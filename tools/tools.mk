@@ -14,6 +14,9 @@ SYNTHESIZE = $(SYNTHESIS_EXE) tools/synth.tcl
 # layout scripts of the project's own
 ROUTER = $(ROUTER_EXE) -exit -no_init
 
+# the router's tree builder spends skew on setup unless it is bounded
+export CTS_SKEW_ARGS := -max_skew 0.2
+
 # equivalence of a layout's netlist with the rtl
 # arguments: top, netlist, synthesis folder, work folder, rtl files
 PROVE_EQUIVALENCE = tools/eqcheck/prove.sh
