@@ -25,6 +25,7 @@ help:
 	@echo "partition: band-synth band-floorplan band-place band-checks band-timing band-picture band-equivalence"
 	@echo "           band-cts band-route band-finish band-views"
 	@echo "top:       aligner-synth aligner-floorplan aligner-place aligner-timing aligner-picture"
+	@echo "           aligner-cts aligner-grt aligner-route aligner-finish aligner-channels"
 	@echo "ci:        ci-band"
 
 # partition band

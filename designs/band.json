@@ -26,11 +26,6 @@
       "port": "clk_b",
       "period_ns": 7.518,
       "target_ns": 7.518
-    },
-    {
-      "port": "clk_scan",
-      "period_ns": null,
-      "target_ns": 40.0
     }
   ],
   "reset": {
@@ -80,7 +75,10 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/bsa_model_pkg.sv",
-  "macros": [],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/band/config.mk",

@@ -5,7 +5,10 @@ ALIGNER_WORK = $(CURDIR)/build/aligner
 ALIGNER_RESULTS = $(ALIGNER_WORK)/results/ihp-sg13g2/aligner/base
 ALIGNER_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 ALIGNER_SDC ?= $(CURDIR)/flow/constraints/aligner_func.sdc
-ALIGNER_SCRIPTS = $(wildcard flow/common/*.tcl flow/aligner/*.tcl) flow/aligner/config.mk
+# scripts of the floorplan and placement; the later stages name their own
+ALIGNER_SCRIPTS = flow/aligner/config.mk $(addprefix flow/aligner/,die_area.tcl geometry.tcl pins.tcl \
+	macro_placement.tcl rows.tcl pdn.tcl scan_swap.tcl scan_chains.tcl) \
+	$(addprefix flow/common/,tracks.tcl fastroute.tcl scan_cells.tcl scan_swap.tcl scan_stitch.tcl write_def.tcl)
 ALIGNER_SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 ALIGNER_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -13,7 +16,7 @@ ALIGNER_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # the partition flow's own views replace the stand-in once they exist, given
 # as BAND_VIEWS=FOLDER (band.lef, band_slow.lib, band_fast.lib) or one by one
 BAND_PLACEHOLDER = $(ALIGNER_WORK)/band_placeholder
-BAND_VIEWS ?= $(BAND_PLACEHOLDER)
+BAND_VIEWS ?= $(if $(wildcard build/band/views/band.lef),build/band/views,$(BAND_PLACEHOLDER))
 BAND_LEF ?= $(abspath $(BAND_VIEWS))/band.lef
 BAND_SLOW_LIB ?= $(abspath $(BAND_VIEWS))/band_slow.lib
 BAND_FAST_LIB ?= $(abspath $(BAND_VIEWS))/band_fast.lib
@@ -27,7 +30,7 @@ ALIGNER_DEF = DATABASE=$(ALIGNER_RESULTS)/$(1).odb DEF_FILE=build/aligner/aligne
 	$(ROUTER) flow/common/write_def.tcl > build/aligner/write_def.log 2>&1
 
 .PHONY: aligner-abstract aligner-synth aligner-floorplan aligner-place aligner-timing \
-	aligner-route aligner-channels aligner-picture aligner-clean
+	aligner-cts aligner-grt aligner-route aligner-finish aligner-channels aligner-picture aligner-clean
 
 aligner-abstract: $(BAND_LEF)
 
@@ -70,15 +73,78 @@ build/aligner/aligner_placed_timing.rpt: build/aligner/aligner_place.def flow/al
 		RUN_LOG_NAME_STEM=3_placed_timing TIMING_REPORT=$(CURDIR)/$@
 	grep -A6 '^slow corner' $@
 
-# global route behind a stock tree, which only gives the route its clock nets
-aligner-route: build/aligner/aligner_global_route.def
+# clock tree, routing and finishing
+# each stage starts from the database that the stage before it saved, with
+# a thread count of its own, so that its results repeat
+ALIGNER_BACKEND = $(ALIGNER_FLOW) NUM_CORES=8
+ALIGNER_LOGS = $(ALIGNER_WORK)/logs/ihp-sg13g2/aligner/base
+ALIGNER_STAGES = build/aligner/stages
+ALIGNER_MODES = func shift
+ALIGNER_CORNERS = slow fast
+ALIGNER_LIBS_slow = $(SLOW_LIB) $(foreach sram,$(ALIGNER_SRAMS),$(ALIGNER_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(BAND_SLOW_LIB)
+ALIGNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach sram,$(ALIGNER_SRAMS),$(ALIGNER_SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(BAND_FAST_LIB)
+BAND_GDS ?= $(CURDIR)/build/band/results/ihp-sg13g2/band/base/6_final.gds
+BAND_CLOCKS ?= build/band/stages/final.txt
+export BAND_GDS
 
-build/aligner/aligner_global_route.def: build/aligner/aligner_place.def
-	rm -f $(ALIGNER_RESULTS)/4_* $(ALIGNER_RESULTS)/5_*
-	$(ALIGNER_FLOW) cts
+# slack, clock arrivals by region and area of a stage in each mode and corner
+# arguments: stage, database, parasitics (placement or extracted)
+define aligner-stage-report
+	rm -f $(ALIGNER_STAGES)/$(1)_* && mkdir -p $(ALIGNER_STAGES)
+	$(foreach mode,$(ALIGNER_MODES),$(foreach corner,$(ALIGNER_CORNERS),\
+		STAGE=$(1) DATABASE=$(2) PARASITICS=$(3) MODE=$(mode) CORNER=$(corner) \
+			SDC_FILE=flow/constraints/aligner_$(mode).sdc LIB_FILES="$(ALIGNER_LIBS_$(corner))" \
+			REPORT_DIR=$(ALIGNER_STAGES) PLATFORM_DIR=$(PLATFORM_DIR) BAND_CLOCKS=$(BAND_CLOCKS) \
+			timeout 1200 $(ROUTER) flow/aligner/stage_report.tcl > $(ALIGNER_STAGES)/$(1)_$(mode)_$(corner).log 2>&1 \
+			|| { tail -20 $(ALIGNER_STAGES)/$(1)_$(mode)_$(corner).log; exit 1; };))
+	grep -h '^report:' $(ALIGNER_STAGES)/$(1)_*.log | sed 's/^report: //' | tee $(ALIGNER_STAGES)/$(1).txt
+endef
+
+aligner-cts: build/aligner/aligner_cts.def
+
+build/aligner/aligner_cts.def: build/aligner/aligner_place.def flow/aligner/backend.mk \
+		flow/aligner/clock_trunk.tcl flow/aligner/clock_balance.tcl flow/aligner/post_cts.tcl \
+		flow/aligner/stage_report.tcl flow/aligner/clock_regions.tcl flow/common/repair_modes.tcl \
+		flow/common/stage_report.tcl flow/constraints/aligner_func.sdc flow/constraints/aligner_shift.sdc
+	rm -f $(ALIGNER_RESULTS)/4_* $(ALIGNER_LOGS)/4_* $(ALIGNER_RESULTS)/5_* $(ALIGNER_RESULTS)/6_*
+	$(ALIGNER_BACKEND) do-cts
 	$(call ALIGNER_DEF,4_cts,cts)
-	$(ALIGNER_FLOW) grt
+	grep -h '^clock \(trunk\|balance\)' $(ALIGNER_LOGS)/4_1_cts.log
+	$(call aligner-stage-report,cts,$(ALIGNER_RESULTS)/4_cts.odb,placement)
+
+# global route, whose channels the overflow report reads
+aligner-grt: build/aligner/aligner_global_route.def
+
+build/aligner/aligner_global_route.def: build/aligner/aligner_cts.def flow/aligner/route_diodes.tcl flow/common/fastroute.tcl
+	rm -f $(ALIGNER_RESULTS)/5_* $(ALIGNER_LOGS)/5_* $(ALIGNER_RESULTS)/6_*
+	$(ALIGNER_BACKEND) do-5_1_grt
 	$(call ALIGNER_DEF,5_1_grt,global_route)
+	$(call aligner-stage-report,grt,$(ALIGNER_RESULTS)/5_1_grt.odb,placement)
+	{ grep 'partition diodes' $(ALIGNER_LOGS)/5_1_grt.log; \
+		grep -A12 'GRT-0096' $(ALIGNER_LOGS)/5_1_grt.log | grep '^Total' | tail -1 | sed 's/^/global route overflow H V total: /'; } \
+		| tee -a $(ALIGNER_STAGES)/grt.txt
+
+aligner-route: build/aligner/aligner_route.def
+
+build/aligner/aligner_route.def: build/aligner/aligner_global_route.def
+	rm -f $(ALIGNER_RESULTS)/5_2_* $(ALIGNER_LOGS)/5_2_* $(ALIGNER_RESULTS)/6_*
+	$(ALIGNER_BACKEND) do-5_2_route
+	$(call ALIGNER_DEF,5_2_route,route)
+	$(call aligner-stage-report,route,$(ALIGNER_RESULTS)/5_2_route.odb,extracted)
+	{ grep -A12 'GRT-0096' $(ALIGNER_LOGS)/5_1_grt.log | grep '^Total' | tail -1 | sed 's/^/global route overflow H V total: /'; \
+		grep 'Number of violations' $(ALIGNER_LOGS)/5_2_route.log | tail -1 | sed 's/.*=/router violations:/'; \
+		grep 'ANT-000[12]' $(ALIGNER_LOGS)/5_2_route.log | tail -2 | sed 's/.*Found/antennas:/'; } | tee -a $(ALIGNER_STAGES)/route.txt
+	grep -qx 'router violations: 0\.' $(ALIGNER_STAGES)/route.txt || { echo "aligner-route: the router left violations"; exit 1; }
+
+aligner-finish: build/aligner/aligner_final.def
+
+build/aligner/aligner_final.def: build/aligner/aligner_route.def
+	rm -f $(ALIGNER_RESULTS)/5_3_* $(ALIGNER_RESULTS)/5_route.* $(ALIGNER_RESULTS)/6_*
+	$(ALIGNER_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(ALIGNER_BACKEND) do-gds
+	$(call ALIGNER_DEF,6_final,final)
+	$(call aligner-stage-report,final,$(ALIGNER_RESULTS)/6_final.odb,extracted)
 
 aligner-channels: build/aligner/aligner_channels.rpt
 

@@ -30,7 +30,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/aligner/die_area.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/aligner/pins.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/aligner/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/aligner/macro_placement.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/aligner/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/aligner/pdn.tcl
@@ -59,17 +59,5 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
-# clock tree
-# the kit's fanout limit of 8 binds the tree's leaves as well
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
-
-# global route
-# this route measures the channels, so its repair waits for the designed tree
-export SKIP_INCREMENTAL_REPAIR = 1
-
-# finishing
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# clock tree, routing and finishing
+include $(FLOW_DIR)/aligner/backend.mk

@@ -85,10 +85,12 @@ set_output_delay -clock clk_smp {*}$at_pin -max 4.9 $recombiner_outputs
 set_output_delay -clock clk_smp {*}$at_pin -min 0.0 $recombiner_outputs
 
 # chain ports on clk_smp
-# they carry data only in shift, and take the recombiner port's window,
-# counted from the mean arrival at the registers
+# scan_en holds every flop on its functional input, so these pins carry
+# nothing in func and the tester keeps them still. They leave 1.0 ns of the
+# period to the outside, counted from the mean register arrival, and the
+# rest to the 2 mm between the west edge and the partition chains.
 set outside [at_mean_arrival clk_smp]
-set_input_delay {*}$outside -max 4.9 [get_ports scan_in*]
-set_input_delay {*}$outside -min 1.5 [get_ports scan_in*]
-set_output_delay {*}$outside -max 4.9 [get_ports scan_out*]
+set_input_delay {*}$outside -max 1.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 1.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -37,14 +37,16 @@ set_output_delay -clock clk_scan -min 0.0 [get_ports scan_out*]
 
 # functional ports on clk_scan
 # they carry nothing during the shift and take the scan ports' window,
-# counted from the mean arrival at the registers
+# counted from the mean arrival at the registers. The recombiner registers
+# run on a short tree of their own, about 1.5 ns ahead of that mean, so
+# their outputs are held for 2.0 ns less.
 set outside [at_mean_arrival clk_scan]
 set functional_inputs [get_ports {cv*_rst_n cv*_i* cv*_q* rc_pkt*}]
 set functional_outputs [get_ports {rc_data* rc_valid rc_side*}]
 set_input_delay {*}$outside -max 16.0 $functional_inputs
 set_input_delay {*}$outside -min 2.0 $functional_inputs
 set_output_delay {*}$outside -max 16.0 $functional_outputs
-set_output_delay {*}$outside -min 0.0 $functional_outputs
+set_output_delay {*}$outside -min 2.0 $functional_outputs
 
 # reset
 # rst_n is asynchronous at the pin and only the reset synchronizer samples

@@ -1,0 +1,103 @@
+proc group_mean {pins} {
+  set times {}
+  foreach pin [get_pins $pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro] && ![string match u_band* [get_full_name $pin]]} {
+      continue
+    }
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+      lappend times $time
+    }
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc delay_ahead {tap cell} {
+  set inst [[ord::get_db_block] findInst $tap]
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set point [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $tap/A] -location $point \
+    -buffer_name ${tap}_delay -net_name ${tap}_delay]
+  lappend ::trunk_cells $buffer
+  lappend ::trunk_fixed_nets [[[$buffer findITerm X] getNet] getName]
+  return [$buffer getName]
+}
+
+# fanout of the tree
+# the tree step bounds its leaves only, and may hang twenty leaves on one
+# root, so a net over the kit's fanout limit gets a level of buffers, each
+# over a slice of its loads taken west to east
+set limit 8
+foreach net [[ord::get_db_block] getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clk* [[$driver getInst] getName]]} {
+    continue
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $loads] <= $limit} {
+    continue
+  }
+  set slices [expr {int(ceil([llength $loads] / double($limit)))}]
+  set size [expr {int(ceil([llength $loads] / double($slices)))}]
+  set loads [lsort -real -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set slice [lrange $loads $first [expr {$first + $size - 1}]]
+    insert_buffer -buffer_cell $::trunk_cell -load_pins [get_pins [lmap load $slice {lindex $load 2}]] \
+      -location [centre [lmap load $slice {lrange $load 0 1}]] \
+      -buffer_name [$net getName]_slice -net_name [$net getName]_slice
+  }
+  puts "clock balance: [$net getName] drove [llength $loads] pins, now $slices buffers"
+}
+
+# delays ahead of the taps
+# each tree below a tap or gate is built on its own, so the taps are evened
+# out here with buffers ahead of them, until the registers of every group
+# meet at one mean arrival and the partition pins at theirs. Arrivals are
+# the late ones at the slow corner, as the clock targets are given.
+set delay_cell [plan_env ALIGNER_DELAY_BUFFER sg13g2_buf_2]
+estimate_parasitics -placement
+set top_groups {}
+foreach group {north middle seam history correlator} {
+  if {[dict exists $::trunk_taps $group]} {
+    lappend top_groups $group
+  }
+}
+set latest 0.0
+foreach group $top_groups {
+  set latest [expr {max($latest, [group_mean [dict get $::trunk_sinks $group]])}]
+}
+set targets [dict create partitions [plan_env ALIGNER_PARTITION_PIN_ARRIVAL 2.2]]
+foreach group $top_groups {
+  dict set targets $group [expr {max($latest, [plan_env ALIGNER_TOP_ARRIVAL 2.2])}]
+}
+dict for {group target} $targets {
+  set head [dict get $::trunk_taps $group]
+  set pins [dict get $::trunk_sinks $group]
+  set before [group_mean $pins]
+  set mean $before
+  set added 0
+  set step 0.0
+  while {$added < 40} {
+    if {$mean + $step / 2.0 >= $target} {
+      break
+    }
+    set head [delay_ahead $head $delay_cell]
+    incr added
+    set now [group_mean $pins]
+    set step [expr {$now - $mean}]
+    set mean $now
+  }
+  puts [format "clock balance: %-11s %2d buffers, mean arrival %.3f to %.3f ns (aim %.3f)" $group $added $before $mean $target]
+}
+
+set_dont_touch [get_cells [lmap inst $::trunk_cells {$inst getName}]]
+set_dont_touch [get_nets $::trunk_fixed_nets]
