@@ -2,6 +2,9 @@ include = "signoff/aligner.limits.toml"
 design = "designs/aligner.json"
 patience = 4
 
+[vars]
+band_views = "build/band/views"
+
 [files]
 synth = "build/aligner/results/ihp-sg13g2/aligner/base/1_2_yosys.v"
 def = "build/aligner/results/ihp-sg13g2/aligner/base/6_final.def"
@@ -24,9 +27,9 @@ sdc = ["flow/constraints/aligner_shift.sdc"]
 # the partition, hardened by its own flow
 [[macro]]
 name = "band"
-lef = "build/band/views/band.lef"
+lef = "$band_views/band.lef"
 gds = "build/band/results/ihp-sg13g2/band/base/6_final.gds"
-lib = { slow = "build/band/views/band_slow.lib", typical = "build/band/views/band_typ.lib", fast = "build/band/views/band_fast.lib" }
+lib = { slow = "$band_views/band_slow.lib", typical = "$band_views/band_typ.lib", fast = "$band_views/band_fast.lib" }
 
 # chain ports in func, quiet while scan_en is low
 [[timing.port]]
@@ -68,3 +71,21 @@ load_ff = 10
 [[timing.offset]]
 name = ["u_rc_out.*", "u_rc_port.*"]
 reason = "the recombiner port is timed at its pins within 4.9 ns of the edge, so its registers are clocked at about 0.7 ns on a local tree at the clk_smp entry, while the rest of the top and the partitions are clocked near 2 ns and 3 ns"
+
+# scan and lockup latches come from the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from one clock tree to another"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the block reset is asynchronous at the pin and passes a two-flop synchronizer"

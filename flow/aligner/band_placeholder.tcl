@@ -212,3 +212,4 @@ proc write_liberty {path corner scale voltage} {
 
 write_liberty [file join $out_dir band_slow.lib] slow 1.0 1.08
 write_liberty [file join $out_dir band_fast.lib] fast 0.5 1.32
+write_liberty [file join $out_dir band_typ.lib] typ 0.7 1.20
