@@ -193,3 +193,4 @@ band-clean:
 
 # continuous integration
 include flow/ci.mk
+include flow/signoff.mk
