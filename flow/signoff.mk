@@ -27,7 +27,10 @@ signoff-own: signoff-aligner
 	flow/checks/run_floorplan_check.sh band build/band/band_place.def flow/band/config.mk
 	BAND_LEF=build/band/views/band.lef flow/checks/run_floorplan_check.sh aligner \
 		build/aligner/aligner_place.def flow/aligner/config.mk
-	flow/checks/run_trunk_report.sh aligner $(ALIGNER_FINAL)/6_final.def $(BAND_FINAL)/6_final.def \
+	mkdir -p $(MEASURES)/band
+	cp build/signoff/band/layout/final.odb $(MEASURES)/band/final.odb
+	cp $(BAND_FINAL)/6_final.spef $(MEASURES)/band/final.spef
+	flow/checks/run_trunk_report.sh aligner $(ALIGNER_FINAL)/6_final.def $(MEASURES)/band/final.odb \
 		| tee $(MEASURES)/trunk_report.txt
 	flow/checks/run_gate_enables.sh aligner $(ALIGNER_FINAL)/6_final.def
 	flow/checks/run_sram_hold.sh $(ALIGNER_FINAL)/6_final.def
