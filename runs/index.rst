@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is in ns at the slow
+corner (setup) and at the worse of the two corners (hold), in func mode
+unless stated. Overflow is global-route overflow in tracks and DRC the
+router's or the deck's violation count. The record of each run is beside
+this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - band first placement
+     - ``974b8e2``
+     - placement
+     - +0.917
+     - 0
+     - +0.399 (ideal clocks)
+     -
+     -
+     - 186,914 um2 cells
+     - ``band-first-placement.rst``
+   * - band routing and views
+     - ``6587ec8``
+     - GDS, LEF, Liberty
+     - +0.711
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 192,423 um2 cells, 59.2 %
+     - ``band-route.rst``
+   * - band first whole sign-off
+     - ``b09c7e6``
+     - sign-off
+     - +0.682
+     - 0
+     - +0.126
+     - 0
+     - 0 (KLayout deck)
+     - 192,420 um2 cells
+     - ``band-signoff-1.rst``
+   * - aligner first floorplan
+     - ``79630f7``
+     - global route
+     - -1.513 (ports)
+     - -96.3
+     - -0.858 (ideal clocks)
+     - 7,000 to 14,000, then 0
+     -
+     - 5.00 mm2 core
+     - ``aligner-first-placement.rst``
+   * - aligner designed trunk and routing
+     - ``328bbbe``
+     - GDS
+     - +0.392
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 363,800 um2 cells, 53 %
+     - ``aligner/first-route.rst``
+   * - aligner coverage and mutants
+     - ``0f9f62e``
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants-1.rst``
