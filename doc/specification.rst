@@ -436,7 +436,9 @@ A release in step with the other bands (on a sample whose index is equal
 modulo 8) gives the same lag as before, so the band resumes aligned. A
 release k samples out of step moves the band's lag by k. If the lag stays
 within 0 to 3 the band resumes k samples away from the others, and otherwise
-its lanes stay at zero, until the next common release.
+its lanes stay at zero, until the next common release. Such a band is not
+aligned, and its latency can reach 13 cycles; the 12-cycle limit holds for
+bands released in step.
 
 When ``ADAPT`` is clear, the history write and the correlator are stopped,
 the LMS makes no update and the delay and gain registers hold their values.
@@ -557,6 +559,14 @@ to 1.38 ns of hold. Paths from top flops into the partitions cross up to about
 2.1 ns of skew in the hold direction (top flops as early as 2.5 ns, partition
 flops as late as 4.6 ns), and paths from the partitions to the recombiner
 registers cross up to about 3.9 ns in the setup direction and stay
-single-cycle. The trunk aims at partition flops near 3.5 ns to shrink both.
+single-cycle. The trunk aims at partition flops near 3.5 ns to shrink both; the built
+trunk puts them at about 3.2 ns, which is within the limit and shrinks both
+skews further.
+
+The recombiner port registers are clocked about 1.2 ns ahead of the top's
+other registers on purpose, because the port is timed at its pins. The
+sign-off configuration lists them as registers clocked apart for pin timing,
+so that their offset from the mean arrival of the top's registers is not
+taken as port skew.
 Each ``clk_bN`` enters at the south edge beside its partition, through its
 scan mux, and reaches only that partition's capture FIFO.
