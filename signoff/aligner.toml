@@ -89,3 +89,11 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the block reset is asynchronous at the pin and passes a two-flop synchronizer"
+
+# partition chains start on the clk_b flops of each partition
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_band*.scan_in"]
+modes = ["func"]
+reason = "chain inputs carry data only in shift, where clk_scan drives both trees; in func scan_en holds every scan flop on its functional input"
