@@ -112,7 +112,8 @@
       "+test=reads",
       "+test=taptable",
       "+test=saturate",
-      "+test=lms_limits"
+      "+test=lms_limits",
+      "+test=edges"
     ],
     "timescale": "1ns/1ps"
   },

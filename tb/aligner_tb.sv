@@ -11,6 +11,7 @@ module aligner_tb;
   localparam int SRC_NOISE = 1;
   localparam int SRC_TONE = 2;
   localparam int SRC_TONE_UP = 3;
+  localparam int SRC_EDGES = 4;
 
   typedef struct {
     logic [7:0] bytes [$];
@@ -115,6 +116,7 @@ module aligner_tb;
   int         src_amp = 600;
   int unsigned src_seed [4] = '{11, 23, 37, 41};
   int         src_shift [4] = '{default: 0};
+  longint     edge_offset [4] = '{default: 0};
 
   // reset, window and synchronizer mirrors
   longint cyc = 0;
@@ -138,8 +140,11 @@ module aligner_tb;
   int     ref_band = 0;
   bit     all_low_seen = 1'b1;
   longint last_common = -1;
+  longint step_k = 6;
   int     lone_enabled = 0;
   int     lone_held = 0;
+  int     lone_enabled_band [4] = '{default: 0};
+  int     lone_held_band [4] = '{default: 0};
 
   // index_ok, lane_ok, BAND_EN, ADAPT and FETCH as seen by the mask
   longint idx_fall_early = 0;
@@ -193,6 +198,8 @@ module aligner_tb;
   int        lms_clamped [3] = '{default: 0};
   int        lms_moved [3] = '{default: 0};
   int        edge_saturated [4][2] = '{default: '{default: 0}};
+  int        edge_full_scale [4][2][2] = '{default: '{default: '{default: 0}}};
+  seam_sums_t lms_sums [3];
 
   // packets
   frame_t        frames [$];
@@ -287,26 +294,96 @@ module aligner_tb;
         q = noise(src_seed[b] + 1000, 2 * k + 1, src_amp);
         return cplx(i, q);
       end
-      SRC_TONE: begin
-        // rotated by the lower edge this pattern sums past full scale
-        case (int'((k + longint'(src_shift[b])) % 4))
-          0: return cplx(2047, 2047);
-          1: return cplx(2047, -2048);
-          2: return cplx(-2048, -2048);
-          default: return cplx(-2048, 2047);
-        endcase
-      end
-      SRC_TONE_UP: begin
-        // the same for the upper edge
-        case (int'((k + longint'(src_shift[b])) % 4))
-          0: return cplx(2047, 2047);
-          1: return cplx(-2048, 2047);
-          2: return cplx(-2048, -2048);
-          default: return cplx(2047, -2048);
-        endcase
-      end
+      SRC_TONE: return tone(int'((k + longint'(src_shift[b])) % 4), 1'b0);
+      SRC_TONE_UP: return tone(int'((k + longint'(src_shift[b])) % 4), 1'b1);
+      SRC_EDGES: return edge_source(b, k);
       default: return '0;
     endcase
+  endfunction
+
+  // rotated by its edge this pattern sums past full scale, and it sums to zero on the other edge
+  function automatic cplx12_t tone(int phase, bit upper);
+    case (phase)
+      0: return cplx(2047, 2047);
+      1: return upper ? cplx(-2048, 2047) : cplx(2047, -2048);
+      2: return cplx(-2048, -2048);
+      default: return upper ? cplx(2047, -2048) : cplx(-2048, 2047);
+    endcase
+  endfunction
+
+  // offset of stream b against stream a in the edges run, where -1 makes stream b one sample late
+  function automatic int edge_shift(int s, longint w);
+    if (w == 3)
+      return (s == 1) ? 1 : -1;
+    if (w == 4)
+      return (s == 1) ? -1 : 1;
+    return 0;
+  endfunction
+
+  // in the exact windows, blocks 1, 3 and 5 of every eight saturate seam 0, 1 or 2, and block 7 saturates
+  // the two edges that no seam uses
+  function automatic int tone_seam(longint w, longint m);
+    if (edge_shift(0, w) != 0 || m % 2 == 0)
+      return -1;
+    return int'((m % 8) / 2);
+  endfunction
+
+  // planned edge sample m of stream a of seam s in window w
+  function automatic cplx12_t seam_value(int s, longint w, longint m);
+    longint key;
+    int ts;
+
+    if (edge_shift(s, w) != 0) begin
+      key = 4096 * w + (m + 8) / 4;
+      return cplx(noise(101 + s, 2 * key, 1000), noise(101 + s, 2 * key + 1, 1000));
+    end
+    ts = tone_seam(w, m);
+    if (ts >= 0)
+      return (ts == s) ? cplx(2047, 2047) : cplx(0, 0);
+    if (m % 16 == 0)
+      return (s == (m / 16) % 3) ? cplx(-2047, -2047) : cplx(0, 0);
+    key = 4096 * w + m;
+    return cplx(24 + int'(mix32(32'(3 * key + s)) % 1000), 24 + int'(mix32(32'(3 * key + s) ^ 32'h5bd1e995) % 1000));
+  endfunction
+
+  // a lower edge value A and an upper edge value B are sent as A (-j)^n + B j^n, which sums to 16 A
+  // on the lower edge and 16 B on the upper one
+  function automatic cplx12_t edge_source(int b, longint k);
+    longint  e;
+    longint  w;
+    int      position;
+    longint  m;
+    int      n;
+    int      ts;
+    cplx12_t lower;
+    cplx12_t upper;
+    int      li;
+    int      lq;
+    int      ui;
+    int      uq;
+
+    e = k + edge_offset[b] - 8;
+    if (e < 0)
+      return '0;
+    w = e / WINDOW_CYCLES;
+    position = int'(e % WINDOW_CYCLES);
+    m = position / 16;
+    n = position % 4;
+
+    ts = tone_seam(w, m);
+    if (ts >= 0) begin
+      if (b == ((ts == 3) ? 3 : ts))
+        return tone(n, 1'b1);
+      if (b == ((ts == 3) ? 0 : ts + 1))
+        return tone(n, 1'b0);
+      return '0;
+    end
+
+    lower = (b >= 1) ? seam_value(b - 1, w, m + edge_shift(b - 1, w)) : '0;
+    upper = (b <= 2) ? seam_value(b, w, m) : '0;
+    rotate13(lower, n, 1'b1, li, lq);
+    rotate13(upper, n, 1'b0, ui, uq);
+    return cplx(li + ui, lq + uq);
   endfunction
 
   task automatic converter_edge(int b);
@@ -529,6 +606,7 @@ module aligner_tb;
         r_idx = (prev_ws[ref_band] + 7) % 8;
         r_ok = 1'b1;
         load_at = -1;
+        step_k = release_k[ref_band];
         for (int b = 0; b < 4; b++) begin
           lag = (prev_ws[b] - r_idx + 8) % 8;
           lok_prev[b] = prev_run[b] ? ((lag <= 3) ? YES : NO) : MAYBE;
@@ -600,10 +678,14 @@ module aligner_tb;
         if (load_at < 0)
           $display("note: band %0d released alone in cycle %0d, lag %0d, lanes %s", b, cyc - 4, lag,
                    (lag <= 3) ? "enabled" : "held at zero");
-        if (load_at < 0 && lag <= 3)
+        if (load_at < 0 && lag <= 3) begin
           lone_enabled++;
-        if (load_at < 0 && lag > 3)
+          lone_enabled_band[b]++;
+        end
+        if (load_at < 0 && lag > 3) begin
           lone_held++;
+          lone_held_band[b]++;
+        end
       end
     end
 
@@ -702,6 +784,10 @@ module aligner_tb;
       end
       if ((sum_i + 8) >>> 4 > 2047 || (sum_q + 8) >>> 4 > 2047)
         edge_saturated[b][upper]++;
+      if ((sum_i + 8) >>> 4 > 2047)
+        edge_full_scale[b][upper][0]++;
+      if ((sum_q + 8) >>> 4 > 2047)
+        edge_full_scale[b][upper][1]++;
     end
   endfunction
 
@@ -739,6 +825,7 @@ module aligner_tb;
       end
       band = s + 1;
       sums = correlate(edge_hi[s][bank], edge_lo[band][bank]);
+      lms_sums[s] = sums;
       delay = rm.delay[band];
       gi = rm.gain_i[band];
       gq = rm.gain_q[band];
@@ -974,7 +1061,7 @@ module aligner_tb;
             delivered[b]++;
           // a band released out of step may sit up to three samples further back
           latency = int'((edge_time[slot] - exp_t[b][slot] + longint'(period_ps) - 1) / longint'(period_ps));
-          if ((release_k[b] - release_k[ref_band]) % 8 == 0) begin
+          if ((release_k[b] - step_k) % 8 == 0) begin
             if (latency > lat_max[b])
               lat_max[b] = latency;
             if (latency < lat_min[b])
@@ -982,7 +1069,7 @@ module aligner_tb;
             if (latency > 12)
               fail($sformatf("band %0d latency %0d cycles", b, latency));
           end
-          if (check_align && (release_k[b] - release_k[ref_band]) % 8 == 0) begin
+          if (check_align && (release_k[b] - step_k) % 8 == 0) begin
             if (!first_set) begin
               first_set = 1'b1;
               first_k = exp_k[b][slot];
@@ -1195,6 +1282,14 @@ module aligner_tb;
     longint k;
     k = from;
     while (((k - release_k[0]) % 8 + 8) % 8 != offset)
+      k++;
+    return k;
+  endfunction
+
+  function automatic longint next_edge_in_step(int b, longint from, int offset);
+    longint k;
+    k = from;
+    while (((k - step_k) % 8 + 8) % 8 != offset)
       k++;
     return k;
   endfunction
@@ -1476,6 +1571,23 @@ module aligner_tb;
       reg_read_spaced(REG_ERR_CRC);
       drain();
     end
+
+    // rst_n in the middle of a tap fetch, then a full fetch and swap with other sets
+    for (int b = 0; b < 4; b++)
+      reg_write(reg_delay(b), 20 + b);
+    reg_write(reg_gain(1), gain_value(980, -60));
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'hF, 4));
+    wait_until(cycle_of(FETCH_CYCLE + 2, 50));
+    pulse_reset(4);
+    wait_cycles(30);
+    for (int b = 0; b < 4; b++)
+      reg_write(reg_delay(b), 24 - b);
+    reg_write(reg_gain(2), gain_value(1050, 70));
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'hF, 4));
+    wait_until(cycle_of(FETCH_CYCLE, 2));
+    wait_until(cycle_of(200, 2));
+    check_regs(0, 3);
+    drain();
   endtask
 
   task automatic test_reset_cv();
@@ -1533,6 +1645,48 @@ module aligner_tb;
     for (int b = 0; b < 4; b++)
       if (open_now[b] != YES)
         fail($sformatf("band %0d lanes not open after the second common release", b));
+
+    // every band alone at each offset from the common step, ending in step
+    for (int b = 0; b < 4; b++)
+      for (int k = 1; k <= 8; k++) begin
+        first = bedge[b] + 3;
+        last = next_edge_in_step(b, first + 10, k % 8);
+        converter_reset(b, first, last);
+        wait_band_edge(b, last + 2);
+        wait_cycles(24);
+        reg_read_spaced(REG_STATUS);
+      end
+    for (int b = 0; b < 4; b++) begin
+      $display("band %0d alone: lanes enabled %0d times, held at zero %0d times", b, lone_enabled_band[b],
+               lone_held_band[b]);
+      if (lone_enabled_band[b] == 0 || lone_held_band[b] == 0)
+        fail($sformatf("the lone releases of band %0d did not cover lags inside and outside 0 to 3", b));
+    end
+
+    // rst_n with the lower bands in converter reset, so that band 1, 2 or 3 sets the read index
+    for (int held = 1; held <= 3; held++) begin
+      for (int b = 0; b < held; b++)
+        converter_reset(b, bedge[b] + 3, 64'h7fffffffffffffff);
+      wait_cycles(12);
+      for (int j = 0; j < ((held == 1) ? 8 : 4); j++) begin
+        // one more cycle each time, so that the reference write pointer is met at every value
+        while (cyc % 8 != j)
+          @(negedge clk_smp);
+        pulse_reset(5);
+        wait_cycles(40);
+        if (ref_band != held)
+          fail($sformatf("band %0d set the read index with bands 0 to %0d held", ref_band, held - 1));
+        reg_read_spaced(REG_STATUS);
+        drain();
+      end
+      for (int b = 0; b < held; b++)
+        converter_reset(b, cv_low_from[b], next_edge_in_step(b, bedge[b] + 3, 0));
+      wait_cycles(40);
+      reg_read_spaced(REG_STATUS);
+      for (int b = 0; b < 4; b++)
+        if (open_now[b] != YES)
+          fail($sformatf("band %0d lanes not open after the release in step", b));
+    end
   endtask
 
   task automatic bad_crc(logic [7:0] pkt [$]);
@@ -1657,7 +1811,33 @@ module aligner_tb;
     reg_read_spaced(REG_ERR_CRC);
     reg_write(REG_ERR_LEN, 32'h1);
     reg_read_spaced(REG_ERR_LEN);
+    reg_write(reg_tap_hi(5), taps_hi_word(delay_taps(5)));
+    reg_write(reg_tap_hi(6), taps_hi_word(delay_taps(6)));
+    reg_read_spaced(REG_ERR_TAPHALF);
+    reg_write(REG_ERR_TAPHALF, 32'h0000_0100);
+    reg_read_spaced(REG_ERR_TAPHALF);
+    reg_write(REG_ERR_OVERRUN, 32'h7);
+    reg_read_spaced(REG_ERR_OVERRUN);
     drain();
+
+    // rst_n around the end of a frame with a bad PID
+    for (int d = -3; d <= 3; d++) begin
+      longint end_cycle;
+      build_write(reg_delay(1), 32'h44, pkt);
+      pkt[0] = 8'hC2;
+      end_cycle = cyc + 20;
+      fork
+        send_ending(pkt, end_cycle);
+        begin
+          wait_until(end_cycle + d - 1);
+          pulse_reset(4);
+        end
+      join
+      wait_cycles(30);
+      reg_read_spaced(REG_ERR_PID);
+      reg_read_spaced(REG_ERR_LEN);
+      drain();
+    end
 
     // rst_n in the middle of a write
     build_write(reg_delay(1), 32'h99, pkt);
@@ -1795,6 +1975,8 @@ module aligner_tb;
     reg_read_spaced(reg_tap_lo(50));
     reg_read_spaced(reg_tap_hi(50));
     reg_read_spaced(REG_ERR_TAPHALF);
+    reg_write(REG_ERR_TAPHALF, 32'h0);
+    reg_read_spaced(REG_ERR_TAPHALF);
 
     // a gain change reaches the band on the swap
     write_ending(reg_gain(3), gain_value(800, -200), cycle_of(7900, 20));
@@ -1890,6 +2072,89 @@ module aligner_tb;
       fail("the invalid windows were not exercised");
   endtask
 
+  // rc_data position of sample 0 of each band, read off the mirror while the taps are a pure delay of two
+  task automatic measure_offsets();
+    int slot;
+    slot = int'(cyc % 32);
+    for (int b = 0; b < 4; b++) begin
+      if (!exp_known[b][slot] || exp_k[b][slot] < 2)
+        fail($sformatf("band %0d carries no known sample to measure its offset", b));
+      edge_offset[b] = absc - (exp_k[b][slot] - 2);
+    end
+  endtask
+
+  // the mirror's edge samples of window w against the planned ones
+  task automatic check_edge_plan(longint w);
+    int bank;
+    int wrong;
+    cplx12_t a;
+    cplx12_t b;
+
+    bank = int'(w % 2);
+    wrong = 0;
+    for (int s = 0; s < 3; s++)
+      for (int m = 0; m < 512; m++) begin
+        a = seam_value(s, w, m);
+        b = seam_value(s, w, m + edge_shift(s, w));
+        if (edge_hi[s][bank][m] != a || edge_lo[s + 1][bank][m] != b) begin
+          wrong++;
+          if (wrong <= 3)
+            fail($sformatf("window %0d seam %0d edge sample %0d is %s and %s, planned %s and %s", w, s, m,
+                           cplx_text(edge_hi[s][bank][m]), cplx_text(edge_lo[s + 1][bank][m]), cplx_text(a),
+                           cplx_text(b)));
+        end
+      end
+  endtask
+
+  // in windows 1 and 2 both streams of a seam carry the same samples. Re Con - Pb, Im Con and the
+  // early-late spread are then exactly zero, so one wrong LSB in any stored edge sample moves a gain.
+  task automatic test_edges();
+    int delay_before [3];
+    longint skew;
+
+    bring_up();
+    measure_offsets();
+    src_mode = '{default: SRC_EDGES};
+    reg_write(reg_delay(1), 100);
+    reg_write(reg_delay(2), 120);
+    reg_write(reg_delay(3), 140);
+    reg_write(reg_gain(2), gain_value(1000, -40));
+    reg_write(REG_CTRL, ctrl_value(1'b1, 1'b0, 4'hF, 5));
+
+    for (int w = 2; w <= 5; w++) begin
+      while (win < w)
+        @(negedge clk_smp);
+      wait_until(cycle_of(6800, 2));
+      check_edge_plan(w - 1);
+      for (int s = 0; s < 3; s++)
+        delay_before[s] = rm.delay[s + 1];
+      lms_window_reads();
+
+      for (int s = 0; s < 3; s++) begin
+        skew = mag(lms_sums[s].late_re, lms_sums[s].late_im) - mag(lms_sums[s].early_re, lms_sums[s].early_im);
+        if (seam_valid_last[s] != YES)
+          fail($sformatf("seam %0d made no update from window %0d", s, w - 1));
+        else if (edge_shift(s, w - 1) == 0 &&
+                 (lms_sums[s].con_re != lms_sums[s].pb || lms_sums[s].con_im != 0 || skew != 0))
+          fail($sformatf("seam %0d of window %0d is off zero: Re Con - Pb %0d, Im Con %0d, spread %0d", s, w - 1,
+                         lms_sums[s].con_re - lms_sums[s].pb, lms_sums[s].con_im, skew));
+        else if (rm.delay[s + 1] - delay_before[s] != edge_shift(s, w - 1))
+          fail($sformatf("seam %0d delay moved from %0d to %0d after window %0d", s, delay_before[s], rm.delay[s + 1],
+                         w - 1));
+      end
+    end
+
+    for (int b = 0; b < 4; b++)
+      $display("band %0d edge sums past full scale: lower %0d and %0d, upper %0d and %0d", b,
+               edge_full_scale[b][0][0], edge_full_scale[b][0][1], edge_full_scale[b][1][0], edge_full_scale[b][1][1]);
+    for (int b = 0; b < 4; b++)
+      for (int upper = 0; upper < 2; upper++)
+        for (int part = 0; part < 2; part++)
+          if (edge_full_scale[b][upper][part] < 2 * 64)
+            fail($sformatf("band %0d %s edge, %s part, went past full scale only %0d times", b,
+                           upper ? "upper" : "lower", part ? "Q" : "I", edge_full_scale[b][upper][part]));
+  endtask
+
   // run
 
   initial begin
@@ -1945,6 +2210,8 @@ module aligner_tb;
       "lms_limits": watchdog_cycles = 60000;
       "gate": watchdog_cycles = 40000;
       "saturate": watchdog_cycles = 60000;
+      "edges": watchdog_cycles = 60000;
+      "reset_smp": watchdog_cycles = 60000;
       default: ;
     endcase
     fork
@@ -1976,6 +2243,7 @@ module aligner_tb;
       "taptable": test_taptable();
       "saturate": test_saturate();
       "lms_limits": test_lms_limits();
+      "edges": test_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

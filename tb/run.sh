@@ -3,13 +3,13 @@ set -u
 
 cd "$(dirname "$0")/.."
 
-out=build/tb
+out=${TB_OUT:-build/tb}
 mkdir -p "$out"
 
 stdcell=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-tests="workload phases gate reset_smp reset_cv packets reads taptable saturate lms_limits"
+tests="workload phases gate reset_smp reset_cv packets reads taptable saturate lms_limits edges"
 if [ $# -gt 0 ]; then
   tests="$*"
 fi
