@@ -69,7 +69,17 @@
     "seconds": 40,
     "instance": "dut.u_band0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=phases",
+      "+test=gate",
+      "+test=reset_smp",
+      "+test=reset_cv",
+      "+test=packets",
+      "+test=reads",
+      "+test=taptable",
+      "+test=saturate",
+      "+test=lms_limits",
+      "+test=edges"
     ],
     "timescale": "1ns/1ps"
   },
