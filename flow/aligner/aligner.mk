@@ -167,3 +167,13 @@ doc/figures/aligner_placed.png: build/aligner/aligner_place.def flow/aligner/pic
 
 aligner-clean:
 	rm -rf $(ALIGNER_SYNTH) build/aligner
+
+# routed layout, for the README
+aligner-picture-routed: doc/figures/aligner_routed.png
+
+doc/figures/aligner_routed.png: build/aligner/aligner_final.def flow/aligner/picture.tcl
+	mkdir -p doc/figures
+	PICTURE_DEF=$(CURDIR)/build/aligner/aligner_final.def PICTURE_PNG=$(CURDIR)/$@ \
+		PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(foreach sram,$(ALIGNER_SRAMS),$(ALIGNER_SRAM_DIR)/lef/$(sram).lef) $(BAND_LEF)" \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/aligner/picture.tcl > build/aligner/picture_routed.log 2>&1 \
+		|| { tail -20 build/aligner/picture_routed.log; exit 1; }
