@@ -110,6 +110,9 @@ foreach {delay check} {max setup min hold} {
 }
 
 # worst paths across the partition boundary
+# worst hold endpoints of the whole design
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+
 set inputs {}
 set outputs {}
 foreach index {0 1 2 3} {
