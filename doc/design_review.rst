@@ -40,7 +40,7 @@ yet run says so.
      - Synchronous resets never reached flops behind a closed gate, so taps,
        a gated band and the LMS state stayed unknown after reset.
      - Every gate is held open in reset; minimum reset widths are stated.
-     - ``reset_smp``; four-state reset simulation (not yet run)
+     - ``reset_smp``; four-state reset check (``tools/reset_check.sh``)
    * - R4
      - serious
      - A tap set written as two halves could be fetched between them, so a
@@ -69,7 +69,8 @@ yet run says so.
        north-south wiring channels were not budgeted.
      - Columns spaced for two inner channels of at least 150 um, die widened
        as needed, trunk down an inner channel.
-     - top global route with per-channel overflow (run record in runs/)
+     - per-channel global-route overflow of the top: 0 on every channel
+       (run record in runs/)
    * - R8
      - not changed
      - The cell ceilings are twice the estimates.
@@ -86,7 +87,8 @@ yet run says so.
      - Early SRAM clocks still leave about 0.5 ns of input hold to repair at
        the slow corner.
      - About 900 delay cells budgeted at the macro inputs.
-     - per-pin SRAM hold report after the tree (not yet run)
+     - per-pin SRAM hold report (``flow/checks/run_sram_hold.sh``): worst
+       +0.094 ns at fast on the routed top
    * - R11
      - minor
      - Inter-region skews read from the region maxima: up to 2.1 ns of hold
@@ -94,7 +96,8 @@ yet run says so.
        registers.
      - Skews restated, delay cells near the partition pins, partition flops
        aimed near 3.5 ns.
-     - flat timing across the hierarchy (not yet run)
+     - flat timing across the hierarchy (``flow/checks/run_flat_timing.sh``):
+       func met at both corners; shift hold open (``signoff/pending``)
    * - R12
      - minor
      - The CRC residual holds for one bit order only.
@@ -107,7 +110,7 @@ yet run says so.
        (latency 3 cycles too long) or 0 (torn samples).
      - The read index reloads 4 cycles after every common release; a band
        released alone keeps its lanes at zero if its lag is outside 0 to 3.
-     - ``reset_cv``
+     - ``reset_cv`` (each band released alone at all eight offsets)
    * - S2
      - serious
      - A dropped low half left the previous set's low half staged, so the
@@ -124,7 +127,7 @@ yet run says so.
      - No update when the on-time correlation is at most an eighth of the
        summed edge powers, or (for delay) when the early-late difference is
        at most a sixty-fourth of them.
-     - ``lms_limits``
+     - ``lms_limits``, ``edges``
    * - S4
      - serious
      - The LMS adapted on windows holding reset, stopped, out-of-phase or
