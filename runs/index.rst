@@ -80,3 +80,13 @@ this table.
      -
      -
      - ``mutants-1.rst``
+   * - RTL freeze
+     - ``8f65d4e``
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     - band core 325,064 um2, top core 5.004 mm2
+     - ``rtl-freeze.rst``

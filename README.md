@@ -56,6 +56,12 @@ figures and causes.
   survivors that no output shows), so the top's `levels` check is open too,
   and flat shift-mode hold across the partitions' FIFO crossings.
 
+## RTL freeze
+
+The RTL is frozen at commit `8f65d4e` (see `runs/rtl-freeze.rst`). The band's
+die is 459.84 x 737.10 um with a core of 450.24 x 721.98 um, and the top's
+die is 2324.64 x 2222.64 um with a core of 2290.08 x 2184.84 um.
+
 ## Layout of the repository
 
 | folder | contents |
