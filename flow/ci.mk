@@ -46,3 +46,4 @@ ci-scan: build/band/band_place.def
 
 ci-mutants:
 	signoff run signoff/aligner.toml --only coverage,mutants --out $(CI_OUT)/aligner-mutants -j 8
+	signoff run signoff/band.toml --only coverage,mutants --out $(CI_OUT)/band-mutants -j 8

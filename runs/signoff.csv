@@ -1,0 +1,17 @@
+name,figure,value
+band,bench_latency_cycles,12
+band,bench_samples_per_clock,1
+band,bench_update_cycles,8192
+band,cell_area_um2,192423
+band,core_area_um2,325064
+band,die_area_um2,338948
+band,excepted_endpoints,58
+band,exceptions,6
+band,hold_slack_ns,0.126025
+band,max_delays_ns,7.5
+band,period_ns,7.518
+band,power_mw,13.2571
+band,setup_slack_ns,0.682009
+band,synth_cells,12826
+band,timed_endpoints,4592
+band,wire_length_um,488637
