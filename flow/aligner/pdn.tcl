@@ -13,7 +13,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 \
   -core_offsets 4.5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 \
+# keep these stripes off 2.2 um. The GDS merge joins cells by name, so rail
+# stacks named like the partition's via3_4_2200_440 would take on its 2.2 um
+# Metal4 pad, which the router never sees and which lands 0.2 um from wires.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.4 -pitch 75.6 -offset 13.6 \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 \
   -extend_to_core_ring
