@@ -90,3 +90,33 @@ this table.
      -
      - band core 325,064 um2, top core 5.004 mm2
      - ``rtl-freeze.rst``
+   * - band second whole sign-off
+     - ``667f2eb``
+     - sign-off
+     - +0.682
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 192,423 um2 cells
+     - ``band-signoff-2.rst``
+   * - aligner first whole sign-off
+     - ``898be5e``
+     - sign-off
+     - +0.385
+     - 0
+     - +0.090
+     - 0
+     - 1532 (M4.b)
+     - 363,780 um2 cells
+     - ``aligner-signoff-1.rst``
+   * - aligner second whole sign-off
+     - ``3898d61``
+     - sign-off
+     - +0.385
+     - 0
+     - +0.090
+     - 0
+     - 1532 (M4.b)
+     - 363,780 um2 cells
+     - ``aligner-signoff-2.rst``

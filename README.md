@@ -21,7 +21,7 @@ Figures are from the runs of the commits named, at the slow corner
 
 | target | limit | band | aligner | run |
 |---|---|---|---|---|
-| clock | 7.518 ns (133.0 MHz) | setup slack +0.682 ns | setup slack +0.385 ns | sign-off, `b09c7e6` and `328bbbe` |
+| clock | 7.518 ns (133.0 MHz) | setup slack +0.682 ns | setup slack +0.385 ns | sign-off, `667f2eb` and `3898d61` |
 | hold, both modes, slow and fast | 0 ns | +0.126 ns (shift, fast) | +0.090 ns (func, fast) | same |
 | throughput | 1 sample per clock per band | 1.000 | 1.000 | bench `workload` |
 | LMS update | every 8,192 cycles | 8,192 | 8,192 | bench `workload` |
@@ -34,11 +34,12 @@ Figures are from the runs of the commits named, at the slow corner
 | regional gate enables | setup and hold met against the gate's own clock | met (+0.70 ns hold at fast) | met (+0.49 ns hold at fast) | gate-enable check |
 | starting utilization | band 58 %, top 52 % | 57.8 % | 52.6 % | floorplan check |
 | channels between partitions | 30 um | | 29.76 um | floorplan check |
-| static IR drop | 1.5 % per level | 0.04 % | see the sign-off report | sign-off |
+| static IR drop | 1.5 % per level | 0.04 % | 0.20 % | sign-off (fed over the block's supply pins) |
+| power on the bench workload | | 13.3 mW | 79.5 mW (partitions included) | sign-off |
 | cells (estimate) | band 17,500, top 13,500 | 12,826 | 15,887 | first synthesis |
-| DRC and LVS | no violation | clean | LVS clean | sign-off |
-| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 13 of 20 | 26 of 30, 17 of 20 | sign-off, `889f38f`, `3c97eb0` |
-| coverage | 90 % lines and branches | 100 % lines, 97.7 % branches | passed | sign-off |
+| DRC and LVS | no violation | clean | LVS clean; DRC 1532 Metal4 markers at `3898d61`, cause fixed in `b13de2e` | sign-off |
+| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 13 of 20 | 26 of 30, 17 of 20 | sign-off, `667f2eb`, `3898d61` |
+| coverage | 90 % lines and branches | 100 % lines, 97.7 % branches | 99.7 % lines, 99.4 % branches | sign-off |
 
 ## Status
 
