@@ -120,3 +120,13 @@ this table.
      - 1532 (M4.b)
      - 363,780 um2 cells
      - ``aligner-signoff-2.rst``
+   * - aligner third whole sign-off
+     - ``e84d8b5``
+     - sign-off
+     - -0.126
+     - -0.126
+     - +0.049
+     - 0
+     - 0
+     - 362,860 um2 cells
+     - ``aligner-signoff-3.rst``

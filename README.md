@@ -21,8 +21,8 @@ Figures are from the runs of the commits named, at the slow corner
 
 | target | limit | band | aligner | run |
 |---|---|---|---|---|
-| clock | 7.518 ns (133.0 MHz) | setup slack +0.682 ns | setup slack +0.385 ns | sign-off, `667f2eb` and `3898d61` |
-| hold, both modes, slow and fast | 0 ns | +0.126 ns (shift, fast) | +0.090 ns (func, fast) | same |
+| clock | 7.518 ns (133.0 MHz) | setup slack +0.682 ns | setup slack -0.126 ns on one endpoint (+0.385 ns before the grid fix, `3898d61`) | sign-off, `667f2eb` and `e84d8b5` |
+| hold, both modes, slow and fast | 0 ns | +0.126 ns (shift, fast) | +0.049 ns | same |
 | throughput | 1 sample per clock per band | 1.000 | 1.000 | bench `workload` |
 | LMS update | every 8,192 cycles | 8,192 | 8,192 | bench `workload` |
 | latency, converter port to recombiner port | 12 cycles, equal in all bands | 12 | 12 | bench `workload`, `phases` |
@@ -34,28 +34,37 @@ Figures are from the runs of the commits named, at the slow corner
 | regional gate enables | setup and hold met against the gate's own clock | met (+0.70 ns hold at fast) | met (+0.49 ns hold at fast) | gate-enable check |
 | starting utilization | band 58 %, top 52 % | 57.8 % | 52.6 % | floorplan check |
 | channels between partitions | 30 um | | 29.76 um | floorplan check |
-| static IR drop | 1.5 % per level | 0.04 % | 0.20 % | sign-off (fed over the block's supply pins) |
-| power on the bench workload | | 13.3 mW | 79.5 mW (partitions included) | sign-off |
+| static IR drop | 1.5 % per level | 0.04 % | 0.19 % | sign-off (fed over the block's supply pins) |
+| power on the bench workload | | 13.3 mW | 79.8 mW (partitions included) | sign-off |
 | cells (estimate) | band 17,500, top 13,500 | 12,826 | 15,887 | first synthesis |
-| DRC and LVS | no violation | clean | LVS clean; DRC 1532 Metal4 markers at `3898d61`, cause fixed in `b13de2e` | sign-off |
-| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 13 of 20 | 26 of 30, 17 of 20 | sign-off, `667f2eb`, `3898d61` |
+| DRC and LVS | no violation | clean | clean at `e84d8b5` (1532 Metal4 markers at `3898d61`, fixed in `b13de2e`) | sign-off |
+| mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 13 of 20 | 26 of 30, 17 of 20 | sign-off, `667f2eb`, `e84d8b5` |
 | coverage | 90 % lines and branches | 100 % lines, 97.7 % branches | 99.7 % lines, 99.4 % branches | sign-off |
 
 ## Status
 
-The design is not signed off. The latest whole sign-off of each level ended
-SIGNOFF FAIL, and the open items stand in `signoff/pending` with their
-figures and causes.
+The design is not signed off. The last whole sign-off of the partition
+(commit `667f2eb`) ended SIGNOFF OPEN with 26 checks passed, and the last of
+the top (commit `e84d8b5`) ended SIGNOFF FAIL with 27 checks passed. Every
+open item stands in `signoff/pending` with its figure and cause:
 
-- Closed: specification and interface, reference model, RTL of both levels,
-  the testbench (eleven runs, all passing), constraints of both modes, both
-  levels placed, routed and streamed to GDS on their designed floorplans and
-  clock trunk, the partition's abstract and Liberty views, and the project's
-  own checks (floorplan targets, reset check, scan shift through all 16
-  chains, trunk report, gate enables, SRAM hold, flat timing).
-- Open: the partition's control mutants (13 of 20, with seven reset-value
-  survivors that no output shows), so the top's `levels` check is open too,
-  and flat shift-mode hold across the partitions' FIFO crossings.
+- the partition's control mutants, 13 of 20 caught against 14 needed; the
+  seven survivors are reset values that the lane mask and the swap after
+  reset hide from every output, and the proof stayed undecided on them;
+- the top's `levels` check, open while the partition is;
+- one setup path of the top's correlator, -0.126 ns at the slow corner
+  after the rebuild that cleared the Metal4 markers, to be closed by a
+  scripted ECO;
+- the project's flat shift-mode hold across the partitions' FIFO crossings.
+
+Closed: the specification and interface, the reference model, the RTL of
+both levels, the eleven-run testbench, constraints for both modes, both
+levels on their designed floorplans and clock trunk through routing and GDS
+(DRC and LVS clean on both), the partition's abstract and Liberty views, and
+the project's own checks (floorplan targets, reset check, scan shift through
+all 16 chains, trunk report, gate enables, SRAM hold, flat timing). The
+figures above name the commits of their runs; the table of runs is in
+`runs/index.rst`.
 
 ## RTL freeze
 
