@@ -74,3 +74,8 @@ max = 8192
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline at 52 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5220000

@@ -29,3 +29,8 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
+
+# outline at 58 % starting utilization on a 1.6:1 outline
+[[goal]]
+figure = "die_area_um2"
+max = 342000
