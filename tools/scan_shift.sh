@@ -2,6 +2,7 @@
 # usage: tools/scan_shift.sh LEVEL NETLIST [PARTITION_NETLIST]
 # LEVEL is band or aligner; without PARTITION_NETLIST the top takes the
 # partition's RTL, whose chains are then left unchecked
+# SCAN_SHIFT_PLUSARGS adds plusargs, such as +drop_scan_en=CYCLE, a bad input
 set -uo pipefail
 
 fail() {
@@ -86,7 +87,7 @@ done < <(grep '^chain ' "$out/trace.txt")
 # shift, from X in every flop and latch
 timeout "$limit" poppy sim -f "$out/files.f" -DFUNCTIONAL -nospecify --timescale 1ns/1ps \
   --top scan_shift_tb -GTOP_LEVEL=$top_level --seed 1 --threads 2 --build-threads 2 \
-  +chains=$chains "${plusargs[@]}" > "$out/shift.log" 2>&1
+  +chains=$chains "${plusargs[@]}" ${SCAN_SHIFT_PLUSARGS:-} > "$out/shift.log" 2>&1
 code=$?
 [ $code != 124 ] || fail "the shift timed out after $limit s, see $out/shift.log"
 grep -q ': error: ' "$out/shift.log" && fail "the bench did not build, see $out/shift.log"
