@@ -43,6 +43,10 @@ ci-reset:
 
 ci-scan: build/band/band_place.def
 	tools/scan_shift.sh band build/band/band_place.v
+	! SCAN_SHIFT_PLUSARGS=+drop_scan_en=40 SCAN_SHIFT_OUT=build/scan_shift/band_bad \
+		tools/scan_shift.sh band build/band/band_place.v > build/scan_shift/band_bad.txt 2>&1
+	grep -q 'scan_en low at a clk_scan edge' build/scan_shift/band_bad/shift.log
+	@echo "scan_en assertion: seen to fail on a shift with scan_en dropped"
 
 ci-mutants:
 	signoff run signoff/aligner.toml --only coverage,mutants --out $(CI_OUT)/aligner-mutants -j 8

@@ -19,6 +19,7 @@ module scan_shift_tb #(
   int                scan_half;
   int                func_half;
   int                chains;
+  int                drop_scan_en;
   int                max_length;
   int                pattern_bits;
   int                cycles;
@@ -100,6 +101,8 @@ module scan_shift_tb #(
     scan_half = scan_half / 2;
     func_half = func_half / 2;
     if (!$value$plusargs("chains=%d", chains)) chains = -1;
+    // a bad input for the scan_en assertion
+    if (!$value$plusargs("drop_scan_en=%d", drop_scan_en)) drop_scan_en = -1;
     max_length = 600;
     for (int chain = 0; chain < CHAINS; chain++) begin
       int value;
@@ -134,6 +137,13 @@ module scan_shift_tb #(
     return 1'b1;
   endfunction
 
+  // shift-mode timing leaves out the hold checks on the functional D pins
+  // of the capture fifo crossing, which hold only while scan_en is high
+  always @(posedge clk_scan) begin
+    assert (scan_en === 1'b1)
+      else $error("SCAN SHIFT ERROR: scan_en low at a clk_scan edge");
+  end
+
   // shift
   // the bench makes the scan clock itself, so each bit is driven and each
   // output sampled in the low phase, half a phase away from either edge
@@ -161,6 +171,7 @@ module scan_shift_tb #(
       seen[cycle] = scan_out;
       for (int chain = 0; chain < CHAINS; chain++) sent[cycle][chain] = pattern_bit(chain, cycle);
       scan_in = sent[cycle];
+      scan_en = cycle != drop_scan_en;
       #(scan_half - scan_half / 2);
       clk_scan = 1'b1;
       #(scan_half);

@@ -37,3 +37,13 @@ set_input_delay {*}$outside -max 16.0 $inputs
 set_input_delay {*}$outside -min 2.0 $inputs
 set_output_delay {*}$outside -max 16.0 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
+
+# capture fifo crossing
+# shift selects the chain input of every scan flop, so the functional D pins
+# of the fifo read registers and of the synchronizers' first stages carry
+# nothing. The kit's scan flops check hold on D whatever scan_en holds, and at
+# the top the clk_b trees take clk_scan about 2.3 ns before the clk_smp trees,
+# so these checks are left out from the clk_b side. The scan shift testbench
+# asserts scan_en high at every clk_scan edge of a shift.
+set crossing_ends [get_pins -of_objects [get_cells {u_fifo.sample_* u_fifo.u_sync_*.stage1*}] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_cells {u_fifo.entries* u_fifo.write_gray* u_fifo.running*}] -to $crossing_ends
