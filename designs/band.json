@@ -41,45 +41,24 @@
     }
   ],
   "bench": {
-    "top": "aligner_tb",
+    "top": "band_tb",
     "files": [
-      "rtl/top/aligner.sv",
-      "rtl/top/aligner_adapt.sv",
-      "rtl/top/aligner_clocking.sv",
-      "rtl/top/aligner_config.sv",
-      "rtl/top/aligner_correlator.sv",
-      "rtl/top/aligner_crc16.sv",
-      "rtl/top/aligner_history.sv",
-      "rtl/top/aligner_lms.sv",
-      "rtl/top/aligner_pkt_rx.sv",
-      "rtl/top/aligner_rc_out.sv",
-      "rtl/top/aligner_rc_port.sv",
-      "rtl/top/aligner_read_index.sv",
-      "rtl/top/aligner_regs.sv",
-      "rtl/top/aligner_resp_tx.sv",
-      "rtl/top/aligner_tap_fetch.sv",
-      "rtl/top/aligner_tap_table.sv",
-      "rtl/top/aligner_window.sv",
       "model/bsa_model_pkg.sv",
-      "tb/aligner_tb_pkg.sv",
-      "tb/aligner_tb.sv"
+      "tb/band_tb_pkg.sv",
+      "tb/band_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_band0",
     "plusargs": [
       "+test=workload",
-      "+test=phases",
-      "+test=gate",
+      "+test=reset_hold",
       "+test=reset_smp",
       "+test=reset_cv",
-      "+test=packets",
-      "+test=reads",
-      "+test=taptable",
+      "+test=gate",
+      "+test=swaps",
       "+test=saturate",
-      "+test=lms_limits",
-      "+test=edges"
+      "+test=phases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -74,6 +74,13 @@ It resets the write side of band N's capture FIFO only.
 Every regional clock gate is held open while its region is in reset, so that
 the synchronous resets reach the flops behind it.
 
+Reset clears every data register of the signal path to zero (the read
+register, the FIR delay line and stages, the gain stages, the lane outputs,
+the edge sums and the edge outputs). The tap and gain sets take the values
+given under "Tap and gain registers". Reset wins over a ``load`` or ``swap``
+in the same cycle. At a partition's own port ``rst_n`` may be low for a
+single cycle; the widths above are those of the block's pins.
+
 Signal path
 -----------
 
@@ -111,9 +118,9 @@ Capture FIFO
 
 Each partition captures its converter's sample into an 8-entry register FIFO
 on every ``clk_b`` edge at which ``cv_rst_n`` is high, at write index ``w``,
-and then increments ``w`` modulo 8. While ``cv_rst_n`` is low, ``w`` is
-cleared and nothing is written, so the first sample after a release goes to
-entry 0. The write pointer (``w`` after the increment) is kept in Gray code in
+and then increments ``w`` modulo 8. While ``cv_rst_n`` is low, ``w`` and
+every entry are cleared and no sample is written, so the first sample after
+a release goes to entry 0. The write pointer (``w`` after the increment) is kept in Gray code in
 the ``clk_b`` domain and passes a two-flop synchronizer into the partition's
 ungated ``clk_smp`` logic. A second two-flop synchronizer carries the
 converter-running flag (``cv_rst_n`` registered in the ``clk_b`` domain).
@@ -209,7 +216,12 @@ restart. ``j^n`` maps (I, Q) to (I, Q), (-Q, I), (-I, -Q) and (Q, -I) for
 terms and a 17-bit sum, and gives one edge sample
 ``sat12((sum + 8) >>> 4)`` per component every 16 cycles. The sum phase
 restarts on ``swap``, so that edge sample 0 of every window starts with the
-first sample filtered by the new taps.
+first sample filtered by the new taps. Reset sets the phase that window cycle
+0 has (term ``(c - 6) mod 16``, that is 10), so a partition that sees no swap
+after reset keeps the window's phase. A swap that falls off that phase
+restarts the sum, and the edge sample whose span it cuts has no defined
+value; ``edge_valid`` keeps its schedule. Between ``edge_valid`` cycles the
+edge outputs hold the last edge sample.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~

@@ -112,7 +112,7 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# the bench is the top's, which holds the memories
+# the memory wrappers stand in the common RTL, though the partition holds none
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
@@ -138,8 +138,8 @@ from = ["u_fifo.write_gray", "u_fifo.running"]
 reason = "Gray write pointer and converter-running flag, each through a two-flop synchronizer"
 
 # the read select is the common read index from the top, which the
-# partition cannot trace to its synchronizer; the phases and reset_cv bench
-# runs check that no entry is read while it is written
+# partition cannot trace to its synchronizer; the top's phases and reset_cv
+# bench runs check that no entry is read while it is written in operation
 [[crossing]]
 scheme = "other"
 from = ["u_fifo.entries"]
