@@ -15,6 +15,9 @@ SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export TECH_LEF SC_LEF SLOW_LIB
 
+# sign-off's timer, for routed layouts
+TIMER = openroad -exit -no_init
+
 COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
 BAND_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/band/*.sv))
 
@@ -117,14 +120,22 @@ BAND_LIB_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 BAND_LIB_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # slack, clock arrivals and area of a stage in each mode and corner
-# arguments: stage, database, parasitics (placement or extracted)
+# arguments: stage, database (a DEF once routed), parasitics (placement or extracted)
+# a routed stage is timed in the open tool from its DEF, as sign-off times it,
+# since the router's own extraction reads about 2% more capacitance
+BAND_LEFS = $(TECH_LEF) $(SC_LEF)
 define band-stage-report
-	rm -f $(BAND_STAGES)/$(1)_* && mkdir -p $(BAND_STAGES)
+	rm -rf $(BAND_STAGES)/$(1)_* && mkdir -p $(BAND_STAGES)
+	$(if $(filter extracted,$(3)),LEF_FILES="$(BAND_LEFS)" DEF_FILE=$(2) SPEF_DIR=$(BAND_STAGES)/$(1)_spef \
+		PLATFORM_DIR=$(PLATFORM_DIR) timeout 1200 $(TIMER) flow/common/extract.tcl > $(BAND_STAGES)/$(1)_extract.log 2>&1 \
+		|| { tail -20 $(BAND_STAGES)/$(1)_extract.log; exit 1; })
 	$(foreach mode,$(BAND_MODES),$(foreach corner,$(BAND_CORNERS),\
-		STAGE=$(1) DATABASE=$(2) PARASITICS=$(3) MODE=$(mode) CORNER=$(corner) \
+		STAGE=$(1) DATABASE=$(2) MODE=$(mode) CORNER=$(corner) LEF_FILES="$(BAND_LEFS)" \
+			PARASITICS=$(if $(filter extracted,$(3)),$(BAND_STAGES)/$(1)_spef,$(3)) \
 			SDC_FILE=flow/constraints/band_$(mode).sdc LIB_FILES=$(BAND_LIB_$(corner)) \
 			REPORT_DIR=$(BAND_STAGES) PLATFORM_DIR=$(PLATFORM_DIR) \
-			timeout 1200 $(ROUTER) flow/common/stage_report.tcl > $(BAND_STAGES)/$(1)_$(mode)_$(corner).log 2>&1 \
+			timeout 1200 $(if $(filter extracted,$(3)),$(TIMER),$(ROUTER)) flow/common/stage_report.tcl \
+			> $(BAND_STAGES)/$(1)_$(mode)_$(corner).log 2>&1 \
 			|| { tail -20 $(BAND_STAGES)/$(1)_$(mode)_$(corner).log; exit 1; };))
 	grep -h '^report:' $(BAND_STAGES)/$(1)_*.log | sed 's/^report: //' | tee $(BAND_STAGES)/$(1).txt
 endef
@@ -146,7 +157,7 @@ build/band/band_route.def: build/band/band_cts.def flow/band/route.mk flow/band/
 	$(BAND_BACKEND) do-5_1_grt
 	$(BAND_BACKEND) do-5_2_route
 	DATABASE=$(BAND_RESULTS)/5_2_route.odb DEF_FILE=$@ $(ROUTER) flow/common/write_def.tcl > build/band/write_def.log 2>&1
-	$(call band-stage-report,route,$(BAND_RESULTS)/5_2_route.odb,extracted)
+	$(call band-stage-report,route,build/band/band_route.def,extracted)
 	{ grep -A8 'GRT-0096' $(BAND_LOGS)/5_1_grt.log | grep '^Total' | tail -1 | sed 's/^/global route overflow H V total: /'; \
 		grep 'Number of violations' $(BAND_LOGS)/5_2_route.log | tail -1 | sed 's/.*=/router violations:/'; \
 		grep 'ANT-000[12]' $(BAND_LOGS)/5_2_route.log | tail -2 | sed 's/.*Found/antennas:/'; } | tee -a $(BAND_STAGES)/route.txt
@@ -159,9 +170,10 @@ build/band/band_final.def: build/band/band_route.def flow/band/finish.mk
 	$(BAND_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(BAND_BACKEND) do-gds
 	DATABASE=$(BAND_RESULTS)/6_final.odb DEF_FILE=$@ $(ROUTER) flow/common/write_def.tcl > build/band/write_def.log 2>&1
-	$(call band-stage-report,final,$(BAND_RESULTS)/6_final.odb,extracted)
+	$(call band-stage-report,final,build/band/band_final.def,extracted)
 
-# timing views, each corner in a session of its own
+# timing views, each corner in a session of its own, on that corner's
+# parasitics
 # the views are written from constraints without the driving cells, which
 # name the slow library and would count into every arc of the fast view
 band-views: $(BAND_VIEW_DIR)/band.lef
@@ -170,8 +182,8 @@ $(BAND_VIEW_DIR)/band.lef: build/band/band_final.def
 	rm -rf $(BAND_VIEW_DIR) && mkdir -p $(BAND_VIEW_DIR)
 	grep -v '^set_driving_cell' $(BAND_RESULTS)/6_final.sdc > $(BAND_RESULTS)/6_views.sdc
 	cp $(BAND_RESULTS)/6_final.odb $(BAND_RESULTS)/6_views.odb
-	cp $(BAND_RESULTS)/6_final.spef $(BAND_RESULTS)/6_views.spef
 	for corner in fast typ slow; do \
+		cp $(BAND_STAGES)/final_spef/$$corner.spef $(BAND_RESULTS)/6_views.spef; \
 		$(BAND_BACKEND) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract > $(BAND_VIEW_DIR)/$$corner.log 2>&1 \
 			|| { tail -20 $(BAND_VIEW_DIR)/$$corner.log; exit 1; }; \
 		mv $(BAND_RESULTS)/band_$$corner.lib $(BAND_VIEW_DIR)/; \

@@ -89,14 +89,20 @@ BAND_CLOCKS ?= build/band/stages/final.txt
 export BAND_GDS
 
 # slack, clock arrivals by region and area of a stage in each mode and corner
-# arguments: stage, database, parasitics (placement or extracted)
+# arguments: stage, database (a DEF once routed), parasitics (placement or extracted)
+ALIGNER_LEFS = $(TECH_LEF) $(SC_LEF) $(foreach sram,$(ALIGNER_SRAMS),$(ALIGNER_SRAM_DIR)/lef/$(sram).lef) $(BAND_LEF)
 define aligner-stage-report
-	rm -f $(ALIGNER_STAGES)/$(1)_* && mkdir -p $(ALIGNER_STAGES)
+	rm -rf $(ALIGNER_STAGES)/$(1)_* && mkdir -p $(ALIGNER_STAGES)
+	$(if $(filter extracted,$(3)),LEF_FILES="$(ALIGNER_LEFS)" DEF_FILE=$(2) SPEF_DIR=$(ALIGNER_STAGES)/$(1)_spef \
+		PLATFORM_DIR=$(PLATFORM_DIR) timeout 1200 $(TIMER) flow/common/extract.tcl > $(ALIGNER_STAGES)/$(1)_extract.log 2>&1 \
+		|| { tail -20 $(ALIGNER_STAGES)/$(1)_extract.log; exit 1; })
 	$(foreach mode,$(ALIGNER_MODES),$(foreach corner,$(ALIGNER_CORNERS),\
-		STAGE=$(1) DATABASE=$(2) PARASITICS=$(3) MODE=$(mode) CORNER=$(corner) \
+		STAGE=$(1) DATABASE=$(2) MODE=$(mode) CORNER=$(corner) LEF_FILES="$(ALIGNER_LEFS)" \
+			PARASITICS=$(if $(filter extracted,$(3)),$(ALIGNER_STAGES)/$(1)_spef,$(3)) \
 			SDC_FILE=flow/constraints/aligner_$(mode).sdc LIB_FILES="$(ALIGNER_LIBS_$(corner))" \
 			REPORT_DIR=$(ALIGNER_STAGES) PLATFORM_DIR=$(PLATFORM_DIR) BAND_CLOCKS=$(BAND_CLOCKS) \
-			timeout 1200 $(ROUTER) flow/aligner/stage_report.tcl > $(ALIGNER_STAGES)/$(1)_$(mode)_$(corner).log 2>&1 \
+			timeout 1200 $(if $(filter extracted,$(3)),$(TIMER),$(ROUTER)) flow/aligner/stage_report.tcl \
+			> $(ALIGNER_STAGES)/$(1)_$(mode)_$(corner).log 2>&1 \
 			|| { tail -20 $(ALIGNER_STAGES)/$(1)_$(mode)_$(corner).log; exit 1; };))
 	grep -h '^report:' $(ALIGNER_STAGES)/$(1)_*.log | sed 's/^report: //' | tee $(ALIGNER_STAGES)/$(1).txt
 endef
@@ -131,7 +137,7 @@ build/aligner/aligner_route.def: build/aligner/aligner_global_route.def
 	rm -f $(ALIGNER_RESULTS)/5_2_* $(ALIGNER_LOGS)/5_2_* $(ALIGNER_RESULTS)/6_*
 	$(ALIGNER_BACKEND) do-5_2_route
 	$(call ALIGNER_DEF,5_2_route,route)
-	$(call aligner-stage-report,route,$(ALIGNER_RESULTS)/5_2_route.odb,extracted)
+	$(call aligner-stage-report,route,$(CURDIR)/build/aligner/aligner_route.def,extracted)
 	{ grep -A12 'GRT-0096' $(ALIGNER_LOGS)/5_1_grt.log | grep '^Total' | tail -1 | sed 's/^/global route overflow H V total: /'; \
 		grep 'Number of violations' $(ALIGNER_LOGS)/5_2_route.log | tail -1 | sed 's/.*=/router violations:/'; \
 		grep 'ANT-000[12]' $(ALIGNER_LOGS)/5_2_route.log | tail -2 | sed 's/.*Found/antennas:/'; } | tee -a $(ALIGNER_STAGES)/route.txt
@@ -144,7 +150,8 @@ build/aligner/aligner_final.def: build/aligner/aligner_route.def
 	$(ALIGNER_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(ALIGNER_BACKEND) do-gds
 	$(call ALIGNER_DEF,6_final,final)
-	$(call aligner-stage-report,final,$(ALIGNER_RESULTS)/6_final.odb,extracted)
+	$(call aligner-stage-report,final,$(CURDIR)/build/aligner/aligner_final.def,extracted)
+
 
 aligner-channels: build/aligner/aligner_channels.rpt
 

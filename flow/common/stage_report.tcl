@@ -5,24 +5,23 @@ define_corners $corner
 foreach library $::env(LIB_FILES) {
   read_liberty -corner $corner $library
 }
-read_db $::env(DATABASE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# parasitics before the constraints, which measure the tree's mean arrival
+# a routed layout is timed from its DEF with the parasitics of extract.tcl
 switch $::env(PARASITICS) {
   placement {
+    read_db $::env(DATABASE)
+    source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
   }
-  extracted {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set spef [file join $::env(REPORT_DIR) "$::env(STAGE)_${mode}_$corner.spef"]
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
-  }
   default {
-    error "stage report: unknown parasitics '$::env(PARASITICS)'"
+    foreach lef $::env(LEF_FILES) {
+      read_lef $lef
+    }
+    read_def $::env(DATABASE)
+    set spef [file join $::env(PARASITICS) $corner.spef]
+    if {![file exists $spef]} {
+      error "stage report: no parasitics $spef"
+    }
+    read_spef $spef
   }
 }
 set ::clock_tree_built 1
@@ -32,9 +31,9 @@ source $::env(SDC_FILE)
 set label "$::env(STAGE) $mode $corner"
 set out [file join $::env(REPORT_DIR) "$::env(STAGE)_${mode}_$corner"]
 foreach {side name} {max setup min hold} {
-  with_output_to_variable wns {report_worst_slack -$side -digits 3}
-  with_output_to_variable tns {report_tns -$side -digits 3}
-  puts "report: $label $name wns [lindex $wns end] tns [lindex $tns end]"
+  set wns [expr {[sta::worst_slack_cmd $side] * 1e9}]
+  set tns [expr {[sta::total_negative_slack_cmd $side] * 1e9}]
+  puts [format "report: %s %s wns %.3f tns %.3f" $label $name $wns $tns]
 }
 report_checks -path_delay max -group_path_count 5 -digits 3 > $out.setup
 report_checks -path_delay min -group_path_count 5 -digits 3 > $out.hold
