@@ -19,6 +19,10 @@ export ALIGNER_DELAY_BUFFER = sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/aligner/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
+# the placement estimate of the routed top read the correlator's pass
+# counter into b_now 0.47 ns more optimistic than sign-off's extraction did,
+# so setup is repaired to a margin above that
+export SETUP_SLACK_MARGIN = 0.5
 export BSA_SHIFT_SDC_FILE = $(FLOW_DIR)/constraints/aligner_shift.sdc
 
 # global route
