@@ -206,3 +206,4 @@ band-clean:
 # continuous integration
 include flow/ci.mk
 include flow/signoff.mk
+include flow/handoff.mk

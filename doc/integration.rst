@@ -74,7 +74,48 @@ from outside the block.
 Hand-off views
 --------------
 
-``make handoff`` collects, from one clean run: the GDS of the top and of the
-partition, the partition's LEF abstract and its Liberty views at the slow,
-typical and fast corners, the top's netlist and SPEF, the constraints of both
-modes, and the trunk report.
+``make handoff`` writes the views below into ``build/handoff``, taken from the
+databases that the last sign-off runs of both levels judged. It stops when a
+source is missing or empty, or when a sign-off run recorded the source under
+its path with another checksum. ``MANIFEST`` names the commit and whether the
+tree was clean, each sign-off run with its verdict, and for each view its
+source and SHA-256 checksum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - ``band/band.lef``
+     - abstract of the partition
+   * - ``band/band_slow.lib``, ``band_typ.lib``, ``band_fast.lib``
+     - timing models of the partition at 1.08 V and 125 C, 1.20 V and 25 C,
+       and 1.32 V and -40 C
+   * - ``band/band.gds``, ``band.v``
+     - layout and netlist of the partition
+   * - ``band/band_slow.spef``, ``band_typ.spef``, ``band_fast.spef``
+     - parasitics of the partition at each corner, with the kit's extraction
+       rules and the corner's wire capacitance
+   * - ``band/band_func.sdc``, ``band_shift.sdc``
+     - constraints of the partition in each mode
+   * - ``aligner/aligner.gds``
+     - layout of the block, with the partitions and the SRAMs merged in
+   * - ``aligner/aligner.lef``
+     - abstract of the block
+   * - ``aligner/aligner_slow.lib``, ``aligner_typ.lib``, ``aligner_fast.lib``
+     - timing models of the block in functional mode, at the corners of the
+       partition's models
+   * - ``aligner/aligner.v``
+     - netlist of the block
+   * - ``aligner/aligner_slow.spef``, ``aligner_typ.spef``, ``aligner_fast.spef``
+     - parasitics of the block's own wires at each corner
+   * - ``aligner/aligner_func.sdc``, ``aligner_shift.sdc``
+     - constraints of the block in each mode
+   * - ``aligner/trunk_report.txt``
+     - clock arrivals by region and at each regional clock gate
+
+The constraints are those of the flow, resolved on the routed design with
+propagated clocks, and source no other file. Each timing model is written
+from the functional constraints without their driving cells and from that
+corner's SPEF. The SRAMs have no view at -40 C, so the fast
+models take their -55 C view.

@@ -1,7 +1,7 @@
 # continuous integration, run by .ci/run on every landing
 
 CI_OUT = build/signoff/ci
-CI_STEPS = ci-tools ci-function ci-band ci-early ci-floorplan ci-reset ci-scan ci-mutants
+CI_STEPS = ci-tools ci-function ci-band ci-early ci-floorplan ci-reset ci-scan ci-gds ci-mutants
 
 .PHONY: ci $(CI_STEPS)
 
@@ -47,6 +47,9 @@ ci-scan: build/band/band_place.def
 		tools/scan_shift.sh band build/band/band_place.v > build/scan_shift/band_bad.txt 2>&1
 	grep -q 'scan_en low at a clk_scan edge' build/scan_shift/band_bad/shift.log
 	@echo "scan_en assertion: seen to fail on a shift with scan_en dropped"
+
+# the GDS merge check on a clean merge, a clash and a replaced cell
+ci-gds: aligner-gds-check-cases
 
 ci-mutants:
 	signoff run signoff/aligner.toml --only coverage,mutants --out $(CI_OUT)/aligner-mutants -j 8

@@ -1,11 +1,11 @@
-# whole sign-off from a clean checkout, and the hand-off to chip integration
+# whole sign-off from a clean checkout
 
 SIGNOFF_JOBS ?= 8
 BAND_FINAL = build/band/results/ihp-sg13g2/band/base
 ALIGNER_FINAL = build/aligner/results/ihp-sg13g2/aligner/base
 MEASURES = build/measures/signoff
 
-.PHONY: signoff signoff-band signoff-aligner signoff-own handoff
+.PHONY: signoff signoff-band signoff-aligner signoff-own
 
 # the top is built on the partition's own views, never on the stand-in
 signoff: signoff-band signoff-aligner signoff-own
@@ -18,7 +18,9 @@ signoff-aligner: signoff-band
 	$(MAKE) --no-print-directory aligner-finish BAND_VIEWS=build/band/views
 	signoff run signoff/aligner.toml --out build/signoff/aligner -j $(SIGNOFF_JOBS)
 
-# the project's own measures on the final layouts
+# the project's own measures, on the layouts and parasitics of the sign-off runs
+SIGNOFF_BAND_RUN = build/signoff/band
+SIGNOFF_ALIGNER_RUN = build/signoff/aligner
 signoff-own: signoff-aligner
 	mkdir -p $(MEASURES)
 	tools/reset_check.sh
@@ -27,25 +29,17 @@ signoff-own: signoff-aligner
 	flow/checks/run_floorplan_check.sh band build/band/band_place.def flow/band/config.mk
 	BAND_LEF=build/band/views/band.lef flow/checks/run_floorplan_check.sh aligner \
 		build/aligner/aligner_place.def flow/aligner/config.mk
-	mkdir -p $(MEASURES)/band
-	cp build/signoff/band/layout/final.odb $(MEASURES)/band/final.odb
-	cp $(BAND_FINAL)/6_final.spef $(MEASURES)/band/final.spef
-	flow/checks/run_trunk_report.sh aligner $(ALIGNER_FINAL)/6_final.def $(MEASURES)/band/final.odb \
+	flow/checks/run_trunk_report.sh aligner $(SIGNOFF_ALIGNER_RUN) $(SIGNOFF_BAND_RUN) \
 		| tee $(MEASURES)/trunk_report.txt
-	flow/checks/run_gate_enables.sh aligner $(ALIGNER_FINAL)/6_final.def
-	flow/checks/run_sram_hold.sh $(ALIGNER_FINAL)/6_final.def
-	flow/checks/run_flat_timing.sh $(ALIGNER_FINAL)/6_final.def
+	flow/checks/run_gate_enables.sh aligner $(SIGNOFF_ALIGNER_RUN) $(SIGNOFF_BAND_RUN)
+	flow/checks/run_sram_hold.sh $(SIGNOFF_ALIGNER_RUN)
+	flow/checks/run_flat_timing.sh $(SIGNOFF_ALIGNER_RUN) $(SIGNOFF_BAND_RUN)
 
-# views for chip integration, from the runs above
-HANDOFF = build/handoff
-handoff:
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/band $(HANDOFF)/aligner
-	cp $(BAND_FINAL)/6_final.gds $(HANDOFF)/band/band.gds
-	cp build/band/views/band.lef build/band/views/band_slow.lib build/band/views/band_typ.lib \
-		build/band/views/band_fast.lib $(HANDOFF)/band/
-	cp $(ALIGNER_FINAL)/6_final.gds $(HANDOFF)/aligner/aligner.gds
-	cp $(ALIGNER_FINAL)/6_final.v $(HANDOFF)/aligner/aligner.v
-	cp $(ALIGNER_FINAL)/6_final.spef $(HANDOFF)/aligner/aligner.spef
-	cp flow/constraints/aligner_func.sdc flow/constraints/aligner_shift.sdc $(HANDOFF)/aligner/
-	cp $(MEASURES)/trunk_report.txt $(HANDOFF)/aligner/
-	ls -R $(HANDOFF)
+# the release bars on both levels, after a whole sign-off of the same layouts
+.PHONY: release
+# both levels run even where the first fails
+release:
+	status=0; \
+	signoff run signoff/band.toml --release --out build/signoff/band-release -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/aligner.toml --release --out build/signoff/aligner-release -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status

@@ -149,9 +149,35 @@ build/aligner/aligner_final.def: build/aligner/aligner_route.def
 	rm -f $(ALIGNER_RESULTS)/5_3_* $(ALIGNER_RESULTS)/5_route.* $(ALIGNER_RESULTS)/6_*
 	$(ALIGNER_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(ALIGNER_BACKEND) do-gds
+	$(ALIGNER_GDS_CHECK) > build/aligner/gds_check.log 2>&1 || { cat build/aligner/gds_check.log; exit 1; }
 	$(call ALIGNER_DEF,6_final,final)
 	$(call aligner-stage-report,final,$(CURDIR)/build/aligner/aligner_final.def,extracted)
 
+# cell names across the GDS merge, whose sources the flow's merge step names
+# the merge joins cells by name, so a partition's via named like one of the
+# top's would replace it unseen by the router
+ALIGNER_PYTHON = $(or $(PYTHON_EXE),python3)
+ALIGNER_GDS_CHECK = $(ALIGNER_PYTHON) flow/aligner/gds_check.py --top aligner \
+	--def $(ALIGNER_RESULTS)/6_final.def --tech $(ALIGNER_WORK)/objects/ihp-sg13g2/aligner/base/klayout.lyt \
+	--merged $(ALIGNER_RESULTS)/6_final.gds $$($(ALIGNER_FLOW) print-GDS_FILES | sed -n 's/^GDS_FILES: //p')
+
+# the check must pass a clean merge and stop on a clash and on a replaced cell
+GDS_CHECK_CASES ?= build/gds_check_cases
+GDS_CHECK_CASE = $(ALIGNER_PYTHON) flow/aligner/gds_check.py --top demo_top \
+	--merged $(GDS_CHECK_CASES)/$(1)/merged.gds $(GDS_CHECK_CASES)/$(1)/top.gds $(GDS_CHECK_CASES)/$(1)/part.gds
+.PHONY: aligner-gds-check-cases
+aligner-gds-check-cases:
+	rm -rf $(GDS_CHECK_CASES) && mkdir -p $(GDS_CHECK_CASES)
+	$(ALIGNER_PYTHON) tests/cases/gds_clash/make_cases.py $(GDS_CHECK_CASES)
+	$(call GDS_CHECK_CASE,clean)
+	for case in clash replaced; do \
+		if $(call GDS_CHECK_CASE,$$case) > $(GDS_CHECK_CASES)/$$case.log 2>&1; then \
+			echo "aligner-gds-check-cases: the check passed the $$case case"; exit 1; \
+		fi; \
+	done
+	grep '^FAIL gds merge: cell VIA_via3_4_2200_440_1_5_410_410 is defined differently' $(GDS_CHECK_CASES)/clash.log
+	! grep -q 'defined differently' $(GDS_CHECK_CASES)/replaced.log
+	grep '^FAIL gds merge: VIA_via3_4_2200_440_1_5_410_410 in .* differs from its source' $(GDS_CHECK_CASES)/replaced.log
 
 aligner-channels: build/aligner/aligner_channels.rpt
 

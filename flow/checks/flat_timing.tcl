@@ -1,16 +1,4 @@
-set passed 0
-set failed 0
-
-proc verdict {ok text} {
-  global passed failed
-  if {$ok} {
-    puts "PASS $text"
-    incr passed
-  } else {
-    puts "FAIL $text"
-    incr failed
-  }
-}
+source [file join [file dirname [info script]] read_layout.tcl]
 
 # pre-route top
 # the router's top database is turned into a netlist and a SPEF of wires
@@ -19,14 +7,7 @@ if {$::env(FLAT_STEP) eq "estimate"} {
   foreach library $::env(LIB_FILES) {
     read_liberty $library
   }
-  if {[file extension $::env(LAYOUT)] eq ".def"} {
-    foreach lef $::env(LEF_FILES) {
-      read_lef $lef
-    }
-    read_def $::env(LAYOUT)
-  } else {
-    read_db $::env(LAYOUT)
-  }
+  read_design
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement -spef_file $::env(TOP_SPEF)
   write_verilog $::env(TOP_NETLIST)
@@ -49,28 +30,7 @@ read_spef $::env(TOP_SPEF)
 foreach index {0 1 2 3} {
   read_spef -path u_band$index $::env(BAND_SPEF)
 }
-# a driver without loads, such as the unused tap table bits, carries no
-# wire in any SPEF and is not counted
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set unannotated 0
-foreach line [split [string trim $annotation] "\n"] {
-  set name [string trim $line]
-  if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $name]} {
-    continue
-  }
-  set object [get_pins -quiet $name]
-  if {![llength $object]} {
-    set object [get_ports -quiet $name]
-  }
-  if {![llength $object]} {
-    error "unparsed annotation report line: $line"
-  }
-  set net [get_nets -quiet -of_objects $object]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
-    incr unannotated
-  }
-}
+set unannotated [unannotated_drivers]
 verdict [expr {$unannotated == 0}] "flat $mode $corner parasitics: $unannotated drivers without wires"
 
 set ::clock_tree_built 1
@@ -79,11 +39,24 @@ source $::env(SDC_FILE)
 # capture fifo crossing
 # the top's constraints leave it to the partition's, which bound the delay
 # from each converter clock into clk_smp and drop its hold check, so the
-# flat session repeats that for every band
+# flat session repeats that for every band. In shift the partition's
+# constraints leave out the hold checks on the functional D pins of the read
+# registers and synchronizer first stages from the clk_b side, which shift
+# does not select, and the flat session repeats that too.
 if {$mode eq "func"} {
   foreach index {0 1 2 3} {
     set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_b$index] -to [get_clocks clk_smp]
     set_false_path -hold -from [get_clocks clk_b$index] -to [get_clocks clk_smp]
+  }
+} else {
+  foreach index {0 1 2 3} {
+    set band u_band$index
+    set ends [get_pins -of_objects [get_cells "$band/u_fifo.sample_* $band/u_fifo.u_sync_*.stage1*"] -filter "lib_pin_name == D"]
+    set starts [get_cells "$band/u_fifo.entries* $band/u_fifo.write_gray* $band/u_fifo.running*"]
+    if {[llength $ends] != 28 || [llength $starts] < 196} {
+      error "flat timing: the crossing of $band matched [llength $starts] launch and [llength $ends] capture cells"
+    }
+    set_false_path -hold -from $starts -to $ends
   }
 }
 

@@ -5,45 +5,15 @@
 # with the .v and .spef of the same name where the flow wrote them and with
 # wires estimated from placement otherwise; BAND_RUN is the partition's
 # sign-off run folder
-set -u -o pipefail
-
-checks=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$checks/../.." && pwd)
-
-passed=0
-failed=0
-give_up() {
-  echo "FAIL flat timing: $1"
-  echo "$passed passed, $((failed + 1)) failed"
-  exit 2
-}
+check="flat timing"
+source "$(dirname "$0")/common.sh"
 
 [ $# -ge 1 ] && [ $# -le 2 ] || give_up "usage: $0 TOP_RUN [BAND_RUN]"
 run=$1
 band_run=${2:-$root/build/signoff/band-timing}
 
-export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-export PLATFORM_DIR=$FLOW_HOME/platforms/ihp-sg13g2
-[ -n "${PDK_ROOT:-}" ] || give_up "PDK_ROOT is not set"
-command -v sta > /dev/null || give_up "sta not found"
-command -v openroad > /dev/null || give_up "openroad not found"
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell
-memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
-views=${BAND_VIEWS:-$root/build/band/views}
-out=$root/build/measures/flat
-mkdir -p "$out"
+use_kit flat sta openroad
 rm -f "$out"/*.log "$out"/*.paths "$out"/estimated_top.*
-srams="RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-libraries() {
-  libs="$cells/lib/sg13g2_stdcell_$1.lib"
-  for sram in $srams; do
-    libs="$libs $memories/lib/${sram}_${1/m40C/m55C}.lib"
-  done
-  for file in $libs; do
-    [ -s "$file" ] || give_up "missing library $file"
-  done
-}
 
 band_netlist=$band_run/layout/final.v
 [ -s "$band_netlist" ] || give_up "missing partition netlist $band_netlist"
@@ -62,12 +32,8 @@ elif [ -s "$stem.v" ] && [ -s "$stem.spef" ]; then
 else
   [ -s "$run" ] || give_up "missing top layout $run"
   case ${run##*.} in odb | def) ;; *) give_up "unknown top layout $run" ;; esac
-  libraries slow_1p08V_125C
-  libs="$libs $views/band_slow.lib"
-  lefs="$PLATFORM_DIR/lef/sg13g2_tech.lef $PLATFORM_DIR/lef/sg13g2_stdcell.lef $views/band.lef"
-  for sram in $srams; do
-    lefs="$lefs $memories/lef/$sram.lef"
-  done
+  libraries slow_1p08V_125C "$views/band_slow.lib"
+  top_lefs
   top_netlist=$out/estimated_top.v
   top_spef=$out/estimated_top.spef
   log=$out/estimate.log
@@ -98,11 +64,7 @@ for mode in func shift; do
       TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef BAND_NETLIST=$band_netlist BAND_SPEF=$band_spef \
       FLAT_LABEL="$label" FLAT_PATHS=$out/$name.paths \
       timeout "${CHECK_TIMEOUT:-1800}" sta -no_init -no_splash -exit "$checks/flat_timing.tcl" > "$log" 2>&1
-    status=$?
-    if [ $status -ne 0 ] || ! grep -q '^flat timing done: ' "$log"; then
-      grep -E '^(Error|\[ERROR)' "$log" | head -5
-      give_up "$name stopped with status $status (log $log)"
-    fi
+    session_ended "$name" $? "$log" "flat timing done"
     # the flow's netlist leaves out the antenna diodes that its SPEF still
     # names, which costs only their pin capacitance; any other name that the
     # SPEF has and the netlist lacks fails
@@ -114,17 +76,9 @@ for mode in func shift; do
       echo "FAIL flat $mode $corner: $strangers SPEF entries name objects missing from the netlist (log $log)"
       failed=$((failed + 1))
     fi
-    grep -E '^table: ' "$log" | sed 's/^table: /  /'
-    grep -E '^(PASS|FAIL) ' "$log"
-    these_passed=$(grep -c '^PASS ' "$log")
-    these_failed=$(grep -c '^FAIL ' "$log")
-    grep -qx "flat timing done: $these_passed passed, $these_failed failed" "$log" || give_up "the counts in $log do not add up"
-    passed=$((passed + these_passed))
-    failed=$((failed + these_failed))
+    tally "$log" "" "flat timing done"
     echo "$name run time $((SECONDS - start)) s, paths in $out/$name.paths"
   done
 done
 
-echo "run time $((SECONDS - started)) s"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish

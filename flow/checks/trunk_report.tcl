@@ -1,18 +1,6 @@
 set level $::env(TRUNK_LEVEL)
 set corner $::env(CORNER)
-set passed 0
-set failed 0
-
-proc verdict {ok text} {
-  global passed failed
-  if {$ok} {
-    puts "PASS $text"
-    incr passed
-  } else {
-    puts "FAIL $text"
-    incr failed
-  }
-}
+source [file join [file dirname [info script]] read_layout.tcl]
 
 # late rising arrival of each clock pin
 # a pin that the clock never reaches has no number, and stops the report
@@ -32,62 +20,32 @@ proc spread {times} {
   list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
 }
 
-# design and libraries
-define_corners $corner
-foreach library $::env(LIB_FILES) {
-  read_liberty -corner $corner $library
-}
-set layout $::env(LAYOUT)
-if {[file extension $layout] eq ".def"} {
-  foreach lef $::env(LEF_FILES) {
-    read_lef $lef
+# regional clock gates: clock, arrival at CLK and the setup slack of the
+# enable at GATE, which the timer checks against that arrival
+proc gate_timing {gate} {
+  set name [get_full_name $gate]
+  set enable [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
+  set slack [get_property $enable slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    error "no gating check at $name ($slack)"
   }
-  read_def $layout
-} else {
-  read_db $layout
+  set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    error "[llength $clocks] clocks at $name"
+  }
+  list $name [get_name $clocks] [lindex [arrivals $pin] 0] $slack
 }
 
-# parasitics
-# without a SPEF the wires are estimated from placement with the platform's
-# RC, and every figure says so
-if {$::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  set parasitics "extracted ($::env(SPEF))"
-  # a driver without loads, such as the unused tap table bits, carries no
-  # wire in any SPEF and is not counted
-  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  set unannotated 0
-  foreach line [split [string trim $annotation] "\n"] {
-    set name [string trim $line]
-    if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $name]} {
-      continue
-    }
-    set object [get_pins -quiet $name]
-    if {![llength $object]} {
-      set object [get_ports -quiet $name]
-    }
-    if {![llength $object]} {
-      error "unparsed annotation report line: $line"
-    }
-    set net [get_nets -quiet -of_objects $object]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
-      incr unannotated
-    }
-  }
-  verdict [expr {$unannotated == 0}] "$level $corner parasitics: $unannotated drivers without extracted wires"
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
+proc gate_table {} {
+  lmap gate [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {gate_timing $gate}
 }
-set label [expr {[string match estimated* $parasitics] ? " (pre-route estimate)" : ""}]
 
+read_layout "$level $corner"
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
 
 # clock pins by region
-set gates [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 proc registers {clock} {
   set pins {}
   foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
@@ -124,19 +82,29 @@ if {$level eq "band"} {
   verdict [expr {$last - $first <= 0.5}] [format "band clk_b capture registers skew %.3f ns <= 0.5%s" [expr {$last - $first}] $label]
   set converter [list $first $last [llength $pins]]
 
+  set gate_rows [gate_table]
+
   # figures for the top, which adds them to its own pin arrivals
   if {[info exists ::env(TRUNK_FIGURES)]} {
     set out [open $::env(TRUNK_FIGURES) w]
     puts $out "clk_smp $smp"
     puts $out "clk_b $converter"
     puts $out "parasitics $parasitics"
+    foreach entry $gate_rows {
+      puts $out "gate $entry"
+    }
     close $out
   }
 } else {
   # partition figures from its own report
   set in [open $::env(TRUNK_FIGURES)]
+  set partition_gates {}
   while {[gets $in line] >= 0} {
-    set partition([lindex $line 0]) [lrange $line 1 end]
+    if {[lindex $line 0] eq "gate"} {
+      lappend partition_gates [lrange $line 1 end]
+    } else {
+      set partition([lindex $line 0]) [lrange $line 1 end]
+    }
   }
   close $in
   foreach key {clk_smp clk_b parasitics} {
@@ -203,6 +171,23 @@ if {$level eq "band"} {
   }
   lassign [spread $pins] first last
   verdict [expr {$last - $first <= 0.3}] [format "partition clk_smp pins spread %.3f ns <= 0.3%s" [expr {$last - $first}] $label]
+
+  # gates of the top, then each partition's own at its pin arrival
+  # a partition's enable slack is that of its own session, against the
+  # port budgets of its constraints
+  set gate_rows [gate_table]
+  foreach index {0 1 2 3} {
+    foreach entry $partition_gates {
+      lassign $entry name clock at slack
+      set pin [get_pins -quiet u_band$index/$clock]
+      if {![llength $pin]} {
+        error "no partition pin u_band$index/$clock for the gate $name"
+      }
+      set pin_at [lindex [arrivals $pin] 0]
+      set top_clock [get_name [get_property $pin clocks]]
+      lappend gate_rows [list "u_band$index.$name" $top_clock [expr {$pin_at + $at}] $slack]
+    }
+  }
 }
 
 # table
@@ -211,8 +196,8 @@ puts [format "table: %-40s %6s %8s %8s %8s" region pins first last skew]
 foreach entry $rows {
   puts [format "table: %-40s %6d %8.3f %8.3f %8.3f" {*}$entry]
 }
-foreach gate $gates {
-  set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-  puts [format "table: %-40s %6s %8.3f" "gate [get_full_name $gate]" 1 [lindex [arrivals $pin] 0]]
+puts [format "table: %-40s %8s %8s %12s" "clock gate" clock arrival "enable setup"]
+foreach entry $gate_rows {
+  puts [format "table: %-40s %8s %8.3f %12.3f" {*}$entry]
 }
 puts "trunk report done: $passed passed, $failed failed"

@@ -1,0 +1,91 @@
+# views for chip integration, from the databases of the sign-off runs
+# each source has a variable of its own, and HANDOFF is the output folder
+
+HANDOFF ?= build/handoff
+HANDOFF_BAND_RUN ?= build/signoff/band
+HANDOFF_ALIGNER_RUN ?= build/signoff/aligner
+HANDOFF_BAND_VIEWS ?= build/band/views
+
+HANDOFF_BAND_DEF ?= $(BAND_FINAL)/6_final.def
+HANDOFF_BAND_GDS ?= $(BAND_FINAL)/6_final.gds
+HANDOFF_BAND_NETLIST ?= $(BAND_FINAL)/6_final.v
+# parasitics as sign-off extracts them, one file a corner
+HANDOFF_BAND_SPEF_DIR ?= build/band/stages/final_spef
+HANDOFF_BAND_LEF ?= $(HANDOFF_BAND_VIEWS)/band.lef
+HANDOFF_BAND_LIB_slow ?= $(HANDOFF_BAND_VIEWS)/band_slow.lib
+HANDOFF_BAND_LIB_typ ?= $(HANDOFF_BAND_VIEWS)/band_typ.lib
+HANDOFF_BAND_LIB_fast ?= $(HANDOFF_BAND_VIEWS)/band_fast.lib
+
+HANDOFF_ALIGNER_DEF ?= $(ALIGNER_FINAL)/6_final.def
+HANDOFF_ALIGNER_GDS ?= $(ALIGNER_FINAL)/6_final.gds
+HANDOFF_ALIGNER_NETLIST ?= $(ALIGNER_FINAL)/6_final.v
+HANDOFF_ALIGNER_SPEF_DIR ?= build/aligner/stages/final_spef
+HANDOFF_TRUNK_REPORT ?= $(MEASURES)/trunk_report.txt
+
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+HANDOFF_CELLS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+HANDOFF_CELLS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+HANDOFF_CELLS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+HANDOFF_SRAM_slow = slow_1p08V_125C
+HANDOFF_SRAM_typ = typ_1p20V_25C
+HANDOFF_SRAM_fast = fast_1p32V_m55C
+
+HANDOFF_BAND_LEFS = $(TECH_LEF) $(SC_LEF)
+HANDOFF_ALIGNER_LEFS = $(TECH_LEF) $(SC_LEF) $(foreach sram,$(ALIGNER_SRAMS),$(ALIGNER_SRAM_DIR)/lef/$(sram).lef) \
+	$(HANDOFF_BAND_LEF)
+HANDOFF_ALIGNER_LIBS = $(HANDOFF_CELLS_$(1)) \
+	$(foreach sram,$(ALIGNER_SRAMS),$(ALIGNER_SRAM_DIR)/lib/$(sram)_$(HANDOFF_SRAM_$(1)).lib) $(HANDOFF_BAND_LIB_$(1))
+
+# views and where each comes from
+HANDOFF_VIEWS = --run band=$(HANDOFF_BAND_RUN) --run aligner=$(HANDOFF_ALIGNER_RUN) \
+	--copy band/band.lef=$(HANDOFF_BAND_LEF) \
+	$(foreach corner,$(HANDOFF_CORNERS),--copy band/band_$(corner).lib=$(HANDOFF_BAND_LIB_$(corner))) \
+	--copy band/band.gds=$(HANDOFF_BAND_GDS) --copy band/band.v=$(HANDOFF_BAND_NETLIST) \
+	$(foreach corner,$(HANDOFF_CORNERS),--copy band/band_$(corner).spef=$(HANDOFF_BAND_SPEF_DIR)/$(corner).spef) \
+	--copy aligner/aligner.gds=$(HANDOFF_ALIGNER_GDS) --copy aligner/aligner.v=$(HANDOFF_ALIGNER_NETLIST) \
+	$(foreach corner,$(HANDOFF_CORNERS),--copy aligner/aligner_$(corner).spef=$(HANDOFF_ALIGNER_SPEF_DIR)/$(corner).spef) \
+	--copy aligner/trunk_report.txt=$(HANDOFF_TRUNK_REPORT) \
+	$(foreach mode,$(HANDOFF_MODES),--written band/band_$(mode).sdc=$(HANDOFF_BAND_DEF) \
+		--written aligner/aligner_$(mode).sdc=$(HANDOFF_ALIGNER_DEF)) \
+	--written aligner/aligner.lef=$(HANDOFF_ALIGNER_DEF) \
+	$(foreach corner,$(HANDOFF_CORNERS),--written aligner/aligner_$(corner).lib=$(HANDOFF_ALIGNER_DEF))
+
+.PHONY: handoff handoff-empty-view
+
+handoff:
+	$(if $(HANDOFF),,$(error HANDOFF names no folder))
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/band $(HANDOFF)/aligner $(HANDOFF)/logs
+	python3 flow/handoff.py copy --out $(HANDOFF) $(HANDOFF_VIEWS)
+# constraints of both levels, each mode in a session of its own
+	$(foreach mode,$(HANDOFF_MODES),\
+		VIEW_STEP=constraints LEF_FILES="$(HANDOFF_BAND_LEFS)" LIB_FILES="$(HANDOFF_CELLS_slow)" \
+			DEF_FILE=$(HANDOFF_BAND_DEF) SDC_FILE=flow/constraints/band_$(mode).sdc VIEW_SDC=$(HANDOFF)/band/band_$(mode).sdc \
+			timeout 1200 $(ROUTER) flow/handoff_views.tcl > $(HANDOFF)/logs/band_$(mode).log 2>&1 \
+			|| { tail -20 $(HANDOFF)/logs/band_$(mode).log; exit 1; };\
+		VIEW_STEP=constraints LEF_FILES="$(HANDOFF_ALIGNER_LEFS)" LIB_FILES="$(call HANDOFF_ALIGNER_LIBS,slow)" \
+			DEF_FILE=$(HANDOFF_ALIGNER_DEF) SDC_FILE=flow/constraints/aligner_$(mode).sdc \
+			VIEW_SDC=$(HANDOFF)/aligner/aligner_$(mode).sdc \
+			timeout 1200 $(ROUTER) flow/handoff_views.tcl > $(HANDOFF)/logs/aligner_$(mode).log 2>&1 \
+			|| { tail -20 $(HANDOFF)/logs/aligner_$(mode).log; exit 1; };)
+# timing model of the top at each corner in a session of its own, since
+# with several corners loaded the fast model takes slow clock-to-output
+	grep -v '^set_driving_cell' $(HANDOFF)/aligner/aligner_func.sdc > $(HANDOFF)/logs/aligner_views.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),\
+		VIEW_STEP=model LEF_FILES="$(HANDOFF_ALIGNER_LEFS)" LIB_FILES="$(call HANDOFF_ALIGNER_LIBS,$(corner))" \
+			DEF_FILE=$(HANDOFF_ALIGNER_DEF) SPEF_FILE=$(HANDOFF_ALIGNER_SPEF_DIR)/$(corner).spef SDC_FILE=$(HANDOFF)/logs/aligner_views.sdc \
+			VIEW_LIB=$(HANDOFF)/aligner/aligner_$(corner).lib \
+			VIEW_LEF=$(if $(filter slow,$(corner)),$(HANDOFF)/aligner/aligner.lef) \
+			timeout 1800 $(ROUTER) flow/handoff_views.tcl > $(HANDOFF)/logs/aligner_$(corner).log 2>&1 \
+			|| { tail -20 $(HANDOFF)/logs/aligner_$(corner).log; exit 1; };)
+	python3 flow/handoff.py manifest --out $(HANDOFF) $(HANDOFF_VIEWS)
+	cat $(HANDOFF)/MANIFEST
+
+# the hand-off must stop on an empty view
+HANDOFF_TEST ?= build/handoff-test
+handoff-empty-view:
+	if $(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_TEST) HANDOFF_BAND_LEF=tests/cases/handoff/empty.lef \
+			> $(HANDOFF_TEST).log 2>&1; then \
+		echo "handoff-empty-view: the hand-off took an empty view"; exit 1; \
+	fi
+	grep -x 'FAIL handoff: tests/cases/handoff/empty.lef is empty' $(HANDOFF_TEST).log

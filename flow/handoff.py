@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+
+def fail(text):
+    print(f"FAIL handoff: {text}")
+    sys.exit(1)
+
+
+def checksum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def pairs(entries, what):
+    found = []
+    for entry in entries or []:
+        view, separator, source = entry.partition("=")
+        if not separator or not view or not source:
+            fail(f"unparsed {what} '{entry}'")
+        found.append((view, source))
+    return found
+
+
+# sign-off runs by level, with their verdicts and recorded inputs
+def runs(entries):
+    found = {}
+    for level, folder in pairs(entries, "run"):
+        report = os.path.join(folder, "report.json")
+        if not os.path.isfile(report):
+            fail(f"no sign-off report {report}")
+        with open(report) as stream:
+            data = json.load(stream)
+        if "verdict" not in data or "inputs" not in data:
+            fail(f"{report} has no verdict or inputs")
+        found[level] = (folder, data["verdict"], data["inputs"], checksum(report))
+    return found
+
+
+def present(source):
+    if not os.path.isfile(source):
+        fail(f"{source} is missing")
+    if os.path.getsize(source) == 0:
+        fail(f"{source} is empty")
+
+
+# runs that recorded a source
+# a source that a run recorded under its path with another checksum is not
+# the one that was signed off, and stops the hand-off
+def provenance(source, signed):
+    present(source)
+    digest = checksum(source)
+    path = os.path.relpath(os.path.abspath(source))
+    recorded = []
+    for level, (folder, _, inputs, _) in signed.items():
+        if inputs.get(path, digest) != digest:
+            fail(f"{source} changed since the sign-off run {folder} recorded it")
+        if digest in inputs.values():
+            recorded.append(folder)
+    return digest, recorded
+
+
+def copy(args, signed):
+    for view, source in pairs(args.copy, "copy") + pairs(args.written, "source"):
+        provenance(source, signed)
+    for view, source in pairs(args.copy, "copy"):
+        target = os.path.join(args.out, view)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copyfile(source, target)
+    print(f"handoff: {len(args.copy or [])} views copied into {args.out}")
+
+
+def git(*words):
+    result = subprocess.run(["git", *words], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"git {' '.join(words)} stopped: {result.stderr.strip()}")
+    return result.stdout
+
+
+def manifest(args, signed):
+    rows = []
+    for kind, entries in (("copy", args.copy), ("written", args.written)):
+        for view, source in pairs(entries, kind):
+            target = os.path.join(args.out, view)
+            if not os.path.isfile(target):
+                fail(f"{view} is missing from {args.out}")
+            if os.path.getsize(target) == 0:
+                fail(f"{view} in {args.out} is empty")
+            if view.endswith(".sdc"):
+                with open(target) as stream:
+                    for number, line in enumerate(stream, 1):
+                        if re.match(r"\s*source\b", line):
+                            fail(f"{view} line {number} sources another file")
+            _, recorded = provenance(source, signed)
+            level = view.split("/")[0]
+            if level not in signed:
+                fail(f"no sign-off run given for {view}")
+            run = ",".join(recorded) or signed[level][0]
+            origin = source if kind == "copy" else f"written from {source}"
+            state = "source recorded by sign-off" if recorded else "source not recorded by sign-off"
+            rows.append((view, checksum(target), os.path.getsize(target), run, origin, state))
+
+    listed = {row[0] for row in rows}
+    for folder, _, names in os.walk(args.out):
+        for name in names:
+            view = os.path.relpath(os.path.join(folder, name), args.out)
+            if view != "MANIFEST" and not view.startswith("logs/") and view not in listed:
+                fail(f"{view} in {args.out} is not a listed view")
+
+    commit = git("rev-parse", "HEAD").strip()
+    changes = git("status", "--porcelain", "--untracked-files=no").strip()
+    lines = [
+        f"commit {commit}, {'tree clean' if not changes else 'tree with uncommitted changes'}",
+    ]
+    for level, (folder, verdict, _, digest) in sorted(signed.items()):
+        lines.append(f"{level} sign-off run {folder}, verdict {verdict}, report.json sha256 {digest}")
+    lines.append("")
+    lines.append("view sha256 bytes run source state")
+    for view, digest, size, run, origin, state in sorted(rows):
+        lines.append(f"{view} {digest} {size} {run} {origin} ({state})")
+    with open(os.path.join(args.out, "MANIFEST"), "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print(f"handoff: {len(rows)} views in {args.out}/MANIFEST, commit {commit}")
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="copy: checks the sources and copies them into the hand-off folder; "
+        "manifest: checks every view there and writes MANIFEST"
+    )
+    parser.add_argument("step", choices=["copy", "manifest"])
+    parser.add_argument("--out", required=True, help="the hand-off folder")
+    parser.add_argument("--run", action="append", help="LEVEL=FOLDER of a sign-off run")
+    parser.add_argument("--copy", action="append", help="VIEW=SOURCE, a view copied from SOURCE")
+    parser.add_argument("--written", action="append", help="VIEW=SOURCE, a view written from SOURCE")
+    args = parser.parse_args()
+    for _, source in pairs(args.copy, "copy") + pairs(args.written, "source"):
+        present(source)
+    if not args.run:
+        fail("no sign-off run given")
+    signed = runs(args.run)
+    if args.step == "copy":
+        copy(args, signed)
+    else:
+        manifest(args, signed)
+
+
+if __name__ == "__main__":
+    main()
