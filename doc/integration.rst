@@ -5,6 +5,38 @@ The aligner is delivered as a hard block with its partitions already placed
 inside it. This chapter lists what the chip must provide around it and what
 the hand-off contains.
 
+Pins and edges
+--------------
+
+The die is 2324.64 x 2226.42 um. Pins on the north and south edges are on
+Metal4, and pins on the west edge on Metal3. Positions are the pin centres
+in the block's own coordinates, from the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - position
+   * - north
+     - ``clk_smp``
+     - x = 1162.56 um
+   * - north
+     - ``rc_data``, ``rc_valid``, ``rc_side*``, ``rc_pkt*``, ``rst_n``
+     - x = 1047.36 to 1328.16 um
+   * - south
+     - ``clk_bN``
+     - x = 285.12, 774.72, 1264.32 and 1753.92 um for N = 0 to 3
+   * - south
+     - ``cvN_i``, ``cvN_q``, ``cvN_rst_n``
+     - within 75 um of ``clk_bN`` (band 0 from x = 233.28 to 359.04 um)
+   * - west
+     - ``clk_scan``, ``test_mode``, ``scan_en``
+     - y = 819.84, 824.04 and 828.24 um
+   * - west
+     - ``scan_in``, ``scan_out``
+     - y = 752.64 to 895.44 um
+
 Clocks
 ------
 
@@ -25,8 +57,41 @@ Clocks
      - west edge
      - 25 MHz from a test pad
 
-The block balances its own trees. Insertion delays and skews are given in
-:doc:`specification` and reported in the trunk report of each run.
+The block balances its own trees and meets its port budgets at the pins, so
+the chip needs no clock latency of its own for them. The budgets count from
+the clock's edge at the block's pin, with the data of the table below
+arriving or leaving within the window given (slow corner, the block's own
+tree included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock at the pin
+     - window
+   * - ``cvN_*`` inputs
+     - ``clk_bN``
+     - valid from 3.4 ns after the edge to 1.2 ns after the next
+   * - ``rc_pkt*`` inputs
+     - ``clk_smp``
+     - valid from 4.9 ns after the edge to 1.5 ns after the next
+   * - ``rc_data``, ``rc_valid``, ``rc_side*`` outputs
+     - ``clk_smp``
+     - change no earlier than the edge and settle within 2.62 ns of it,
+       which leaves the chip 4.9 ns of the cycle
+   * - ``scan_in`` inputs
+     - ``clk_scan``
+     - valid from 16.0 ns after the edge to 2.0 ns after the next
+   * - ``scan_out`` outputs
+     - ``clk_scan``
+     - change no earlier than the edge and settle within 24.0 ns of it
+
+Inside the block the recombiner port registers are clocked about 0.76 ns
+after the ``clk_smp`` pin, the top's registers about 2.1 ns after it, the
+partitions' registers about 3.2 ns after it, and each partition's
+``clk_bN`` capture registers about 0.83 ns after the ``clk_bN`` pin (trunk
+report of the signed-off top, slow corner). The insertion limits are in
+:doc:`specification`.
 
 Resets
 ------
@@ -37,22 +102,8 @@ and must stay low for at least 4 ``clk_bN`` cycles. The converter system must
 release the four converter resets on samples whose indices are equal modulo 8.
 It may release them at once (a common release, after which the aligner
 reloads its read index) or one at a time, in which case the aligner keeps the
-band's lanes at zero if its lag leaves the FIFO's safe range.
-
-Pins and edges
---------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - pins
-   * - north
-     - ``clk_smp``, ``rst_n``, ``rc_*`` within about 300 um of ``clk_smp``
-   * - south
-     - ``clk_bN``, ``cvN_rst_n``, ``cvN_i``, ``cvN_q`` under partition N
-   * - west
-     - ``clk_scan``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+band's lanes at zero if its lag leaves the FIFO's safe range. ``rst_n`` may be
+released before or after the converter resets.
 
 Supply
 ------
@@ -61,6 +112,29 @@ The block's grid is on Metal5, TopMetal1 and TopMetal2. The chip connects
 ``VDD`` and ``VSS`` on the TopMetal2 straps. The static IR-drop limit of the
 block is 3 % per rail, shared as 1.5 % to the top and 1.5 % to each
 partition, so the chip's own drop to the block's straps comes on top of it.
+The IR-drop figures of the block's sign-off were computed with ideal
+supplies on every TopMetal2 strap of the top and every Metal4 supply pin of
+the partition. A chip that feeds the straps from fewer points sees more
+drop, and its own analysis must include the block's grid.
+
+Memories
+--------
+
+The 13 SRAMs are instances of ``RM_IHPSG13_1P_256x48_c2_bm_bist`` and
+``RM_IHPSG13_1P_256x64_c2_bm_bist``. Their BIST ports are tied inactive
+(``A_BIST_EN``, ``A_BIST_CLK``, the BIST strobes, address, data and mask at
+0), and ``A_DLY`` is tied to 1 as the memory's datasheet asks. The memories
+are disabled while ``test_mode`` is high and have no access from outside the
+block.
+
+Antennas
+--------
+
+Inside the block every net is cured by the router, and each net that enters
+a partition has a diode beside the partition's pin. The block's own input
+pins have no diode at the pin. The block's abstract carries the gate and
+diffusion areas of its pins (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so
+the chip's router must cure its nets into the block against those areas.
 
 Test
 ----
@@ -68,8 +142,33 @@ Test
 In scan shift ``test_mode`` is high for the whole test, which selects
 ``clk_scan`` at every clock entry and opens every clock gate, and
 ``scan_en`` is high while shifting. There are 16 chains of at most 600 flops.
-The SRAMs are disabled while ``test_mode`` is high and have no BIST access
-from outside the block.
+The block's modes are functional and scan shift. Shift constraints leave out
+the hold checks on the functional D pins of each partition's FIFO read
+registers and synchronizer first stages, which shift does not select.
+
+Capture is not one of the block's modes. With ``test_mode`` high every
+``clk_bN`` tree takes ``clk_scan`` about 2.3 ns before the partitions'
+``clk_smp`` trees, so a capture pulse that clocks both sides of a capture FIFO
+at once is a hold race of that size from the FIFO entries into the read
+registers, and from the write pointer and running flag into the
+synchronizers. Test generation must either give the ``clk_bN`` side and the
+``clk_smp`` side capture pulses of their own (one tree per capture pulse), or
+mask the read registers and synchronizer first stages (``u_fifo.sample_*``
+and ``u_fifo.u_sync_*.stage1`` in each partition) as unknown in every pattern
+that pulses both. The scan shift bench never lowers ``scan_en`` and asserts
+that it is high at every ``clk_scan`` edge.
+
+Estimates
+---------
+
+The top was timed and its power and IR drop computed with each partition as
+its abstract and Liberty views, not flat; the flat timing of the project's
+own check is the cross-check. The SRAMs have slow, typical and fast Liberty
+views, but the fast corner of the SRAMs is at -55 C where the cells' is at
+-40 C, so fast-corner figures of paths into and out of the memories rest on
+that view. The top's power counts each copy of the partition at the power
+of the partition's own sign-off run, on the partition bench's workload and
+not on the top's traffic, so the block's power figure is an estimate.
 
 Hand-off views
 --------------
