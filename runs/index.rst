@@ -130,3 +130,33 @@ this table.
      - 0
      - 362,860 um2 cells
      - ``aligner-signoff-3.rst``
+   * - flow timing against sign-off
+     - ``e84d8b5``, ``667f2eb``
+     - final stage
+     - -0.126 (was +0.407 in the flow)
+     - -0.126
+     - +0.049
+     -
+     -
+     -
+     - ``flow-correlation.rst``
+   * - band partition bench
+     - ``7b75ddb``
+     - RTL, netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``band-partition-bench.rst``
+   * - band third whole sign-off
+     - ``7b75ddb`` (working tree)
+     - sign-off, SIGNOFF PASS
+     - +0.738
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 191,742 um2 cells
+     - ``band-signoff-3.rst``

@@ -15,19 +15,17 @@ aligner,setup_slack_ns,-0.125615
 aligner,synth_cells,15979
 aligner,timed_endpoints,13553
 aligner,wire_length_um,2.01753e+06
-band,bench_latency_cycles,12
-band,bench_samples_per_clock,1
-band,bench_update_cycles,8192
-band,cell_area_um2,192423
+band,bench_cycles,16455
+band,cell_area_um2,191742
 band,core_area_um2,325064
 band,die_area_um2,338948
-band,excepted_endpoints,58
-band,exceptions,6
-band,hold_slack_ns,0.126025
+band,excepted_endpoints,86
+band,exceptions,7
+band,hold_slack_ns,0.137004
 band,max_delays_ns,7.5
 band,period_ns,7.518
-band,power_mw,13.2571
-band,setup_slack_ns,0.682009
+band,power_mw,12.6942
+band,setup_slack_ns,0.738152
 band,synth_cells,12826
 band,timed_endpoints,4592
-band,wire_length_um,488637
+band,wire_length_um,488222
