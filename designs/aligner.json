@@ -106,6 +106,7 @@
       "+test=workload",
       "+test=phases",
       "+test=gate",
+      "+test=gate_adapt",
       "+test=reset_smp",
       "+test=reset_cv",
       "+test=packets",

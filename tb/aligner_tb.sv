@@ -117,6 +117,7 @@ module aligner_tb;
   int unsigned src_seed [4] = '{11, 23, 37, 41};
   int         src_shift [4] = '{default: 0};
   longint     edge_offset [4] = '{default: 0};
+  lane_meter  meter [4];
 
   // reset, window and synchronizer mirrors
   longint cyc = 0;
@@ -200,6 +201,7 @@ module aligner_tb;
   int        edge_saturated [4][2] = '{default: '{default: 0}};
   int        edge_full_scale [4][2][2] = '{default: '{default: '{default: 0}}};
   seam_sums_t lms_sums [3];
+  int        lms_steps = 0;
 
   // packets
   frame_t        frames [$];
@@ -229,6 +231,17 @@ module aligner_tb;
   bit        check_align = 1'b1;
   longint    updates_seen [$];
   logic [31:0] gain_before = '0;
+
+  // sets active before a stop
+  taps_t     kept_taps [4];
+  int        kept_gi [4];
+  int        kept_gq [4];
+
+  int        resumes_checked = 0;
+  int        resumes_wrong = 0;
+
+  // BAND_EN as last written by ctrl_from
+  logic [3:0] ctrl_bands = 4'hF;
 
   // clocks
 
@@ -397,6 +410,7 @@ module aligner_tb;
       fifo_val[b][wptr[b]] = x;
       fifo_time[b][wptr[b]] = $time;
       fifo_index[b][wptr[b]] = bedge[b];
+      meter[b].record(bedge[b], x, $time);
       if (!cvreg[b])
         release_k[b] = bedge[b];
       wptr[b] = (wptr[b] + 1) % 8;
@@ -710,6 +724,12 @@ module aligner_tb;
     end
     idx_hist[cyc % 16] = idx_state(cyc);
 
+    // LMS update made in cycle 7040, from the valid bits as they stood then
+    if (!was_reset && prev_c == LMS_CYCLE && prev_adapt == YES) begin
+      lms_step(int'((prev_win + 1) % 2));
+      lms_steps++;
+    end
+
     // stream validity over the edge span, and ADAPT from c = 0 to the last history write
     if (!in_reset) begin
       int adapt_now;
@@ -739,10 +759,6 @@ module aligner_tb;
         end
       end
     end
-
-    // LMS update made in cycle 7040
-    if (!was_reset && prev_c == LMS_CYCLE && prev_adapt == YES)
-      lms_step(int'((prev_win + 1) % 2));
 
     // shadow loads from the fetch, ahead of any table access that waited for it
     if (!in_reset && cnt_c == FETCH_CYCLE + 4 && fetch_on)
@@ -1472,6 +1488,59 @@ module aligner_tb;
     $display("FIGURE latency_cycles %0d", worst);
   endtask
 
+  // absolute cycle of c in window w
+  function automatic longint cycle_in(longint w, int c);
+    return cyc - absc + w * WINDOW_CYCLES + longint'(c);
+  endfunction
+
+  task automatic keep_sets();
+    for (int b = 0; b < 4; b++) begin
+      kept_taps[b] = bm[b].active_taps;
+      kept_gi[b] = bm[b].active_gi;
+      kept_gq[b] = bm[b].active_gq;
+    end
+  endtask
+
+  // 24 cycles of lanes, clear of the window start where the set changes on the lanes, matched against the
+  // converter samples under the model's active set
+  task automatic check_resume(logic [3:0] bands, string what, bit changed = 1'b0);
+    string  fault;
+    longint first_k;
+    int     latency;
+
+    if (cnt_c < 24 || cnt_c > 7950)
+      wait_until(cycle_of(24, 2));
+    for (int n = 0; n < 24; n++) begin
+      @(negedge clk_smp);
+      for (int b = 0; b < 4; b++) begin
+        if (bands[b] && open_now[b] != YES)
+          fail($sformatf("%s: band %0d lanes are not open while its latency is measured", what, b));
+        meter[b].seen[n] = lane(rc_data, b);
+        meter[b].launch[n] = edge_time[cyc % 32];
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (!bands[b])
+        continue;
+      fault = meter[b].judge(bm[b].active_taps, bm[b].active_gi, bm[b].active_gq, changed, kept_taps[b],
+                             kept_gi[b], kept_gq[b], period_ps, first_k, latency);
+      resumes_checked++;
+      if (fault != "") begin
+        resumes_wrong++;
+        fail($sformatf("%s: band %0d %s", what, b, fault));
+      end else begin
+        $display("%s: band %0d carries samples from %0d at %0d cycles%s", what, b, first_k, latency,
+                 changed ? ", under the new set" : "");
+      end
+    end
+  endtask
+
+  // CTRL write that the register holds from cycle at
+  task automatic ctrl_from(longint at, bit adapt, logic [3:0] bands);
+    ctrl_bands = bands;
+    write_ending(REG_CTRL, ctrl_value(adapt, 1'b1, bands, 4), at - 3);
+  endtask
+
   task automatic test_gate();
     for (int b = 0; b < 4; b++) begin
       src_delay[b] = b;
@@ -1486,6 +1555,7 @@ module aligner_tb;
     reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'hF, 4));
     wait_until(cycle_of(200, 2));
     clear_latency();
+    check_resume(4'hF, "running");
 
     // each band alone, then all four
     for (int b = 0; b < 4; b++) begin
@@ -1493,30 +1563,213 @@ module aligner_tb;
       wait_cycles(40 + 7 * b);
       reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'hF, 4));
       wait_cycles(60);
+      check_resume(4'h1 << b, "restarted alone");
     end
     reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'h0, 4));
     wait_cycles(50);
     reg_read_spaced(REG_STATUS);
     reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'hF, 4));
     wait_cycles(40);
+    check_resume(4'hF, "all four restarted");
 
     // band 2 stopped across a swap that brings it new taps and gain
+    keep_sets();
     write_ending(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'b1011, 4), cycle_of(7600, 20));
     reg_write(reg_gain(2), gain_value(900, -100));
     reg_write(reg_delay(2), 109);
     write_ending(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'hF, 4), cycle_of(300, 20));
     wait_cycles(100);
+    check_resume(4'b0100, "stopped across the swap", 1'b1);
+    if (!taps_equal(bm[2].active_taps, delay_taps(109)))
+      fail("band 2 did not take tap set 109 while it was stopped");
 
     // band 0 stopped in the shadow-load cycles
+    keep_sets();
     write_ending(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'b1110, 4), cycle_of(7960, 20));
     reg_write(reg_gain(0), gain_value(1100, 60));
     write_ending(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'hF, 4), cycle_of(8100, 20));
     wait_until(cycle_of(200, 2));
+    check_resume(4'b0001, "stopped in the load cycles", 1'b1);
+
+    // stops that end or begin on the swap cycle, with a new set for every band
+    reg_write(reg_delay(0), 105);
+    reg_write(reg_delay(1), 108);
+    reg_write(reg_delay(2), 101);
+    reg_write(reg_delay(3), 110);
+    reg_write(reg_gain(1), gain_value(1000, -50));
+    reg_write(reg_gain(3), gain_value(950, 80));
+    keep_sets();
+    write_ending(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'b0101, 4), cycle_of(8180, 20) - 3);
+    write_ending(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'b0110, 4), cycle_of(0, 8) - 3);
+    write_ending(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'hF, 4), cycle_of(30, 8) - 3);
+    wait_until(cycle_of(100, 2));
+    check_resume(4'hF, "stops on the swap cycle", 1'b1);
+
+    // stops that end or begin on the cycle after the swap; band 0 misses its load and the swap
+    reg_write(reg_delay(0), 107);
+    reg_write(reg_delay(1), 100);
+    reg_write(reg_delay(2), 104);
+    reg_write(reg_delay(3), 103);
+    reg_write(reg_gain(0), gain_value(1024, 0));
+    reg_write(reg_gain(2), gain_value(1040, -20));
+    keep_sets();
+    write_ending(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'b1110, 4), cycle_of(8002, 20) - 3);
+    write_ending(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'b1000, 4), cycle_of(8181, 20) - 3);
+    write_ending(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'b0100, 4), cycle_of(1, 8) - 3);
+    write_ending(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'b0110, 4), cycle_of(11, 8) - 3);
+    write_ending(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'hF, 4), cycle_of(40, 8) - 3);
+    wait_until(cycle_of(100, 2));
+    check_resume(4'hF, "stops after the swap cycle", 1'b1);
+
+    $display("lanes measured %0d times, %0d of them wrong", resumes_checked, resumes_wrong);
     for (int b = 0; b < 4; b++)
       $display("band %0d latency %0d to %0d cycles", b, lat_min[b], lat_max[b]);
     for (int b = 0; b < 4; b++)
       if (lat_min[b] != lat_max[b])
         fail($sformatf("band %0d latency moved between %0d and %0d cycles", b, lat_min[b], lat_max[b]));
+  endtask
+
+  // the LMS update at c = 7040 of window w, expected to use the seams in used (bit s for seam s), or
+  // expected not to be made (used = -1) because ADAPT is clear in that cycle. A clear_at cycle clears
+  // ADAPT around the update.
+  task automatic expect_update(longint w, int used, string why, longint clear_at = -1);
+    longint at;
+    int     steps;
+    int     delay_was [4];
+    int     gi_was [4];
+    int     gq_was [4];
+    int     seams;
+    bit     moved;
+
+    at = cycle_in(w, LMS_CYCLE);
+    if (cyc > at - 130)
+      fail($sformatf("the reads around the update of window %0d start too late", w));
+    wait_until(at - 130);
+    steps = lms_steps;
+    for (int b = 0; b < 4; b++) begin
+      delay_was[b] = rm.delay[b];
+      gi_was[b] = rm.gain_i[b];
+      gq_was[b] = rm.gain_q[b];
+    end
+
+    if (clear_at < 0) begin
+      lms_window_reads();
+    end else begin
+      read_ending(reg_gain(1), at - 22);
+      ctrl_from(clear_at, 1'b0, ctrl_bands);
+      wait_cycles(5);
+      check_regs(1, 3);
+      reg_read_spaced(REG_STATUS);
+    end
+
+    seams = 0;
+    for (int s = 0; s < 3; s++)
+      if (seam_valid_last[s] == YES)
+        seams |= 1 << s;
+    if (used < 0 && lms_steps != steps)
+      fail($sformatf("window %0d: an update was made with ADAPT clear", w));
+    if (used >= 0 && lms_steps != steps + 1)
+      fail($sformatf("window %0d: no update was made with ADAPT set", w));
+    if (used >= 0 && seams != used)
+      fail($sformatf("window %0d: the update used seams %03b, planned %03b", w, seams, used));
+    for (int s = 0; s < 3; s++) begin
+      moved = rm.delay[s + 1] != delay_was[s + 1] || rm.gain_i[s + 1] != gi_was[s + 1] ||
+              rm.gain_q[s + 1] != gq_was[s + 1];
+      if (used >= 0 && used[s] && !moved)
+        fail($sformatf("window %0d: seam %0d was used but moved nothing, so its use is not seen", w, s));
+      if (!(used >= 0 && used[s]) && moved)
+        fail($sformatf("window %0d: band %0d moved without a usable seam", w, s + 1));
+    end
+    if (used < 0)
+      $display("window %0d: no update, ADAPT clear at c = 7040 (%s)", w, why);
+    else
+      $display("window %0d: update uses seams %03b (%s)", w, seams, why);
+  endtask
+
+  typedef struct {
+    longint     w;
+    int         c;
+    bit         adapt;
+    logic [3:0] bands;
+  } ctrl_step_t;
+
+  task automatic test_gate_adapt();
+    // CTRL from cycle c of window w, in time order
+    ctrl_step_t steps [14] = '{
+      // ADAPT set one cycle after window 1 starts
+      '{1, 1, 1'b1, 4'hF},
+      // band 3 lanes reopen on c = 8 of window 2, the first cycle of its edge span
+      '{1, 8000, 1'b1, 4'b0111},
+      '{1, 8184, 1'b1, 4'hF},
+      // band 0 lanes close on c = 8 of window 3, just after the edge span of window 2
+      '{3, 7, 1'b1, 4'b1110},
+      '{3, 30, 1'b1, 4'hF},
+      // ADAPT clear while the correlator is idle, and band 3 lanes reopen on c = 9 of window 4
+      '{3, 7200, 1'b0, 4'hF},
+      '{3, 8000, 1'b0, 4'b0111},
+      '{3, 8100, 1'b1, 4'b0111},
+      '{3, 8185, 1'b1, 4'hF},
+      // band 0 lanes close on c = 7 of window 5, the last cycle of the edge span of window 4
+      '{5, 6, 1'b1, 4'b1110},
+      '{5, 30, 1'b1, 4'hF},
+      // ADAPT, cleared in c = 7041 of window 5, is set again on the first cycle of window 6
+      '{6, 0, 1'b1, 4'hF},
+      // ADAPT, cleared in c = 7040 of window 8, is set again in the middle of the correlator passes
+      '{10, 3000, 1'b1, 4'hF},
+      // none after the last update
+      '{99, 0, 1'b1, 4'hF}
+    };
+    // seams that the update at c = 7040 of each window uses, or -1 for no update
+    int used [13] = '{-1, 0, 0, 3'b111, 0, 3'b010, 0, 3'b111, -1, -1, 0, 0, 3'b111};
+    // cycle of the window in which ADAPT is cleared around its update
+    int clear_c [13] = '{-1, -1, -1, -1, -1, LMS_CYCLE + 1, -1, -1, LMS_CYCLE, -1, -1, -1, -1};
+    string why [13] = '{
+      "ADAPT clear since reset",
+      "window 0 was written with ADAPT clear",
+      "window 1 began with ADAPT clear",
+      "window 2, the first after the restart",
+      "window 3 had ADAPT clear from c = 7200 to 8099",
+      "window 4, with seam 0 cut at the end of its span and seam 2 at the start",
+      "window 5 had ADAPT clear from c = 7041",
+      "window 6, with ADAPT set from its c = 0",
+      "ADAPT cleared on the update cycle",
+      "ADAPT clear",
+      "window 9 had ADAPT clear",
+      "window 10 began with ADAPT clear",
+      "window 11, the first after the restart"
+    };
+    int next;
+
+    src_delay = '{0, 1, 0, 2};
+    src_gain = '{1024, 900, 1100, 980};
+    bring_up();
+    program_table(90, 130);
+    reg_write(reg_delay(0), 110);
+    reg_write(reg_delay(1), 106);
+    reg_write(reg_delay(2), 114);
+    reg_write(reg_delay(3), 110);
+    reg_write(reg_gain(2), gain_value(1000, 24));
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'hF, 4));
+    ctrl_bands = 4'hF;
+
+    next = 0;
+    for (int w = 0; w < 13; w++) begin
+      while (cycle_in(steps[next].w, steps[next].c) < cycle_in(w, LMS_CYCLE - 200)) begin
+        ctrl_from(cycle_in(steps[next].w, steps[next].c), steps[next].adapt, steps[next].bands);
+        next++;
+      end
+      expect_update(w, used[w], why[w], (clear_c[w] < 0) ? -1 : cycle_in(w, clear_c[w]));
+
+      // configuration writes while adaptation is frozen are kept
+      if (w == 8) begin
+        reg_write(reg_delay(2), rm.delay[2] + 3);
+        reg_write(reg_gain(3), gain_value(rm.gain_i[3] - 20, rm.gain_q[3] + 12));
+      end
+    end
+    check_regs(0, 3);
+    for (int s = 0; s < 3; s++)
+      $display("seam %0d: %0d updates (%0d delay moves), %0d below threshold, %0d skipped", s,
+               lms_updates[s], lms_moved[s], lms_quiet[s], lms_skipped[s]);
   endtask
 
   task automatic test_reset_smp();
@@ -2163,6 +2416,7 @@ module aligner_tb;
 
     for (int b = 0; b < 4; b++) begin
       bm[b] = new();
+      meter[b] = new();
       for (int e = 0; e < 8; e++) begin
         fifo_val[b][e] = '0;
         fifo_time[b][e] = 0;
@@ -2208,7 +2462,8 @@ module aligner_tb;
       "workload": watchdog_cycles = 130000;
       "taptable": watchdog_cycles = 300000;
       "lms_limits": watchdog_cycles = 60000;
-      "gate": watchdog_cycles = 40000;
+      "gate": watchdog_cycles = 70000;
+      "gate_adapt": watchdog_cycles = 120000;
       "saturate": watchdog_cycles = 60000;
       "edges": watchdog_cycles = 60000;
       "reset_smp": watchdog_cycles = 60000;
@@ -2236,6 +2491,7 @@ module aligner_tb;
       "workload": test_workload();
       "phases": test_phases();
       "gate": test_gate();
+      "gate_adapt": test_gate_adapt();
       "reset_smp": test_reset_smp();
       "reset_cv": test_reset_cv();
       "packets": test_packets();

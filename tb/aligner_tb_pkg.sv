@@ -116,4 +116,93 @@ package aligner_tb_pkg;
     return $sformatf("(%0d,%0d)", z.i, z.q);
   endfunction
 
+  // one band's converter samples against its lanes, to measure latency from the data
+  class lane_meter;
+    cplx12_t sample [64];
+    longint  written [64];
+    cplx12_t seen [24];
+    longint  launch [24];
+    longint  newest;
+    int      first_latency;
+
+    function new();
+      foreach (sample[k]) begin
+        sample[k] = '0;
+        written[k] = 0;
+      end
+      foreach (seen[n]) begin
+        seen[n] = '0;
+        launch[n] = 0;
+      end
+      newest = 0;
+      first_latency = -1;
+    endfunction
+
+    function void record(longint k, cplx12_t x, longint at);
+      sample[k % 64] = x;
+      written[k % 64] = at;
+      newest = k;
+    endfunction
+
+    function cplx12_t output_for(longint k, taps_t h, int gi, int gq);
+      cplx12_t line [6];
+      for (int j = 0; j < 6; j++)
+        line[j] = sample[(k - longint'(j)) % 64];
+      return apply_gain(fir(line, h), 12'(gi), 12'(gq));
+    endfunction
+
+    // runs of converter samples that give the 24 captured lanes under the set
+    function int fits(taps_t h, int gi, int gq, output longint first_k);
+      int found;
+      bit same;
+
+      found = 0;
+      first_k = -1;
+      for (longint k = newest - 52; k <= newest - 24; k++) begin
+        same = 1'b1;
+        for (int n = 0; n < 24 && same; n++)
+          if (output_for(k + longint'(n), h, gi, gq) != seen[n])
+            same = 1'b0;
+        if (same) begin
+          found++;
+          first_k = k;
+        end
+      end
+      return found;
+    endfunction
+
+    // whole cycles from the clk_b edge that wrote a sample to the clk_smp edge that launched it
+    function int latency(longint first_k, int n, int period_ps);
+      longint age;
+      age = launch[n] - written[(first_k + longint'(n)) % 64];
+      return int'((age + longint'(period_ps) - 1) / longint'(period_ps));
+    endfunction
+
+    // returns an empty string when the lanes fit exactly one run under the active set, at one latency
+    // equal to the first measured. With changed set, the set from before the stop must fit no run.
+    function string judge(taps_t h, int gi, int gq, bit changed, taps_t old_h, int old_gi, int old_gq,
+                          int period_ps, output longint first_k, output int cycles);
+      longint old_k;
+      int found;
+
+      cycles = -1;
+      found = fits(h, gi, gq, first_k);
+      if (found != 1)
+        return $sformatf("lanes fit %0d runs of samples under the active set", found);
+      cycles = latency(first_k, 0, period_ps);
+      for (int n = 1; n < 24; n++)
+        if (latency(first_k, n, period_ps) != cycles)
+          return "latency moved within the measurement";
+      if (changed && taps_equal(old_h, h) && old_gi == gi && old_gq == gq)
+        return "the set is the same as before, so the swap is not seen";
+      if (changed && fits(old_h, old_gi, old_gq, old_k) != 0)
+        return "lanes also fit the set from before the stop";
+      if (first_latency < 0)
+        first_latency = cycles;
+      if (cycles != first_latency)
+        return $sformatf("latency %0d cycles, first measured %0d", cycles, first_latency);
+      return "";
+    endfunction
+  endclass
+
 endpackage

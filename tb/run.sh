@@ -4,12 +4,13 @@ set -u
 cd "$(dirname "$0")/.."
 
 out=${TB_OUT:-build/tb}
+rtl=${TB_RTL:-rtl}
 mkdir -p "$out"
 
 stdcell=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-tests="workload phases gate reset_smp reset_cv packets reads taptable saturate lms_limits edges"
+tests="workload phases gate gate_adapt reset_smp reset_cv packets reads taptable saturate lms_limits edges"
 if [ $# -gt 0 ]; then
   tests="$*"
 fi
@@ -21,7 +22,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-  rtl/common/*.sv rtl/band/*.sv rtl/top/*.sv \
+  "$rtl"/common/*.sv "$rtl"/band/*.sv "$rtl"/top/*.sv \
   model/bsa_model_pkg.sv tb/aligner_tb_pkg.sv tb/aligner_tb.sv \
   > "$out/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$out/obj/aligner_tb" ]; then
