@@ -86,11 +86,11 @@ tree included).
      - ``clk_scan``
      - change no earlier than the edge and settle within 24.0 ns of it
 
-Inside the block the recombiner port registers are clocked about 0.76 ns
-after the ``clk_smp`` pin, the top's registers about 2.1 ns after it, the
-partitions' registers about 3.2 ns after it, and each partition's
-``clk_bN`` capture registers about 0.83 ns after the ``clk_bN`` pin (trunk
-report of the signed-off top, slow corner). The insertion limits are in
+Inside the block the recombiner port registers are clocked 0.82 to 0.84 ns
+after the ``clk_smp`` pin, the top's registers and memories 2.05 to 2.36 ns
+after it, the partitions' registers 3.29 to 3.39 ns after it, and each
+partition's ``clk_bN`` capture registers 0.87 to 0.90 ns after the
+``clk_bN`` pin (trunk report, slow corner, latest arrivals). The insertion limits are in
 :doc:`specification`.
 
 Resets

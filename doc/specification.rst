@@ -534,6 +534,15 @@ read data, some 400 to 550 wires, on Metal2 and Metal4 at about 2.5 usable
 tracks per um, so 150 um gives about 375 tracks a layer against at most 550
 wires over two layers.
 
+The plan allowed 17,500 placed cells for each partition and 13,500 for the
+top, 83,500 in all. Placed and routed, with scan flops, clock trees, repair
+and hold buffers and without fill and tap cells, the partition has 14,280
+cells and the top 23,446, so the block has 80,566 (sign-off runs recorded in
+``runs/band-signoff-3.rst`` and ``runs/aligner-signoff-4.rst``). The top
+exceeds its share because its repair buffers the long nets between the
+memory columns and its clock trunk carries delay buffers; the partition
+stays below its share with ``FIR_TAPS`` at 6.
+
 Clocking
 --------
 

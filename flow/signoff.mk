@@ -1,6 +1,8 @@
 # whole sign-off from a clean checkout
 
 SIGNOFF_JOBS ?= 8
+# --release applies the release bars, under which nothing may stay open
+SIGNOFF_FLAGS ?=
 BAND_FINAL = build/band/results/ihp-sg13g2/band/base
 ALIGNER_FINAL = build/aligner/results/ihp-sg13g2/aligner/base
 MEASURES = build/measures/signoff
@@ -12,11 +14,11 @@ signoff: signoff-band signoff-aligner signoff-own
 
 signoff-band:
 	$(MAKE) --no-print-directory band-finish band-views
-	signoff run signoff/band.toml --out build/signoff/band -j $(SIGNOFF_JOBS)
+	signoff run signoff/band.toml $(SIGNOFF_FLAGS) --out build/signoff/band -j $(SIGNOFF_JOBS)
 
 signoff-aligner: signoff-band
 	$(MAKE) --no-print-directory aligner-finish BAND_VIEWS=build/band/views
-	signoff run signoff/aligner.toml --out build/signoff/aligner -j $(SIGNOFF_JOBS)
+	signoff run signoff/aligner.toml $(SIGNOFF_FLAGS) --out build/signoff/aligner -j $(SIGNOFF_JOBS)
 
 # the project's own measures, on the layouts and parasitics of the sign-off runs
 SIGNOFF_BAND_RUN = build/signoff/band
@@ -34,12 +36,3 @@ signoff-own: signoff-aligner
 	flow/checks/run_gate_enables.sh aligner $(SIGNOFF_ALIGNER_RUN) $(SIGNOFF_BAND_RUN)
 	flow/checks/run_sram_hold.sh $(SIGNOFF_ALIGNER_RUN)
 	flow/checks/run_flat_timing.sh $(SIGNOFF_ALIGNER_RUN) $(SIGNOFF_BAND_RUN)
-
-# the release bars on both levels, after a whole sign-off of the same layouts
-.PHONY: release
-# both levels run even where the first fails
-release:
-	status=0; \
-	signoff run signoff/band.toml --release --out build/signoff/band-release -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/aligner.toml --release --out build/signoff/aligner-release -j $(SIGNOFF_JOBS) || status=1; \
-	exit $$status

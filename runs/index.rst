@@ -160,3 +160,13 @@ this table.
      - 0
      - 191,742 um2 cells
      - ``band-signoff-3.rst``
+   * - aligner fourth whole sign-off
+     - ``bcf27d0`` (working tree)
+     - sign-off, SIGNOFF PASS
+     - +0.661
+     - 0
+     - +0.075
+     - 5, then 0
+     - 0
+     - 366,565 um2 cells, 53.2 %
+     - ``aligner-signoff-4.rst``

@@ -2,19 +2,19 @@ name,figure,value
 aligner,bench_latency_cycles,12
 aligner,bench_samples_per_clock,1
 aligner,bench_update_cycles,8192
-aligner,cell_area_um2,362862
-aligner,core_area_um2,5.00346e+06
-aligner,die_area_um2,5.16684e+06
+aligner,cell_area_um2,366565
+aligner,core_area_um2,5.01211e+06
+aligner,die_area_um2,5.17562e+06
 aligner,excepted_endpoints,4
 aligner,exceptions,8
-aligner,hold_slack_ns,0.048822
+aligner,hold_slack_ns,0.075004
 aligner,max_delays_ns,5
 aligner,period_ns,7.518
-aligner,power_mw,79.8474
-aligner,setup_slack_ns,-0.125615
-aligner,synth_cells,15979
+aligner,power_mw,78.6139
+aligner,setup_slack_ns,0.660955
+aligner,synth_cells,16009
 aligner,timed_endpoints,13553
-aligner,wire_length_um,2.01753e+06
+aligner,wire_length_um,1.96774e+06
 band,bench_cycles,16455
 band,cell_area_um2,191742
 band,core_area_um2,325064
