@@ -539,9 +539,10 @@ top, 83,500 in all. Placed and routed, with scan flops, clock trees, repair
 and hold buffers and without fill and tap cells, the partition has 14,280
 cells and the top 23,446, so the block has 80,566 (sign-off runs recorded in
 ``runs/band-signoff-3.rst`` and ``runs/aligner-signoff-4.rst``). The top
-exceeds its share because its repair buffers the long nets between the
-memory columns and its clock trunk carries delay buffers; the partition
-stays below its share with ``FIR_TAPS`` at 6.
+exceeds its share by 9,946 cells. Synthesis gave it 15,126 logic cells, and
+the layout added 8,320 (clock trunk and trees, repair and hold buffers,
+antenna diodes and lockup latches). The partition stays below its share
+with ``FIR_TAPS`` at 6.
 
 Clocking
 --------
