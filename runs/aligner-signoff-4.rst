@@ -56,3 +56,19 @@ coverage 99.7 % of lines and 99.4 % of branches. The project's trunk report,
 gate-enable, SRAM-hold and flat timing checks, run on this layout through
 sign-off's timing-only run, all passed (flat shift hold +0.359 ns at slow and
 +0.076 ns at fast).
+
+Mutant survivors of this run, within the bars (26 of 30 and 17 of 20):
+
+.. code-block:: text
+
+   3  (all)     aligner_correlator.sv:112  a reset constant of operand_b, bit 16
+   10 (all)     band_gain.sv:57            a reset constant of u_band0.u_gain.result_i, bit 0
+   21 (all)     band.sv:48                 band gate enable of u_band1 stuck open
+   23 (all)     bsa_clock_gate.sv:8        test_mode stuck high at the correlator gate's SCE
+   94 (control) aligner_lms.sv:123         'pass[1:0] == LATE' stuck true in seam_delay
+   95 (control) aligner_tap_fetch.sv:70    reset of fetched_set lost
+   98 (control) aligner_pkt_rx.sv:88       reset of error_pid lost
+
+Survivor 21 shows only in power, since a band's lanes are masked and its
+edge data invalid while its gate would be closed. The other six were not
+analysed in this run; no better test was written for them.
