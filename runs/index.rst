@@ -170,3 +170,13 @@ this table.
      - 0
      - 366,565 um2 cells, 53.2 %
      - ``aligner-signoff-4.rst``
+   * - release 1.0, clean checkout, release bars
+     - ``9d56bc7``
+     - sign-off, SIGNOFF PASS on both levels, hand-off
+     - +0.738 band, +0.661 top
+     - 0
+     - +0.137 band, +0.075 top
+     - 0 band, 5 then 0 top
+     - 0
+     - 191,742 and 366,565 um2 cells
+     - ``release-1.0.rst``
