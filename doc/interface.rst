@@ -272,7 +272,7 @@ Reserved bits read zero and ignore writes. A write of any value clears an
      - read, write
      - ``0x000004F0``
      - bit 0 ``ADAPT``; bit 1 ``FETCH``; bits 7:4 ``BAND_EN``; bits 11:8
-       ``GAIN_STEP``
+       ``GAIN_STEP``; bits 14:12 ``HOLD`` (release 1.1)
    * - ``0x0008``
      - ``STATUS``
      - read
@@ -331,6 +331,22 @@ Reserved bits read zero and ignore writes. A write of any value clears an
      - undefined
      - bits 29:0 taps ``h5:h3``
 
+Adaptation hold
+~~~~~~~~~~~~~~~
+
+``HOLD`` is new in release 1.1. Bit 11+N of ``CTRL`` holds band N (N = 1 to
+3). While the bit is set, the LMS update leaves ``DELAY_N`` and ``GAIN_N``
+unchanged. Everything else goes on as with the bit clear: the history
+writes, the correlation of the band's seam, the seam-valid bits of
+``STATUS``, the tap fetch at ``c = 8000`` (at the held delay index, with the
+held gain) and the swap, so all four bands still change sets on the same
+sample. A configuration write of ``DELAY_N`` or ``GAIN_N`` applies whether or
+not band N is held, and a held band keeps the written value through later
+updates until its bit is cleared. The LMS update at ``c = 7040`` reads the
+``HOLD`` bits as they stand at the start of that cycle, so a change takes
+effect from the next update cycle. Reset clears ``HOLD``. Bit 15 reads 0. In
+release 1.0 bits 15:12 read 0 and a write to them has no effect.
+
 Tap-table writes
 ~~~~~~~~~~~~~~~~
 
@@ -362,6 +378,14 @@ Requests that meet
        cycle (7040)
      - the configuration write wins and the LMS update of that register is
        lost
+   * - ``CTRL`` write in the LMS update cycle (7040)
+     - the update of that cycle uses ``ADAPT`` and ``HOLD`` as they were
+       before the write; a new ``ADAPT`` applies from the next cycle and a
+       new ``HOLD`` from the next update cycle
+   * - ``HOLD`` set and a write of ``DELAY_N`` or ``GAIN_N`` of a held band,
+       in any order or in the update cycle
+     - the configuration write applies and the register keeps the written
+       value while the band is held
    * - counter read in a cycle in which it counts
      - the response holds the value before the count
    * - counter write (clear) in a cycle in which it counts
