@@ -202,6 +202,7 @@ band-clean:
 
 # aligner targets are filled in by the top's own include
 -include flow/aligner/aligner.mk
+-include flow/eco/eco.mk
 
 # continuous integration
 include flow/ci.mk
