@@ -14,10 +14,10 @@ start = "build/aligner/results/ihp-sg13g2/aligner/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # gates of the response data path that the new read of CTRL replaces
-  "_15171_", "_15172_", "_15173_", "_15174_", "_15178_", "_15180_",
-  "_15181_", "_15182_", "_15183_", "_15187_", "_15188_", "_15189_",
-  "_15190_", "_15192_", "_15196_", "_15384_", "_15386_", "_15388_",
-  "_15467_", "_15469_", "_15471_", "_15553_", "_15555_", "_15557_",
+  "_15172_", "_15173_", "_15174_", "_15178_", "_15181_", "_15182_",
+  "_15183_", "_15187_", "_15188_", "_15189_", "_15190_", "_15192_",
+  "_15196_", "_15384_", "_15386_", "_15388_", "_15467_", "_15469_",
+  "_15471_", "_15553_", "_15555_", "_15557_",
   # the HOLD registers, each on the nearest leaf of clk_top_north with room
   "u_config.u_regs.hold[1]$_SDFFE_PP0P_", "u_config.u_regs.hold[2]$_SDFFE_PP0P_", "u_config.u_regs.hold[3]$_SDFFE_PP0P_",
 ]

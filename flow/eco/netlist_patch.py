@@ -110,13 +110,18 @@ class Expression:
             return ('const', int(token))
         return ('pin', token)
 
-    def inputs(self, node=None):
-        node = self.tree if node is None else node
+    def inputs(self):
+        # sorted, so that every walk of the netlist repeats exactly
+        if not hasattr(self, 'pins'):
+            self.pins = sorted(self.pins_of(self.tree))
+        return self.pins
+
+    def pins_of(self, node):
         if node[0] == 'pin':
             return {node[1]}
         if node[0] == 'const':
             return set()
-        return set().union(*(self.inputs(child) for child in node[1:]))
+        return set().union(*(self.pins_of(child) for child in node[1:]))
 
     def evaluate(self, values, node=None):
         node = self.tree if node is None else node
