@@ -1,7 +1,26 @@
 # views for chip integration, from the databases of the sign-off runs
 # each source has a variable of its own, and HANDOFF is the output folder
 
+# release 1.0 is the released top; release 1.1 takes the top from the ECO
+# layout and keeps the partition's views of 1.0, which must be equal to the
+# released ones
+HANDOFF_RELEASE ?= 1.0
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF ?= build/handoff-1.1
+HANDOFF_ALIGNER_RUN ?= build/signoff/aligner-eco1
+HANDOFF_ALIGNER_DEF ?= $(ECO_RESULTS)/6_final.def
+HANDOFF_ALIGNER_GDS ?= $(ECO_RESULTS)/6_final.gds
+HANDOFF_ALIGNER_NETLIST ?= $(ECO_RESULTS)/6_final.v
+HANDOFF_ALIGNER_SPEF_DIR ?= build/aligner/stages/$(ECO)_final_spef
+HANDOFF_TRUNK_REPORT ?= $(MEASURES)/$(ECO)/trunk_report.txt
+HANDOFF_SAME = --same band/
+else ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_SAME = --same band/band.v --same aligner/aligner.v
+else
+$(error HANDOFF_RELEASE is 1.0 or 1.1)
+endif
 HANDOFF ?= build/handoff
+HANDOFF_EARLIER = --earlier runs/release/MANIFEST --earlier-gds runs/release/GDS_CONTENT
 HANDOFF_BAND_RUN ?= build/signoff/band
 HANDOFF_ALIGNER_RUN ?= build/signoff/aligner
 HANDOFF_BAND_VIEWS ?= build/band/views
@@ -78,7 +97,8 @@ handoff:
 			VIEW_LEF=$(if $(filter slow,$(corner)),$(HANDOFF)/aligner/aligner.lef) \
 			timeout 1800 $(ROUTER) flow/handoff_views.tcl > $(HANDOFF)/logs/aligner_$(corner).log 2>&1 \
 			|| { tail -20 $(HANDOFF)/logs/aligner_$(corner).log; exit 1; };)
-	python3 flow/handoff.py manifest --out $(HANDOFF) $(HANDOFF_VIEWS)
+	python3 flow/handoff.py manifest --out $(HANDOFF) $(HANDOFF_VIEWS) --release $(HANDOFF_RELEASE) \
+		$(HANDOFF_EARLIER) $(HANDOFF_SAME)
 	cat $(HANDOFF)/MANIFEST
 
 # the hand-off must stop on an empty view

@@ -22,6 +22,43 @@ def checksum(path):
     return digest.hexdigest()
 
 
+# a GDS file's checksum with the dates of its library and cells masked,
+# which a rebuild of the same layout changes
+def gds_content(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        data = stream.read()
+    position = 0
+    while position + 4 <= len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        kind = data[position + 2:position + 4]
+        if length < 4 or position + length > len(data):
+            fail(f"{path} has an unreadable GDS record at byte {position}")
+        record = data[position:position + length]
+        if kind in (b"\x01\x02", b"\x05\x02"):
+            record = record[:4] + bytes(length - 4)
+        digest.update(record)
+        position += length
+        if kind == b"\x04\x00":
+            break
+    return digest.hexdigest()
+
+
+# views of an earlier hand-off, by name
+def earlier_views(path, contents):
+    found = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) >= 3 and "/" in words[0] and re.fullmatch(r"[0-9a-f]{64}", words[1]):
+                found[words[0]] = (words[1], None)
+    for line in open(contents) if contents else []:
+        words = line.split()
+        if len(words) == 2 and words[0] in found:
+            found[words[0]] = (found[words[0]][0], words[1])
+    return found
+
+
 def pairs(entries, what):
     found = []
     for entry in entries or []:
@@ -117,9 +154,29 @@ def manifest(args, signed):
             if view != "MANIFEST" and not view.startswith("logs/") and view not in listed:
                 fail(f"{view} in {args.out} is not a listed view")
 
+    # views that must equal an earlier release's
+    compared = []
+    if args.same:
+        if not args.earlier:
+            fail("--same needs --earlier")
+        earlier = earlier_views(args.earlier, args.earlier_gds)
+        for view, digest, _, _, _, _ in sorted(rows):
+            if not any(view.startswith(prefix) for prefix in args.same):
+                continue
+            if view not in earlier:
+                fail(f"{view} is not in {args.earlier}")
+            old_digest, old_content = earlier[view]
+            if digest == old_digest:
+                compared.append(f"{view} equal to {args.earlier}")
+            elif view.endswith(".gds") and old_content and gds_content(os.path.join(args.out, view)) == old_content:
+                compared.append(f"{view} equal to {args.earlier} but for the dates in its headers")
+            else:
+                fail(f"{view} differs from {args.earlier}")
+
     commit = git("rev-parse", "HEAD").strip()
     changes = git("status", "--porcelain", "--untracked-files=no").strip()
-    lines = [
+    lines = [f"release {args.release}"] if args.release else []
+    lines += [
         f"commit {commit}, {'tree clean' if not changes else 'tree with uncommitted changes'}",
     ]
     for level, (folder, verdict, _, digest) in sorted(signed.items()):
@@ -128,6 +185,15 @@ def manifest(args, signed):
     lines.append("view sha256 bytes run source state")
     for view, digest, size, run, origin, state in sorted(rows):
         lines.append(f"{view} {digest} {size} {run} {origin} ({state})")
+    lines.append("")
+    lines.append("GDS checksums with the header dates masked")
+    for view, *_ in sorted(rows):
+        if view.endswith(".gds"):
+            lines.append(f"{view} {gds_content(os.path.join(args.out, view))}")
+    if compared:
+        lines.append("")
+        lines.append("views of the earlier release")
+        lines.extend(compared)
     with open(os.path.join(args.out, "MANIFEST"), "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print(f"handoff: {len(rows)} views in {args.out}/MANIFEST, commit {commit}")
@@ -136,14 +202,26 @@ def manifest(args, signed):
 def main():
     parser = argparse.ArgumentParser(
         description="copy: checks the sources and copies them into the hand-off folder; "
-        "manifest: checks every view there and writes MANIFEST"
+        "manifest: checks every view there and writes MANIFEST; "
+        "gds-content: prints the checksums of its GDS files with the header dates masked"
     )
-    parser.add_argument("step", choices=["copy", "manifest"])
+    parser.add_argument("step", choices=["copy", "manifest", "gds-content"])
     parser.add_argument("--out", required=True, help="the hand-off folder")
     parser.add_argument("--run", action="append", help="LEVEL=FOLDER of a sign-off run")
     parser.add_argument("--copy", action="append", help="VIEW=SOURCE, a view copied from SOURCE")
     parser.add_argument("--written", action="append", help="VIEW=SOURCE, a view written from SOURCE")
+    parser.add_argument("--release", help="the release that the views belong to")
+    parser.add_argument("--earlier", help="MANIFEST of an earlier release")
+    parser.add_argument("--earlier-gds", help="GDS checksums with masked dates of the earlier release")
+    parser.add_argument("--same", action="append", help="views under this prefix must equal the earlier release's")
     args = parser.parse_args()
+    if args.step == "gds-content":
+        for folder, _, names in sorted(os.walk(args.out)):
+            for name in sorted(names):
+                if name.endswith(".gds"):
+                    path = os.path.join(folder, name)
+                    print(os.path.relpath(path, args.out), gds_content(path))
+        return
     for _, source in pairs(args.copy, "copy") + pairs(args.written, "source"):
         present(source)
     if not args.run:

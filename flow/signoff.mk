@@ -7,10 +7,11 @@ BAND_FINAL = build/band/results/ihp-sg13g2/band/base
 ALIGNER_FINAL = build/aligner/results/ihp-sg13g2/aligner/base
 MEASURES = build/measures/signoff
 
-.PHONY: signoff signoff-band signoff-aligner signoff-own
+.PHONY: signoff signoff-band signoff-aligner signoff-aligner-eco1 signoff-own
 
-# the top is built on the partition's own views, never on the stand-in
-signoff: signoff-band signoff-aligner signoff-own
+# the top is built on the partition's own views, never on the stand-in, and
+# release 1.1 is made by ECO on the rebuilt top of release 1.0
+signoff: signoff-band signoff-aligner signoff-aligner-eco1 signoff-own
 
 signoff-band:
 	$(MAKE) --no-print-directory band-finish band-views
@@ -20,10 +21,15 @@ signoff-aligner: signoff-band
 	$(MAKE) --no-print-directory aligner-finish BAND_VIEWS=build/band/views
 	signoff run signoff/aligner.toml $(SIGNOFF_FLAGS) --out build/signoff/aligner -j $(SIGNOFF_JOBS)
 
+signoff-aligner-eco1: signoff-aligner
+	$(MAKE) --no-print-directory eco1-finish BAND_VIEWS=build/band/views
+	signoff run signoff/aligner-eco1.toml $(SIGNOFF_FLAGS) --out build/signoff/aligner-eco1 -j $(SIGNOFF_JOBS)
+
 # the project's own measures, on the layouts and parasitics of the sign-off runs
 SIGNOFF_BAND_RUN = build/signoff/band
 SIGNOFF_ALIGNER_RUN = build/signoff/aligner
-signoff-own: signoff-aligner
+SIGNOFF_ECO_RUN = build/signoff/aligner-eco1
+signoff-own: signoff-aligner-eco1
 	mkdir -p $(MEASURES)
 	tools/reset_check.sh
 	tools/scan_shift.sh band $(BAND_FINAL)/6_final.v
@@ -36,3 +42,15 @@ signoff-own: signoff-aligner
 	flow/checks/run_gate_enables.sh aligner $(SIGNOFF_ALIGNER_RUN) $(SIGNOFF_BAND_RUN)
 	flow/checks/run_sram_hold.sh $(SIGNOFF_ALIGNER_RUN)
 	flow/checks/run_flat_timing.sh $(SIGNOFF_ALIGNER_RUN) $(SIGNOFF_BAND_RUN)
+# the same on the release 1.1 layout, and the released bench on its RTL
+	$(MAKE) --no-print-directory eco1-bench-1.0
+	RESET_CHECK_OUT=build/reset_check/$(ECO) tools/reset_check.sh $(ECO_SRC)/rtl/top/aligner_regs.sv
+	SCAN_SHIFT_OUT=build/scan_shift/aligner-$(ECO) tools/scan_shift.sh aligner $(ECO_RESULTS)/6_final.v $(BAND_FINAL)/6_final.v
+	MEASURES_DIR=build/measures/$(ECO) BAND_LEF=build/band/views/band.lef flow/checks/run_floorplan_check.sh aligner \
+		build/aligner/aligner_$(ECO)_final.def flow/aligner/config.mk
+	mkdir -p $(MEASURES)/$(ECO)
+	MEASURES_DIR=build/measures/$(ECO) flow/checks/run_trunk_report.sh aligner $(SIGNOFF_ECO_RUN) $(SIGNOFF_BAND_RUN) \
+		| tee $(MEASURES)/$(ECO)/trunk_report.txt
+	MEASURES_DIR=build/measures/$(ECO) flow/checks/run_gate_enables.sh aligner $(SIGNOFF_ECO_RUN) $(SIGNOFF_BAND_RUN)
+	MEASURES_DIR=build/measures/$(ECO) flow/checks/run_sram_hold.sh $(SIGNOFF_ECO_RUN)
+	MEASURES_DIR=build/measures/$(ECO) flow/checks/run_flat_timing.sh $(SIGNOFF_ECO_RUN) $(SIGNOFF_BAND_RUN)
