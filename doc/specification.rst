@@ -395,6 +395,15 @@ noise keeps the last good delay and gain. A stronger late correlation means
 that band k lags its neighbour, so its delay index falls. Band 0 is the
 reference and is set only by configuration.
 
+Release 1.1 adds ``HOLD`` (bits 14:12 of ``CTRL``), which lets software keep
+a calibrated delay and gain for one band while the others track. While band
+k's bit is set, the update leaves its delay index and gain as they are. The
+correlation of its seam, the seam-valid bits, the tap fetch and the swap go
+on as before, so the band keeps its taps and all four bands still change
+sets on the same sample. The update at ``c = 7040`` reads the bits as they
+stand at the start of that cycle, and a configuration write applies to a
+held band as to any other.
+
 Tap fetch and swap
 ~~~~~~~~~~~~~~~~~~
 

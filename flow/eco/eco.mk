@@ -11,7 +11,7 @@ ECO_RESULTS = $(ALIGNER_WORK)/results/ihp-sg13g2/aligner/$(ECO)
 ECO_START = $(ALIGNER_RESULTS)/6_final
 ECO_PYTHON = build/pyenv/bin/python
 
-.PHONY: eco1-src eco1-synth eco1-edits eco1-patch eco1-route eco1-finish eco1-bench-1.0 eco1-clean
+.PHONY: eco1-src eco1-synth eco1-edits eco1-patch eco1-route eco1-finish eco1-bench-1.0 eco1-picture eco1-clean
 
 # patched copy
 eco1-src: $(ECO_SRC)/patched
@@ -105,3 +105,15 @@ eco1-bench-1.0: $(ECO_SRC)/patched
 
 eco1-clean:
 	rm -rf $(ECO_DIR) $(ECO_RESULTS) build/aligner/aligner_$(ECO)_final.def
+
+# the new cells on the routed top, for the README
+eco1-picture: doc/figures/aligner_$(ECO)_cells.png
+
+doc/figures/aligner_$(ECO)_cells.png: build/aligner/aligner_$(ECO)_final.def flow/eco/picture.tcl
+	mkdir -p doc/figures
+	PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$(ECO_DIR)/cells.png PICTURE_CELLS=$(ECO_STAGES)/added.txt \
+		PICTURE_LEFS="$(ALIGNER_LEFS)" QT_QPA_PLATFORM=offscreen \
+		timeout 600 openroad -no_init -exit flow/eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+	convert $(ECO_DIR)/cells.png -colors 16 PNG8:$@
+	test $$(stat -c %s $@) -lt 300000
