@@ -18,10 +18,11 @@ except = [
   "_15183_", "_15187_", "_15188_", "_15189_", "_15190_", "_15192_",
   "_15196_", "_15384_", "_15386_", "_15388_", "_15467_", "_15469_",
   "_15471_", "_15553_", "_15555_", "_15557_",
-  # the HOLD registers, each on the nearest leaf of clk_top_north with room
+  # the HOLD registers and the leaf buffer of clk_top_north that clocks them
   "u_config.u_regs.hold[1]$_SDFFE_PP0P_", "u_config.u_regs.hold[2]$_SDFFE_PP0P_", "u_config.u_regs.hold[3]$_SDFFE_PP0P_",
+  "eco1_clock_leaf",
 ]
-reason = "the ECO gates the LMS load of each band with its HOLD bit at three points, returns the bits on a read of CTRL through new gates that replace the listed ones, and adds the three HOLD registers to the clock tree; every other cell keeps its place and the tree keeps its cells and sinks"
+reason = "the ECO gates the LMS load of each band with its HOLD bit at three points, returns the bits on a read of CTRL through new gates that replace the listed ones, and clocks the three HOLD registers from a new leaf buffer beside its neighbours, since every nearby leaf is at the fanout limit; every other cell keeps its place and the tree keeps its other cells and sinks"
 
 # targets from the netlist edits before the first run: 622 cells added, 426
 # removed and 1,196 nets to reroute, each with about a tenth to spare

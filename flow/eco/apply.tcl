@@ -265,9 +265,12 @@ foreach inst $locked {
 check_placement -verbose
 
 # clocks of the new registers
-# a new register joins the nearest leaf of the tree that clocks the
-# registers it is written with, where the leaf has room under the fanout
-# limit of 8
+# every leaf of the tree near the new registers already drives the fanout
+# limit of 8, and the nearest leaves with room lie hundreds of microns away,
+# one of them clocking the tap table, whose address hold such a load would
+# cut. The new registers get a leaf buffer of their own instead, a copy of
+# the nearest leaf buffer on that buffer's own branch, so that they are
+# clocked at the latency of their neighbours.
 proc distance {inst other} {
   lassign [center $inst] x y
   lassign [center $other] ox oy
@@ -279,43 +282,70 @@ proc leaf_root {net_name} {
   return $root
 }
 
-set leaves [dict create]
-foreach net [$block getNets] {
-  if {[regexp {^clknet_leaf_} [$net getName]]} {
-    dict lappend leaves [leaf_root [$net getName]] $net
-  }
-}
-
-proc leaf_driver {net} {
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
     }
   }
-  error "eco: leaf [$net getName] has no driver"
+  error "eco: net [$net getName] has no driver"
+}
+
+proc sinks {net} {
+  expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
 }
 
 set sibling_clock [[[$block findInst $::env(ECO_CLOCK_LIKE)] findITerm CLK] getNet]
 set root [leaf_root [$sibling_clock getName]]
-foreach inst $eco_registers {
-  set best ""
-  foreach leaf [dict get $leaves $root] {
-    if {[llength [$leaf getITerms]] - 1 >= 8} {
-      continue
-    }
-    set span [distance $inst [leaf_driver $leaf]]
-    if {$best eq "" || $span < [lindex $best 0]} {
-      set best [list $span $leaf]
-    }
+set first [lindex $eco_registers 0]
+set best ""
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_} [$net getName]] || [leaf_root [$net getName]] ne $root} {
+    continue
   }
-  if {$best eq ""} {
-    error "eco: no leaf of $root has room"
+  set buffer [driver_of $net]
+  set branch [[$buffer findITerm A] getNet]
+  if {[sinks $branch] >= 8} {
+    continue
   }
-  set leaf [lindex $best 1]
-  [$inst findITerm CLK] connect $leaf
-  touch $leaf
-  note "clock of [$inst getName]: [$leaf getName], [format %.1f [expr {double([lindex $best 0]) / $dbu}]] um from its buffer"
+  set span [distance $first $buffer]
+  if {$best eq "" || $span < [lindex $best 0]} {
+    set best [list $span $buffer $branch]
+  }
 }
+if {$best eq ""} {
+  error "eco: no leaf buffer of $root has a branch with room"
+}
+lassign $best span model branch
+set leaf_buffer [new_inst $::env(ECO_NAME)_clock_leaf [[$model getMaster] getName]]
+set leaf [eco_net clknet_$::env(ECO_NAME)_leaf_$root]
+$leaf setSigType CLOCK
+[$leaf_buffer findITerm A] connect $branch
+[$leaf_buffer findITerm X] connect $leaf
+foreach inst $eco_registers {
+  [$inst findITerm CLK] connect $leaf
+}
+touch $branch
+touch $leaf
+set sum_x 0
+set sum_y 0
+foreach inst $eco_registers {
+  lassign [center $inst] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+$leaf_buffer setLocation [expr {$sum_x / [llength $eco_registers]}] [expr {$sum_y / [llength $eco_registers]}]
+$leaf_buffer setPlacementStatus PLACED
+dict set placed [$leaf_buffer getName] [center $leaf_buffer]
+global_connect
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+note "clock of the new registers: [$leaf_buffer getName] ([[$leaf_buffer getMaster] getName]) on [$branch getName], beside [$model getName], [format %.1f [expr {double($span) / $dbu}]] um from the first register"
 
 # scan
 # the new registers go into the chain after the nearest flop of the same

@@ -63,7 +63,7 @@ $(ECO_STAGES)/1_patch.odb: $(ECO_DIR)/patch/edits.tcl flow/eco/apply.tcl $(ALIGN
 		ECO_REROUTED=$(ECO_STAGES)/rerouted.txt ECO_ADDED=$(ECO_STAGES)/added.txt \
 		ECO_FLOW_DIR=flow ECO_PLATFORM_DIR=$(PLATFORM_DIR) ECO_SDC=$(ALIGNER_SDC) \
 		ECO_LIBS_SLOW="$(ALIGNER_LIBS_slow)" ECO_LIBS_FAST="$(ALIGNER_LIBS_fast)" \
-		ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.05 ECO_CLOCK_LIKE='u_config.u_regs.adapt$$_SDFFE_PP0P_' \
+		ECO_NAME=$(ECO) ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.05 ECO_CLOCK_LIKE='u_config.u_regs.adapt$$_SDFFE_PP0P_' \
 		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 		$(ROUTER) -threads 8 flow/eco/apply.tcl > $(ECO_STAGES)/1_patch.log 2>&1 \
 		|| { tail -20 $(ECO_STAGES)/1_patch.log; exit 1; }
