@@ -218,3 +218,38 @@ propagated clocks, and source no other file. Each timing model is written
 from the functional constraints without their driving cells and from that
 corner's SPEF. The SRAMs have no view at -40 C, so the fast
 models take their -55 C view.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``HOLD`` to ``CTRL`` (see the interface) by an ECO on the
+routed top of release 1.0. The pins, the outline, the place of every
+released cell, the partitions and the clock tree's released cells and sinks
+are unchanged, so the partition's views are those of 1.0 and the block's
+abstract keeps its pins. The ECO adds 45 cells and removes 22:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - function
+   * - 3 ``sg13g2_or2_1``
+     - each band's LMS load held off while its ``HOLD`` bit is set
+   * - 30 gates
+     - the new read of ``CTRL`` into the response data, replacing 22 gates
+   * - 3 ``sg13g2_sdfrbpq_1`` and 2 ``sg13g2_tiehi``
+     - the ``HOLD`` register and the ties of its unused resets
+   * - 1 ``sg13g2_buf_8``
+     - a leaf of the ``clk_top_north`` tree for the ``HOLD`` register
+   * - 6 ``sg13g2_buf_1``
+     - buffers of new nets over the fanout limit
+
+The ``HOLD`` register is on scan chain 13, between
+``u_config.u_regs.gain[3]`` and ``u_window.window_count[19]``, which makes
+that chain 365 flops long (362 in release 1.0). The other chains are as in
+1.0. ``make handoff HANDOFF_RELEASE=1.1`` writes the views of release 1.1
+into ``build/handoff-1.1``, with the top's views taken from the ECO layout
+and the partition's from the rebuilt 1.0 partition. Its ``MANIFEST`` shows
+each partition view equal to the 1.0 manifest's by checksum, and the GDS
+equal once the dates in its headers are masked.
+

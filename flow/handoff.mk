@@ -70,7 +70,7 @@ HANDOFF_VIEWS = --run band=$(HANDOFF_BAND_RUN) --run aligner=$(HANDOFF_ALIGNER_R
 	--written aligner/aligner.lef=$(HANDOFF_ALIGNER_DEF) \
 	$(foreach corner,$(HANDOFF_CORNERS),--written aligner/aligner_$(corner).lib=$(HANDOFF_ALIGNER_DEF))
 
-.PHONY: handoff handoff-empty-view
+.PHONY: handoff handoff-empty-view handoff-earlier-differs
 
 handoff:
 	$(if $(HANDOFF),,$(error HANDOFF names no folder))
@@ -109,3 +109,14 @@ handoff-empty-view:
 		echo "handoff-empty-view: the hand-off took an empty view"; exit 1; \
 	fi
 	grep -x 'FAIL handoff: tests/cases/handoff/empty.lef is empty' $(HANDOFF_TEST).log
+
+# and on a partition view that differs from the earlier release's
+handoff-earlier-differs:
+	mkdir -p $(HANDOFF_TEST)
+	sed 's/^\(band\/band.lef\) [0-9a-f]\{64\}/\1 0000000000000000000000000000000000000000000000000000000000000000/' \
+		runs/release/MANIFEST > $(HANDOFF_TEST)/earlier_changed.MANIFEST
+	if $(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.1 HANDOFF=$(HANDOFF_TEST)/views \
+			HANDOFF_EARLIER="--earlier $(HANDOFF_TEST)/earlier_changed.MANIFEST" > $(HANDOFF_TEST)/earlier.log 2>&1; then \
+		echo "handoff-earlier-differs: the hand-off took a partition view that differs from 1.0's"; exit 1; \
+	fi
+	grep -x 'FAIL handoff: band/band.lef differs from $(HANDOFF_TEST)/earlier_changed.MANIFEST' $(HANDOFF_TEST)/earlier.log
