@@ -5,7 +5,7 @@
 ECO = eco1
 ECO_DIR = build/$(ECO)
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = eco/rtl.patch eco/bench.patch
 ECO_STAGES = $(ECO_DIR)/stages
 ECO_RESULTS = $(ALIGNER_WORK)/results/ihp-sg13g2/aligner/$(ECO)
 ECO_START = $(ALIGNER_RESULTS)/6_final
