@@ -1258,6 +1258,53 @@ module aligner_tb;
     end
   endtask
 
+  // every error counter above zero, each read back
+  task automatic raise_counters();
+    logic [7:0]  pkt [$];
+    logic [15:0] burst [14];
+
+    build_write(reg_delay(1), 32'h11, pkt);
+    pkt[0] = 8'hC2;
+    send_bytes(pkt);
+    build_read(REG_ID, pkt);
+    void'(pkt.pop_back());
+    send_bytes(pkt);
+    build_read(REG_ID, pkt);
+    bad_crc(pkt);
+    reg_write(reg_tap_hi(9), taps_hi_word(delay_taps(9)));
+
+    // reads at six cycles overrun the queue
+    burst = '{reg_delay(0), reg_gain(0), reg_delay(1), reg_gain(1), reg_delay(2), reg_gain(2), reg_delay(3),
+              reg_gain(3), REG_ID, REG_CTRL, 16'h0100, 16'h0104, 16'h0108, 16'h010C};
+    reads_droppable = 1'b1;
+    foreach (burst[k])
+      reg_read(burst[k]);
+    wait_cycles(3);
+    reads_droppable = 1'b0;
+    drain();
+
+    for (int k = 0; k < 5; k++)
+      reg_read_spaced(REG_ERR_PID + 16'(4 * k));
+    if (rm.err_pid == 0 || rm.err_len == 0 || rm.err_crc == 0 || rm.err_overrun == 0 || rm.err_taphalf == 0)
+      fail("an error counter stayed at zero");
+  endtask
+
+  // a read whose frame rises in the first cycle that the receiver takes after a reset, for the first
+  // reset that ends later than previous_end
+  task automatic read_after_reset(longint previous_end, logic [15:0] addr);
+    int answered;
+
+    while (in_reset || reset_end <= previous_end)
+      @(negedge clk_smp);
+    if (cyc != reset_end)
+      fail($sformatf("the read after the reset starts late, in cycle %0d", cyc));
+    answered = answered_reads;
+    reg_read(addr);
+    wait_cycles(16);
+    if (answered_reads != answered + 1)
+      fail($sformatf("the read of %h in the first frame after the reset was not answered", addr));
+  endtask
+
   // rst_n low for the given number of cycles, released mid-cycle
   task automatic pulse_reset(int low_cycles);
     @(negedge clk_smp);
@@ -1288,6 +1335,15 @@ module aligner_tb;
     cv_low_from[b] = first;
     cv_low_to[b] = last;
   endtask
+
+  // clk_smp cycle in which edge k of clk_b[b] falls, at the band's present phase
+  function automatic longint cycle_of_band_edge(int b, longint k);
+    longint t;
+    t = k * longint'(period_ps) + longint'(phase_ps[b]);
+    if (t % longint'(period_ps) == 0)
+      t++;
+    return t / longint'(period_ps);
+  endfunction
 
   task automatic wait_band_edge(int b, longint k);
     while (bedge[b] < k)
@@ -1774,6 +1830,9 @@ module aligner_tb;
 
   task automatic test_reset_smp();
     longint release_cycle;
+    longint end_cycle;
+    longint previous_end;
+    logic [7:0] pkt [$];
 
     bring_up();
     program_table(20, 24);
@@ -1794,6 +1853,33 @@ module aligner_tb;
     check_regs(0, 3);
     reg_read_spaced(REG_STATUS);
     wait_cycles(100);
+
+    // rst_n alone with every error counter above zero, a response on rc_side and a bad PID that ends
+    // into the first reset cycle, then reads from the first frame that the receiver takes
+    for (int b = 0; b < 4; b++)
+      reg_write(reg_delay(b), 20 + b);
+    reg_write(REG_CTRL, ctrl_value(1'b1, 1'b1, 4'hF, 4));
+    raise_counters();
+    build_write(reg_delay(1), 32'h12, pkt);
+    pkt[0] = 8'hC2;
+    end_cycle = cyc + 30;
+    previous_end = reset_end;
+    fork
+      begin
+        read_ending(REG_ID, end_cycle - 11);
+        send_ending(pkt, end_cycle);
+      end
+      begin
+        wait_until(end_cycle - 3);
+        pulse_reset(4);
+      end
+    join
+    read_after_reset(previous_end, REG_ERR_PID);
+    for (int k = 1; k < 5; k++)
+      reg_read_spaced(REG_ERR_PID + 16'(4 * k));
+    reg_read_spaced(REG_CTRL);
+    check_regs(1, 1);
+    drain();
 
     // reset clears a staged low half but not the table
     reg_write(reg_tap_lo(22), taps_lo_word(delay_taps(200)));
@@ -1861,15 +1947,25 @@ module aligner_tb;
     reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 4'hF, 4));
     wait_until(cycle_of(100, 2));
 
-    // one band at a time, in step (offset 0) or out of step
+    // one band at a time, in step (offset 0) or out of step, with STATUS sampled in the first cycle in
+    // which the synchronized flag shows the converter running again, or in the cycle before
     for (int k = 0; k < 6; k++) begin
       int b;
+      longint running_from;
       b = bands[k];
       first = bedge[b] + 3;
       last = next_edge_mod8(b, first + 10, offsets[k]);
       $display("band %0d converter reset from edge %0d, released at edge %0d (%0d samples from step)", b,
                first, last, offsets[k]);
       converter_reset(b, first, last);
+      running_from = cycle_of_band_edge(b, last) + 2;
+      read_ending(REG_STATUS, running_from - 2 - k % 2);
+      wait_until(running_from - 1);
+      if (run2[b])
+        fail($sformatf("band %0d: the mirror shows the release before the planned cycle %0d", b, running_from));
+      wait_until(running_from);
+      if (!run2[b])
+        fail($sformatf("band %0d: the mirror shows no release in the planned cycle %0d", b, running_from));
       wait_band_edge(b, last + 2);
       wait_cycles(40);
       reg_read_spaced(REG_STATUS);
@@ -2275,6 +2371,8 @@ module aligner_tb;
   task automatic test_lms_limits();
     longint first;
     longint last;
+    longint previous_end;
+    int     delay_was [4];
 
     phase_ps = '{1501, 3001, 4501, 6001};
     src_delay = '{0, 3, 4, 0};
@@ -2313,6 +2411,35 @@ module aligner_tb;
     reg_write(REG_CTRL, ctrl_value(1'b1, 1'b1, 4'hF, 6));
     lms_window_reads();
     lms_window_reads();
+
+    // rst_n in the shadow loads after bands 0 and 1 took theirs, then the first fetch after the reset and
+    // the first update, in which band 1 is one sample late, band 2 on time and band 3 one sample early
+    src_delay = '{0, 1, 1, 0};
+    previous_end = reset_end;
+    wait_until(cycle_of(FETCH_CYCLE + 4, 50));
+    pulse_reset(4);
+    while (in_reset || reset_end <= previous_end)
+      @(negedge clk_smp);
+    keep_sets();
+    reg_write(reg_delay(0), 2);
+    reg_write(reg_delay(1), 2);
+    reg_write(reg_delay(2), 3);
+    reg_write(reg_delay(3), 1);
+    reg_write(REG_CTRL, ctrl_value(1'b1, 1'b1, 4'hF, 6));
+    wait_until(cycle_in(1, 100));
+    check_resume(4'hF, "first fetch after reset", 1'b1);
+    check_regs(0, 3);
+    expect_update(1, 0, "window 0 began with ADAPT clear");
+    for (int b = 0; b < 4; b++)
+      delay_was[b] = rm.delay[b];
+    expect_update(2, 3'b111, "window 1, the first after the reset");
+    $display("update from window 1: DELAY_1 %0d to %0d, DELAY_2 %0d to %0d, DELAY_3 %0d to %0d", delay_was[1],
+             rm.delay[1], delay_was[2], rm.delay[2], delay_was[3], rm.delay[3]);
+    if (rm.delay[1] != delay_was[1] - 1 || rm.delay[2] != delay_was[2] || rm.delay[3] != delay_was[3] + 1)
+      fail("the delay indices of the late, on-time and early bands did not move by -1, 0 and +1");
+    keep_sets();
+    wait_until(cycle_of(100, 2));
+    check_resume(4'b1010, "fetch of the moved indices", 1'b1);
 
     for (int s = 0; s < 3; s++)
       $display("seam %0d: %0d updates, %0d clamped, %0d below threshold, %0d skipped", s, lms_updates[s],
@@ -2461,7 +2588,7 @@ module aligner_tb;
     case (test_name)
       "workload": watchdog_cycles = 130000;
       "taptable": watchdog_cycles = 300000;
-      "lms_limits": watchdog_cycles = 60000;
+      "lms_limits": watchdog_cycles = 100000;
       "gate": watchdog_cycles = 70000;
       "gate_adapt": watchdog_cycles = 120000;
       "saturate": watchdog_cycles = 60000;
