@@ -1,4 +1,3 @@
-diff -ruN a/model/bsa_model_pkg.sv b/model/bsa_model_pkg.sv
 --- a/model/bsa_model_pkg.sv
 +++ b/model/bsa_model_pkg.sv
 @@ -354,6 +354,8 @@
@@ -51,10 +50,9 @@ diff -ruN a/model/bsa_model_pkg.sv b/model/bsa_model_pkg.sv
        this.delay[band] = delay;
        gain_i[band] = gi;
        gain_q[band] = gq;
-diff -ruN a/tb/aligner_tb.sv b/tb/aligner_tb.sv
 --- a/tb/aligner_tb.sv
 +++ b/tb/aligner_tb.sv
-@@ -2408,11 +2408,14 @@
+@@ -2535,11 +2535,14 @@
                             upper ? "upper" : "lower", part ? "Q" : "I", edge_full_scale[b][upper][part]));
    endtask
  
@@ -69,7 +67,7 @@ diff -ruN a/tb/aligner_tb.sv b/tb/aligner_tb.sv
  
      for (int b = 0; b < 4; b++) begin
        bm[b] = new();
-@@ -2455,7 +2458,13 @@
+@@ -2582,7 +2585,13 @@
      verbose = $test$plusargs("verbose");
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -84,7 +82,7 @@ diff -ruN a/tb/aligner_tb.sv b/tb/aligner_tb.sv
  
      watchdog_cycles = 40000;
      case (test_name)
-@@ -2467,8 +2476,11 @@
+@@ -2594,8 +2603,11 @@
        "saturate": watchdog_cycles = 60000;
        "edges": watchdog_cycles = 60000;
        "reset_smp": watchdog_cycles = 60000;
@@ -96,7 +94,7 @@ diff -ruN a/tb/aligner_tb.sv b/tb/aligner_tb.sv
      fork
        begin
          #(watchdog_cycles * longint'(period_ps));
-@@ -2500,8 +2512,13 @@
+@@ -2627,8 +2639,13 @@
        "saturate": test_saturate();
        "lms_limits": test_lms_limits();
        "edges": test_edges();
@@ -110,8 +108,7 @@ diff -ruN a/tb/aligner_tb.sv b/tb/aligner_tb.sv
  
      drain();
      wait_cycles(20);
-diff -ruN a/tb/aligner_tb_hold.svh b/tb/aligner_tb_hold.svh
---- a/tb/aligner_tb_hold.svh
+--- /dev/null
 +++ b/tb/aligner_tb_hold.svh
 @@ -0,0 +1,235 @@
 +  localparam int HOLD_STEP = 15;
@@ -349,7 +346,6 @@ diff -ruN a/tb/aligner_tb_hold.svh b/tb/aligner_tb_hold.svh
 +    if (rm.ctrl_word() != CTRL_RESET)
 +      fail("the model kept HOLD through reset");
 +  endtask
-diff -ruN a/tb/run.sh b/tb/run.sh
 --- a/tb/run.sh
 +++ b/tb/run.sh
 @@ -10,13 +10,13 @@
