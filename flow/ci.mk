@@ -22,9 +22,12 @@ ci:
 ci-tools:
 	tools/check_tools.sh
 
-# lock, design description and the bench on both levels
+# lock, design description and the bench on both levels, and on release 1.1's
+# patched copy of the top
 ci-function:
 	signoff run signoff/aligner.toml --only lock,design,bench --out $(CI_OUT)/aligner-function -j 4
+	$(MAKE) --no-print-directory eco1-src
+	signoff run signoff/aligner-eco1.toml --only lock,design,bench --out $(CI_OUT)/aligner-eco1-function -j 4
 	signoff run signoff/band.toml --only lock,design,bench --out $(CI_OUT)/band-function -j 4
 
 # constraints of each level before routing
