@@ -205,7 +205,7 @@ signoff/aligner.toml --only mutants -j 4``, 482 s):
      - 17 of 20
 
 The same seven mutants survive, and the verdicts of the others are
-unchanged. A later run of the working tree at ``ce2584b`` with the extended
+unchanged. A later run of commit ``d65a34e`` with the extended
 bench (``signoff run signoff/aligner.toml --only
 design,bench,gatesim,coverage,mutants``) passed the bench (12 runs), gatesim
 (24 items), coverage (99.7 % of lines, 99.4 % of branches, as before) and
