@@ -348,7 +348,7 @@
 +  endtask
 --- a/tb/run.sh
 +++ b/tb/run.sh
-@@ -10,13 +10,13 @@
+@@ -10,7 +10,7 @@
  stdcell=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
  sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
  
@@ -357,8 +357,10 @@
  if [ $# -gt 0 ]; then
    tests="$*"
  fi
- 
- verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+@@ -19,7 +19,7 @@
+ # than all runs take without it
+ verilator --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+   -Wno-fatal -Wno-lint -Wno-style \
 -  --top-module aligner_tb -DFUNCTIONAL \
 +  --top-module aligner_tb -DFUNCTIONAL -Itb \
    --Mdir "$out/obj" -o aligner_tb \

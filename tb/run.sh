@@ -15,7 +15,10 @@ if [ $# -gt 0 ]; then
   tests="$*"
 fi
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+# the bench's largest function takes longer to compile with optimization
+# than all runs take without it
+verilator --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+  -Wno-fatal -Wno-lint -Wno-style \
   --top-module aligner_tb -DFUNCTIONAL \
   --Mdir "$out/obj" -o aligner_tb \
   "$stdcell/sg13g2_udp.v" "$stdcell/sg13g2_stdcell.v" \
