@@ -20,7 +20,7 @@ else
 $(error HANDOFF_RELEASE is 1.0 or 1.1)
 endif
 HANDOFF ?= build/handoff
-HANDOFF_EARLIER = --earlier runs/release/MANIFEST --earlier-gds runs/release/GDS_CONTENT
+HANDOFF_EARLIER = --earlier runs/release/MANIFEST --earlier-dateless runs/release/DATELESS
 HANDOFF_BAND_RUN ?= build/signoff/band
 HANDOFF_ALIGNER_RUN ?= build/signoff/aligner
 HANDOFF_BAND_VIEWS ?= build/band/views
@@ -116,7 +116,7 @@ handoff-earlier-differs:
 	sed 's/^\(band\/band.lef\) [0-9a-f]\{64\}/\1 0000000000000000000000000000000000000000000000000000000000000000/' \
 		runs/release/MANIFEST > $(HANDOFF_TEST)/earlier_changed.MANIFEST
 	if $(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.1 HANDOFF=$(HANDOFF_TEST)/views \
-			HANDOFF_EARLIER="--earlier $(HANDOFF_TEST)/earlier_changed.MANIFEST" > $(HANDOFF_TEST)/earlier.log 2>&1; then \
+			HANDOFF_EARLIER="--earlier $(HANDOFF_TEST)/earlier_changed.MANIFEST --earlier-dateless runs/release/DATELESS" > $(HANDOFF_TEST)/earlier.log 2>&1; then \
 		echo "handoff-earlier-differs: the hand-off took a partition view that differs from 1.0's"; exit 1; \
 	fi
 	grep -x 'FAIL handoff: band/band.lef differs from $(HANDOFF_TEST)/earlier_changed.MANIFEST' $(HANDOFF_TEST)/earlier.log

@@ -22,8 +22,18 @@ def checksum(path):
     return digest.hexdigest()
 
 
-# a GDS file's checksum with the dates of its library and cells masked,
-# which a rebuild of the same layout changes
+# checksums with the dates that a rebuild of the same view changes masked:
+# a GDS file's library and cell dates, and a SPEF file's *DATE line
+def dateless(path):
+    if path.endswith(".spef"):
+        digest = hashlib.sha256()
+        with open(path, "rb") as stream:
+            for line in stream:
+                digest.update(b"*DATE\n" if line.startswith(b"*DATE") else line)
+        return digest.hexdigest()
+    return gds_content(path)
+
+
 def gds_content(path):
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
@@ -159,7 +169,7 @@ def manifest(args, signed):
     if args.same:
         if not args.earlier:
             fail("--same needs --earlier")
-        earlier = earlier_views(args.earlier, args.earlier_gds)
+        earlier = earlier_views(args.earlier, args.earlier_dateless)
         for view, digest, _, _, _, _ in sorted(rows):
             if not any(view.startswith(prefix) for prefix in args.same):
                 continue
@@ -168,7 +178,8 @@ def manifest(args, signed):
             old_digest, old_content = earlier[view]
             if digest == old_digest:
                 compared.append(f"{view} equal to {args.earlier}")
-            elif view.endswith(".gds") and old_content and gds_content(os.path.join(args.out, view)) == old_content:
+            elif view.endswith((".gds", ".spef")) and old_content \
+                    and dateless(os.path.join(args.out, view)) == old_content:
                 compared.append(f"{view} equal to {args.earlier} but for the dates in its headers")
             else:
                 fail(f"{view} differs from {args.earlier}")
@@ -186,10 +197,10 @@ def manifest(args, signed):
     for view, digest, size, run, origin, state in sorted(rows):
         lines.append(f"{view} {digest} {size} {run} {origin} ({state})")
     lines.append("")
-    lines.append("GDS checksums with the header dates masked")
+    lines.append("GDS and SPEF checksums with the dates in their headers masked")
     for view, *_ in sorted(rows):
-        if view.endswith(".gds"):
-            lines.append(f"{view} {gds_content(os.path.join(args.out, view))}")
+        if view.endswith((".gds", ".spef")):
+            lines.append(f"{view} {dateless(os.path.join(args.out, view))}")
     if compared:
         lines.append("")
         lines.append("views of the earlier release")
@@ -203,24 +214,24 @@ def main():
     parser = argparse.ArgumentParser(
         description="copy: checks the sources and copies them into the hand-off folder; "
         "manifest: checks every view there and writes MANIFEST; "
-        "gds-content: prints the checksums of its GDS files with the header dates masked"
+        "dateless: prints the checksums of its GDS and SPEF files with the dates in their headers masked"
     )
-    parser.add_argument("step", choices=["copy", "manifest", "gds-content"])
+    parser.add_argument("step", choices=["copy", "manifest", "dateless"])
     parser.add_argument("--out", required=True, help="the hand-off folder")
     parser.add_argument("--run", action="append", help="LEVEL=FOLDER of a sign-off run")
     parser.add_argument("--copy", action="append", help="VIEW=SOURCE, a view copied from SOURCE")
     parser.add_argument("--written", action="append", help="VIEW=SOURCE, a view written from SOURCE")
     parser.add_argument("--release", help="the release that the views belong to")
     parser.add_argument("--earlier", help="MANIFEST of an earlier release")
-    parser.add_argument("--earlier-gds", help="GDS checksums with masked dates of the earlier release")
+    parser.add_argument("--earlier-dateless", help="GDS and SPEF checksums with masked dates of the earlier release")
     parser.add_argument("--same", action="append", help="views under this prefix must equal the earlier release's")
     args = parser.parse_args()
-    if args.step == "gds-content":
+    if args.step == "dateless":
         for folder, _, names in sorted(os.walk(args.out)):
             for name in sorted(names):
-                if name.endswith(".gds"):
+                if name.endswith((".gds", ".spef")):
                     path = os.path.join(folder, name)
-                    print(os.path.relpath(path, args.out), gds_content(path))
+                    print(os.path.relpath(path, args.out), dateless(path))
         return
     for _, source in pairs(args.copy, "copy") + pairs(args.written, "source"):
         present(source)

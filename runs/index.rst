@@ -180,3 +180,23 @@ this table.
      - 0
      - 191,742 and 366,565 um2 cells
      - ``release-1.0.rst``
+   * - ECO 1 (release 1.1), whole cones copied
+     - ``a581b72`` (working tree)
+     - ECO layout, sign-off groups
+     - -0.107, then +0.364 after a repair of new cells
+     -
+     - +0.061
+     -
+     -
+     - 622 cells added, 1,776 nets rerouted (goal 1,320)
+     - ``eco1.rst``
+   * - ECO 1 (release 1.1), patch points, whole sign-off
+     - ``4b60467`` (working tree)
+     - sign-off, SIGNOFF PASS
+     - +0.661
+     - 0
+     - +0.075
+     -
+     - 0
+     - 45 cells added, 22 removed, 164 nets rerouted
+     - ``eco1.rst``

@@ -15,6 +15,22 @@ aligner,setup_slack_ns,0.660955
 aligner,synth_cells,16009
 aligner,timed_endpoints,13553
 aligner,wire_length_um,1.96774e+06
+aligner-eco1,bench_latency_cycles,12
+aligner-eco1,bench_samples_per_clock,1
+aligner-eco1,bench_update_cycles,8192
+aligner-eco1,cell_area_um2,366944
+aligner-eco1,core_area_um2,5.01211e+06
+aligner-eco1,die_area_um2,5.17562e+06
+aligner-eco1,excepted_endpoints,4
+aligner-eco1,exceptions,8
+aligner-eco1,hold_slack_ns,0.075004
+aligner-eco1,max_delays_ns,5
+aligner-eco1,period_ns,7.518
+aligner-eco1,power_mw,78.649
+aligner-eco1,setup_slack_ns,0.660914
+aligner-eco1,synth_cells,15956
+aligner-eco1,timed_endpoints,13565
+aligner-eco1,wire_length_um,1.97267e+06
 band,bench_cycles,16455
 band,cell_area_um2,191742
 band,core_area_um2,325064
