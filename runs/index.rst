@@ -200,3 +200,23 @@ this table.
      - 0
      - 45 cells added, 22 removed, 164 nets rerouted
      - ``eco1.rst``
+   * - release 1.1, clean checkout, release bars
+     - ``5b9e489``
+     - sign-off, SIGNOFF PASS on band, aligner (1.0) and aligner-eco1 (1.1), hand-off of both releases
+     - +0.738 band, +0.661 both tops
+     - 0
+     - +0.137 band, +0.075 both tops
+     -
+     - 0
+     - 1.0 views rebuilt equal to the release's; 45 cells added, 22 removed, 164 nets rerouted
+     - ``release-1.1.rst``
+   * - strict antenna check on the release 1.1 run's GDS
+     - ``60962d2`` (script), layouts of ``5b9e489``
+     - merged GDS of band, 1.0 top and 1.1 top
+     -
+     -
+     -
+     -
+     -
+     - 0 markers on each
+     - ``release-1.1.rst``

@@ -22,7 +22,53 @@ sign-off command under the release bars on each, followed by the project's
 own checks, and `make handoff` wrote the integration views. Both levels
 ended SIGNOFF PASS. The run is recorded in `runs/release-1.0.rst`.
 
-## Targets and results
+## Release 1.1
+
+Release 1.1 is commit `5b9e489`. It adds `HOLD` (bits 14:12 of `CTRL`), a
+per-band hold of the LMS update, by a functional ECO on the routed top of
+release 1.0 with placement frozen (`runs/eco1.rst`). The partitions and
+their views are those of release 1.0. From a clean checkout of that commit,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt release 1.0, made the ECO on
+its routed top, ran the sign-off command under the release bars on `band`,
+`aligner` and `aligner-eco1` and then the project's own checks on both top
+layouts, and `make handoff` wrote the views of both releases. All three
+configurations ended SIGNOFF PASS. The run is recorded in
+`runs/release-1.1.rst`.
+
+![release 1.1, cells added by the ECO](doc/figures/aligner_eco1_cells.png)
+
+Every figure below is from that release run, configuration `aligner-eco1`,
+except where another run is named; the release 1.0 column is from the
+release run of `9d56bc7`.
+
+| target | goal or limit | release 1.0 | release 1.1 | source |
+|---|---|---|---|---|
+| setup slack, slow | 0 ns | +0.661 ns | +0.661 ns | sign-off |
+| hold slack, worst corner | 0 ns | +0.075 ns (func, fast) | +0.075 ns (func, fast) | sign-off |
+| cells added by the ECO | 690 | | 45 | sign-off goals |
+| cells removed by the ECO | 470 | | 22 | sign-off goals |
+| released cells moved | 0 | | 0 | sign-off goals |
+| nets rerouted | 1,320 | | 164 | sign-off goals |
+| ports, pins, pin order, outline, placement, clock tree of 1.0 | unchanged but for the listed exceptions | | unchanged | sign-off frozen |
+| scan chain 13 | | 362 flops | 365 flops | scan shift check |
+| power on the bench workload | | 78.61 mW | 78.65 mW | sign-off |
+| mutants, all and control | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | sign-off |
+| coverage | 90 % lines and branches | 99.7 %, 99.4 % | 99.7 %, 99.4 % | sign-off |
+| DRC and LVS | no violation | clean | clean | sign-off |
+
+The release 1.0 views that this run rebuilt equal the 1.0 release's by
+checksum (GDS and SPEF once their header dates are masked), so the ECO
+started from the released layout. A stricter antenna check than the kit's
+deck, which counts a driver as a diode only from the layer that joins it,
+was added after the release commit and run on this run's merged GDS: no
+marker on the partition or on either top.
+
+With `HOLD` at 0 the 1.1 design passes every run of the 1.0 bench
+unchanged (`make eco1-bench-1.0`), and the 1.1 bench adds a run `hold`. The
+seven mutant survivors of the top are answered in
+`runs/aligner-mutant-survivors.rst`.
+
+## Targets and results of release 1.0
 
 Every figure below is from the release run of commit `9d56bc7`, at the
 slow corner (1.08 V, 125 C) with 5 % OCV unless stated, except where another
@@ -55,26 +101,39 @@ on both levels (`runs/flow-correlation.rst`, `runs/aligner-signoff-4.rst`).
 
 ## Status
 
-The design is signed off. In the release run of commit `9d56bc7` both
-levels ended SIGNOFF PASS under the release bars, and the project's own
-scripts passed: reset check, scan shift through all 16 chains, floorplan
-targets of both levels, trunk report, gate enables, SRAM hold and flat
-timing. `signoff/pending` is empty.
+The design is signed off in both releases. In the release run of commit
+`5b9e489` (release 1.1) `band`, `aligner` (release 1.0 rebuilt) and
+`aligner-eco1` (release 1.1) ended SIGNOFF PASS under the release bars, and
+the project's own scripts passed on both top layouts: reset check, scan
+shift through all 16 chains, floorplan targets, trunk report, gate enables,
+SRAM hold and flat timing, and the 1.0 bench on the 1.1 RTL. The strict
+antenna check found no marker on the release run's GDS files. The release
+run of commit `9d56bc7` (release 1.0) is recorded in `runs/release-1.0.rst`.
+`signoff/pending` is empty.
 
 Closed: the specification and interface, the reference model, the RTL of
-both levels (frozen at `8f65d4e`, see `runs/rtl-freeze.rst`), the top's
-twelve-run testbench and the partition's eight-run bench, constraints for
-both modes, both levels through routing and GDS, the partition's abstract
-and Liberty views, the hand-off views, and the integration notes
-(`doc/integration.rst`).
+both levels (frozen at `8f65d4e`, see `runs/rtl-freeze.rst`; release 1.1
+changes it only by `eco/rtl.patch`), the top's twelve-run testbench and the
+partition's eight-run bench, constraints for both modes, both levels through
+routing and GDS, the partition's abstract and Liberty views, the ECO of
+release 1.1 on the routed top, the hand-off views of both releases, and the
+integration notes (`doc/integration.rst`).
 
 Known limits, each written down where it applies:
 
 - Mutants survive within the bars: three control mutants of the partition,
   reset values of the last FIR delay-line stages that no output shows
-  (`runs/band-partition-bench.rst`), and seven of the top, of which one (a
-  band gate held open) shows only in power and six were not analysed
-  (`runs/aligner-signoff-4.rst`).
+  (`runs/band-partition-bench.rst`), and seven of the top. For each of the
+  top's, the input sequences tried and the reason that no output shows it
+  are in `runs/aligner-mutant-survivors.rst`: two gate mutants show only in
+  power, and no legal observer inside the design was found; the others are
+  reset values no output depends on, one redundant term, and one reset that
+  shows only below the minimum `rst_n` width. These are reasoned, not
+  proved.
+- The `hold` run of the 1.1 bench releases a held band and checks that its
+  delay steps toward band 0 from the next update; the run ends before the
+  band settles, so its convergence after release is judged by direction,
+  not by the final value (`runs/eco1.rst`).
 - The top's global route left 5 overflowing edges in the correlator before
   the detailed router closed them (`runs/aligner-signoff-4.rst`).
 - The IR-drop figures assume ideal supplies on every top-metal strap, and
@@ -88,10 +147,11 @@ Known limits, each written down where it applies:
 | folder | contents |
 |---|---|
 | `doc/` | the specification (`specification.rst`), ports and registers (`interface.rst`), integration notes, the design review table |
-| `rtl/` | SystemVerilog: `common/` cell wrappers, `band/` the partition, `top/` the top level |
+| `rtl/` | SystemVerilog of release 1.0: `common/` cell wrappers, `band/` the partition, `top/` the top level |
+| `eco/` | release 1.1 as patches of `rtl/` and `tb/` that make applies to copies in `build/` |
 | `model/` | bit-exact reference model used by the testbenches |
 | `tb/` | the top-level testbench (twelve runs), the partition bench (eight runs), the reset bench and the scan shift bench |
-| `flow/` | constraints by level and mode, the floorplan, grid, clock and routing scripts of each level, shared hooks, the hand-off, and the project's own checks (`flow/checks/`) |
+| `flow/` | constraints by level and mode, the floorplan, grid, clock and routing scripts of each level, shared hooks, the ECO stage of release 1.1 (`flow/eco/`), the hand-off, and the project's own checks (`flow/checks/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, the locked limits and the list of open items (`signoff/pending`) |
 | `designs/` | design descriptions of both levels for the sign-off command |
@@ -110,16 +170,24 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the design and bench checks of both levels, the partition's flow
-through global placement with its equivalence proof, the early constraint
-runs of both levels, the floorplan targets of both placed levels, the reset
-and scan shift checks (with the scan bench's assertion seen to fail on a bad
-shift), the GDS merge check on a clean and two bad merges, and coverage with
-mutants. It ends with a line `N passed, N failed`.
+It runs the design and bench checks of both levels and of the patched
+release 1.1 copy, the partition's flow through global placement with its
+equivalence proof, the early constraint runs of both levels, the floorplan
+targets of both placed levels, the reset and scan shift checks (with the
+scan bench's assertion seen to fail on a bad shift), the GDS merge check on
+a clean and two bad merges, the strict antenna check on a bad and a clean
+gate, and coverage with mutants. It ends with a line
+`N passed, N failed`.
 
-`make signoff` rebuilds every level from a clean checkout to GDS and runs
-the whole sign-off of both levels and the project's own checks;
-`make signoff SIGNOFF_FLAGS=--release` does the same under the release bars.
-`make handoff` then writes the integration views into `build/handoff/`
-with a manifest of checksums. `build/` is where every result goes; it is
-never committed.
+`make signoff` rebuilds release 1.0 from a clean checkout to GDS, makes the
+release 1.1 ECO on its routed top (`make eco1-finish`; its netlist patch
+step installs python-sat from PyPI into `build/pyenv`), and runs the whole
+sign-off of `band`, `aligner` and `aligner-eco1` and the project's own
+checks on both top layouts, ending with the strict antenna check
+(`flow/checks/strict_antenna.py`) on the merged GDS of the partition and
+of both tops; `make signoff SIGNOFF_FLAGS=--release` does the
+same under the release bars. `make handoff` then writes the integration
+views of release 1.0 into `build/handoff/`, and
+`make handoff HANDOFF_RELEASE=1.1` those of release 1.1 into
+`build/handoff-1.1/`, each with a manifest of checksums. `build/` is where
+every result goes; it is never committed.
