@@ -136,6 +136,12 @@ pins have no diode at the pin. The block's abstract carries the gate and
 diffusion areas of its pins (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so
 the chip's router must cure its nets into the block against those areas.
 
+The partition and the block of both releases pass sign-off's antenna and
+DRC checks. Their merged GDS files also pass a stricter copy of the kit's
+antenna deck (``flow/checks/strict_antenna.py``), in which a driver protects
+a gate only from the metal layer that joins it upward, as the wires are
+etched: it found no marker (``runs/release-1.1.rst``).
+
 Test
 ----
 
