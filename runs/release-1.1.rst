@@ -143,6 +143,9 @@ The strict antenna check (``flow/checks/strict_antenna.py``, added after the
 release commit, so not part of its ``make signoff``) was run by hand on this
 run's merged GDS files, 4 threads each: band 0 markers (5 minutes), release
 1.0 top 0 markers (23 minutes), release 1.1 top 0 markers (22 minutes).
+Then ``make antenna-strict`` of commit ``3a95595``, in the same clone and on
+the same layouts, ran the three in 52 minutes 33 seconds with the same
+result.
 
 Hand-off
 --------
