@@ -130,17 +130,34 @@ block.
 Antennas
 --------
 
-Inside the block every net is cured by the router, and each net that enters
-a partition has a diode beside the partition's pin. The block's own input
-pins have no diode at the pin. The block's abstract carries the gate and
-diffusion areas of its pins (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so
-the chip's router must cure its nets into the block against those areas.
+Inside the block every net is cured by the router. Each partition input has
+a diode inside the partition beside the cell that it drives, and the top
+places another beside the partition's pin. The block's own input pins have
+no diode at the pin.
+
+The abstracts of both levels, ``aligner.lef`` and ``band.lef``, carry
+antenna values on every signal pin, under ``ANTENNAMODEL OXIDE1``. Each pin
+gives the metal area already on its net inside the abstract, layer by layer
+(``ANTENNAPARTIALMETALAREA``, with side and cut areas). Each input also
+gives the gate area that it drives (``ANTENNAGATEAREA``) and the cumulative
+ratios reached inside below the pin's layer (``ANTENNAMAXAREACAR``,
+``ANTENNAMAXSIDEAREACAR``, ``ANTENNAMAXCUTCAR``), and each output the
+diffusion area of its driver (``ANTENNADIFFAREA``). All 122 inputs of the
+partition also give the diffusion of the diode inside it. Of the block's 135
+inputs only 6 give a diffusion area, so the chip's wires into the other 129
+are protected by nothing inside the block. The chip's router must read
+these values with the block's abstract and cure each net into the block
+against them. On an input, the chip's metal on each layer counts together
+with the pin's partial area of that layer over the pin's gate area, and the
+cumulative ratio starts from the pin's value. An output's diffusion counts
+as a diode on the net that it drives. Both abstracts of release 1.1 are
+byte-equal to those of 1.0, so the values hold for both releases.
 
 The partition and the block of both releases pass sign-off's antenna and
-DRC checks. Their merged GDS files also pass a stricter copy of the kit's
-antenna deck (``flow/checks/strict_antenna.py``), in which a driver protects
-a gate only from the metal layer that joins it upward, as the wires are
-etched: it found no marker (``runs/release-1.1.rst``).
+DRC checks. A stricter copy of the kit's antenna deck, run on the merged
+GDS files of release 1.1, found no marker. It was removed afterwards,
+because it copied and edited the kit's deck for a check that sign-off
+already makes and the project does not write (``runs/release-1.1.rst``).
 
 Test
 ----

@@ -1,7 +1,7 @@
 # continuous integration, run by .ci/run on every landing
 
 CI_OUT = build/signoff/ci
-CI_STEPS = ci-tools ci-function ci-band ci-early ci-floorplan ci-reset ci-scan ci-gds ci-antenna ci-mutants
+CI_STEPS = ci-tools ci-function ci-band ci-early ci-floorplan ci-reset ci-scan ci-gds ci-mutants
 
 .PHONY: ci $(CI_STEPS)
 
@@ -53,9 +53,6 @@ ci-scan: build/band/band_place.def
 
 # the GDS merge check on a clean merge, a clash and a replaced cell
 ci-gds: aligner-gds-check-cases
-
-# the strict antenna check on a bad and a clean gate
-ci-antenna: antenna-strict-cases
 
 ci-mutants:
 	signoff run signoff/aligner.toml --only coverage,mutants --out $(CI_OUT)/aligner-mutants -j 8

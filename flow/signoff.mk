@@ -54,33 +54,3 @@ signoff-own: signoff-aligner-eco1
 	MEASURES_DIR=build/measures/$(ECO) flow/checks/run_gate_enables.sh aligner $(SIGNOFF_ECO_RUN) $(SIGNOFF_BAND_RUN)
 	MEASURES_DIR=build/measures/$(ECO) flow/checks/run_sram_hold.sh $(SIGNOFF_ECO_RUN)
 	MEASURES_DIR=build/measures/$(ECO) flow/checks/run_flat_timing.sh $(SIGNOFF_ECO_RUN) $(SIGNOFF_BAND_RUN)
-# antenna ratios of the merged layouts, with a driver protecting only the
-# layers from the one that joins it upward (flow/checks/strict_antenna.py);
-# the kit's deck, run by sign-off, takes a driver anywhere on the net as a
-# diode for the whole net
-	$(MAKE) --no-print-directory antenna-strict
-
-ANTENNA_OUT = build/antenna
-ANTENNA_THREADS ?= 4
-STRICT_ANTENNA = python3 flow/checks/strict_antenna.py --threads $(ANTENNA_THREADS)
-
-.PHONY: antenna-strict antenna-strict-cases
-antenna-strict:
-	mkdir -p $(ANTENNA_OUT)
-	$(STRICT_ANTENNA) --gds $(BAND_FINAL)/6_final.gds --top band --out $(ANTENNA_OUT)/band \
-		| tee $(ANTENNA_OUT)/band.txt
-	$(STRICT_ANTENNA) --gds $(ALIGNER_FINAL)/6_final.gds --top aligner --out $(ANTENNA_OUT)/aligner \
-		| tee $(ANTENNA_OUT)/aligner.txt
-	$(STRICT_ANTENNA) --gds $(ECO_RESULTS)/6_final.gds --top aligner --out $(ANTENNA_OUT)/aligner-$(ECO) \
-		| tee $(ANTENNA_OUT)/aligner-$(ECO).txt
-
-# the check on a gate with a long wire whose driver joins it through Metal2
-# only, which it must report, and on the same gate with a short wire
-antenna-strict-cases:
-	rm -rf $(ANTENNA_OUT)/cases && mkdir -p $(ANTENNA_OUT)/cases
-	$(ALIGNER_PYTHON) tests/cases/antenna/make_cases.py $(ANTENNA_OUT)/cases
-	$(STRICT_ANTENNA) --gds $(ANTENNA_OUT)/cases/short_wire.gds --top antenna_case --out $(ANTENNA_OUT)/cases/short
-	if $(STRICT_ANTENNA) --gds $(ANTENNA_OUT)/cases/long_wire.gds --top antenna_case \
-		--out $(ANTENNA_OUT)/cases/long > $(ANTENNA_OUT)/cases/long.txt 2>&1; then \
-		echo "antenna-strict-cases: the check passed the long wire"; exit 1; fi
-	grep '^strict antenna: Ant.b_Metal1: 1 markers, worst ratio 370.6$$' $(ANTENNA_OUT)/cases/long.txt

@@ -210,7 +210,7 @@ this table.
      - 0
      - 1.0 views rebuilt equal to the release's; 45 cells added, 22 removed, 164 nets rerouted
      - ``release-1.1.rst``
-   * - strict antenna check on the release 1.1 run's GDS
+   * - strict antenna check on the release 1.1 run's GDS (check removed since)
      - ``60962d2`` (script), layouts of ``5b9e489``
      - merged GDS of band, 1.0 top and 1.1 top
      -
@@ -218,5 +218,5 @@ this table.
      -
      -
      -
-     - 0 markers on each
+     - 0 markers on each (the check, an edited copy of the kit's antenna deck, was removed because sign-off judges antennas)
      - ``release-1.1.rst``

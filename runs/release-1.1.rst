@@ -139,13 +139,19 @@ shift, as in release 1.0. The trunk report of the ECO layout is in
 Strict antenna check
 --------------------
 
-The strict antenna check (``flow/checks/strict_antenna.py``, added after the
-release commit, so not part of its ``make signoff``) was run by hand on this
-run's merged GDS files, 4 threads each: band 0 markers (5 minutes), release
-1.0 top 0 markers (23 minutes), release 1.1 top 0 markers (22 minutes).
-Then ``make antenna-strict`` of commit ``3a95595``, in the same clone and on
-the same layouts, ran the three in 52 minutes 33 seconds with the same
-result.
+The strict antenna check (``flow/checks/strict_antenna.py``) was added after
+the release commit, so it was not part of this run's ``make signoff``. It
+was run by hand on this run's merged GDS files with 4 threads each and found
+0 markers on band (5 minutes), 0 on the release 1.0 top (23 minutes) and 0
+on the release 1.1 top (22 minutes). Then ``make antenna-strict`` of commit
+``3a95595``, in the same clone and on the same layouts, ran the three in 52
+minutes 33 seconds with the same result.
+
+The check has since been removed with its make targets, its CI step and its
+test cases. It wrote an edited copy of the kit's antenna deck and ran it on
+layouts that sign-off already judges for antennas, and the project does not
+write its own version of a check that sign-off makes. Sign-off's antenna
+check passed on ``band``, ``aligner`` and ``aligner-eco1`` in this run.
 
 Hand-off
 --------

@@ -58,10 +58,11 @@ release run of `9d56bc7`.
 
 The release 1.0 views that this run rebuilt equal the 1.0 release's by
 checksum (GDS and SPEF once their header dates are masked), so the ECO
-started from the released layout. A stricter antenna check than the kit's
-deck, which counts a driver as a diode only from the layer that joins it,
-was added after the release commit and run on this run's merged GDS: no
-marker on the partition or on either top.
+started from the released layout. A stricter antenna check was added after
+the release commit and found no marker on this run's merged GDS files. It
+has since been removed, because it was an edited copy of the kit's antenna
+deck, and antennas are a check that sign-off makes and the project does not
+write (`runs/release-1.1.rst`).
 
 With `HOLD` at 0 the 1.1 design passes every run of the 1.0 bench
 unchanged (`make eco1-bench-1.0`), and the 1.1 bench adds a run `hold`. The
@@ -106,9 +107,10 @@ The design is signed off in both releases. In the release run of commit
 `aligner-eco1` (release 1.1) ended SIGNOFF PASS under the release bars, and
 the project's own scripts passed on both top layouts: reset check, scan
 shift through all 16 chains, floorplan targets, trunk report, gate enables,
-SRAM hold and flat timing, and the 1.0 bench on the 1.1 RTL. The strict
-antenna check found no marker on the release run's GDS files. The release
-run of commit `9d56bc7` (release 1.0) is recorded in `runs/release-1.0.rst`.
+SRAM hold and flat timing, and the 1.0 bench on the 1.1 RTL. Antennas are
+judged by sign-off's own check, which passed on all three configurations.
+The release run of commit `9d56bc7` (release 1.0) is recorded in
+`runs/release-1.0.rst`.
 `signoff/pending` is empty.
 
 Closed: the specification and interface, the reference model, the RTL of
@@ -175,17 +177,14 @@ release 1.1 copy, the partition's flow through global placement with its
 equivalence proof, the early constraint runs of both levels, the floorplan
 targets of both placed levels, the reset and scan shift checks (with the
 scan bench's assertion seen to fail on a bad shift), the GDS merge check on
-a clean and two bad merges, the strict antenna check on a bad and a clean
-gate, and coverage with mutants. It ends with a line
+a clean and two bad merges, and coverage with mutants. It ends with a line
 `N passed, N failed`.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS, makes the
 release 1.1 ECO on its routed top (`make eco1-finish`; its netlist patch
 step installs python-sat from PyPI into `build/pyenv`), and runs the whole
 sign-off of `band`, `aligner` and `aligner-eco1` and the project's own
-checks on both top layouts, ending with the strict antenna check
-(`flow/checks/strict_antenna.py`) on the merged GDS of the partition and
-of both tops; `make signoff SIGNOFF_FLAGS=--release` does the
+checks on both top layouts. `make signoff SIGNOFF_FLAGS=--release` does the
 same under the release bars. `make handoff` then writes the integration
 views of release 1.0 into `build/handoff/`, and
 `make handoff HANDOFF_RELEASE=1.1` those of release 1.1 into
