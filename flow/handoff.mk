@@ -70,7 +70,7 @@ HANDOFF_VIEWS = --run band=$(HANDOFF_BAND_RUN) --run aligner=$(HANDOFF_ALIGNER_R
 	--written aligner/aligner.lef=$(HANDOFF_ALIGNER_DEF) \
 	$(foreach corner,$(HANDOFF_CORNERS),--written aligner/aligner_$(corner).lib=$(HANDOFF_ALIGNER_DEF))
 
-.PHONY: handoff handoff-empty-view handoff-earlier-differs
+.PHONY: handoff handoff-empty-view handoff-earlier-differs release-excerpts release-excerpts-missing
 
 handoff:
 	$(if $(HANDOFF),,$(error HANDOFF names no folder))
@@ -120,3 +120,26 @@ handoff-earlier-differs:
 		echo "handoff-earlier-differs: the hand-off took a partition view that differs from 1.0's"; exit 1; \
 	fi
 	grep -x 'FAIL handoff: band/band.lef differs from $(HANDOFF_TEST)/earlier_changed.MANIFEST' $(HANDOFF_TEST)/earlier.log
+
+# verdict lines of the sign-off runs for a release record, written from each
+# run's report.json with paths from the repository root. Runs made in another
+# clone, or whose build/ has moved since, name that clone and its real build/.
+RELEASE_CONFIGS ?= band aligner aligner-$(ECO)
+RELEASE_SIGNOFF_DIR ?= build/signoff
+RELEASE_CLONE ?=
+RELEASE_CLONE_BUILD ?=
+release-excerpts:
+	$(if $(RELEASE_RECORD_DIR),,$(error RELEASE_RECORD_DIR names no folder))
+	python3 flow/handoff.py excerpts --out $(RELEASE_RECORD_DIR) \
+		$(foreach name,$(RELEASE_CONFIGS),--run $(name)=$(RELEASE_SIGNOFF_DIR)/$(name)) \
+		$(if $(RELEASE_CLONE),--root $(RELEASE_CLONE)) $(if $(RELEASE_CLONE_BUILD),--build $(RELEASE_CLONE_BUILD))
+
+# the excerpts must stop, and write nothing, when a run has no report
+release-excerpts-missing:
+	rm -rf $(HANDOFF_TEST)/excerpts && mkdir -p $(HANDOFF_TEST)
+	if $(MAKE) --no-print-directory release-excerpts RELEASE_RECORD_DIR=$(HANDOFF_TEST)/excerpts \
+			RELEASE_CONFIGS="band no-such-run" > $(HANDOFF_TEST)/excerpts.log 2>&1; then \
+		echo "release-excerpts-missing: the excerpts took a run without a report"; exit 1; \
+	fi
+	grep -x 'FAIL handoff: no sign-off report $(RELEASE_SIGNOFF_DIR)/no-such-run/report.json' $(HANDOFF_TEST)/excerpts.log
+	test ! -e $(HANDOFF_TEST)/excerpts

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import hashlib
 import json
 import os
@@ -7,6 +8,8 @@ import re
 import shutil
 import subprocess
 import sys
+
+RECORDED = "runs/signoff.csv"
 
 
 def fail(text):
@@ -94,6 +97,37 @@ def runs(entries):
     return found
 
 
+# records give paths from the repository root. build/ is a link to a cache
+# folder, and a path through its real folder is given as build/ again. Runs
+# made in another clone are read with that clone's root and build/ as well.
+def places(root=None, build=None):
+    here = git("rev-parse", "--show-toplevel").strip()
+    found = []
+    for top, real in ((root, build), (here, None)):
+        if top or real:
+            top = os.path.abspath(top or here)
+            found.append((top, os.path.abspath(real or os.path.realpath(os.path.join(top, "build")))))
+    return found
+
+
+def shown(path, where):
+    absolute = os.path.abspath(path)
+    for root, build in where:
+        for folder, name in ((build, "build"), (os.path.join(root, "build"), "build"), (root, ".")):
+            if absolute == folder or absolute.startswith(folder + os.sep):
+                return os.path.normpath(os.path.join(name, os.path.relpath(absolute, folder)))
+    return absolute
+
+
+# the same in a text, such as sign-off's notes. The relative form of the
+# real build/ goes first, since the absolute one is part of it.
+def unplaced(text, where):
+    for root, build in where:
+        for prefix, name in ((os.path.relpath(build, root), "build"), (build, "build"), (root + "/", ""), (root, ".")):
+            text = re.sub(r"(?<![\w.-])" + re.escape(prefix) + (r"(?![\w.-])" if name else ""), name, text)
+    return text
+
+
 def present(source):
     if not os.path.isfile(source):
         fail(f"{source} is missing")
@@ -104,10 +138,10 @@ def present(source):
 # runs that recorded a source
 # a source that a run recorded under its path with another checksum is not
 # the one that was signed off, and stops the hand-off
-def provenance(source, signed):
+def provenance(source, signed, where):
     present(source)
     digest = checksum(source)
-    path = os.path.relpath(os.path.abspath(source))
+    path = shown(source, where)
     recorded = []
     for level, (folder, _, inputs, _) in signed.items():
         if inputs.get(path, digest) != digest:
@@ -117,9 +151,9 @@ def provenance(source, signed):
     return digest, recorded
 
 
-def copy(args, signed):
+def copy(args, signed, where):
     for view, source in pairs(args.copy, "copy") + pairs(args.written, "source"):
-        provenance(source, signed)
+        provenance(source, signed, where)
     for view, source in pairs(args.copy, "copy"):
         target = os.path.join(args.out, view)
         os.makedirs(os.path.dirname(target), exist_ok=True)
@@ -134,7 +168,7 @@ def git(*words):
     return result.stdout
 
 
-def manifest(args, signed):
+def manifest(args, signed, where):
     rows = []
     for kind, entries in (("copy", args.copy), ("written", args.written)):
         for view, source in pairs(entries, kind):
@@ -148,12 +182,14 @@ def manifest(args, signed):
                     for number, line in enumerate(stream, 1):
                         if re.match(r"\s*source\b", line):
                             fail(f"{view} line {number} sources another file")
-            _, recorded = provenance(source, signed)
+            _, recorded = provenance(source, signed, where)
             level = view.split("/")[0]
             if level not in signed:
                 fail(f"no sign-off run given for {view}")
-            run = ",".join(recorded) or signed[level][0]
-            origin = source if kind == "copy" else f"written from {source}"
+            run = ",".join(shown(folder, where) for folder in recorded or [signed[level][0]])
+            origin = shown(source, where)
+            if kind == "written":
+                origin = f"written from {origin}"
             state = "source recorded by sign-off" if recorded else "source not recorded by sign-off"
             rows.append((view, checksum(target), os.path.getsize(target), run, origin, state))
 
@@ -191,7 +227,7 @@ def manifest(args, signed):
         f"commit {commit}, {'tree clean' if not changes else 'tree with uncommitted changes'}",
     ]
     for level, (folder, verdict, _, digest) in sorted(signed.items()):
-        lines.append(f"{level} sign-off run {folder}, verdict {verdict}, report.json sha256 {digest}")
+        lines.append(f"{level} sign-off run {shown(folder, where)}, verdict {verdict}, report.json sha256 {digest}")
     lines.append("")
     lines.append("view sha256 bytes run source state")
     for view, digest, size, run, origin, state in sorted(rows):
@@ -210,21 +246,87 @@ def manifest(args, signed):
     print(f"handoff: {len(rows)} views in {args.out}/MANIFEST, commit {commit}")
 
 
+# verdict lines of each sign-off run, written from its report.json into
+# NAME_signoff.txt, with the checks by finishing time and the figures that
+# runs/signoff.csv records for the configuration
+def excerpts(args, where):
+    recorded = {}
+    with open(RECORDED) as stream:
+        for row in csv.DictReader(stream):
+            recorded.setdefault(row["name"], set()).add(row["figure"])
+
+    reports = []
+    for name, folder in pairs(args.run, "run"):
+        report = os.path.join(folder, "report.json")
+        with open(report) as stream:
+            data = json.load(stream)
+        if data.get("name") != name:
+            fail(f"{report} is the run of {data.get('name')}, not of {name}")
+        reports.append((name, folder, data))
+
+    os.makedirs(args.out, exist_ok=True)
+    written = []
+    for name, folder, data in reports:
+        bars = ", release bars" if data.get("release") else ""
+        lines = [f"signoff {data.get('version')}: {name} (top {data.get('top')}{bars}); logs in {shown(folder, where)}"]
+
+        tally = {}
+        for check, result in data["checks"].items():
+            tally.setdefault(result["status"], []).append(check)
+        checks = sorted(data["checks"].items(), key=lambda pair: (pair[1].get("seconds", 0) == 0, pair[1].get("seconds", 0)))
+        for check, result in checks:
+            status = result["status"]
+            notes = list(result.get("notes", []))
+            if status == "n/a":
+                lines.append(f"{'N/A':<6}{check:<13}{notes.pop(0) if notes else ''}".rstrip())
+            else:
+                items = result.get("items", [])
+                passed = sum(item["status"] == "pass" for item in items)
+                lines.append(f"{status.upper():<6}{check:<13}{passed} of {len(items)} items passed, "
+                             f"{round(result.get('seconds', 0))} s")
+                for item in items:
+                    if item["status"] != "pass":
+                        lines.append(f"        {item['status']}: {item['name']}: {item['text']}")
+            lines.extend(f"        note: {note}" for note in notes)
+
+        figures = [f"{key}={value:.5g}" for key, value in data.get("figures", {}).items()
+                   if key in recorded.get(name, ())]
+        if figures:
+            lines.append("figures: " + " ".join(figures))
+        parts = [f"{len(tally.pop('pass', []))} passed"]
+        not_applicable = tally.pop("n/a", [])
+        parts += [f"{status}: {', '.join(names)}" for status, names in sorted(tally.items())]
+        if not_applicable:
+            parts.append(f"not applicable: {', '.join(not_applicable)}")
+        if data.get("not_run"):
+            parts.append(f"not run: {', '.join(data['not_run'])}")
+        lines.append(f"SIGNOFF {data['verdict']} {name}: {'; '.join(parts)}")
+
+        target = os.path.join(args.out, f"{name}_signoff.txt")
+        with open(target, "w") as stream:
+            stream.write(unplaced("\n".join(lines), where) + "\n")
+        written.append(target)
+    print(f"handoff: verdict excerpts {' '.join(written)}")
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="copy: checks the sources and copies them into the hand-off folder; "
         "manifest: checks every view there and writes MANIFEST; "
-        "dateless: prints the checksums of its GDS and SPEF files with the dates in their headers masked"
+        "dateless: prints the checksums of its GDS and SPEF files with the dates in their headers masked; "
+        "excerpts: writes each sign-off run's verdict lines into the folder"
     )
-    parser.add_argument("step", choices=["copy", "manifest", "dateless"])
-    parser.add_argument("--out", required=True, help="the hand-off folder")
-    parser.add_argument("--run", action="append", help="LEVEL=FOLDER of a sign-off run")
+    parser.add_argument("step", choices=["copy", "manifest", "dateless", "excerpts"])
+    parser.add_argument("--out", required=True, help="the hand-off folder, or the record folder of the excerpts")
+    parser.add_argument("--run", action="append", help="LEVEL=FOLDER of a sign-off run, or NAME=FOLDER for excerpts")
     parser.add_argument("--copy", action="append", help="VIEW=SOURCE, a view copied from SOURCE")
     parser.add_argument("--written", action="append", help="VIEW=SOURCE, a view written from SOURCE")
     parser.add_argument("--release", help="the release that the views belong to")
     parser.add_argument("--earlier", help="MANIFEST of an earlier release")
     parser.add_argument("--earlier-dateless", help="GDS and SPEF checksums with masked dates of the earlier release")
     parser.add_argument("--same", action="append", help="views under this prefix must equal the earlier release's")
+    parser.add_argument("--root", help="the repository root that the runs' paths start with (this checkout's by default)")
+    parser.add_argument("--build", help="the real folder of build/ when the runs were made (where it links now by default)")
     args = parser.parse_args()
     if args.step == "dateless":
         for folder, _, names in sorted(os.walk(args.out)):
@@ -238,10 +340,13 @@ def main():
     if not args.run:
         fail("no sign-off run given")
     signed = runs(args.run)
+    where = places(args.root, args.build)
     if args.step == "copy":
-        copy(args, signed)
+        copy(args, signed, where)
+    elif args.step == "manifest":
+        manifest(args, signed, where)
     else:
-        manifest(args, signed)
+        excerpts(args, where)
 
 
 if __name__ == "__main__":
