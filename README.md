@@ -143,6 +143,18 @@ Known limits, each written down where it applies:
   are estimates (`doc/integration.rst`).
 - Capture across the capture FIFOs is not one of the block's modes; test
   generation must follow `doc/integration.rst`.
+- Sign-off's DRC ran only the kit's main rules. The kit's extra rules and
+  its density rules were not run on either level in release 1.0 or 1.1,
+  because the sign-off command leaves the extra rules out of a release run of
+  over 10,000 cells and the configurations do not ask for density. The
+  release 1.1 run notes both for `band`, `aligner` and `aligner-eco1`
+  (`runs/release/1.1/*_signoff.txt`). The excerpts of the 1.0 release run in
+  `runs/release/` keep no note lines. That run used the same command
+  version under the same bars, on designs of 12,826 and 16,009 synthesized
+  cells, with configurations that do not ask for density either, and the
+  release 1.1 run notes both on the rebuilt 1.0 layouts, which equal the
+  released ones. The same stands for any later release signed off by this
+  command.
 
 ## Layout of the repository
 
