@@ -52,6 +52,12 @@ locate() {
   [ -n "$layout" ] && [ -s "$layout" ] || give_up "missing layout in $1"
 }
 
+# constraints of a level and mode; GRADE=150 takes the 150 MHz grade's
+constraints() {
+  sdc=$root/flow/constraints/${1}_${2}${GRADE:+_$GRADE}.sdc
+  [ -s "$sdc" ] || give_up "missing constraints $sdc"
+}
+
 # abstracts of the top: kit, partition and memories
 top_lefs() {
   lefs="$PLATFORM_DIR/lef/sg13g2_tech.lef $PLATFORM_DIR/lef/sg13g2_stdcell.lef $views/band.lef"

@@ -45,7 +45,7 @@ source $::env(SDC_FILE)
 # does not select, and the flat session repeats that too.
 if {$mode eq "func"} {
   foreach index {0 1 2 3} {
-    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_b$index] -to [get_clocks clk_smp]
+    set_max_delay $::env(FIFO_MAX_DELAY) -ignore_clock_latency -from [get_clocks clk_b$index] -to [get_clocks clk_smp]
     set_false_path -hold -from [get_clocks clk_b$index] -to [get_clocks clk_smp]
   }
 } else {

@@ -13,6 +13,12 @@ run=$1
 band_run=${2:-$root/build/signoff/band-timing}
 
 use_kit flat sta openroad
+
+# the partition's bound on its capture fifo crossing, which the flat session
+# repeats for every band
+constraints band func
+fifo_bound=$(sed -n 's/^set_max_delay \([0-9.]*\) -ignore_clock_latency -from \[get_clocks clk_b\].*/\1/p' "$sdc")
+[ -n "$fifo_bound" ] || give_up "no capture fifo bound in $sdc"
 rm -f "$out"/*.log "$out"/*.paths "$out"/estimated_top.*
 
 band_netlist=$band_run/layout/final.v
@@ -58,9 +64,10 @@ for mode in func shift; do
       [ -s "$file" ] || give_up "missing parasitics $file"
     done
 
+    constraints aligner "$mode"
     start=$SECONDS
     log=$out/$name.log
-    FLAT_STEP=time MODE=$mode CORNER=$corner LIB_FILES=$libs SDC_FILE=$root/flow/constraints/aligner_$mode.sdc \
+    FLAT_STEP=time MODE=$mode CORNER=$corner LIB_FILES=$libs SDC_FILE=$sdc FIFO_MAX_DELAY=$fifo_bound \
       TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef BAND_NETLIST=$band_netlist BAND_SPEF=$band_spef \
       FLAT_LABEL="$label" FLAT_PATHS=$out/$name.paths \
       timeout "${CHECK_TIMEOUT:-1800}" sta -no_init -no_splash -exit "$checks/flat_timing.tcl" > "$log" 2>&1

@@ -32,10 +32,11 @@ for corner in slow_1p08V_125C fast_1p32V_m40C; do
       libraries "$corner" "$views/band_${corner%%_*}.lib"
     fi
 
+    constraints "$part" func
     start=$SECONDS
     log=$out/$name.log
     GATE_LEVEL=$part CORNER=$corner LAYOUT=$layout SPEF=$spef LIB_FILES=$libs LEF_FILES=$lefs \
-      SDC_FILE=$root/flow/constraints/${part}_func.sdc GATE_PATHS=$out/$name.paths \
+      SDC_FILE=$sdc GATE_PATHS=$out/$name.paths \
       timeout "${CHECK_TIMEOUT:-900}" openroad -no_init -exit "$checks/gate_enables.tcl" > "$log" 2>&1
     session_ended "$name" $? "$log" "gate enables done" '^\[(ERROR|WARNING STA-16(48|50)\])'
     tally "$log" "gate enables" "gate enables done"

@@ -10,6 +10,7 @@ source "$(dirname "$0")/common.sh"
 run=$1
 
 use_kit sram openroad
+constraints aligner func
 rm -f "$out"/*.log "$out"/*.pins
 top_lefs
 
@@ -21,7 +22,7 @@ for corner in slow_1p08V_125C fast_1p32V_m40C; do
   start=$SECONDS
   log=$out/$corner.log
   CORNER=$corner LAYOUT=$layout SPEF=$spef LIB_FILES=$libs LEF_FILES=$lefs \
-    SDC_FILE=$root/flow/constraints/aligner_func.sdc SRAM_PINS=$out/$corner.pins \
+    SDC_FILE=$sdc SRAM_PINS=$out/$corner.pins \
     timeout "${CHECK_TIMEOUT:-900}" openroad -no_init -exit "$checks/sram_hold.tcl" > "$log" 2>&1
   session_ended "$corner" $? "$log" "sram hold done" '^\[(ERROR|WARNING STA-16(48|50)\])'
   tally "$log" "sram hold" "sram hold done"

@@ -15,6 +15,10 @@ case $level in
 esac
 
 use_kit trunk openroad
+constraints band func
+band_sdc=$sdc
+constraints aligner func
+top_sdc=$sdc
 corner=slow_1p08V_125C
 
 # one session
@@ -44,7 +48,7 @@ locate "$band_run" "$corner"
 libs=$cells/lib/sg13g2_stdcell_${corner}.lib
 [ -s "$libs" ] || give_up "missing library $libs"
 measure band TRUNK_LEVEL=band LAYOUT="$layout" SPEF="$spef" LIB_FILES="$libs" \
-  SDC_FILE=$root/flow/constraints/band_func.sdc TRUNK_FIGURES="$out/band_figures.txt"
+  SDC_FILE=$band_sdc TRUNK_FIGURES="$out/band_figures.txt"
 [ -s "$out/band_figures.txt" ] || give_up "the partition run wrote no figures"
 log=$out/band.log
 
@@ -54,7 +58,7 @@ if [ "$level" = aligner ]; then
   libraries "$corner" "$views/band_slow.lib"
   top_lefs
   measure aligner TRUNK_LEVEL=aligner LAYOUT="$layout" SPEF="$spef" LIB_FILES="$libs" LEF_FILES="$lefs" \
-    SDC_FILE=$root/flow/constraints/aligner_func.sdc TRUNK_FIGURES="$out/band_figures.txt"
+    SDC_FILE=$top_sdc TRUNK_FIGURES="$out/band_figures.txt"
   log=$out/aligner.log
 fi
 
