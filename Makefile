@@ -18,6 +18,12 @@ export TECH_LEF SC_LEF SLOW_LIB
 # sign-off's timer, for routed layouts
 TIMER = openroad -exit -no_init
 
+# the 150 MHz grade of release 2.0 builds with GRADE=150 into folders of
+# its own, from its own configurations and constraints
+GRADE ?=
+GRADE_SUFFIX = $(if $(GRADE),-$(GRADE))
+SDC_SUFFIX = $(if $(GRADE),_$(GRADE))
+
 COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
 BAND_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/band/*.sv))
 
@@ -32,15 +38,21 @@ help:
 	@echo "ci:        ci-band"
 
 # partition band
-BAND_SYNTH = build/synth/band
-BAND_WORK = $(CURDIR)/build/band
+BAND_SYNTH = build/synth/band$(GRADE_SUFFIX)
+BAND_DIR = build/band$(GRADE_SUFFIX)
+BAND_WORK = $(CURDIR)/$(BAND_DIR)
+BAND_CONFIG = flow/band/config$(SDC_SUFFIX).mk
+BAND_FUNC_SDC = flow/constraints/band_func$(SDC_SUFFIX).sdc
+BAND_SHIFT_SDC = flow/constraints/band_shift$(SDC_SUFFIX).sdc
+# the grade keeps the outline of release 1.0
+BAND_OUTLINE = $(if $(GRADE),flow/band/outline$(SDC_SUFFIX).mk,$(BAND_DIR)/outline.mk)
 BAND_RESULTS = $(BAND_WORK)/results/ihp-sg13g2/band/base
 BAND_LOGS = $(BAND_WORK)/logs/ihp-sg13g2/band/base
 BAND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/band/config.mk WORK_HOME=$(BAND_WORK) \
+	DESIGN_CONFIG=$(CURDIR)/$(BAND_CONFIG) WORK_HOME=$(BAND_WORK) \
 	-o $(BAND_RESULTS)/1_2_yosys.v -o $(BAND_RESULTS)/1_2_yosys.sdc
 # scripts of the floorplan and placement; the later stages name their own
-BAND_SCRIPTS = flow/band/config.mk flow/band/pdn.tcl flow/band/pins.tcl \
+BAND_SCRIPTS = $(BAND_CONFIG) flow/band/pdn.tcl flow/band/pins.tcl \
 	$(addprefix flow/common/,tracks.tcl fastroute.tcl scan_cells.tcl scan_swap.tcl scan_stitch.tcl write_def.tcl)
 
 .PHONY: band-synth band-floorplan band-place band-checks band-timing band-picture band-equivalence ci-band band-clean
@@ -48,46 +60,46 @@ BAND_SCRIPTS = flow/band/config.mk flow/band/pdn.tcl flow/band/pins.tcl \
 
 band-synth: $(BAND_SYNTH)/band.v
 
-$(BAND_SYNTH)/band.v: $(BAND_RTL) flow/constraints/band_func.sdc tools/synth.tcl
+$(BAND_SYNTH)/band.v: $(BAND_RTL) $(BAND_FUNC_SDC) tools/synth.tcl
 	rm -rf $(BAND_SYNTH) && mkdir -p $(BAND_SYNTH)
-	SYNTH_TOP=band SYNTH_OUT=$(BAND_SYNTH) SYNTH_FILES="$(BAND_RTL)" SYNTH_SDC=flow/constraints/band_func.sdc \
+	SYNTH_TOP=band SYNTH_OUT=$(BAND_SYNTH) SYNTH_FILES="$(BAND_RTL)" SYNTH_SDC=$(BAND_FUNC_SDC) \
 		SYNTH_PLANNED_CELLS=17500 $(SYNTHESIZE) > $(BAND_SYNTH)/synth.log 2>&1 || { tail -20 $(BAND_SYNTH)/synth.log; exit 1; }
 	cat $(BAND_SYNTH)/summary.txt
 
-build/band/outline.mk: $(BAND_SYNTH)/band.v flow/common/outline.tcl flow/common/scan_cells.tcl
-	mkdir -p build/band
+$(BAND_DIR)/outline.mk: $(BAND_SYNTH)/band.v flow/common/outline.tcl flow/common/scan_cells.tcl
+	mkdir -p $(BAND_DIR)
 	NETLIST=$< DESIGN_NAME=band START_UTILIZATION=0.58 OUTLINE_ASPECT=1.6 OUTLINE_MK=$@.new \
-		$(ROUTER) flow/common/outline.tcl > build/band/outline.log 2>&1 || { tail -20 build/band/outline.log; exit 1; }
-	grep '^outline:' build/band/outline.log
+		$(ROUTER) flow/common/outline.tcl > $(BAND_DIR)/outline.log 2>&1 || { tail -20 $(BAND_DIR)/outline.log; exit 1; }
+	grep '^outline:' $(BAND_DIR)/outline.log
 	mv $@.new $@
 
-band-floorplan: build/band/band_floorplan.def
+band-floorplan: $(BAND_DIR)/band_floorplan.def
 
-build/band/band_floorplan.def: build/band/outline.mk $(BAND_SCRIPTS) flow/constraints/band_func.sdc
+$(BAND_DIR)/band_floorplan.def: $(BAND_SYNTH)/band.v $(BAND_OUTLINE) $(BAND_SCRIPTS) $(BAND_FUNC_SDC)
 	rm -rf $(BAND_WORK)/results $(BAND_WORK)/logs $(BAND_WORK)/reports $(BAND_WORK)/objects
 	$(BAND_FLOW) do-yosys
 	$(BAND_FLOW) floorplan
-	DATABASE=$(BAND_RESULTS)/2_floorplan.odb DEF_FILE=$@ $(ROUTER) flow/common/write_def.tcl > build/band/write_def.log 2>&1
+	DATABASE=$(BAND_RESULTS)/2_floorplan.odb DEF_FILE=$@ $(ROUTER) flow/common/write_def.tcl > $(BAND_DIR)/write_def.log 2>&1
 
-band-place: build/band/band_place.def
+band-place: $(BAND_DIR)/band_place.def
 
-build/band/band_place.def: build/band/band_floorplan.def
+$(BAND_DIR)/band_place.def: $(BAND_DIR)/band_floorplan.def
 	rm -f $(BAND_RESULTS)/3_*
 	$(BAND_FLOW) place
-	DATABASE=$(BAND_RESULTS)/3_3_place_gp.odb DEF_FILE=build/band/band_global_place.def $(ROUTER) flow/common/write_def.tcl > build/band/write_def.log 2>&1
-	DATABASE=$(BAND_RESULTS)/3_place.odb DEF_FILE=$@ NETLIST_FILE=build/band/band_place.v \
-		$(ROUTER) flow/common/write_def.tcl > build/band/write_def.log 2>&1
+	DATABASE=$(BAND_RESULTS)/3_3_place_gp.odb DEF_FILE=$(BAND_DIR)/band_global_place.def $(ROUTER) flow/common/write_def.tcl > $(BAND_DIR)/write_def.log 2>&1
+	DATABASE=$(BAND_RESULTS)/3_place.odb DEF_FILE=$@ NETLIST_FILE=$(BAND_DIR)/band_place.v \
+		$(ROUTER) flow/common/write_def.tcl > $(BAND_DIR)/write_def.log 2>&1
 
 # placed checks and timing at the slow corner
-BAND_CHECKS = build/band/checks
+BAND_CHECKS = $(BAND_DIR)/checks
 BAND_MODES = func shift
 
-band-checks: build/band/band_place.def
+band-checks: $(BAND_DIR)/band_place.def
 	rm -rf $(BAND_CHECKS) && mkdir -p $(BAND_CHECKS)
 	DATABASE=$(BAND_RESULTS)/3_place.odb timeout 600 $(ROUTER) flow/common/layout_checks.tcl 2>&1 \
 		| tee $(BAND_CHECKS)/layout.log | grep -E '^(layout check|scan chain)'
 	for mode in $(BAND_MODES); do \
-		DATABASE=$(BAND_RESULTS)/3_place.odb MODE=$$mode SDC_FILES=flow/constraints/band_$$mode.sdc CHECK_DIR=$(BAND_CHECKS) \
+		DATABASE=$(BAND_RESULTS)/3_place.odb MODE=$$mode SDC_FILES=flow/constraints/band_$${mode}$(SDC_SUFFIX).sdc CHECK_DIR=$(BAND_CHECKS) \
 			PLATFORM_DIR=$(PLATFORM_DIR) timeout 600 $(ROUTER) flow/common/constraint_checks.tcl > $(BAND_CHECKS)/$$mode.log 2>&1 \
 			|| { tail -20 $(BAND_CHECKS)/$$mode.log; exit 1; }; \
 	done
@@ -98,23 +110,23 @@ band-timing: band-checks
 
 band-picture: doc/figures/band_placed.png
 
-doc/figures/band_placed.png: build/band/band_place.def flow/common/picture.tcl
+doc/figures/band_placed.png: $(BAND_DIR)/band_place.def flow/common/picture.tcl
 	mkdir -p doc/figures
-	QT_QPA_PLATFORM=offscreen DEF_FILE=build/band/band_place.def IMAGE=build/band/band_placed.png \
-		timeout 600 openroad -no_init -exit flow/common/picture.tcl > build/band/picture.log 2>&1 \
-		|| { tail -20 build/band/picture.log; exit 1; }
-	convert build/band/band_placed.png -colors 16 PNG8:$@
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BAND_DIR)/band_place.def IMAGE=$(BAND_DIR)/band_placed.png \
+		timeout 600 openroad -no_init -exit flow/common/picture.tcl > $(BAND_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(BAND_DIR)/picture.log; exit 1; }
+	convert $(BAND_DIR)/band_placed.png -colors 16 PNG8:$@
 	test $$(stat -c %s $@) -lt 300000
 
-band-equivalence: build/band/band_place.def
-	$(PROVE_EQUIVALENCE) band build/band/band_place.v $(BAND_SYNTH) build/band/equivalence $(BAND_RTL)
+band-equivalence: $(BAND_DIR)/band_place.def
+	$(PROVE_EQUIVALENCE) band $(BAND_DIR)/band_place.v $(BAND_SYNTH) $(BAND_DIR)/equivalence $(BAND_RTL)
 
 # clock tree, routing, finishing and views
 # each stage starts from the database that the stage before it saved, with
 # a thread count of its own, so that its results repeat
 BAND_BACKEND = $(BAND_FLOW) NUM_CORES=8
-BAND_STAGES = build/band/stages
-BAND_VIEW_DIR = build/band/views
+BAND_STAGES = $(BAND_DIR)/stages
+BAND_VIEW_DIR = $(BAND_DIR)/views
 BAND_CORNERS = slow fast
 BAND_LIB_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 BAND_LIB_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -132,7 +144,7 @@ define band-stage-report
 	$(foreach mode,$(BAND_MODES),$(foreach corner,$(BAND_CORNERS),\
 		STAGE=$(1) DATABASE=$(2) MODE=$(mode) CORNER=$(corner) LEF_FILES="$(BAND_LEFS)" \
 			PARASITICS=$(if $(filter extracted,$(3)),$(BAND_STAGES)/$(1)_spef,$(3)) \
-			SDC_FILE=flow/constraints/band_$(mode).sdc LIB_FILES=$(BAND_LIB_$(corner)) \
+			SDC_FILE=flow/constraints/band_$(mode)$(SDC_SUFFIX).sdc LIB_FILES=$(BAND_LIB_$(corner)) \
 			REPORT_DIR=$(BAND_STAGES) PLATFORM_DIR=$(PLATFORM_DIR) \
 			timeout 1200 $(if $(filter extracted,$(3)),$(TIMER),$(ROUTER)) flow/common/stage_report.tcl \
 			> $(BAND_STAGES)/$(1)_$(mode)_$(corner).log 2>&1 \
@@ -140,37 +152,37 @@ define band-stage-report
 	grep -h '^report:' $(BAND_STAGES)/$(1)_*.log | sed 's/^report: //' | tee $(BAND_STAGES)/$(1).txt
 endef
 
-band-cts: build/band/band_cts.def
+band-cts: $(BAND_DIR)/band_cts.def
 
-build/band/band_cts.def: build/band/band_place.def flow/band/clock.mk flow/band/pre_cts.tcl \
+$(BAND_DIR)/band_cts.def: $(BAND_DIR)/band_place.def flow/band/clock.mk flow/band/pre_cts.tcl \
 		flow/common/post_cts.tcl flow/common/repair_modes.tcl \
-		flow/common/stage_report.tcl flow/constraints/band_func.sdc flow/constraints/band_shift.sdc
+		flow/common/stage_report.tcl $(BAND_FUNC_SDC) $(BAND_SHIFT_SDC)
 	rm -f $(BAND_RESULTS)/4_* $(BAND_LOGS)/4_*
 	$(BAND_BACKEND) do-cts
-	DATABASE=$(BAND_RESULTS)/4_cts.odb DEF_FILE=$@ $(ROUTER) flow/common/write_def.tcl > build/band/write_def.log 2>&1
+	DATABASE=$(BAND_RESULTS)/4_cts.odb DEF_FILE=$@ $(ROUTER) flow/common/write_def.tcl > $(BAND_DIR)/write_def.log 2>&1
 	$(call band-stage-report,cts,$(BAND_RESULTS)/4_cts.odb,placement)
 
-band-route: build/band/band_route.def
+band-route: $(BAND_DIR)/band_route.def
 
-build/band/band_route.def: build/band/band_cts.def flow/band/route.mk flow/band/route_inputs.tcl flow/common/repair_modes.tcl
+$(BAND_DIR)/band_route.def: $(BAND_DIR)/band_cts.def flow/band/route.mk flow/band/route_inputs.tcl flow/common/repair_modes.tcl
 	rm -f $(BAND_RESULTS)/5_* $(BAND_LOGS)/5_*
 	$(BAND_BACKEND) do-5_1_grt
 	$(BAND_BACKEND) do-5_2_route
-	DATABASE=$(BAND_RESULTS)/5_2_route.odb DEF_FILE=$@ $(ROUTER) flow/common/write_def.tcl > build/band/write_def.log 2>&1
-	$(call band-stage-report,route,build/band/band_route.def,extracted)
+	DATABASE=$(BAND_RESULTS)/5_2_route.odb DEF_FILE=$@ $(ROUTER) flow/common/write_def.tcl > $(BAND_DIR)/write_def.log 2>&1
+	$(call band-stage-report,route,$(BAND_DIR)/band_route.def,extracted)
 	{ grep -A8 'GRT-0096' $(BAND_LOGS)/5_1_grt.log | grep '^Total' | tail -1 | sed 's/^/global route overflow H V total: /'; \
 		grep 'Number of violations' $(BAND_LOGS)/5_2_route.log | tail -1 | sed 's/.*=/router violations:/'; \
 		grep 'ANT-000[12]' $(BAND_LOGS)/5_2_route.log | tail -2 | sed 's/.*Found/antennas:/'; } | tee -a $(BAND_STAGES)/route.txt
 	grep -qx 'router violations: 0\.' $(BAND_STAGES)/route.txt || { echo "band-route: the router left violations"; exit 1; }
 
-band-finish: build/band/band_final.def
+band-finish: $(BAND_DIR)/band_final.def
 
-build/band/band_final.def: build/band/band_route.def flow/band/finish.mk
+$(BAND_DIR)/band_final.def: $(BAND_DIR)/band_route.def flow/band/finish.mk
 	rm -f $(BAND_RESULTS)/5_3_* $(BAND_RESULTS)/5_route.* $(BAND_RESULTS)/6_*
 	$(BAND_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(BAND_BACKEND) do-gds
-	DATABASE=$(BAND_RESULTS)/6_final.odb DEF_FILE=$@ $(ROUTER) flow/common/write_def.tcl > build/band/write_def.log 2>&1
-	$(call band-stage-report,final,build/band/band_final.def,extracted)
+	DATABASE=$(BAND_RESULTS)/6_final.odb DEF_FILE=$@ $(ROUTER) flow/common/write_def.tcl > $(BAND_DIR)/write_def.log 2>&1
+	$(call band-stage-report,final,$(BAND_DIR)/band_final.def,extracted)
 
 # timing views, each corner in a session of its own, on that corner's
 # parasitics
@@ -178,7 +190,7 @@ build/band/band_final.def: build/band/band_route.def flow/band/finish.mk
 # name the slow library and would count into every arc of the fast view
 band-views: $(BAND_VIEW_DIR)/band.lef
 
-$(BAND_VIEW_DIR)/band.lef: build/band/band_final.def
+$(BAND_VIEW_DIR)/band.lef: $(BAND_DIR)/band_final.def
 	rm -rf $(BAND_VIEW_DIR) && mkdir -p $(BAND_VIEW_DIR)
 	grep -v '^set_driving_cell' $(BAND_RESULTS)/6_final.sdc > $(BAND_RESULTS)/6_views.sdc
 	cp $(BAND_RESULTS)/6_final.odb $(BAND_RESULTS)/6_views.odb
@@ -198,7 +210,7 @@ ci-band:
 	$(MAKE) band-equivalence
 
 band-clean:
-	rm -rf $(BAND_SYNTH) build/band
+	rm -rf $(BAND_SYNTH) $(BAND_DIR)
 
 # aligner targets are filled in by the top's own include
 -include flow/aligner/aligner.mk
