@@ -75,6 +75,8 @@ $(BAND_DIR)/outline.mk: $(BAND_SYNTH)/band.v flow/common/outline.tcl flow/common
 
 band-floorplan: $(BAND_DIR)/band_floorplan.def
 
+# the grade takes its pins from the routed partition of release 1.0
+$(BAND_DIR)/band_floorplan.def: $(if $(GRADE),build/band/band_final.def flow/common/copy_pins.tcl)
 $(BAND_DIR)/band_floorplan.def: $(BAND_SYNTH)/band.v $(BAND_OUTLINE) $(BAND_SCRIPTS) $(BAND_FUNC_SDC)
 	rm -rf $(BAND_WORK)/results $(BAND_WORK)/logs $(BAND_WORK)/reports $(BAND_WORK)/objects
 	$(BAND_FLOW) do-yosys
@@ -215,6 +217,7 @@ band-clean:
 # aligner targets are filled in by the top's own include
 -include flow/aligner/aligner.mk
 -include flow/eco/eco.mk
+include flow/grade.mk
 
 # continuous integration
 include flow/ci.mk

@@ -36,7 +36,7 @@ load_ff = 10
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.3, 3.0]
+input_ns = [0.3, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -50,14 +50,14 @@ load_ff = 10
 [[timing.port]]
 name = "band_en"
 modes = ["func"]
-input_ns = [0.3, 3.0]
+input_ns = [0.3, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "swap"
 modes = ["func"]
-input_ns = [0.3, 3.0]
+input_ns = [0.3, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

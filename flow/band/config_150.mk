@@ -12,8 +12,11 @@ export BSA_SDC_FILE = $(SDC_FILE)
 export CORNERS = slow fast
 
 # floorplan
-# the outline and pins of release 1.0
+# the outline and pins of release 1.0, whose routed layout gives each pin's
+# place, so the stock pin placement is skipped
 include $(FLOW_DIR)/band/outline_150.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/common/copy_pins.tcl
+export PIN_SOURCE_DEF = $(PROJECT_ROOT)/build/band/band_final.def
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
@@ -23,7 +26,6 @@ export MAX_ROUTING_LAYER = Metal4
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/band/pins.tcl
 export IO_PLACER_V = Metal2
 export IO_PLACER_H = Metal3
 # a little above the starting utilization, which leaves room for buffers
@@ -31,5 +33,9 @@ export PLACE_DENSITY = 0.66
 
 # clock tree, routing and finishing
 include $(FLOW_DIR)/band/clock.mk
+# the project's flat and gate checks time with the kit's own cell Liberty
+# (revision 0.1.4), which reads the partition's 6 ns paths about 0.3 ns
+# slower than the platform's copy (0.1.3) that the flow and sign-off use
+export SETUP_SLACK_MARGIN = 0.3
 include $(FLOW_DIR)/band/route.mk
 include $(FLOW_DIR)/band/finish.mk

@@ -48,10 +48,19 @@ set_load 0.010 [get_ports scan_out*]
 # top to partition on clk_smp
 # the top launches from registers at 2.5 to 3.0 ns and the partition captures
 # near 3.5 ns, so 3.0 ns at the pin leaves the top its wire across the die
-set smp_inputs [get_ports {rst_n rd_index* band_en swap load load_data*}]
+set smp_inputs [get_ports {rd_index* load load_data*}]
 set outside [at_mean_arrival clk_smp]
 set_input_delay {*}$outside -max 3.0 $smp_inputs
 set_input_delay {*}$outside -min 0.3 $smp_inputs
+
+# gate controls on clk_smp
+# reset, swap and band enable reach the clock gates, which are clocked about
+# 0.7 ns before the registers, through the reset's fanout tree. They arrive
+# within 2.0 ns, which the top's own registers meet from about 1.1 ns ahead
+# of the partition's, and leave the gates the rest of the shorter period.
+set gate_controls [get_ports {rst_n band_en swap}]
+set_input_delay {*}$outside -max 2.0 $gate_controls
+set_input_delay {*}$outside -min 0.3 $gate_controls
 
 # partition to top on clk_smp
 # the recombiner registers are clocked about 2.3 ns before the partition's, so
