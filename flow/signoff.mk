@@ -54,3 +54,40 @@ signoff-own: signoff-aligner-eco1
 	MEASURES_DIR=build/measures/$(ECO) flow/checks/run_gate_enables.sh aligner $(SIGNOFF_ECO_RUN) $(SIGNOFF_BAND_RUN)
 	MEASURES_DIR=build/measures/$(ECO) flow/checks/run_sram_hold.sh $(SIGNOFF_ECO_RUN)
 	MEASURES_DIR=build/measures/$(ECO) flow/checks/run_flat_timing.sh $(SIGNOFF_ECO_RUN) $(SIGNOFF_BAND_RUN)
+
+# 150 MHz grade of release 2.0
+# the grade keeps the pins of release 1.0, so each level starts once the
+# released one is routed
+GRADE_BAND_FINAL = build/band-150/results/ihp-sg13g2/band/base
+GRADE_ALIGNER_FINAL = build/aligner-150/results/ihp-sg13g2/aligner/base
+GRADE_MEASURES = build/measures/150
+SIGNOFF_BAND_150_RUN = build/signoff/band-150
+SIGNOFF_ALIGNER_150_RUN = build/signoff/aligner-150
+
+.PHONY: signoff-150 signoff-band-150 signoff-aligner-150 signoff-own-150
+signoff-150: signoff-band-150 signoff-aligner-150 signoff-own-150
+
+signoff-band-150: signoff-band
+	$(MAKE) --no-print-directory GRADE=150 band-finish band-views
+	signoff run signoff/band-150.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BAND_150_RUN) -j $(SIGNOFF_JOBS)
+
+signoff-aligner-150: signoff-band-150 signoff-aligner
+	$(MAKE) --no-print-directory GRADE=150 aligner-finish BAND_VIEWS=build/band-150/views
+	signoff run signoff/aligner-150.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ALIGNER_150_RUN) -j $(SIGNOFF_JOBS)
+
+# the project's own measures on the grade's layouts, against its constraints
+signoff-own-150: signoff-aligner-150
+	mkdir -p $(GRADE_MEASURES)
+	RESET_CHECK_OUT=build/reset_check/150 tools/reset_check.sh build/src-150/rtl/top/aligner_regs.sv
+	SCAN_SHIFT_OUT=build/scan_shift/band-150 tools/scan_shift.sh band $(GRADE_BAND_FINAL)/6_final.v
+	SCAN_SHIFT_OUT=build/scan_shift/aligner-150 tools/scan_shift.sh aligner $(GRADE_ALIGNER_FINAL)/6_final.v $(GRADE_BAND_FINAL)/6_final.v
+	MEASURES_DIR=$(GRADE_MEASURES) flow/checks/run_floorplan_check.sh band build/band-150/band_place.def flow/band/config_150.mk
+	MEASURES_DIR=$(GRADE_MEASURES) BAND_LEF=build/band-150/views/band.lef flow/checks/run_floorplan_check.sh aligner \
+		build/aligner-150/aligner_place.def flow/aligner/config_150.mk
+	GRADE=150 MEASURES_DIR=$(GRADE_MEASURES) BAND_VIEWS=build/band-150/views flow/checks/run_trunk_report.sh aligner \
+		$(SIGNOFF_ALIGNER_150_RUN) $(SIGNOFF_BAND_150_RUN) | tee $(GRADE_MEASURES)/trunk_report.txt
+	GRADE=150 MEASURES_DIR=$(GRADE_MEASURES) BAND_VIEWS=build/band-150/views flow/checks/run_gate_enables.sh aligner \
+		$(SIGNOFF_ALIGNER_150_RUN) $(SIGNOFF_BAND_150_RUN)
+	GRADE=150 MEASURES_DIR=$(GRADE_MEASURES) BAND_VIEWS=build/band-150/views flow/checks/run_sram_hold.sh $(SIGNOFF_ALIGNER_150_RUN)
+	GRADE=150 MEASURES_DIR=$(GRADE_MEASURES) BAND_VIEWS=build/band-150/views flow/checks/run_flat_timing.sh \
+		$(SIGNOFF_ALIGNER_150_RUN) $(SIGNOFF_BAND_150_RUN)

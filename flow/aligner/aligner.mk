@@ -1,12 +1,16 @@
 # top level aligner, included by the project Makefile
 
-ALIGNER_SYNTH = build/synth/aligner
-ALIGNER_WORK = $(CURDIR)/build/aligner
+ALIGNER_SYNTH = build/synth/aligner$(GRADE_SUFFIX)
+ALIGNER_DIR = build/aligner$(GRADE_SUFFIX)
+ALIGNER_WORK = $(CURDIR)/$(ALIGNER_DIR)
 ALIGNER_RESULTS = $(ALIGNER_WORK)/results/ihp-sg13g2/aligner/base
-ALIGNER_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
-ALIGNER_SDC ?= $(CURDIR)/flow/constraints/aligner_func.sdc
+ALIGNER_CONFIG = flow/aligner/config$(SDC_SUFFIX).mk
+# the grade starts from the patched copy of release 1.1
+GRADE_SRC = $(if $(GRADE),build/src$(GRADE_SUFFIX)/)
+ALIGNER_RTL = $(addprefix $(GRADE_SRC),$(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)))
+ALIGNER_SDC ?= $(CURDIR)/flow/constraints/aligner_func$(SDC_SUFFIX).sdc
 # scripts of the floorplan and placement; the later stages name their own
-ALIGNER_SCRIPTS = flow/aligner/config.mk $(addprefix flow/aligner/,die_area.tcl geometry.tcl pins.tcl \
+ALIGNER_SCRIPTS = $(ALIGNER_CONFIG) $(addprefix flow/aligner/,die_area.tcl geometry.tcl pins.tcl \
 	macro_placement.tcl rows.tcl pdn.tcl scan_swap.tcl scan_chains.tcl) \
 	$(addprefix flow/common/,tracks.tcl fastroute.tcl scan_cells.tcl scan_swap.tcl scan_stitch.tcl write_def.tcl)
 ALIGNER_SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -16,18 +20,18 @@ ALIGNER_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # the partition flow's own views replace the stand-in once they exist, given
 # as BAND_VIEWS=FOLDER (band.lef, band_slow.lib, band_fast.lib) or one by one
 BAND_PLACEHOLDER = $(ALIGNER_WORK)/band_placeholder
-BAND_VIEWS ?= $(if $(wildcard build/band/views/band.lef),build/band/views,$(BAND_PLACEHOLDER))
+BAND_VIEWS ?= $(if $(wildcard $(BAND_DIR)/views/band.lef),$(BAND_DIR)/views,$(BAND_PLACEHOLDER))
 BAND_LEF ?= $(abspath $(BAND_VIEWS))/band.lef
 BAND_SLOW_LIB ?= $(abspath $(BAND_VIEWS))/band_slow.lib
 BAND_FAST_LIB ?= $(abspath $(BAND_VIEWS))/band_fast.lib
 export BAND_LEF BAND_SLOW_LIB BAND_FAST_LIB
 
 ALIGNER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/aligner/config.mk WORK_HOME=$(ALIGNER_WORK) \
+	DESIGN_CONFIG=$(CURDIR)/$(ALIGNER_CONFIG) WORK_HOME=$(ALIGNER_WORK) \
 	PROJECT_ROOT=$(CURDIR) ALIGNER_SDC=$(ALIGNER_SDC) \
 	-o $(ALIGNER_RESULTS)/1_2_yosys.v -o $(ALIGNER_RESULTS)/1_2_yosys.sdc
-ALIGNER_DEF = DATABASE=$(ALIGNER_RESULTS)/$(1).odb DEF_FILE=build/aligner/aligner_$(2).def \
-	$(ROUTER) flow/common/write_def.tcl > build/aligner/write_def.log 2>&1
+ALIGNER_DEF = DATABASE=$(ALIGNER_RESULTS)/$(1).odb DEF_FILE=$(ALIGNER_DIR)/aligner_$(2).def \
+	$(ROUTER) flow/common/write_def.tcl > $(ALIGNER_DIR)/write_def.log 2>&1
 
 .PHONY: aligner-abstract aligner-synth aligner-floorplan aligner-place aligner-timing \
 	aligner-cts aligner-grt aligner-route aligner-finish aligner-channels aligner-picture aligner-clean
@@ -35,9 +39,9 @@ ALIGNER_DEF = DATABASE=$(ALIGNER_RESULTS)/$(1).odb DEF_FILE=build/aligner/aligne
 aligner-abstract: $(BAND_LEF)
 
 # the stand-in takes the partition's outline from its synthesis
-$(BAND_PLACEHOLDER)/band.lef: flow/aligner/band_placeholder.tcl build/band/outline.mk
+$(BAND_PLACEHOLDER)/band.lef: flow/aligner/band_placeholder.tcl $(BAND_OUTLINE)
 	tclsh flow/aligner/band_placeholder.tcl $(BAND_PLACEHOLDER) \
-		$$(awk '/DIE_AREA/ {print $$6, $$7}' build/band/outline.mk)
+		$$(awk '/DIE_AREA/ {print $$6, $$7}' $(BAND_OUTLINE))
 
 aligner-synth: $(ALIGNER_SYNTH)/aligner.v
 
@@ -49,26 +53,26 @@ $(ALIGNER_SYNTH)/aligner.v: $(ALIGNER_RTL) $(ALIGNER_SDC) tools/synth.tcl $(BAND
 		|| { tail -20 $(ALIGNER_SYNTH)/synth.log; exit 1; }
 	cat $(ALIGNER_SYNTH)/summary.txt
 
-aligner-floorplan: build/aligner/aligner_floorplan.def
+aligner-floorplan: $(ALIGNER_DIR)/aligner_floorplan.def
 
-build/aligner/aligner_floorplan.def: $(ALIGNER_SYNTH)/aligner.v $(ALIGNER_SCRIPTS) $(ALIGNER_SDC) $(BAND_LEF)
+$(ALIGNER_DIR)/aligner_floorplan.def: $(ALIGNER_SYNTH)/aligner.v $(ALIGNER_SCRIPTS) $(ALIGNER_SDC) $(BAND_LEF)
 	rm -rf $(ALIGNER_WORK)/results $(ALIGNER_WORK)/logs $(ALIGNER_WORK)/reports $(ALIGNER_WORK)/objects
 	$(ALIGNER_FLOW) do-yosys
 	$(ALIGNER_FLOW) floorplan
 	$(call ALIGNER_DEF,2_floorplan,floorplan)
 	grep -h -A4 '^die ' $(ALIGNER_WORK)/logs/ihp-sg13g2/aligner/base/2_2_floorplan_macro.log
 
-aligner-place: build/aligner/aligner_place.def
+aligner-place: $(ALIGNER_DIR)/aligner_place.def
 
-build/aligner/aligner_place.def: build/aligner/aligner_floorplan.def
+$(ALIGNER_DIR)/aligner_place.def: $(ALIGNER_DIR)/aligner_floorplan.def
 	rm -f $(ALIGNER_RESULTS)/3_*
 	$(ALIGNER_FLOW) place
 	$(call ALIGNER_DEF,3_3_place_gp,global_place)
 	$(call ALIGNER_DEF,3_place,place)
 
-aligner-timing: build/aligner/aligner_placed_timing.rpt
+aligner-timing: $(ALIGNER_DIR)/aligner_placed_timing.rpt
 
-build/aligner/aligner_placed_timing.rpt: build/aligner/aligner_place.def flow/aligner/placed_timing.tcl
+$(ALIGNER_DIR)/aligner_placed_timing.rpt: $(ALIGNER_DIR)/aligner_place.def flow/aligner/placed_timing.tcl
 	$(ALIGNER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/aligner/placed_timing.tcl \
 		RUN_LOG_NAME_STEM=3_placed_timing TIMING_REPORT=$(CURDIR)/$@
 	grep -A6 '^slow corner' $@
@@ -78,14 +82,14 @@ build/aligner/aligner_placed_timing.rpt: build/aligner/aligner_place.def flow/al
 # a thread count of its own, so that its results repeat
 ALIGNER_BACKEND = $(ALIGNER_FLOW) NUM_CORES=8
 ALIGNER_LOGS = $(ALIGNER_WORK)/logs/ihp-sg13g2/aligner/base
-ALIGNER_STAGES = build/aligner/stages
+ALIGNER_STAGES = $(ALIGNER_DIR)/stages
 ALIGNER_MODES = func shift
 ALIGNER_CORNERS = slow fast
 ALIGNER_LIBS_slow = $(SLOW_LIB) $(foreach sram,$(ALIGNER_SRAMS),$(ALIGNER_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(BAND_SLOW_LIB)
 ALIGNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(ALIGNER_SRAMS),$(ALIGNER_SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(BAND_FAST_LIB)
-BAND_GDS ?= $(CURDIR)/build/band/results/ihp-sg13g2/band/base/6_final.gds
-BAND_CLOCKS ?= build/band/stages/final.txt
+BAND_GDS ?= $(CURDIR)/$(BAND_DIR)/results/ihp-sg13g2/band/base/6_final.gds
+BAND_CLOCKS ?= $(BAND_DIR)/stages/final.txt
 export BAND_GDS
 
 # slack, clock arrivals by region and area of a stage in each mode and corner
@@ -99,7 +103,7 @@ define aligner-stage-report
 	$(foreach mode,$(ALIGNER_MODES),$(foreach corner,$(ALIGNER_CORNERS),\
 		STAGE=$(1) DATABASE=$(2) MODE=$(mode) CORNER=$(corner) LEF_FILES="$(ALIGNER_LEFS)" \
 			PARASITICS=$(if $(filter extracted,$(3)),$(ALIGNER_STAGES)/$(1)_spef,$(3)) \
-			SDC_FILE=flow/constraints/aligner_$(mode).sdc LIB_FILES="$(ALIGNER_LIBS_$(corner))" \
+			SDC_FILE=flow/constraints/aligner_$(mode)$(SDC_SUFFIX).sdc LIB_FILES="$(ALIGNER_LIBS_$(corner))" \
 			REPORT_DIR=$(ALIGNER_STAGES) PLATFORM_DIR=$(PLATFORM_DIR) BAND_CLOCKS=$(BAND_CLOCKS) \
 			timeout 1200 $(if $(filter extracted,$(3)),$(TIMER),$(ROUTER)) flow/aligner/stage_report.tcl \
 			> $(ALIGNER_STAGES)/$(1)_$(mode)_$(corner).log 2>&1 \
@@ -107,12 +111,12 @@ define aligner-stage-report
 	grep -h '^report:' $(ALIGNER_STAGES)/$(1)_*.log | sed 's/^report: //' | tee $(ALIGNER_STAGES)/$(1).txt
 endef
 
-aligner-cts: build/aligner/aligner_cts.def
+aligner-cts: $(ALIGNER_DIR)/aligner_cts.def
 
-build/aligner/aligner_cts.def: build/aligner/aligner_place.def flow/aligner/backend.mk \
+$(ALIGNER_DIR)/aligner_cts.def: $(ALIGNER_DIR)/aligner_place.def flow/aligner/backend.mk \
 		flow/aligner/clock_trunk.tcl flow/aligner/clock_balance.tcl flow/aligner/post_cts.tcl \
 		flow/aligner/stage_report.tcl flow/aligner/clock_regions.tcl flow/common/repair_modes.tcl \
-		flow/common/stage_report.tcl flow/constraints/aligner_func.sdc flow/constraints/aligner_shift.sdc
+		flow/common/stage_report.tcl $(ALIGNER_SDC) flow/constraints/aligner_shift$(SDC_SUFFIX).sdc
 	rm -f $(ALIGNER_RESULTS)/4_* $(ALIGNER_LOGS)/4_* $(ALIGNER_RESULTS)/5_* $(ALIGNER_RESULTS)/6_*
 	$(ALIGNER_BACKEND) do-cts
 	$(call ALIGNER_DEF,4_cts,cts)
@@ -120,9 +124,9 @@ build/aligner/aligner_cts.def: build/aligner/aligner_place.def flow/aligner/back
 	$(call aligner-stage-report,cts,$(ALIGNER_RESULTS)/4_cts.odb,placement)
 
 # global route, whose channels the overflow report reads
-aligner-grt: build/aligner/aligner_global_route.def
+aligner-grt: $(ALIGNER_DIR)/aligner_global_route.def
 
-build/aligner/aligner_global_route.def: build/aligner/aligner_cts.def flow/aligner/route_diodes.tcl flow/common/fastroute.tcl
+$(ALIGNER_DIR)/aligner_global_route.def: $(ALIGNER_DIR)/aligner_cts.def flow/aligner/route_diodes.tcl flow/common/fastroute.tcl
 	rm -f $(ALIGNER_RESULTS)/5_* $(ALIGNER_LOGS)/5_* $(ALIGNER_RESULTS)/6_*
 	$(ALIGNER_BACKEND) do-5_1_grt
 	$(call ALIGNER_DEF,5_1_grt,global_route)
@@ -131,27 +135,27 @@ build/aligner/aligner_global_route.def: build/aligner/aligner_cts.def flow/align
 		grep -A12 'GRT-0096' $(ALIGNER_LOGS)/5_1_grt.log | grep '^Total' | tail -1 | sed 's/^/global route overflow H V total: /'; } \
 		| tee -a $(ALIGNER_STAGES)/grt.txt
 
-aligner-route: build/aligner/aligner_route.def
+aligner-route: $(ALIGNER_DIR)/aligner_route.def
 
-build/aligner/aligner_route.def: build/aligner/aligner_global_route.def
+$(ALIGNER_DIR)/aligner_route.def: $(ALIGNER_DIR)/aligner_global_route.def
 	rm -f $(ALIGNER_RESULTS)/5_2_* $(ALIGNER_LOGS)/5_2_* $(ALIGNER_RESULTS)/6_*
 	$(ALIGNER_BACKEND) do-5_2_route
 	$(call ALIGNER_DEF,5_2_route,route)
-	$(call aligner-stage-report,route,$(CURDIR)/build/aligner/aligner_route.def,extracted)
+	$(call aligner-stage-report,route,$(CURDIR)/$(ALIGNER_DIR)/aligner_route.def,extracted)
 	{ grep -A12 'GRT-0096' $(ALIGNER_LOGS)/5_1_grt.log | grep '^Total' | tail -1 | sed 's/^/global route overflow H V total: /'; \
 		grep 'Number of violations' $(ALIGNER_LOGS)/5_2_route.log | tail -1 | sed 's/.*=/router violations:/'; \
 		grep 'ANT-000[12]' $(ALIGNER_LOGS)/5_2_route.log | tail -2 | sed 's/.*Found/antennas:/'; } | tee -a $(ALIGNER_STAGES)/route.txt
 	grep -qx 'router violations: 0\.' $(ALIGNER_STAGES)/route.txt || { echo "aligner-route: the router left violations"; exit 1; }
 
-aligner-finish: build/aligner/aligner_final.def
+aligner-finish: $(ALIGNER_DIR)/aligner_final.def
 
-build/aligner/aligner_final.def: build/aligner/aligner_route.def
+$(ALIGNER_DIR)/aligner_final.def: $(ALIGNER_DIR)/aligner_route.def
 	rm -f $(ALIGNER_RESULTS)/5_3_* $(ALIGNER_RESULTS)/5_route.* $(ALIGNER_RESULTS)/6_*
 	$(ALIGNER_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(ALIGNER_BACKEND) do-gds
-	$(ALIGNER_GDS_CHECK) > build/aligner/gds_check.log 2>&1 || { cat build/aligner/gds_check.log; exit 1; }
+	$(ALIGNER_GDS_CHECK) > $(ALIGNER_DIR)/gds_check.log 2>&1 || { cat $(ALIGNER_DIR)/gds_check.log; exit 1; }
 	$(call ALIGNER_DEF,6_final,final)
-	$(call aligner-stage-report,final,$(CURDIR)/build/aligner/aligner_final.def,extracted)
+	$(call aligner-stage-report,final,$(CURDIR)/$(ALIGNER_DIR)/aligner_final.def,extracted)
 
 # cell names across the GDS merge, whose sources the flow's merge step names
 # the merge joins cells by name, so a partition's via named like one of the
@@ -179,34 +183,34 @@ aligner-gds-check-cases:
 	! grep -q 'defined differently' $(GDS_CHECK_CASES)/replaced.log
 	grep '^FAIL gds merge: VIA_via3_4_2200_440_1_5_410_410 in .* differs from its source' $(GDS_CHECK_CASES)/replaced.log
 
-aligner-channels: build/aligner/aligner_channels.rpt
+aligner-channels: $(ALIGNER_DIR)/aligner_channels.rpt
 
-build/aligner/aligner_channels.rpt: build/aligner/aligner_global_route.def flow/scripts/channel_overflow.tcl
+$(ALIGNER_DIR)/aligner_channels.rpt: $(ALIGNER_DIR)/aligner_global_route.def flow/scripts/channel_overflow.tcl
 	CHANNEL_ODB=$(ALIGNER_RESULTS)/5_1_grt.odb CHANNEL_REPORT=$@.new \
-		$(ROUTER) flow/scripts/channel_overflow.tcl > build/aligner/channels.log 2>&1 \
-		|| { cat build/aligner/channels.log; exit 1; }
+		$(ROUTER) flow/scripts/channel_overflow.tcl > $(ALIGNER_DIR)/channels.log 2>&1 \
+		|| { cat $(ALIGNER_DIR)/channels.log; exit 1; }
 	mv $@.new $@
 	cat $@
 
 # the router draws no pictures, so the open tool does
 aligner-picture: doc/figures/aligner_placed.png
 
-doc/figures/aligner_placed.png: build/aligner/aligner_place.def flow/aligner/picture.tcl
+doc/figures/aligner_placed.png: $(ALIGNER_DIR)/aligner_place.def flow/aligner/picture.tcl
 	mkdir -p doc/figures
-	PICTURE_DEF=$(CURDIR)/build/aligner/aligner_place.def PICTURE_PNG=$(CURDIR)/$@ \
+	PICTURE_DEF=$(CURDIR)/$(ALIGNER_DIR)/aligner_place.def PICTURE_PNG=$(CURDIR)/$@ \
 		PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(foreach sram,$(ALIGNER_SRAMS),$(ALIGNER_SRAM_DIR)/lef/$(sram).lef) $(BAND_LEF)" \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/aligner/picture.tcl > build/aligner/picture.log 2>&1 \
-		|| { tail -20 build/aligner/picture.log; exit 1; }
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/aligner/picture.tcl > $(ALIGNER_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(ALIGNER_DIR)/picture.log; exit 1; }
 
 aligner-clean:
-	rm -rf $(ALIGNER_SYNTH) build/aligner
+	rm -rf $(ALIGNER_SYNTH) $(ALIGNER_DIR)
 
 # routed layout, for the README
 aligner-picture-routed: doc/figures/aligner_routed.png
 
-doc/figures/aligner_routed.png: build/aligner/aligner_final.def flow/aligner/picture.tcl
+doc/figures/aligner_routed.png: $(ALIGNER_DIR)/aligner_final.def flow/aligner/picture.tcl
 	mkdir -p doc/figures
-	PICTURE_DEF=$(CURDIR)/build/aligner/aligner_final.def PICTURE_PNG=$(CURDIR)/$@ \
+	PICTURE_DEF=$(CURDIR)/$(ALIGNER_DIR)/aligner_final.def PICTURE_PNG=$(CURDIR)/$@ \
 		PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(foreach sram,$(ALIGNER_SRAMS),$(ALIGNER_SRAM_DIR)/lef/$(sram).lef) $(BAND_LEF)" \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/aligner/picture.tcl > build/aligner/picture_routed.log 2>&1 \
-		|| { tail -20 build/aligner/picture_routed.log; exit 1; }
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/aligner/picture.tcl > $(ALIGNER_DIR)/picture_routed.log 2>&1 \
+		|| { tail -20 $(ALIGNER_DIR)/picture_routed.log; exit 1; }

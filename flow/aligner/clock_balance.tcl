@@ -1,7 +1,7 @@
-proc group_mean {pins} {
+proc group_mean {pins {memories 0}} {
   set times {}
   foreach pin [get_pins $pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro] && ![string match u_band* [get_full_name $pin]]} {
+    if {!$memories && [get_property [get_cells -of_objects $pin] is_macro] && ![string match u_band* [get_full_name $pin]]} {
       continue
     }
     set time [get_property $pin arrival_max_rise]
@@ -79,10 +79,14 @@ set targets [dict create partitions [plan_env ALIGNER_PARTITION_PIN_ARRIVAL 2.2]
 foreach group $top_groups {
   dict set targets $group [expr {max($latest, [plan_env ALIGNER_TOP_ARRIVAL 2.2])}]
 }
+if {[dict exists $::trunk_taps memories]} {
+  dict set targets memories [plan_env ALIGNER_MEMORY_ARRIVAL ""]
+}
 dict for {group target} $targets {
   set head [dict get $::trunk_taps $group]
   set pins [dict get $::trunk_sinks $group]
-  set before [group_mean $pins]
+  set memories [expr {$group eq "memories"}]
+  set before [group_mean $pins $memories]
   set mean $before
   set added 0
   set step 0.0
@@ -92,7 +96,7 @@ dict for {group target} $targets {
     }
     set head [delay_ahead $head $delay_cell]
     incr added
-    set now [group_mean $pins]
+    set now [group_mean $pins $memories]
     set step [expr {$now - $mean}]
     set mean $now
   }

@@ -209,6 +209,12 @@ dict for {group gate} $gates {
   set gate_group($gate) $group
 }
 set groups {recombiner {} partitions {} north {} middle {} seam {}}
+# the memories may get a tap of their own, to be clocked ahead of the top's
+# registers within the region's skew
+set memory_group [expr {[plan_env ALIGNER_MEMORY_ARRIVAL ""] ne ""}]
+if {$memory_group} {
+  dict set groups memories {}
+}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} {
     continue
@@ -223,6 +229,8 @@ foreach iterm [$root_net getITerms] {
     set group $gate_group($name)
   } elseif {[[$inst getMaster] getName] eq "band"} {
     set group partitions
+  } elseif {$memory_group && [[$inst getMaster] isBlock]} {
+    set group memories
   } elseif {$y > $column_top} {
     set group north
   } elseif {$y > $column_bottom} {
@@ -257,7 +265,10 @@ set recombiner_tap [buffer_ahead [dict get $groups recombiner] \
 # top registers, memories and gates, each group from a tap at its middle,
 # so that the balance step can delay it as a whole
 set ::trunk_taps {}
-foreach group {north middle seam history correlator} {
+foreach group {north middle seam history correlator memories} {
+  if {![dict exists $groups $group]} {
+    continue
+  }
   set pins [dict get $groups $group]
   if {[llength $pins]} {
     set tap($group) [buffer_ahead $pins [centre [dict get $centres $group]] clk_top_$group]
@@ -296,7 +307,7 @@ buffer_line $corners $trunk_step [get_pins "[$htree getName]/A"] $hung clk_trunk
 # the hand-built part stays as it is, and the tree step builds only below
 # the taps and the gates
 set tap_nets [list [[$recombiner_tap findITerm X] getNet]]
-foreach group {north middle seam} {
+foreach group {north middle seam memories} {
   if {[info exists tap($group)]} {
     lappend tap_nets [[$tap($group) findITerm X] getNet]
   }

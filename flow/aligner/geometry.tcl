@@ -124,6 +124,10 @@ proc plan_layout {} {
   set stack [expr {$plan(south_strip) + $plan(band_height) + $plan(seam_gap) \
                    + $plan(column_height) + $plan(north_strip)}]
   set plan(core_height) [plan_snap_up [expr {max($height, $stack)}] $plan(row_height)]
+  set fixed_height [plan_env ALIGNER_CORE_HEIGHT ""]
+  if {$fixed_height ne ""} {
+    set plan(core_height) $fixed_height
+  }
   set core [[ord::get_db_block] getCoreArea]
   if {[$core dx] > 0} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -1,0 +1,17 @@
+# 150 MHz grade of the top, on the floorplan of release 1.0
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/aligner-150/aligner.v
+
+# floorplan
+# the core height of release 1.0, so that the die, the macro places and the
+# pins stay as they were, and the pins are taken from its routed layout
+export ALIGNER_CORE_HEIGHT = 2188.62
+export FOOTPRINT_TCL = $(FLOW_DIR)/common/copy_pins.tcl
+export PIN_SOURCE_DEF = $(PROJECT_ROOT)/build/aligner/aligner_final.def
+
+# clock tree
+# the memories get a tap of their own and are clocked about 0.25 ns ahead of
+# the top's registers, which the history read needs at the shorter period;
+# the region's skew of 0.5 ns leaves room for it
+export ALIGNER_MEMORY_ARRIVAL = 1.95
