@@ -1,7 +1,7 @@
 # continuous integration, run by .ci/run on every landing
 
 CI_OUT = build/signoff/ci
-CI_STEPS = ci-tools ci-function ci-band ci-early ci-floorplan ci-reset ci-scan ci-gds ci-mutants
+CI_STEPS = ci-tools ci-function ci-band ci-early ci-early-150 ci-floorplan ci-reset ci-scan ci-gds ci-mutants
 
 .PHONY: ci $(CI_STEPS)
 
@@ -22,19 +22,29 @@ ci:
 ci-tools:
 	tools/check_tools.sh
 
-# lock, design description and the bench on both levels, and on release 1.1's
-# patched copy of the top
+# lock, design description and the bench on both levels, on release 1.1's
+# patched copy of the top and on the 150 MHz grade, three runs side by side
+CI_FUNCTION = aligner aligner-eco1 aligner-150 band band-150
 ci-function:
-	signoff run signoff/aligner.toml --only lock,design,bench --out $(CI_OUT)/aligner-function -j 4
 	$(MAKE) --no-print-directory eco1-src
-	signoff run signoff/aligner-eco1.toml --only lock,design,bench --out $(CI_OUT)/aligner-eco1-function -j 4
-	signoff run signoff/band.toml --only lock,design,bench --out $(CI_OUT)/band-function -j 4
+	$(MAKE) --no-print-directory GRADE=150 build/src-150/patched
+	$(MAKE) --no-print-directory -j 3 --output-sync=target $(addprefix ci-function-,$(CI_FUNCTION))
+
+ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(CI_OUT)/$*-function -j 4
 
 # constraints of each level before routing
 ci-early: build/band/band_place.def aligner-synth
 	signoff run signoff/band.toml --early build/band/band_place.def --out $(CI_OUT)/band-early -j 4
 	signoff run signoff/aligner.toml --early $(ALIGNER_SYNTH)/aligner.v -D band_views=$(BAND_VIEWS) \
 		--out $(CI_OUT)/aligner-early -j 4
+# and of the grade's, on its synthesized netlists, since its placement takes
+# its pins from the routed layouts of release 1.0
+ci-early-150:
+	$(MAKE) --no-print-directory GRADE=150 band-synth aligner-synth
+	signoff run signoff/band-150.toml --early build/synth/band-150/band.v --out $(CI_OUT)/band-150-early -j 4
+	signoff run signoff/aligner-150.toml --early build/synth/aligner-150/aligner.v \
+		-D band_views=$$($(MAKE) --no-print-directory -s GRADE=150 print-band-views) --out $(CI_OUT)/aligner-150-early -j 4
 
 # outlines, pins, macros, channels, layers and chains of both placed levels
 ci-floorplan: build/band/band_place.def build/aligner/aligner_place.def

@@ -16,4 +16,10 @@ $(ALIGNER_RTL): $(GRADE_SRC)patched ;
 
 # the top takes its pins from the routed top of release 1.0
 $(ALIGNER_DIR)/aligner_floorplan.def: build/aligner/aligner_final.def flow/common/copy_pins.tcl
+$(ALIGNER_DIR)/aligner_place.def: flow/aligner/capture_places.tcl
 endif
+
+# the partition views that the top is built on, for scripts
+.PHONY: print-band-views
+print-band-views:
+	@echo $(BAND_VIEWS)

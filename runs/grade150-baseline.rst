@@ -11,7 +11,7 @@ every other budget of release 1.0. The runs were:
 
    signoff run signoff/band-150.toml -D layout=band --only timing          each level alone,
    signoff run signoff/aligner-150.toml -D layout=aligner -D band=band \     both modes, slow,
-       --only timing                                                        typical and fast
+       -D band_views=build/band/views --only timing                         typical and fast
    GRADE=150 flow/checks/run_flat_timing.sh build/signoff/aligner build/signoff/band
    GRADE=150 flow/checks/run_gate_enables.sh aligner build/signoff/aligner build/signoff/band
 
@@ -115,9 +115,12 @@ Fixes taken into the grade
 - Chain inputs of the top are counted from the clock's edge at the pin
   (2.2 to 3.2 ns, the window of release 1.0 around the top's registers), so
   that the top alone and the flat session read the same budget.
-- The memories get a tap of their own and a target arrival of 1.95 ns,
-  about 0.2 ns ahead of the top's registers and within the region's skew
-  of 0.5 ns, for the history read.
+- The history read is taken at its cause, the wire: of the 0.80 ns from
+  ``A_DOUT[44]`` to its capture register, 0.49 ns is a buffer driving 89 fF
+  of wire, because the timing-driven placer pulled the register toward the
+  correlator. The grade places every capture register, and the cells back
+  to the memory output, in the pin channel beside its output
+  (``grade150-top.rst``).
 - The partition's gate controls (``rst_n``, ``swap``, ``band_en``) get an
   input budget of 2.0 ns in place of 3.0 ns. The top's registers clock
   about 1.1 ns ahead of the partition's, so their arrival at the partition

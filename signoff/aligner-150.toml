@@ -2,12 +2,13 @@ include = "signoff/aligner-150.limits.toml"
 design = "designs/aligner-150.json"
 patience = 4
 
-# the 150 MHz grade of release 2.0, on the grade's partition; layout and
-# band name the build folders, which -D layout=aligner -D band=band point at
-# release 1.0
+# the 150 MHz grade of release 2.0, on the grade's partition; layout, band
+# and band_views name the build folders, which -D layout=aligner -D band=band
+# -D band_views=build/band/views point at release 1.0
 [vars]
 layout = "aligner-150"
 band = "band-150"
+band_views = "build/band-150/views"
 
 [files]
 synth = "build/$layout/results/ihp-sg13g2/aligner/base/1_2_yosys.v"
@@ -38,9 +39,9 @@ sdc = ["flow/constraints/aligner_shift.sdc"]
 # the partition, hardened by its own flow
 [[macro]]
 name = "band"
-lef = "build/$band/views/band.lef"
+lef = "$band_views/band.lef"
 gds = "build/$band/results/ihp-sg13g2/band/base/6_final.gds"
-lib = { slow = "build/$band/views/band_slow.lib", typical = "build/$band/views/band_typ.lib", fast = "build/$band/views/band_fast.lib" }
+lib = { slow = "$band_views/band_slow.lib", typical = "$band_views/band_typ.lib", fast = "$band_views/band_fast.lib" }
 
 # chain ports in func, quiet while scan_en is low
 [[timing.port]]

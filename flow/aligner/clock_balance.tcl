@@ -1,7 +1,7 @@
-proc group_mean {pins {memories 0}} {
+proc group_mean {pins} {
   set times {}
   foreach pin [get_pins $pins] {
-    if {!$memories && [get_property [get_cells -of_objects $pin] is_macro] && ![string match u_band* [get_full_name $pin]]} {
+    if {[get_property [get_cells -of_objects $pin] is_macro] && ![string match u_band* [get_full_name $pin]]} {
       continue
     }
     set time [get_property $pin arrival_max_rise]
@@ -79,14 +79,10 @@ set targets [dict create partitions [plan_env ALIGNER_PARTITION_PIN_ARRIVAL 2.2]
 foreach group $top_groups {
   dict set targets $group [expr {max($latest, [plan_env ALIGNER_TOP_ARRIVAL 2.2])}]
 }
-if {[dict exists $::trunk_taps memories]} {
-  dict set targets memories [plan_env ALIGNER_MEMORY_ARRIVAL ""]
-}
 dict for {group target} $targets {
   set head [dict get $::trunk_taps $group]
   set pins [dict get $::trunk_sinks $group]
-  set memories [expr {$group eq "memories"}]
-  set before [group_mean $pins $memories]
+  set before [group_mean $pins]
   set mean $before
   set added 0
   set step 0.0
@@ -96,7 +92,7 @@ dict for {group target} $targets {
     }
     set head [delay_ahead $head $delay_cell]
     incr added
-    set now [group_mean $pins $memories]
+    set now [group_mean $pins]
     set step [expr {$now - $mean}]
     set mean $now
   }

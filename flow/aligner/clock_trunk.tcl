@@ -171,7 +171,9 @@ while {[llength $old_buffers]} {
   if {[lsearch -exact [$::trunk_block getInsts] $inst] < 0} {
     continue
   }
-  set output [[$inst findITerm X] getNet]
+  # placement repair may have left inverter pairs as well as buffers
+  set output_pin [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]
+  set output [[$inst findITerm $output_pin] getNet]
   if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
     continue
   }
@@ -181,7 +183,7 @@ while {[llength $old_buffers]} {
     odb::dbNet_destroy $output
   }
   set driver [$input getFirstOutput]
-  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
     lappend old_buffers [$driver getInst]
   }
 }
@@ -209,12 +211,6 @@ dict for {group gate} $gates {
   set gate_group($gate) $group
 }
 set groups {recombiner {} partitions {} north {} middle {} seam {}}
-# the memories may get a tap of their own, to be clocked ahead of the top's
-# registers within the region's skew
-set memory_group [expr {[plan_env ALIGNER_MEMORY_ARRIVAL ""] ne ""}]
-if {$memory_group} {
-  dict set groups memories {}
-}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} {
     continue
@@ -229,8 +225,6 @@ foreach iterm [$root_net getITerms] {
     set group $gate_group($name)
   } elseif {[[$inst getMaster] getName] eq "band"} {
     set group partitions
-  } elseif {$memory_group && [[$inst getMaster] isBlock]} {
-    set group memories
   } elseif {$y > $column_top} {
     set group north
   } elseif {$y > $column_bottom} {
@@ -265,10 +259,7 @@ set recombiner_tap [buffer_ahead [dict get $groups recombiner] \
 # top registers, memories and gates, each group from a tap at its middle,
 # so that the balance step can delay it as a whole
 set ::trunk_taps {}
-foreach group {north middle seam history correlator memories} {
-  if {![dict exists $groups $group]} {
-    continue
-  }
+foreach group {north middle seam history correlator} {
   set pins [dict get $groups $group]
   if {[llength $pins]} {
     set tap($group) [buffer_ahead $pins [centre [dict get $centres $group]] clk_top_$group]
@@ -307,7 +298,7 @@ buffer_line $corners $trunk_step [get_pins "[$htree getName]/A"] $hung clk_trunk
 # the hand-built part stays as it is, and the tree step builds only below
 # the taps and the gates
 set tap_nets [list [[$recombiner_tap findITerm X] getNet]]
-foreach group {north middle seam memories} {
+foreach group {north middle seam} {
   if {[info exists tap($group)]} {
     lappend tap_nets [[$tap($group) findITerm X] getNet]
   }

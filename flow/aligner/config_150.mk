@@ -10,8 +10,6 @@ export ALIGNER_CORE_HEIGHT = 2188.62
 export FOOTPRINT_TCL = $(FLOW_DIR)/common/copy_pins.tcl
 export PIN_SOURCE_DEF = $(PROJECT_ROOT)/build/aligner/aligner_final.def
 
-# clock tree
-# the memories get a tap of their own and are clocked about 0.25 ns ahead of
-# the top's registers, which the history read needs at the shorter period;
-# the region's skew of 0.5 ns leaves room for it
-export ALIGNER_MEMORY_ARRIVAL = 1.95
+# placement
+# the history capture registers stand beside their memory outputs
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/aligner/capture_places.tcl
