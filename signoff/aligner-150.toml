@@ -47,8 +47,7 @@ lib = { slow = "$band_views/band_slow.lib", typical = "$band_views/band_typ.lib"
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [2.2, 3.2]
-against = "pin"
+input_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

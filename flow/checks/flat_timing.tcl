@@ -60,6 +60,41 @@ if {$mode eq "func"} {
   }
 }
 
+# chain ports in func
+# the top's constraints count their budgets from the mean clock arrival of
+# the session's registers. Here most of those are the partitions', about
+# 1 ns later than the top's, so the budgets are counted again from the top
+# register nearest the mean of the top's own, as the top alone counts them.
+if {$mode eq "func"} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks clk_smp] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match u_band* [get_full_name $pin]] || [get_property $cell is_macro]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+      continue
+    }
+    lappend arrivals [list [expr {($early + $late) / 2.0}] $pin]
+  }
+  if {[llength $arrivals] < 1000} {
+    error "flat timing: only [llength $arrivals] top registers have a clk_smp arrival"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
+  set reference [lindex [lsort -real -index 0 [lmap entry $arrivals {
+    list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]
+  }]] 0 1]
+  lassign $::env(FLAT_CHAIN_BUDGETS) in_min in_max out_min out_max
+  set_input_delay -clock clk_smp -reference_pin $reference -max $in_max [get_ports scan_in*]
+  set_input_delay -clock clk_smp -reference_pin $reference -min $in_min [get_ports scan_in*]
+  set_output_delay -clock clk_smp -reference_pin $reference -max $out_max [get_ports scan_out*]
+  set_output_delay -clock clk_smp -reference_pin $reference -min $out_min [get_ports scan_out*]
+  puts [format "flat timing: chain ports counted from %s at %.3f ns, the top's mean %.3f ns" \
+    [get_full_name $reference] [get_property $reference arrival_max_rise] $mean]
+}
+
 proc last_number {text what} {
   set value [lindex [string trim $text] end]
   if {![string is double -strict $value]} {

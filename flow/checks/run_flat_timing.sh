@@ -19,6 +19,18 @@ use_kit flat sta openroad
 constraints band func
 fifo_bound=$(sed -n 's/^set_max_delay \([0-9.]*\) -ignore_clock_latency -from \[get_clocks clk_b\].*/\1/p' "$sdc")
 [ -n "$fifo_bound" ] || give_up "no capture fifo bound in $sdc"
+
+# the top's chain port budgets in func, which the flat session counts from
+# the top's own registers
+constraints aligner func
+chain=""
+for port in scan_in scan_out; do
+  for bound in min max; do
+    value=$(sed -n "s/^set_[a-z]*put_delay {\*}\$outside -$bound \([0-9.]*\) \[get_ports $port\*\]\$/\1/p" "$sdc")
+    [ -n "$value" ] || give_up "no $bound delay of $port in $sdc"
+    chain="$chain $value"
+  done
+done
 rm -f "$out"/*.log "$out"/*.paths "$out"/estimated_top.*
 
 band_netlist=$band_run/layout/final.v
@@ -67,7 +79,7 @@ for mode in func shift; do
     constraints aligner "$mode"
     start=$SECONDS
     log=$out/$name.log
-    FLAT_STEP=time MODE=$mode CORNER=$corner LIB_FILES=$libs SDC_FILE=$sdc FIFO_MAX_DELAY=$fifo_bound \
+    FLAT_STEP=time MODE=$mode CORNER=$corner LIB_FILES=$libs SDC_FILE=$sdc FIFO_MAX_DELAY=$fifo_bound FLAT_CHAIN_BUDGETS="$chain" \
       TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef BAND_NETLIST=$band_netlist BAND_SPEF=$band_spef \
       FLAT_LABEL="$label" FLAT_PATHS=$out/$name.paths \
       timeout "${CHECK_TIMEOUT:-1800}" sta -no_init -no_splash -exit "$checks/flat_timing.tcl" > "$log" 2>&1

@@ -86,14 +86,11 @@ set_output_delay -clock clk_smp {*}$at_pin -min 0.0 $recombiner_outputs
 
 # chain ports on clk_smp
 # scan_en holds every flop on its functional input, so these pins carry
-# nothing in func and the tester keeps them still. The inputs are counted
-# from the clock's edge at its pin, 2.2 to 3.2 ns, which is the window of
-# release 1.0 around the top's registers. Counted from the mean register
-# arrival they would move 1 ns later in a flat session, where the
-# partitions' registers outnumber the top's. The outputs leave 1.0 ns of the
-# period to the outside, counted from the mean register arrival.
-set_input_delay -clock clk_smp {*}$at_pin -max 3.2 [get_ports scan_in*]
-set_input_delay -clock clk_smp {*}$at_pin -min 2.2 [get_ports scan_in*]
+# nothing in func and the tester keeps them still. They leave 1.0 ns of the
+# period to the outside, counted from the mean register arrival, and the
+# rest to the 2 mm between the west edge and the partition chains.
 set outside [at_mean_arrival clk_smp]
+set_input_delay {*}$outside -max 1.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 1.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
