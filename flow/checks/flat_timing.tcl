@@ -83,16 +83,16 @@ if {$mode eq "func"} {
     error "flat timing: only [llength $arrivals] top registers have a clk_smp arrival"
   }
   set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
-  set reference [lindex [lsort -real -index 0 [lmap entry $arrivals {
-    list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]
-  }]] 0 1]
+  lassign [lindex [lsort -real -index 0 [lmap entry $arrivals {
+    list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1] [lindex $entry 0]
+  }]] 0] gap reference arrival
   lassign $::env(FLAT_CHAIN_BUDGETS) in_min in_max out_min out_max
   set_input_delay -clock clk_smp -reference_pin $reference -max $in_max [get_ports scan_in*]
   set_input_delay -clock clk_smp -reference_pin $reference -min $in_min [get_ports scan_in*]
   set_output_delay -clock clk_smp -reference_pin $reference -max $out_max [get_ports scan_out*]
   set_output_delay -clock clk_smp -reference_pin $reference -min $out_min [get_ports scan_out*]
   puts [format "flat timing: chain ports counted from %s at %.3f ns, the top's mean %.3f ns" \
-    [get_full_name $reference] [get_property $reference arrival_max_rise] $mean]
+    [get_full_name $reference] $arrival $mean]
 }
 
 proc last_number {text what} {
