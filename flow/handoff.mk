@@ -3,7 +3,8 @@
 
 # release 1.0 is the released top; release 1.1 takes the top from the ECO
 # layout and keeps the partition's views of 1.0, which must be equal to the
-# released ones
+# released ones; release 2.0 is the 150 MHz grade, a drop-in for 1.0 whose
+# abstracts must equal 1.0's but for antenna areas
 HANDOFF_RELEASE ?= 1.0
 ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF ?= build/handoff-1.1
@@ -16,29 +17,42 @@ HANDOFF_TRUNK_REPORT ?= $(MEASURES)/$(ECO)/trunk_report.txt
 HANDOFF_SAME = --same band/
 else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_SAME = --same band/band.v --same aligner/aligner.v
+else ifeq ($(HANDOFF_RELEASE),2.0)
+HANDOFF ?= build/handoff-2.0
+HANDOFF_BUILD_SUFFIX = -150
+HANDOFF_SDC_SUFFIX = _150
+HANDOFF_BAND_RESULTS ?= $(GRADE_BAND_FINAL)
+HANDOFF_ALIGNER_RESULTS ?= $(GRADE_ALIGNER_FINAL)
+HANDOFF_TRUNK_REPORT ?= $(GRADE_MEASURES)/trunk_report.txt
+HANDOFF_SAME = --same-footprint band/band.lef=$(HANDOFF_DROP_IN)/band/band.lef \
+	--same-footprint aligner/aligner.lef=$(HANDOFF_DROP_IN)/aligner/aligner.lef
 else
-$(error HANDOFF_RELEASE is 1.0 or 1.1)
+$(error HANDOFF_RELEASE is 1.0, 1.1 or 2.0)
 endif
 HANDOFF ?= build/handoff
 HANDOFF_EARLIER = --earlier runs/release/MANIFEST --earlier-dateless runs/release/DATELESS
-HANDOFF_BAND_RUN ?= build/signoff/band
-HANDOFF_ALIGNER_RUN ?= build/signoff/aligner
-HANDOFF_BAND_VIEWS ?= build/band/views
+# release 1.0 views that a drop-in is compared with
+HANDOFF_DROP_IN ?= build/handoff
+HANDOFF_BAND_RUN ?= build/signoff/band$(HANDOFF_BUILD_SUFFIX)
+HANDOFF_ALIGNER_RUN ?= build/signoff/aligner$(HANDOFF_BUILD_SUFFIX)
+HANDOFF_BAND_VIEWS ?= build/band$(HANDOFF_BUILD_SUFFIX)/views
 
-HANDOFF_BAND_DEF ?= $(BAND_FINAL)/6_final.def
-HANDOFF_BAND_GDS ?= $(BAND_FINAL)/6_final.gds
-HANDOFF_BAND_NETLIST ?= $(BAND_FINAL)/6_final.v
+HANDOFF_BAND_RESULTS ?= $(BAND_FINAL)
+HANDOFF_BAND_DEF ?= $(HANDOFF_BAND_RESULTS)/6_final.def
+HANDOFF_BAND_GDS ?= $(HANDOFF_BAND_RESULTS)/6_final.gds
+HANDOFF_BAND_NETLIST ?= $(HANDOFF_BAND_RESULTS)/6_final.v
 # parasitics as sign-off extracts them, one file a corner
-HANDOFF_BAND_SPEF_DIR ?= build/band/stages/final_spef
+HANDOFF_BAND_SPEF_DIR ?= build/band$(HANDOFF_BUILD_SUFFIX)/stages/final_spef
 HANDOFF_BAND_LEF ?= $(HANDOFF_BAND_VIEWS)/band.lef
 HANDOFF_BAND_LIB_slow ?= $(HANDOFF_BAND_VIEWS)/band_slow.lib
 HANDOFF_BAND_LIB_typ ?= $(HANDOFF_BAND_VIEWS)/band_typ.lib
 HANDOFF_BAND_LIB_fast ?= $(HANDOFF_BAND_VIEWS)/band_fast.lib
 
-HANDOFF_ALIGNER_DEF ?= $(ALIGNER_FINAL)/6_final.def
-HANDOFF_ALIGNER_GDS ?= $(ALIGNER_FINAL)/6_final.gds
-HANDOFF_ALIGNER_NETLIST ?= $(ALIGNER_FINAL)/6_final.v
-HANDOFF_ALIGNER_SPEF_DIR ?= build/aligner/stages/final_spef
+HANDOFF_ALIGNER_RESULTS ?= $(ALIGNER_FINAL)
+HANDOFF_ALIGNER_DEF ?= $(HANDOFF_ALIGNER_RESULTS)/6_final.def
+HANDOFF_ALIGNER_GDS ?= $(HANDOFF_ALIGNER_RESULTS)/6_final.gds
+HANDOFF_ALIGNER_NETLIST ?= $(HANDOFF_ALIGNER_RESULTS)/6_final.v
+HANDOFF_ALIGNER_SPEF_DIR ?= build/aligner$(HANDOFF_BUILD_SUFFIX)/stages/final_spef
 HANDOFF_TRUNK_REPORT ?= $(MEASURES)/trunk_report.txt
 
 HANDOFF_CORNERS = slow typ fast
@@ -70,7 +84,8 @@ HANDOFF_VIEWS = --run band=$(HANDOFF_BAND_RUN) --run aligner=$(HANDOFF_ALIGNER_R
 	--written aligner/aligner.lef=$(HANDOFF_ALIGNER_DEF) \
 	$(foreach corner,$(HANDOFF_CORNERS),--written aligner/aligner_$(corner).lib=$(HANDOFF_ALIGNER_DEF))
 
-.PHONY: handoff handoff-empty-view handoff-earlier-differs release-excerpts release-excerpts-missing
+.PHONY: handoff handoff-empty-view handoff-earlier-differs handoff-footprint-differs
+.PHONY: release-excerpts release-excerpts-missing
 
 handoff:
 	$(if $(HANDOFF),,$(error HANDOFF names no folder))
@@ -79,11 +94,11 @@ handoff:
 # constraints of both levels, each mode in a session of its own
 	$(foreach mode,$(HANDOFF_MODES),\
 		VIEW_STEP=constraints LEF_FILES="$(HANDOFF_BAND_LEFS)" LIB_FILES="$(HANDOFF_CELLS_slow)" \
-			DEF_FILE=$(HANDOFF_BAND_DEF) SDC_FILE=flow/constraints/band_$(mode).sdc VIEW_SDC=$(HANDOFF)/band/band_$(mode).sdc \
+			DEF_FILE=$(HANDOFF_BAND_DEF) SDC_FILE=flow/constraints/band_$(mode)$(HANDOFF_SDC_SUFFIX).sdc VIEW_SDC=$(HANDOFF)/band/band_$(mode).sdc \
 			timeout 1200 $(ROUTER) flow/handoff_views.tcl > $(HANDOFF)/logs/band_$(mode).log 2>&1 \
 			|| { tail -20 $(HANDOFF)/logs/band_$(mode).log; exit 1; };\
 		VIEW_STEP=constraints LEF_FILES="$(HANDOFF_ALIGNER_LEFS)" LIB_FILES="$(call HANDOFF_ALIGNER_LIBS,slow)" \
-			DEF_FILE=$(HANDOFF_ALIGNER_DEF) SDC_FILE=flow/constraints/aligner_$(mode).sdc \
+			DEF_FILE=$(HANDOFF_ALIGNER_DEF) SDC_FILE=flow/constraints/aligner_$(mode)$(HANDOFF_SDC_SUFFIX).sdc \
 			VIEW_SDC=$(HANDOFF)/aligner/aligner_$(mode).sdc \
 			timeout 1200 $(ROUTER) flow/handoff_views.tcl > $(HANDOFF)/logs/aligner_$(mode).log 2>&1 \
 			|| { tail -20 $(HANDOFF)/logs/aligner_$(mode).log; exit 1; };)
@@ -120,6 +135,20 @@ handoff-earlier-differs:
 		echo "handoff-earlier-differs: the hand-off took a partition view that differs from 1.0's"; exit 1; \
 	fi
 	grep -x 'FAIL handoff: band/band.lef differs from $(HANDOFF_TEST)/earlier_changed.MANIFEST' $(HANDOFF_TEST)/earlier.log
+
+# and on a drop-in abstract with a pin moved from where release 1.0 has it
+HANDOFF_MOVED = $(HANDOFF_TEST)/moved_pin
+HANDOFF_MOVED_FAIL = FAIL handoff: band/band.lef differs from $(HANDOFF_DROP_IN)/band/band.lef beyond its antenna lines, \
+	first at line 26 '        RECT  9.5 736.38 9.7 737.1 ;' against line 26 '        RECT  9.02 736.38 9.22 737.1 ;'
+handoff-footprint-differs:
+	rm -rf $(HANDOFF_MOVED) && mkdir -p $(HANDOFF_MOVED)/band
+	sed 's/^\(        RECT  \)9\.02 736\.38 9\.22 737\.1 ;$$/\19.5 736.38 9.7 737.1 ;/' \
+		$(HANDOFF_DROP_IN)/band/band.lef > $(HANDOFF_MOVED)/band/band.lef
+	if python3 flow/handoff.py footprint --out $(HANDOFF_MOVED) $(HANDOFF_EARLIER) \
+			--same-footprint band/band.lef=$(HANDOFF_DROP_IN)/band/band.lef > $(HANDOFF_MOVED).log 2>&1; then \
+		echo "handoff-footprint-differs: the hand-off took a partition with a pin moved"; exit 1; \
+	fi
+	grep -Fx "$(HANDOFF_MOVED_FAIL)" $(HANDOFF_MOVED).log
 
 # verdict lines of the sign-off runs for a release record, written from each
 # run's report.json with paths from the repository root. Runs made in another

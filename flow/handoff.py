@@ -2,6 +2,7 @@
 import argparse
 import csv
 import hashlib
+import itertools
 import json
 import os
 import re
@@ -151,6 +152,51 @@ def provenance(source, signed, where):
     return digest, recorded
 
 
+# abstract without antenna lines
+def abstract(path):
+    present(path)
+    try:
+        with open(path, encoding="ascii") as stream:
+            lines = [(number, line.rstrip("\n")) for number, line in enumerate(stream, 1)
+                     if not re.match(r"\s*ANTENNA", line)]
+    except (OSError, UnicodeDecodeError) as error:
+        fail(f"{path} is unreadable: {error}")
+    keywords = {line.split()[0] for _, line in lines if line.split()}
+    for keyword in ("MACRO", "SIZE", "PIN"):
+        if keyword not in keywords:
+            fail(f"{path} is no abstract, it has no {keyword} statement")
+    return lines
+
+
+# abstracts of a drop-in, equal but for antenna areas
+# each reference is checked against the earlier manifest first, so that a
+# rebuilt or stale folder cannot stand in for the earlier release
+def footprints(args, where):
+    compared = []
+    if not args.same_footprint:
+        return compared
+    if not args.earlier:
+        fail("--same-footprint needs --earlier")
+    earlier = earlier_views(args.earlier, None)
+    for view, reference in pairs(args.same_footprint, "footprint"):
+        if view not in earlier:
+            fail(f"{view} is not in {args.earlier}")
+        present(reference)
+        if checksum(reference) != earlier[view][0]:
+            fail(f"{reference} is not the {view} of {args.earlier}")
+        lines = abstract(os.path.join(args.out, view))
+        reference_lines = abstract(reference)
+        end = (None, None)
+        for (number, line), (reference_number, reference_line) in itertools.zip_longest(lines, reference_lines, fillvalue=end):
+            if line != reference_line:
+                found = f"line {number} '{line}'" if number else "the end of the file"
+                expected = f"line {reference_number} '{reference_line}'" if reference_number else "the end of the file"
+                fail(f"{view} differs from {reference} beyond its antenna lines, first at {found} against {expected}")
+        compared.append(f"{view} equal to {args.earlier} but for its antenna lines, "
+                        f"compared with {shown(reference, where)}")
+    return compared
+
+
 def copy(args, signed, where):
     for view, source in pairs(args.copy, "copy") + pairs(args.written, "source"):
         provenance(source, signed, where)
@@ -219,6 +265,7 @@ def manifest(args, signed, where):
                 compared.append(f"{view} equal to {args.earlier} but for the dates in its headers")
             else:
                 fail(f"{view} differs from {args.earlier}")
+    compared += footprints(args, where)
 
     commit = git("rev-parse", "HEAD").strip()
     changes = git("status", "--porcelain", "--untracked-files=no").strip()
@@ -314,9 +361,10 @@ def main():
         description="copy: checks the sources and copies them into the hand-off folder; "
         "manifest: checks every view there and writes MANIFEST; "
         "dateless: prints the checksums of its GDS and SPEF files with the dates in their headers masked; "
+        "footprint: compares its abstracts with the earlier release's but for their antenna lines; "
         "excerpts: writes each sign-off run's verdict lines into the folder"
     )
-    parser.add_argument("step", choices=["copy", "manifest", "dateless", "excerpts"])
+    parser.add_argument("step", choices=["copy", "manifest", "dateless", "footprint", "excerpts"])
     parser.add_argument("--out", required=True, help="the hand-off folder, or the record folder of the excerpts")
     parser.add_argument("--run", action="append", help="LEVEL=FOLDER of a sign-off run, or NAME=FOLDER for excerpts")
     parser.add_argument("--copy", action="append", help="VIEW=SOURCE, a view copied from SOURCE")
@@ -325,6 +373,8 @@ def main():
     parser.add_argument("--earlier", help="MANIFEST of an earlier release")
     parser.add_argument("--earlier-dateless", help="GDS and SPEF checksums with masked dates of the earlier release")
     parser.add_argument("--same", action="append", help="views under this prefix must equal the earlier release's")
+    parser.add_argument("--same-footprint", action="append",
+                        help="VIEW=REFERENCE, an abstract equal to REFERENCE, the earlier release's view, but for antenna lines")
     parser.add_argument("--root", help="the repository root that the runs' paths start with (this checkout's by default)")
     parser.add_argument("--build", help="the real folder of build/ when the runs were made (where it links now by default)")
     args = parser.parse_args()
@@ -334,6 +384,12 @@ def main():
                 if name.endswith((".gds", ".spef")):
                     path = os.path.join(folder, name)
                     print(os.path.relpath(path, args.out), dateless(path))
+        return
+    if args.step == "footprint":
+        if not args.same_footprint:
+            fail("no --same-footprint given")
+        for line in footprints(args, places(args.root, args.build)):
+            print(f"handoff: {line}")
         return
     for _, source in pairs(args.copy, "copy") + pairs(args.written, "source"):
         present(source)
