@@ -7,18 +7,25 @@ BAND_FINAL = build/band/results/ihp-sg13g2/band/base
 ALIGNER_FINAL = build/aligner/results/ihp-sg13g2/aligner/base
 MEASURES = build/measures/signoff
 
-.PHONY: signoff signoff-band signoff-aligner signoff-aligner-eco1 signoff-own
+.PHONY: signoff build-band build-aligner signoff-band signoff-aligner signoff-aligner-eco1 signoff-own
 
-# the top is built on the partition's own views, never on the stand-in, and
-# release 1.1 is made by ECO on the rebuilt top of release 1.0
-signoff: signoff-band signoff-aligner signoff-aligner-eco1 signoff-own
+# releases 1.0 and 1.1, and the 150 MHz grade of release 2.0. The top is
+# built on the partition's own views, never on the stand-in, release 1.1 is
+# made by ECO on the rebuilt top of release 1.0, and the grade's levels take
+# their pins from the routed levels of 1.0. With make -j 2 the grade is
+# built and signed off beside release 1.1.
+signoff: signoff-own signoff-own-150
 
-signoff-band:
+build-band:
 	$(MAKE) --no-print-directory band-finish band-views
+
+signoff-band: build-band
 	signoff run signoff/band.toml $(SIGNOFF_FLAGS) --out build/signoff/band -j $(SIGNOFF_JOBS)
 
-signoff-aligner: signoff-band
+build-aligner: build-band
 	$(MAKE) --no-print-directory aligner-finish BAND_VIEWS=build/band/views
+
+signoff-aligner: build-aligner signoff-band
 	signoff run signoff/aligner.toml $(SIGNOFF_FLAGS) --out build/signoff/aligner -j $(SIGNOFF_JOBS)
 
 signoff-aligner-eco1: signoff-aligner
@@ -29,7 +36,7 @@ signoff-aligner-eco1: signoff-aligner
 SIGNOFF_BAND_RUN = build/signoff/band
 SIGNOFF_ALIGNER_RUN = build/signoff/aligner
 SIGNOFF_ECO_RUN = build/signoff/aligner-eco1
-signoff-own: signoff-aligner-eco1
+signoff-own: signoff-aligner-eco1 signoff-band
 	mkdir -p $(MEASURES)
 	tools/reset_check.sh
 	tools/scan_shift.sh band $(BAND_FINAL)/6_final.v
@@ -64,15 +71,19 @@ GRADE_MEASURES = build/measures/150
 SIGNOFF_BAND_150_RUN = build/signoff/band-150
 SIGNOFF_ALIGNER_150_RUN = build/signoff/aligner-150
 
-.PHONY: signoff-150 signoff-band-150 signoff-aligner-150 signoff-own-150
-signoff-150: signoff-band-150 signoff-aligner-150 signoff-own-150
+.PHONY: signoff-150 build-band-150 build-aligner-150 signoff-band-150 signoff-aligner-150 signoff-own-150
+signoff-150: signoff-own-150
 
-signoff-band-150: signoff-band
+build-band-150: build-band
 	$(MAKE) --no-print-directory GRADE=150 band-finish band-views
+
+signoff-band-150: build-band-150
 	signoff run signoff/band-150.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BAND_150_RUN) -j $(SIGNOFF_JOBS)
 
-signoff-aligner-150: signoff-band-150 signoff-aligner
+build-aligner-150: build-band-150 build-aligner
 	$(MAKE) --no-print-directory GRADE=150 aligner-finish BAND_VIEWS=build/band-150/views
+
+signoff-aligner-150: build-aligner-150 signoff-band-150
 	signoff run signoff/aligner-150.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ALIGNER_150_RUN) -j $(SIGNOFF_JOBS)
 
 # the project's own measures on the grade's layouts, against its constraints

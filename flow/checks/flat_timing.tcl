@@ -118,7 +118,8 @@ foreach {delay check} {max setup min hold} {
 }
 
 # worst paths across the partition boundary
-# worst hold endpoints of the whole design
+# worst setup and hold endpoints of the whole design
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 
 set inputs {}
