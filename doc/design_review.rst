@@ -144,3 +144,64 @@ yet run says so.
        (2 to 5 cycles from write to read over all phases) is in the
        specification.
      - ``phases``
+
+150 MHz grade
+-------------
+
+The plan of the 150 MHz grade (release 2.0) was read against its timing
+budgets at 6.667 ns. Each case below is covered by the timing of the
+release 1.0 layouts at 6.667 ns (``runs/grade150-baseline.rst``) and by the
+checks of the grade's own layouts (``runs/grade150-top.rst``, and the
+release run in ``runs/release-2.0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 40 30 14
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - The block's worst path is flat across the hierarchy, +0.330 ns at
+       7.518 ns and about -0.52 ns at 6.667 ns. If it is a partition output
+       into the recombiner registers, no stage can be added.
+     - Timed flat first. The worst flat path of the 1.0 layouts at
+       6.667 ns (-0.521 ns) was a chain input in func, whose budget the
+       flat session counted from the partitions' registers instead of the
+       top's; the flat check now counts it as the top alone does. Partition
+       outputs kept +0.470 ns, so the trunk was left as planned.
+     - flat timing check of the grade's layouts
+   * - G2
+     - serious
+     - The active-tap gate enable keeps about +0.06 ns at 6.667 ns, and
+       less in a partition whose clock pin arrives early.
+     - The gate's enable passes the reset's fanout tree inside the
+       partition. The gate controls get 2.0 ns of the partition's input
+       budget in place of 3.0 ns, which the top's registers meet; no early
+       trunk branch was needed.
+     - gate enable check, flat timing check
+   * - G3
+     - serious
+     - The tap table read was estimated at about -0.13 ns, and the history
+       read at about -0.19 ns.
+     - Measured on the 1.0 layout, the tap table read keeps +0.130 ns. The
+       history read missed by 0.190 ns, 0.49 ns of it in a buffer driving
+       the wire to a capture register placed toward the correlator; the
+       capture registers are placed beside their memory outputs.
+     - top timing of the grade; ``taptable`` on the unchanged RTL
+   * - G4
+     - minor
+     - The FIFO pointer bound of 7.5 ns lets a Gray pointer bit lag a whole
+       write at 6.667 ns, and the latency reach 13.
+     - 6.4 ns in the partition's constraints; the flat check reads it from
+       them.
+     - sign-off ``max_delays_ns``; ``phases`` (latency 12)
+   * - G5
+     - minor
+     - The recombiner budget of 4.333 ns was 0.5 ps under 65 % of the
+       period.
+     - 4.334 ns in the limits and the constraints.
+     - sign-off's port budget check

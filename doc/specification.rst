@@ -601,3 +601,84 @@ so that their offset from the mean arrival of the top's registers is not
 taken as port skew.
 Each ``clk_bN`` enters at the south edge beside its partition, through its
 scan mux, and reaches only that partition's capture FIFO.
+
+150 MHz grade
+-------------
+
+Release 2.0 is a speed grade of the block: the function of release 1.1,
+with ``HOLD``, behind converters at 1.2 GS/s, so ``clk_smp`` and
+``clk_b0`` to ``clk_b3`` run at 150.0 MHz (6.667 ns). ``clk_scan`` stays
+at 25 MHz and scan shift, its constraints and its chains are unchanged.
+Every other target of this specification stands as written: uncertainty,
+5 % OCV, the corners, the insertion and skew limits of every region, the
+arrival spread at the partition clock pins, the latency of at most 12
+cycles equal in all bands, the one-cycle swap, the gate enables against
+their own gate, the layers, IR drop shared as 1.5 % per level, one sample
+per clock per band and one update per 8,192-cycle window. The RTL and the
+bench are those of release 1.1, and the latency figures of "Pipeline and
+latency" hold in cycles.
+
+The grade is a drop-in for release 1.0 at chip level. Both levels keep the
+outline, the pins with their shapes and order, and the supply pins of
+release 1.0, so the chip floorplan and the partition's footprint are
+unchanged. Each level's pins are copied from its routed layout of release
+1.0, and each level's sign-off holds ports, pins, pin order and outline
+against that layout. Macro placement, placement, clock trees, repair and
+routing are redone at 6.667 ns. The grade is built with ``make GRADE=150``
+and signed off as ``band-150`` and ``aligner-150``.
+
+.. list-table:: Budgets of the grade
+   :header-rows: 1
+
+   * - budget
+     - release 1.0 and 1.1
+     - 150 MHz grade
+   * - period of ``clk_smp`` and ``clk_bN``
+     - 7.518 ns
+     - 6.667 ns
+   * - recombiner input and output delay, from the clock's edge at the pin
+     - 4.9 ns, input at least 1.5 ns
+     - 4.334 ns, input at least 1.5 ns
+   * - converter data valid after ``clk_bN`` at the pin
+     - 1.2 to 3.4 ns
+     - 1.2 to 3.4 ns
+   * - capture FIFO crossing, ``clk_bN`` to ``clk_smp``
+     - 7.5 ns
+     - 6.4 ns
+   * - partition data inputs (``rd_index``, ``load``, ``load_data``), after
+       the partition's mean register arrival
+     - 0.3 to 3.0 ns
+     - 0.3 to 3.0 ns
+   * - partition gate controls (``rst_n``, ``swap``, ``band_en``)
+     - 0.3 to 3.0 ns
+     - 0.3 to 2.0 ns
+   * - partition outputs
+     - 0 to 5.0 ns
+     - 0 to 5.0 ns
+   * - chain ports in func, after the top's mean register arrival
+     - 0 to 1.0 ns
+     - 0 to 1.0 ns
+
+The recombiner budget is 65 % of the period, 4.3335 ns rounded up. It
+leaves an output 2.333 ns from the port's clock edge for the local tree's
+insertion, the register's clock-to-output and the wire to the pin, and an
+input the same after the tree for setup. The FIFO crossing is bounded below
+the period, so that a bit of the Gray write pointer never lags a whole
+write and the synchronized pointer is at most one cycle old when the read
+index is loaded. The latency then stays at 12.
+
+The partition's clock gates are clocked 0.3 to 0.7 ns ahead of its
+registers, and their enables come from ``rst_n``, ``swap`` and ``band_en``
+through the reset's fanout tree. With 3.0 ns for those inputs the
+active-tap gate kept 0.06 ns at 6.667 ns, so the gate controls are given
+2.0 ns. The top's registers are clocked about 1.2 ns ahead of the
+partition's, so the swap and reset registers of the top meet 2.0 ns
+without an early branch of the trunk, and the flat timing of the block
+times the whole path.
+
+A history memory's read has about 5.5 ns of clock-to-output at the slow
+corner. Each capture register, with the cells back to the memory output,
+is placed in the pin channel beside the output that it captures, so that
+the read keeps a single cycle with the memory on the same branch as the
+top's registers. Other placement, tree and repair settings are those of
+release 1.0, but for a setup margin of 0.3 ns in the partition's repair.

@@ -112,9 +112,13 @@ repaired with 0.3 ns of setup margin to pass them.
 Fixes taken into the grade
 --------------------------
 
-- Chain inputs of the top are counted from the clock's edge at the pin
-  (2.2 to 3.2 ns, the window of release 1.0 around the top's registers), so
-  that the top alone and the flat session read the same budget.
+- The flat check counts the top's chain port budgets in func from the top
+  register nearest the top's own mean arrival, as the top alone counts
+  them. Counted so, the worst flat path of the 1.0 layouts at 6.667 ns is
+  -0.442 ns, inside the partitions, on the kit's Liberty. (Counting the
+  chain inputs from the clock pin in the grade's constraints was tried
+  first; sign-off holds those budgets against the mean arrival, so it was
+  dropped.)
 - The history read is taken at its cause, the wire: of the 0.80 ns from
   ``A_DOUT[44]`` to its capture register, 0.49 ns is a buffer driving 89 fF
   of wire, because the timing-driven placer pulled the register toward the
