@@ -276,3 +276,51 @@ and the partition's from the rebuilt 1.0 partition. Its ``MANIFEST`` shows
 each partition view equal to the 1.0 manifest's by checksum, and the GDS
 equal once the dates in its headers are masked.
 
+
+Release 2.0
+-----------
+
+Release 2.0 is the 150 MHz grade of the block (see the specification's
+section "150 MHz grade"). It drops into the place of release 1.0: the die,
+the partition outline, every pin with its layer, shape and place, the pin
+order and the supply pins are those of release 1.0, and the abstracts of
+both levels equal release 1.0's in every line but their antenna areas.
+The chip floorplan, the block's supply connection and the pin tables above
+stand as they are.
+
+What changes for the chip is the clock and the windows at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock at the pin
+     - window in release 2.0
+   * - ``clk_smp``, ``clk_b0`` to ``clk_b3``
+     -
+     - 150.0 MHz (6.667 ns), the converters' 1.2 GS/s divided by eight
+   * - ``cvN_*`` inputs
+     - ``clk_bN``
+     - valid from 3.4 ns after the edge to 1.2 ns after the next, as in 1.0
+   * - ``rc_pkt*`` inputs
+     - ``clk_smp``
+     - valid from 4.334 ns after the edge to 1.5 ns after the next
+   * - ``rc_data``, ``rc_valid``, ``rc_side*`` outputs
+     - ``clk_smp``
+     - change no earlier than the edge and settle within 2.333 ns of it,
+       which leaves the chip 4.334 ns of the cycle
+   * - scan ports
+     - ``clk_scan``
+     - as in release 1.0, at 25 MHz
+
+The scan chains are stitched by place in each layout, so the grade's chains
+have other orders and lengths than release 1.0's, within the same limit of
+600 flops and on the same ports; test generation takes them from the
+grade's netlists. Power rises with the clock and the larger repair of the
+shorter period, and the IR drop with it (figures in ``runs/release-2.0.rst``).
+
+``make handoff HANDOFF_RELEASE=2.0`` writes the views of release 2.0 into
+``build/handoff-2.0``, with the table of views above, from the grade's
+layouts and its constraints. It stops if either abstract differs from
+release 1.0's beyond its antenna lines, after checking that the 1.0
+abstracts it compares with carry the checksums of the 1.0 release.
