@@ -313,10 +313,10 @@ What changes for the chip is the clock and the windows at the pins:
      - ``clk_scan``
      - as in release 1.0, at 25 MHz
 
-The scan chains are stitched by place in each layout, so the grade's chains
-have other orders and lengths than release 1.0's, within the same limit of
-600 flops and on the same ports; test generation takes them from the
-grade's netlists. Power rises with the clock and the larger repair of the
+The scan chains are stitched by place in each layout, so the order of the
+flops on the grade's chains differs from release 1.0's, on the same ports
+and within the same limit of 600 flops. Test generation takes the chains
+from the grade's netlists. Power rises with the clock and the larger repair of the
 shorter period, and the IR drop with it (figures in ``runs/release-2.0.rst``).
 
 ``make handoff HANDOFF_RELEASE=2.0`` writes the views of release 2.0 into

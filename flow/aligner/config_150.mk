@@ -1,5 +1,6 @@
 # 150 MHz grade of the top, on the floorplan of release 1.0
-include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+include $(PROJECT_ROOT)/flow/aligner/config.mk
 
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/aligner-150/aligner.v
 
