@@ -220,3 +220,33 @@ this table.
      -
      - 0 markers on each (the check, an edited copy of the kit's antenna deck, was removed because sign-off judges antennas)
      - ``release-1.1.rst``
+   * - 150 MHz grade: release 1.0 layouts timed at 6.667 ns
+     - ``3161788``, layouts of ``5b9e489``
+     - sign-off timing of each level, flat and gate checks
+     - -0.190 top (history read), -0.113 band, -0.521 flat (chain input)
+     - -0.95 top, -1.61 band
+     - +0.075 top, +0.035 flat
+     -
+     -
+     - active-tap gate enable +0.063
+     - ``grade150-baseline.rst``
+   * - 150 MHz grade: partition with the released pins
+     - ``93a6987`` (working tree)
+     - sign-off, SIGNOFF PASS but for the record
+     - +0.506
+     - 0
+     - +0.147
+     - 0
+     - 0
+     - 196,430 um2 cells, 14.97 mW
+     - ``grade150-top.rst``
+   * - 150 MHz grade: top with capture registers beside the memories
+     - ``92204c8`` (working tree)
+     - sign-off timing, project's checks
+     - +0.158, flat +0.012
+     - 0
+     - +0.070, flat +0.022
+     - 2 edges, 11 tracks at global route
+     - 0
+     - trunk, gate and SRAM hold checks passed
+     - ``grade150-top.rst``

@@ -184,21 +184,27 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the design and bench checks of both levels and of the patched
-release 1.1 copy, the partition's flow through global placement with its
-equivalence proof, the early constraint runs of both levels, the floorplan
+It runs the design and bench checks of both levels, of the patched release
+1.1 copy and of the 150 MHz grade (three at a time), the partition's flow
+through global placement with its equivalence proof, the early constraint
+runs of both levels and of the grade's synthesized netlists, the floorplan
 targets of both placed levels, the reset and scan shift checks (with the
 scan bench's assertion seen to fail on a bad shift), the GDS merge check on
 a clean and two bad merges, and coverage with mutants. It ends with a line
 `N passed, N failed`.
 
-`make signoff` rebuilds release 1.0 from a clean checkout to GDS, makes the
-release 1.1 ECO on its routed top (`make eco1-finish`; its netlist patch
-step installs python-sat from PyPI into `build/pyenv`), and runs the whole
-sign-off of `band`, `aligner` and `aligner-eco1` and the project's own
-checks on both top layouts. `make signoff SIGNOFF_FLAGS=--release` does the
+`make -j 2 signoff` rebuilds release 1.0 from a clean checkout to GDS, makes
+the release 1.1 ECO on its routed top (`make eco1-finish`; its netlist
+patch step installs python-sat from PyPI into `build/pyenv`), builds the
+150 MHz grade of release 2.0 beside it (`make GRADE=150 ...`, on the pins of
+the routed 1.0 levels), runs the whole sign-off of `band`, `aligner`,
+`aligner-eco1`, `band-150` and `aligner-150`, and then the project's own
+checks on every top layout. `make signoff SIGNOFF_FLAGS=--release` does the
 same under the release bars. `make handoff` then writes the integration
 views of release 1.0 into `build/handoff/`, and
-`make handoff HANDOFF_RELEASE=1.1` those of release 1.1 into
-`build/handoff-1.1/`, each with a manifest of checksums. `build/` is where
+`make handoff HANDOFF_RELEASE=1.1` and `HANDOFF_RELEASE=2.0` those of
+releases 1.1 and 2.0 into `build/handoff-1.1/` and `build/handoff-2.0/`,
+each with a manifest of checksums; the 2.0 hand-off also holds both
+abstracts to release 1.0's. `make release-excerpts` copies a sign-off run's
+verdict lines into `runs/`, with paths relative to the repository. `build/` is where
 every result goes; it is never committed.
