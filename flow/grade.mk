@@ -17,6 +17,27 @@ $(ALIGNER_RTL): $(GRADE_SRC)patched ;
 # the top takes its pins from the routed top of release 1.0
 $(ALIGNER_DIR)/aligner_floorplan.def: build/aligner/aligner_final.def flow/common/copy_pins.tcl
 $(ALIGNER_DIR)/aligner_place.def: flow/aligner/capture_places.tcl
+
+# timing repair on the routed top, a stage of its own on the route's
+# extracted wires, whose database the finishing steps take as the routed one
+ALIGNER_ROUTED = $(ALIGNER_RESULTS)/5_2_route_routed.odb
+$(ALIGNER_DIR)/aligner_final.def: $(ALIGNER_DIR)/aligner_route_eco.def
+
+$(ALIGNER_DIR)/aligner_route_eco.def: $(ALIGNER_DIR)/aligner_route.def flow/aligner/timing_eco.tcl
+	if [ ! -e $(ALIGNER_ROUTED) ] || [ $(ALIGNER_ROUTED) -ot $< ]; then cp $(ALIGNER_RESULTS)/5_2_route.odb $(ALIGNER_ROUTED); fi
+	START_ODB=$(ALIGNER_ROUTED) OUT_ODB=$(ALIGNER_RESULTS)/5_2_route_eco.odb ECO_FLOW_DIR=flow \
+		ECO_LIBS_SLOW="$(ALIGNER_LIBS_slow)" ECO_LIBS_FAST="$(ALIGNER_LIBS_fast)" ECO_SDC=$(ALIGNER_SDC) \
+		ECO_SPEF_DIR=$(ALIGNER_STAGES)/route_spef ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 \
+		ECO_DRC_REPORT=$(ALIGNER_DIR)/route_eco_drc.rpt MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		$(ROUTER) -threads 8 flow/aligner/timing_eco.tcl > $(ALIGNER_DIR)/route_eco.log 2>&1 \
+		|| { tail -20 $(ALIGNER_DIR)/route_eco.log; exit 1; }
+	grep -E '^timing eco:' $(ALIGNER_DIR)/route_eco.log
+	grep 'Number of violations' $(ALIGNER_DIR)/route_eco.log | tail -1 | sed 's/.*=/router violations:/' \
+		| tee $(ALIGNER_DIR)/route_eco.txt
+	grep -qx 'router violations: 0\.' $(ALIGNER_DIR)/route_eco.txt || { echo "timing eco: the router left violations"; exit 1; }
+	cp $(ALIGNER_RESULTS)/5_2_route_eco.odb $(ALIGNER_RESULTS)/5_2_route.odb
+	$(call ALIGNER_DEF,5_2_route,route_eco)
+	$(call aligner-stage-report,route_eco,$(CURDIR)/$@,extracted)
 endif
 
 # the partition views that the top is built on, for scripts

@@ -9,8 +9,10 @@ overlap edges of neighbouring bands are correlated on live signal, and a
 sign-error LMS loop moves bands 1 to 3 toward band 0 once per 8,192-cycle
 window. Configuration packets arrive in-band on the recombiner's return lane.
 
-The block is built in IHP SG13G2 at 133.0 MHz as four hardened `band`
-partitions under the `aligner` top with 13 SRAM macros.
+The block is built in IHP SG13G2 as four hardened `band` partitions under
+the `aligner` top with 13 SRAM macros: at 133.0 MHz in releases 1.0 and 1.1,
+and at 150.0 MHz in release 2.0, a speed grade that drops into the place of
+release 1.0.
 
 ![aligner, routed](doc/figures/aligner_routed.png)
 
