@@ -44,3 +44,16 @@ endif
 .PHONY: print-band-views
 print-band-views:
 	@echo $(BAND_VIEWS)
+
+# the history capture registers beside their memories, for the README
+.PHONY: aligner-capture-picture
+aligner-capture-picture: doc/figures/aligner$(GRADE_SUFFIX)_capture.png
+
+doc/figures/aligner$(GRADE_SUFFIX)_capture.png: $(ALIGNER_DIR)/aligner_final.def flow/eco/picture.tcl
+	grep -o '^ *- u_adapt\.u_history\.capture[^ ]*' $< | sed -e 's/^ *- //' -e 's/\\/\\\\/g' > $(ALIGNER_DIR)/capture_cells.txt
+	PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$(ALIGNER_DIR)/capture.png PICTURE_CELLS=$(ALIGNER_DIR)/capture_cells.txt \
+		PICTURE_LEFS="$(ALIGNER_LEFS)" QT_QPA_PLATFORM=offscreen \
+		timeout 600 openroad -no_init -exit flow/eco/picture.tcl > $(ALIGNER_DIR)/capture_picture.log 2>&1 \
+		|| { tail -20 $(ALIGNER_DIR)/capture_picture.log; exit 1; }
+	convert $(ALIGNER_DIR)/capture.png -colors 16 PNG8:$@
+	test $$(stat -c %s $@) -lt 300000

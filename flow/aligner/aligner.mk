@@ -206,9 +206,9 @@ aligner-clean:
 	rm -rf $(ALIGNER_SYNTH) $(ALIGNER_DIR)
 
 # routed layout, for the README
-aligner-picture-routed: doc/figures/aligner_routed.png
+aligner-picture-routed: doc/figures/aligner$(GRADE_SUFFIX)_routed.png
 
-doc/figures/aligner_routed.png: $(ALIGNER_DIR)/aligner_final.def flow/aligner/picture.tcl
+doc/figures/aligner$(GRADE_SUFFIX)_routed.png: $(ALIGNER_DIR)/aligner_final.def flow/aligner/picture.tcl
 	mkdir -p doc/figures
 	PICTURE_DEF=$(CURDIR)/$(ALIGNER_DIR)/aligner_final.def PICTURE_PNG=$(CURDIR)/$@ \
 		PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(foreach sram,$(ALIGNER_SRAMS),$(ALIGNER_SRAM_DIR)/lef/$(sram).lef) $(BAND_LEF)" \
