@@ -129,6 +129,51 @@ margin of +0.012 ns is that of the correlator path above.
 This top was built while the grade's constraints still counted the chain
 inputs from the clock pin (2.2 to 3.4 ns), which sign-off's port budget
 check rejects; the constraints were returned to release 1.0's budgets and
-the flat check counts them from the top's registers instead. The layout
-was signed off with the committed constraints, and the release run
-rebuilds it from them.
+the flat check counts them from the top's registers instead. A whole
+sign-off of this layout was stopped in DRC, after the other checks had
+passed (LVS, bench at 6.667 ns, mutants, power, IR drop, frozen), because
+a release must be recorded on the layout that the committed files build.
+
+Rebuilt top and the timing repair stage
+---------------------------------------
+
+Rebuilt from synthesis with the committed constraints at ``92204c8``, the
+top routed with no violation but missed setup by 0.040 ns (TNS -0.040, one
+endpoint): ``u_clocking.top_rst_n`` reached ``u_adapt.u_correlator.b_now[12]``
+through a hold buffer and a ``sg13g2_dlygate4sd3_1`` (0.73 ns) that the
+hold repair had put on the reset register's output for other endpoints.
+Placement moved enough to change which paths the repair touched, so the
++0.158 ns of the first top did not repeat.
+
+That miss is fixed by a scripted stage on the routed database
+(``flow/aligner/timing_eco.tcl``, ``make GRADE=150`` runs it between
+routing and finishing): the routed top is read with the route stage's
+extracted wires at both corners, ``repair_timing`` repairs setup and then
+hold with 0.05 ns of margin, and only the nets of cells that were added,
+resized or moved are routed again. The routed database before it is kept
+as ``5_2_route_routed.odb``.
+
+.. code-block:: text
+
+   worst slack max -0.040
+   worst slack min 0.078
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 12 hold buffers.
+   timing eco: 18 cells added, resized or moved, 36 nets routed again
+   router violations: 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, from the flow's extraction
+     - routed
+     - after the timing repair
+   * - setup, func, slow
+     - -0.040
+     - +0.407
+   * - hold, func, fast
+     - +0.078
+     - +0.116
+   * - hold, shift, fast
+     - +0.088
+     - +0.133
