@@ -45,3 +45,17 @@ band,setup_slack_ns,0.738152
 band,synth_cells,12826
 band,timed_endpoints,4592
 band,wire_length_um,488222
+band-150,bench_cycles,16455
+band-150,cell_area_um2,196425
+band-150,core_area_um2,325064
+band-150,die_area_um2,338948
+band-150,excepted_endpoints,86
+band-150,exceptions,7
+band-150,hold_slack_ns,0.147126
+band-150,max_delays_ns,6.4
+band-150,period_ns,6.667
+band-150,power_mw,14.9669
+band-150,setup_slack_ns,0.506125
+band-150,synth_cells,13003
+band-150,timed_endpoints,4592
+band-150,wire_length_um,484695
