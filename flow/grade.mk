@@ -1,8 +1,8 @@
 # sources of the 150 MHz grade: the RTL, bench and model of release 1.1,
-# which are those of release 1.0 with the patches of eco/, and any patch of
-# the grade's own in eco/grade-150/
+# which are those of release 1.0 with the patches of eco/; the grade needs no
+# RTL change of its own
 ifneq ($(GRADE),)
-GRADE_PATCHES = eco/rtl.patch eco/bench.patch $(sort $(wildcard eco/grade$(GRADE_SUFFIX)/*.patch))
+GRADE_PATCHES = eco/rtl.patch eco/bench.patch
 
 $(GRADE_SRC)patched: $(GRADE_PATCHES) $(shell find rtl tb model -type f)
 	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
