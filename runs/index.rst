@@ -250,3 +250,23 @@ this table.
      - 0
      - trunk, gate and SRAM hold checks passed
      - ``grade150-top.rst``
+   * - 150 MHz grade: top rebuilt from the committed constraints
+     - ``92204c8``
+     - routed top
+     - -0.040 (reset register into ``b_now``)
+     - -0.040
+     - +0.078
+     - 2 edges, 4 tracks at global route
+     - 0
+     -
+     - ``grade150-top.rst``
+   * - 150 MHz grade: timing repair stage on the routed top
+     - ``127c377``
+     - routed top, then whole sign-off of both levels
+     - +0.407
+     - 0
+     - +0.116
+     -
+     - 0
+     - 1 cell resized, 12 hold buffers, 36 nets rerouted
+     - ``grade150-top.rst``
