@@ -15,6 +15,22 @@ aligner,setup_slack_ns,0.660955
 aligner,synth_cells,16009
 aligner,timed_endpoints,13553
 aligner,wire_length_um,1.96774e+06
+aligner-150,bench_latency_cycles,12
+aligner-150,bench_samples_per_clock,1
+aligner-150,bench_update_cycles,8192
+aligner-150,cell_area_um2,371937
+aligner-150,core_area_um2,5.01211e+06
+aligner-150,die_area_um2,5.17562e+06
+aligner-150,excepted_endpoints,4
+aligner-150,exceptions,8
+aligner-150,hold_slack_ns,0.089012
+aligner-150,max_delays_ns,5
+aligner-150,period_ns,6.667
+aligner-150,power_mw,91.5384
+aligner-150,setup_slack_ns,0.406691
+aligner-150,synth_cells,16063
+aligner-150,timed_endpoints,13565
+aligner-150,wire_length_um,2.07718e+06
 aligner-eco1,bench_latency_cycles,12
 aligner-eco1,bench_samples_per_clock,1
 aligner-eco1,bench_update_cycles,8192
