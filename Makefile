@@ -48,7 +48,7 @@ BAND_SHIFT_SDC = flow/constraints/band_shift$(SDC_SUFFIX).sdc
 BAND_OUTLINE = $(if $(GRADE),flow/band/outline$(SDC_SUFFIX).mk,$(BAND_DIR)/outline.mk)
 BAND_RESULTS = $(BAND_WORK)/results/ihp-sg13g2/band/base
 BAND_LOGS = $(BAND_WORK)/logs/ihp-sg13g2/band/base
-BAND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+BAND_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(BAND_CONFIG) WORK_HOME=$(BAND_WORK) \
 	-o $(BAND_RESULTS)/1_2_yosys.v -o $(BAND_RESULTS)/1_2_yosys.sdc
 # scripts of the floorplan and placement; the later stages name their own

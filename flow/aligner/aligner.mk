@@ -26,7 +26,7 @@ BAND_SLOW_LIB ?= $(abspath $(BAND_VIEWS))/band_slow.lib
 BAND_FAST_LIB ?= $(abspath $(BAND_VIEWS))/band_fast.lib
 export BAND_LEF BAND_SLOW_LIB BAND_FAST_LIB
 
-ALIGNER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ALIGNER_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(ALIGNER_CONFIG) WORK_HOME=$(ALIGNER_WORK) \
 	PROJECT_ROOT=$(CURDIR) ALIGNER_SDC=$(ALIGNER_SDC) \
 	-o $(ALIGNER_RESULTS)/1_2_yosys.v -o $(ALIGNER_RESULTS)/1_2_yosys.sdc
