@@ -20,10 +20,12 @@ ALIGNER_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # the partition flow's own views replace the stand-in once they exist, given
 # as BAND_VIEWS=FOLDER (band.lef, band_slow.lib, band_fast.lib) or one by one
 BAND_PLACEHOLDER = $(ALIGNER_WORK)/band_placeholder
+# the views are exported to the stock flow, so they are set here, never
+# taken from the environment, where a parent make of another grade put its own
 BAND_VIEWS ?= $(if $(wildcard $(BAND_DIR)/views/band.lef),$(BAND_DIR)/views,$(BAND_PLACEHOLDER))
-BAND_LEF ?= $(abspath $(BAND_VIEWS))/band.lef
-BAND_SLOW_LIB ?= $(abspath $(BAND_VIEWS))/band_slow.lib
-BAND_FAST_LIB ?= $(abspath $(BAND_VIEWS))/band_fast.lib
+BAND_LEF = $(abspath $(BAND_VIEWS))/band.lef
+BAND_SLOW_LIB = $(abspath $(BAND_VIEWS))/band_slow.lib
+BAND_FAST_LIB = $(abspath $(BAND_VIEWS))/band_fast.lib
 export BAND_LEF BAND_SLOW_LIB BAND_FAST_LIB
 
 ALIGNER_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
@@ -88,7 +90,7 @@ ALIGNER_CORNERS = slow fast
 ALIGNER_LIBS_slow = $(SLOW_LIB) $(foreach sram,$(ALIGNER_SRAMS),$(ALIGNER_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(BAND_SLOW_LIB)
 ALIGNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(ALIGNER_SRAMS),$(ALIGNER_SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(BAND_FAST_LIB)
-BAND_GDS ?= $(CURDIR)/$(BAND_DIR)/results/ihp-sg13g2/band/base/6_final.gds
+BAND_GDS = $(CURDIR)/$(BAND_DIR)/results/ihp-sg13g2/band/base/6_final.gds
 BAND_CLOCKS ?= $(BAND_DIR)/stages/final.txt
 export BAND_GDS
 
