@@ -270,3 +270,13 @@ this table.
      - 0
      - 1 cell resized, 12 hold buffers, 36 nets rerouted
      - ``grade150-top.rst``
+   * - release 2.0, clean checkout, release bars
+     - ``ee8984b``
+     - sign-off, SIGNOFF PASS on band, aligner (1.0), aligner-eco1 (1.1), band-150 and aligner-150; hand-off of three releases
+     - +0.506 band-150, +0.407 aligner-150
+     - 0
+     - +0.147 band-150, +0.089 aligner-150 (shift, slow)
+     -
+     - 0
+     - 1.0 and 1.1 views rebuilt equal to their releases'; 2.0 abstracts equal to 1.0's but for antenna lines
+     - ``release-2.0.rst``

@@ -16,6 +16,53 @@ release 1.0.
 
 ![aligner, routed](doc/figures/aligner_routed.png)
 
+## Release 2.0, the 150 MHz grade
+
+Release 2.0 is commit `ee8984b`. It runs the function of release 1.1 with
+`clk_smp` and `clk_b0` to `clk_b3` at 150.0 MHz (6.667 ns) and drops into
+the place of release 1.0: both levels keep the outline, pins, pin order and
+supply pins of 1.0, which sign-off's `[frozen]` table holds against the
+routed 1.0 layouts, and both abstracts equal 1.0's but for their antenna
+areas. The RTL and bench are those of release 1.1, unchanged. The grade was
+closed by placing each history capture register beside its memory output,
+a 2.0 ns budget for the partition's gate controls, synthesis and repair at
+the shorter period, and a timing repair stage on the routed top
+(`runs/grade150-baseline.rst`, `runs/grade150-top.rst`). From a clean
+checkout of that commit, `make -j 2 signoff SIGNOFF_FLAGS=--release` rebuilt
+releases 1.0, 1.1 and 2.0 and ended SIGNOFF PASS on all five
+configurations, and the project's scripts passed on every top layout
+(`runs/release-2.0.rst`).
+
+![release 2.0, history capture registers in the memories' pin channels](doc/figures/aligner-150_capture.png)
+
+Every figure below is from that release run, configurations `band-150` and
+`aligner-150`, at the slow corner with 5 % OCV unless stated.
+
+| target at 150 MHz | limit or goal | band-150 | aligner-150 | source |
+|---|---|---|---|---|
+| clock | 6.667 ns (150.0 MHz) | setup slack +0.506 ns | setup slack +0.407 ns | sign-off |
+| hold, both modes, slow and fast | 0 ns | +0.147 ns (fast) | +0.116 ns (func, fast), +0.089 ns (shift, slow) | sign-off |
+| recombiner port budget | 4.334 ns in and out, input at least 1.5 ns | | met | sign-off port budgets |
+| capture FIFO crossing | 6.6 ns at most (6.4 ns set) | 6.4 ns | | sign-off `max_delays_ns` |
+| throughput | 1 sample per clock per band | | 1.000 | bench `workload` at 6.667 ns |
+| LMS update | every 8,192 cycles | | 8,192 | bench `workload` |
+| latency | 12 cycles, equal in all bands | | 12 | bench `workload`, `phases`, `gate` |
+| recombiner port registers | 1.2 ns, skew 0.5 ns | | 0.76 to 0.77 ns, skew 0.014 ns | trunk report |
+| top registers and SRAM clock pins | 3.0 ns, skew 0.5 ns | | 2.19 to 2.57 ns, skew 0.379 ns | trunk report |
+| partition clock pins | within 0.3 ns | | 0.018 ns | trunk report |
+| partition registers | 4.6 ns, skew 0.5 ns | | 3.40 to 3.48 ns, skew 0.056 ns | trunk report |
+| clk_bN capture registers | 1.0 ns, skew 0.5 ns | | 0.82 to 0.83 ns, skew 0.013 ns | trunk report |
+| regional gate enables | setup and hold against the gate's own clock | setup +1.052 ns (band gate), +1.890 ns (active-tap gate), hold +0.784 ns (fast) | setup +2.428 ns, hold +0.588 ns (fast) | gate-enable check |
+| flat timing across the hierarchy | 0 ns | | setup +0.216 ns, hold +0.080 ns (func, fast), +0.009 ns (shift, slow) | flat timing check |
+| ports, pins, pin order, outline of release 1.0 | unchanged | 0 changes | 0 changes | sign-off frozen |
+| outline | band 342,000 um2, top 5,220,000 um2 | 338,948 um2 | 5,175,625 um2 | sign-off goals |
+| static IR drop | 1.5 % per level | 0.06 % | 0.22 % | sign-off (fed over the block's supply pins) |
+| power on the bench workload | | 14.97 mW (partition bench) | 91.5 mW (partitions included) | sign-off |
+| placed cells (no fill or taps) | 83,500 planned (band 17,500, top 13,500) | 14,602 | 23,641 (block 82,049) | sign-off |
+| DRC and LVS | no violation | clean | clean | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | 26 of 30, 17 of 20 | sign-off |
+| coverage | 90 % lines and branches | 100 % lines, 100 % branches | 99.7 % lines, 99.4 % branches | sign-off |
+
 ## Release 1.0
 
 Release 1.0 is commit `9d56bc7`. From a clean checkout of that commit,
@@ -104,24 +151,26 @@ on both levels (`runs/flow-correlation.rst`, `runs/aligner-signoff-4.rst`).
 
 ## Status
 
-The design is signed off in both releases. In the release run of commit
-`5b9e489` (release 1.1) `band`, `aligner` (release 1.0 rebuilt) and
-`aligner-eco1` (release 1.1) ended SIGNOFF PASS under the release bars, and
-the project's own scripts passed on both top layouts: reset check, scan
-shift through all 16 chains, floorplan targets, trunk report, gate enables,
-SRAM hold and flat timing, and the 1.0 bench on the 1.1 RTL. Antennas are
-judged by sign-off's own check, which passed on all three configurations.
-The release run of commit `9d56bc7` (release 1.0) is recorded in
-`runs/release-1.0.rst`.
-`signoff/pending` is empty.
+Releases 1.0, 1.1 and 2.0 are signed off. In the release run of commit
+`ee8984b` (release 2.0) `band`, `aligner` (release 1.0 rebuilt),
+`aligner-eco1` (release 1.1), `band-150` and `aligner-150` (release 2.0)
+ended SIGNOFF PASS under the release bars, and the project's own scripts
+passed on the three top layouts: reset check, scan shift through all 16
+chains, floorplan targets, trunk report, gate enables, SRAM hold and flat
+timing, and the 1.0 bench on the 1.1 RTL. The release runs of commits
+`9d56bc7` (release 1.0) and `5b9e489` (release 1.1) are recorded in
+`runs/release-1.0.rst` and `runs/release-1.1.rst`. `signoff/pending` is
+empty.
 
 Closed: the specification and interface, the reference model, the RTL of
 both levels (frozen at `8f65d4e`, see `runs/rtl-freeze.rst`; release 1.1
 changes it only by `eco/rtl.patch`), the top's twelve-run testbench and the
 partition's eight-run bench, constraints for both modes, both levels through
 routing and GDS, the partition's abstract and Liberty views, the ECO of
-release 1.1 on the routed top, the hand-off views of both releases, and the
-integration notes (`doc/integration.rst`).
+release 1.1 on the routed top, the 150 MHz grade of release 2.0 at both
+levels with its own constraints, capture placement and timing repair stage,
+the hand-off views of all three releases, and the integration notes
+(`doc/integration.rst`).
 
 Known limits, each written down where it applies:
 
@@ -145,6 +194,18 @@ Known limits, each written down where it applies:
   are estimates (`doc/integration.rst`).
 - Capture across the capture FIFOs is not one of the block's modes; test
   generation must follow `doc/integration.rst`.
+- The project's flat timing, gate-enable, trunk and SRAM hold checks time
+  the cells with the kit's own Liberty (revision 0.1.4), while the flow,
+  sign-off and the partition's views use the platform's copy (revision
+  0.1.3), which is about 4 % faster on the partition's long paths. The
+  checks' figures therefore stand below sign-off's; the checks were kept
+  on the stricter copy (`runs/grade150-baseline.rst`).
+- In release 2.0 the thinnest margins are the flat hold in shift at the
+  slow corner, +0.009 ns at a scan input of the correlator's
+  product register, and the flat setup in func, +0.216 ns. The grade's
+  top left 2 overflowing global-route edges that the detailed router closed,
+  and its chains keep release 1.0's ports with the flops in another order
+  (`doc/integration.rst`).
 - Sign-off's DRC ran only the kit's main rules. The kit's extra rules and
   its density rules were not run on either level in release 1.0 or 1.1,
   because the sign-off command leaves the extra rules out of a release run of
