@@ -45,8 +45,9 @@ and a setup margin of 0.3 ns in repair.
 The second partition's abstract equals release 1.0's in every line but its
 antenna areas. Its whole sign-off passed every check but ``record``, which
 needs a recorded run (setup +0.506 ns, hold +0.147 ns, 14.97 mW on the
-partition bench, DRC and LVS clean); the recorded run is in
-``release-2.0.rst``.
+partition bench, DRC and LVS clean). A second whole sign-off with
+``--record`` ended SIGNOFF PASS and wrote the figures that the release run
+compared with (``release-2.0.rst``).
 
 Top
 ---

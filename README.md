@@ -228,10 +228,10 @@ Known limits, each written down where it applies:
 | `eco/` | release 1.1 as patches of `rtl/` and `tb/` that make applies to copies in `build/` |
 | `model/` | bit-exact reference model used by the testbenches |
 | `tb/` | the top-level testbench (twelve runs), the partition bench (eight runs), the reset bench and the scan shift bench |
-| `flow/` | constraints by level and mode, the floorplan, grid, clock and routing scripts of each level, shared hooks, the ECO stage of release 1.1 (`flow/eco/`), the hand-off, and the project's own checks (`flow/checks/`) |
+| `flow/` | constraints by level and mode (those of the 150 MHz grade end in `_150`), the floorplan, grid, clock and routing scripts of each level and the grade's configurations (`config_150.mk`), shared hooks, the ECO stage of release 1.1 (`flow/eco/`), the grade's build rules (`flow/grade.mk`) with its capture placement and timing repair stage, the hand-off, and the project's own checks (`flow/checks/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, the locked limits and the list of open items (`signoff/pending`) |
-| `designs/` | design descriptions of both levels for the sign-off command |
+| `designs/` | design descriptions of both levels and of each release's configuration for the sign-off command |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs that the project's checks are seen to fail on |
 
