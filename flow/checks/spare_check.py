@@ -12,6 +12,7 @@ FLOP = re.compile(r"^sg13g2_s?df")
 CLOCK_BUFFER = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv)_")
 SCAN_BUFFER = re.compile(r"^sg13g2_(buf|clkbuf|dlygate|inv|clkinv)")
 ENABLE_BUFFER = re.compile(r"^sg13g2_(buf|clkbuf|dlygate)")
+INVERTER = re.compile(r"^sg13g2_(inv|clkinv)_")
 LOCKUP = re.compile(r"^sg13g2_dll")
 SUPPLY_USES = ("POWER", "GROUND")
 PLACED = ("PLACED", "FIXED", "COVER")
@@ -354,17 +355,21 @@ class Checker:
                 found.add(name)
         return found
 
+    # the router buffers scan_en with pairs of inverters as well as buffers
     def enable_source(self, inst, pin):
         net = self.layout.pin_net.get((inst, pin))
         seen = set()
+        inverted = False
         while net is not None and net not in seen:
             seen.add(net)
             drivers = self.drivers(net)
             if len(drivers) != 1:
                 return f"net {net} driven by {self.describe(drivers)}"
             driver, output = drivers[0]
-            if driver == "PIN" or not ENABLE_BUFFER.match(self.master(driver)):
-                return self.describe(drivers)
+            master = "" if driver == "PIN" else self.master(driver)
+            if not (ENABLE_BUFFER.match(master) or INVERTER.match(master)):
+                return self.describe(drivers) + (" inverted" if inverted else "")
+            inverted ^= bool(INVERTER.match(master))
             net = self.layout.pin_net.get((driver, "A"))
         return "nothing"
 
