@@ -20,3 +20,4 @@ export CTS_SKEW_ARGS := -max_skew 0.2
 # equivalence of a layout's netlist with the rtl
 # arguments: top, netlist, synthesis folder, work folder, rtl files
 PROVE_EQUIVALENCE = tools/eqcheck/prove.sh
+PROVE_EQUIVALENCE_SPARE = EQUIV_JOB_SUFFIX=-spare tools/eqcheck/prove.sh

@@ -7,7 +7,8 @@ fi
 top=$1 netlist=$2 synth=$3 work=$4
 shift 4
 here=$(cd "$(dirname "$0")" && pwd)
-job=$here/$top.yaml
+# the spare variants accept registers that nothing reads (spare flops)
+job=$here/$top${EQUIV_JOB_SUFFIX:-}.yaml
 for input in "$job" "$netlist" "$synth/stages" "$synth/hints" "$SLOW_LIB"; do
   [[ -e $input ]] || { echo "equivalence: $input is missing" >&2; exit 5; }
 done
