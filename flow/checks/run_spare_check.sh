@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: run_spare_check.sh LEVEL DEF
-# the top's partition abstract is BAND_VIEWS/band.lef
+# the top's partition abstract is BAND_VIEWS/band.lef, and SPARE_SHOWN sets how
+# many problems each item lists (25)
 check="spare check"
 source "$(dirname "$0")/common.sh"
 
@@ -22,7 +23,8 @@ done
 
 started=$SECONDS
 report=$out/spare_check_$level.txt
-timeout "${CHECK_TIMEOUT:-600}" python3 "$checks/spare_check.py" --def "$def" "${arguments[@]}" --plan "$plan" > "$report" 2>&1
+timeout "${CHECK_TIMEOUT:-600}" python3 "$checks/spare_check.py" --def "$def" "${arguments[@]}" --plan "$plan" \
+  --shown "${SPARE_SHOWN:-25}" > "$report" 2>&1
 status=$?
 cat "$report"
 echo "run time $((SECONDS - started)) s, report in $report"

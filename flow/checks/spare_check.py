@@ -18,7 +18,6 @@ SUPPLY_USES = ("POWER", "GROUND")
 PLACED = ("PLACED", "FIXED", "COVER")
 COMPONENT_OPTIONS = ("PLACED", "FIXED", "COVER", "UNPLACED", "SOURCE", "WEIGHT", "REGION",
                      "EEQMASTER", "HALO", "ROUTEHALO", "PROPERTY", "GENERATE", "MASKSHIFT")
-SHOWN = 25
 
 
 class CannotRun(Exception):
@@ -243,8 +242,16 @@ class Checker:
         self.plan = plan
         self.kinds = {entry["cell"]: entry["kind"] for entry in plan["mix"]}
         self.clock_cache = {}
-        self.throughs = sorted({entry["clock"]["through"] for cluster in plan["clusters"]
-                                for entry in cluster["flops"] if "through" in entry["clock"]})
+        self.throughs = {entry["clock"]["through"]: None for cluster in plan["clusters"]
+                         for entry in cluster["flops"] if "through" in entry["clock"]}
+        for name in self.throughs:
+            self.throughs[name] = re.compile(rf"(^|\.){re.escape(name)}_?\d*$")
+
+        # a local tree that the clock tree stage builds is not yet in a
+        # placed layout, so its flops are then checked on their source alone
+        self.absent = {name for name, pattern in self.throughs.items()
+                       if not any(pattern.search(item) for item in layout.nets)
+                       and not any(pattern.search(item) for item in layout.components)}
         unknown = sorted((component["master"], name) for name, component in layout.components.items()
                          if component["master"] not in cells)
         if unknown:
@@ -348,12 +355,8 @@ class Checker:
         return self.clock_cache[start]
 
     def passes_through(self, trace):
-        found = set()
-        for name in self.throughs:
-            pattern = re.compile(rf"(^|\.){re.escape(name)}_?\d*$")
-            if any(pattern.search(item) for item in trace["path"]):
-                found.add(name)
-        return found
+        return {name for name, pattern in self.throughs.items()
+                if any(pattern.search(item) for item in trace["path"])}
 
     # the router buffers scan_en with pairs of inverters as well as buffers
     def enable_source(self, inst, pin):
@@ -545,8 +548,9 @@ class Checker:
             def fits(name, clock):
                 trace = traces[name]
                 wanted = f"port {clock['port']}" if "port" in clock else clock["driver"]
+                through = clock.get("through")
                 return trace["source"] == wanted and \
-                    ("through" not in clock or clock["through"] in self.passes_through(trace))
+                    (through is None or through in self.absent or through in self.passes_through(trace))
 
             # each flop on its own entry first, then on any entry left
             left = list(range(len(planned)))
@@ -566,7 +570,10 @@ class Checker:
         self.flop_count = flops
         if not flops:
             offences.append("no spare flop in the layout")
-        return offences, f"{flops} spare flops on their planned clocks, SCE on scan_en"
+        summary = f"{flops} spare flops on their planned clocks, SCE on scan_en"
+        if self.absent:
+            summary += f" ({', '.join(sorted(self.absent))} not in the layout, so not checked)"
+        return offences, summary
 
     def clock_text(self, clock):
         if "source" in clock:
@@ -680,6 +687,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--plan", required=True)
+    parser.add_argument("--shown", type=int, default=25, help="problems listed per item")
     arguments = parser.parse_args()
 
     # nothing is printed before every item has run, so a check that stops
@@ -719,10 +727,10 @@ def main():
         if offences:
             failed += 1
             print(f"FAIL {number} {title}: {len(offences)} problem{'s' if len(offences) > 1 else ''}")
-            for text in offences[:SHOWN]:
+            for text in offences[:arguments.shown]:
                 print(f"  {number}: {text}")
-            if len(offences) > SHOWN:
-                print(f"  {number}: and {len(offences) - SHOWN} more")
+            if len(offences) > arguments.shown:
+                print(f"  {number}: and {len(offences) - arguments.shown} more")
         else:
             print(f"PASS {number} {title}: {summary}")
 
