@@ -150,6 +150,34 @@ handoff-footprint-differs:
 	fi
 	grep -Fx "$(HANDOFF_MOVED_FAIL)" $(HANDOFF_MOVED).log
 
+# spare lists of a small partition and of a top with it placed three times,
+# turned N, FN and W, against their expected rows; the list must stop on a
+# missing cluster and on a missing partition instance
+SPARE_LIST_CASES = $(HANDOFF_TEST)/spare_list
+SPARE_LIST = python3 flow/spare/spare_list.py --lef $(SC_LEF) --plan $(SPARE_LIST_CASES)/$(1).json
+SPARE_LIST_TOP = $(call SPARE_LIST,chip) --lef $(SPARE_LIST_CASES)/unit.lef --partition-def $(SPARE_LIST_CASES)/unit.def \
+	--partition-plan $(SPARE_LIST_CASES)/unit.json --instance u_unit0 --instance u_unit1 --instance u_unit2
+.PHONY: spare-list-cases
+spare-list-cases:
+	rm -rf $(SPARE_LIST_CASES) && mkdir -p $(SPARE_LIST_CASES)
+	python3 tests/cases/spare_list/make_cases.py $(SPARE_LIST_CASES)
+	$(call SPARE_LIST,unit) --def $(SPARE_LIST_CASES)/unit.def --out $(SPARE_LIST_CASES)/unit_spares.csv
+	diff tests/cases/spare_list/unit_spares.csv $(SPARE_LIST_CASES)/unit_spares.csv
+	$(SPARE_LIST_TOP) --def $(SPARE_LIST_CASES)/chip.def --out $(SPARE_LIST_CASES)/chip_spares.csv
+	diff tests/cases/spare_list/chip_spares.csv $(SPARE_LIST_CASES)/chip_spares.csv
+	if $(call SPARE_LIST,unit) --def $(SPARE_LIST_CASES)/unit_edge_removed.def --out $(SPARE_LIST_CASES)/edge.csv \
+			> $(SPARE_LIST_CASES)/edge.log; then \
+		echo "spare-list-cases: the list took a partition without its edge cluster"; exit 1; \
+	fi
+	grep -x 'FAIL spare list: $(SPARE_LIST_CASES)/unit_edge_removed.def: cluster edge is missing, no cell u_edge.spare_edge_sdfrbpq_1_0' \
+		$(SPARE_LIST_CASES)/edge.log
+	if $(SPARE_LIST_TOP) --def $(SPARE_LIST_CASES)/chip_unit2_removed.def --out $(SPARE_LIST_CASES)/unit2.csv \
+			> $(SPARE_LIST_CASES)/unit2.log; then \
+		echo "spare-list-cases: the list took a top without u_unit2"; exit 1; \
+	fi
+	grep -x 'FAIL spare list: $(SPARE_LIST_CASES)/chip_unit2_removed.def: no partition instance u_unit2' $(SPARE_LIST_CASES)/unit2.log
+	test ! -e $(SPARE_LIST_CASES)/edge.csv && test ! -e $(SPARE_LIST_CASES)/unit2.csv
+
 # verdict lines of the sign-off runs for a release record, written from each
 # run's report.json with paths from the repository root. Runs made in another
 # clone, or whose build/ has moved since, name that clone and its real build/.
