@@ -211,9 +211,10 @@ def read_def(path):
 def read_plan(path, cells):
     with open(path) as handle:
         plan = json.load(handle)
+    missing = [key for key in ("level", "distance_um", "tie_fanout", "mix", "clusters") if key not in plan]
+    if missing:
+        raise CannotRun(f"{path}: plan without {', '.join(missing)}")
     try:
-        for key in ("level", "distance_um", "tie_fanout", "mix", "clusters"):
-            plan[key]
         flops = 0
         for entry in plan["mix"]:
             if entry["cell"] not in cells:
@@ -229,7 +230,8 @@ def read_plan(path, cells):
             if planned != flops:
                 raise CannotRun(f"cluster {cluster['name']} plans {planned} clocked flops, the mix holds {flops}")
             cluster["patterns"] = [re.compile(pattern) for pattern in cluster["serves"]]
-            cluster["prefix"]
+            if not cluster["prefix"]:
+                raise CannotRun(f"cluster {cluster['name']} has an empty prefix")
     except (KeyError, TypeError) as error:
         raise CannotRun(f"{path}: plan entry without {error}")
     return plan
@@ -648,6 +650,9 @@ class Checker:
         for cluster in self.plan["clusters"]:
             if not any(cluster in clusters for clusters in served.values()):
                 offences.append(f"cluster {cluster['name']} serves no register in the layout")
+        # a register counts only the spares of the clusters that serve it, so
+        # the halves of a split cluster pool theirs and a near cluster with
+        # other registers does not stand in
         limit = self.plan["distance_um"]
         self.worst = {kind: (0.0, "") for kind in kinds}
         far = []
