@@ -21,8 +21,13 @@ TIMER = openroad -exit -no_init
 # the 150 MHz grade of release 2.0 builds with GRADE=150 into folders of
 # its own, from its own configurations and constraints
 GRADE ?=
-GRADE_SUFFIX = $(if $(GRADE),-$(GRADE))
 SDC_SUFFIX = $(if $(GRADE),_$(GRADE))
+# release 2.1 is the grade with spare cells (SPARE=1), in folders and
+# configurations of its own, on the grade's sources and constraints
+SPARE ?=
+GRADE_SUFFIX = $(if $(GRADE),-$(GRADE))$(if $(SPARE),-spare)
+CONFIG_SUFFIX = $(SDC_SUFFIX)$(if $(SPARE),_spare)
+SPARE_SCRIPTS = $(if $(SPARE),$(addprefix flow/spare/,first_place.tcl spares.tcl plan_dict.py))
 
 COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
 BAND_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/band/*.sv))
@@ -41,7 +46,7 @@ help:
 BAND_SYNTH = build/synth/band$(GRADE_SUFFIX)
 BAND_DIR = build/band$(GRADE_SUFFIX)
 BAND_WORK = $(CURDIR)/$(BAND_DIR)
-BAND_CONFIG = flow/band/config$(SDC_SUFFIX).mk
+BAND_CONFIG = flow/band/config$(CONFIG_SUFFIX).mk
 BAND_FUNC_SDC = flow/constraints/band_func$(SDC_SUFFIX).sdc
 BAND_SHIFT_SDC = flow/constraints/band_shift$(SDC_SUFFIX).sdc
 # the grade keeps the outline of release 1.0
@@ -52,7 +57,7 @@ BAND_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(BAND_CONFIG) WORK_HOME=$(BAND_WORK) \
 	-o $(BAND_RESULTS)/1_2_yosys.v -o $(BAND_RESULTS)/1_2_yosys.sdc
 # scripts of the floorplan and placement; the later stages name their own
-BAND_SCRIPTS = $(BAND_CONFIG) flow/band/pdn.tcl flow/band/pins.tcl \
+BAND_SCRIPTS = $(BAND_CONFIG) flow/band/pdn.tcl flow/band/pins.tcl $(SPARE_SCRIPTS) $(if $(SPARE),flow/spare/band.json) \
 	$(addprefix flow/common/,tracks.tcl fastroute.tcl scan_cells.tcl scan_swap.tcl scan_stitch.tcl write_def.tcl)
 
 .PHONY: band-synth band-floorplan band-place band-checks band-timing band-picture band-equivalence ci-band band-clean
@@ -121,7 +126,7 @@ doc/figures/band_placed.png: $(BAND_DIR)/band_place.def flow/common/picture.tcl
 	test $$(stat -c %s $@) -lt 300000
 
 band-equivalence: $(BAND_DIR)/band_place.def
-	$(PROVE_EQUIVALENCE) band $(BAND_DIR)/band_place.v $(BAND_SYNTH) $(BAND_DIR)/equivalence $(BAND_RTL)
+	$(if $(SPARE),$(PROVE_EQUIVALENCE_SPARE),$(PROVE_EQUIVALENCE)) band $(BAND_DIR)/band_place.v $(BAND_SYNTH) $(BAND_DIR)/equivalence $(BAND_RTL)
 
 # clock tree, routing, finishing and views
 # each stage starts from the database that the stage before it saved, with
@@ -218,6 +223,7 @@ band-clean:
 -include flow/aligner/aligner.mk
 -include flow/eco/eco.mk
 include flow/grade.mk
+include flow/spare/check.mk
 
 # continuous integration
 include flow/ci.mk

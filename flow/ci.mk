@@ -1,7 +1,7 @@
 # continuous integration, run by .ci/run on every landing
 
 CI_OUT = build/signoff/ci
-CI_STEPS = ci-tools ci-function ci-band ci-early ci-early-150 ci-floorplan ci-reset ci-scan ci-gds ci-mutants
+CI_STEPS = ci-tools ci-function ci-band ci-early ci-early-150 ci-floorplan ci-reset ci-scan ci-gds ci-spare ci-mutants
 
 .PHONY: ci $(CI_STEPS)
 
@@ -63,6 +63,9 @@ ci-scan: build/band/band_place.def
 
 # the GDS merge check on a clean merge, a clash and a replaced cell
 ci-gds: aligner-gds-check-cases
+
+# the spare check on its good and bad cases
+ci-spare: spare-check-cases
 
 ci-mutants:
 	signoff run signoff/aligner.toml --only coverage,mutants --out $(CI_OUT)/aligner-mutants -j 8

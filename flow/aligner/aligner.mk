@@ -4,14 +4,14 @@ ALIGNER_SYNTH = build/synth/aligner$(GRADE_SUFFIX)
 ALIGNER_DIR = build/aligner$(GRADE_SUFFIX)
 ALIGNER_WORK = $(CURDIR)/$(ALIGNER_DIR)
 ALIGNER_RESULTS = $(ALIGNER_WORK)/results/ihp-sg13g2/aligner/base
-ALIGNER_CONFIG = flow/aligner/config$(SDC_SUFFIX).mk
+ALIGNER_CONFIG = flow/aligner/config$(CONFIG_SUFFIX).mk
 # the grade starts from the patched copy of release 1.1
-GRADE_SRC = $(if $(GRADE),build/src$(GRADE_SUFFIX)/)
+GRADE_SRC = $(if $(GRADE),build/src-$(GRADE)/)
 ALIGNER_RTL = $(addprefix $(GRADE_SRC),$(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)))
 ALIGNER_SDC ?= $(CURDIR)/flow/constraints/aligner_func$(SDC_SUFFIX).sdc
 # scripts of the floorplan and placement; the later stages name their own
 ALIGNER_SCRIPTS = $(ALIGNER_CONFIG) $(addprefix flow/aligner/,die_area.tcl geometry.tcl pins.tcl \
-	macro_placement.tcl rows.tcl pdn.tcl scan_swap.tcl scan_chains.tcl) \
+	macro_placement.tcl rows.tcl pdn.tcl scan_swap.tcl scan_chains.tcl) $(SPARE_SCRIPTS) $(if $(SPARE),flow/spare/aligner.json) \
 	$(addprefix flow/common/,tracks.tcl fastroute.tcl scan_cells.tcl scan_swap.tcl scan_stitch.tcl write_def.tcl)
 ALIGNER_SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 ALIGNER_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

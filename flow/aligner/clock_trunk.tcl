@@ -206,6 +206,12 @@ set recombiner_cells [concat \
 foreach cell $recombiner_cells {
   set recombiner([get_full_name $cell]) 1
 }
+# spare flops of the recombiner port, on its local tree with no port path
+if {[info exists ::env(ALIGNER_RECOMBINER_SPARES)]} {
+  foreach cell [get_cells $::env(ALIGNER_RECOMBINER_SPARES)] {
+    set recombiner([get_full_name $cell]) 1
+  }
+}
 set gates {history u_adapt.u_history_gate.u_icg correlator u_adapt.u_correlator_gate.u_icg}
 dict for {group gate} $gates {
   set gate_group($gate) $group

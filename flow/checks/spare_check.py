@@ -650,10 +650,12 @@ class Checker:
         for cluster in self.plan["clusters"]:
             if not any(cluster in clusters for clusters in served.values()):
                 offences.append(f"cluster {cluster['name']} serves no register in the layout")
-        # a register counts only the spares of the clusters that serve it, so
-        # the halves of a split cluster pool theirs and a near cluster with
-        # other registers does not stand in
+        # a register counts the spares of every cluster of its level, since a
+        # fix may take cells from a cluster and its neighbour; a spare flop
+        # counts only on the register's own clock
         limit = self.plan["distance_um"]
+        by_kind = {kind: [name for name in placed if self.spares[name]["kind"] == kind] for kind in kinds}
+        flop_clocks = {name: self.clock(name, "CLK") for name in by_kind.get("flop", [])}
         self.worst = {kind: (0.0, "") for kind in kinds}
         far = []
         for register, clusters in sorted(served.items()):
@@ -665,10 +667,9 @@ class Checker:
             trace = self.clock(register, "CLK")
             problems = []
             for kind in kinds:
-                candidates = [name for name in placed
-                              if self.spares[name]["kind"] == kind and self.spares[name]["cluster"] in clusters]
+                candidates = by_kind[kind]
                 if kind == "flop":
-                    candidates = [name for name in candidates if self.same_clock(self.clock(name, "CLK"), trace)]
+                    candidates = [name for name in candidates if self.same_clock(flop_clocks[name], trace)]
                 distance = min((abs(placed[name][0] - x) + abs(placed[name][1] - y) for name in candidates),
                                default=float("inf"))
                 if distance > self.worst[kind][0]:

@@ -120,6 +120,8 @@ if {$level eq "band"} {
   set recombiner_cells [concat \
     [get_fanin -to $outputs -startpoints_only -only_cells] \
     [get_fanout -from $inputs -endpoints_only -only_cells]]
+  # spare flops named under the recombiner output belong to its region
+  set recombiner_cells [concat $recombiner_cells [get_cells -quiet u_rc_out.spare_*sdfrbpq*]]
   set recombiner {}
   foreach cell $recombiner_cells {
     set name [get_full_name $cell]

@@ -1,0 +1,12 @@
+# release 2.1: the 150 MHz grade with spare cells
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+include $(PROJECT_ROOT)/flow/band/config_150.mk
+
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/band-150-spare/band.v
+
+# spare clusters after a first placement, ahead of the chains
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spare/first_place.tcl
+export SPARE_PLAN = $(FLOW_DIR)/spare/band.json
+export SPARE_CLUSTER_WIDTH = 40
+export SPARE_SEARCH_RADIUS = 30
+export SPARE_MACRO_CLEARANCE = 2
