@@ -21,3 +21,8 @@ export CTS_SKEW_ARGS := -max_skew 0.2
 # arguments: top, netlist, synthesis folder, work folder, rtl files
 PROVE_EQUIVALENCE = tools/eqcheck/prove.sh
 PROVE_EQUIVALENCE_SPARE = EQUIV_JOB_SUFFIX=-spare tools/eqcheck/prove.sh
+
+# equivalence of the top's netlist with the rtl, memories and partitions
+# as boxes read from their Liberty
+# arguments: top, netlist, synthesis folder, work folder, Liberty files, rtl files
+PROVE_TOP_EQUIVALENCE = tools/eqcheck/prove_top.sh
