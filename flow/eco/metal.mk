@@ -1,0 +1,178 @@
+# metal-only ECO of release 2.1 on the routed top of the grade with spare
+# cells (GRADE=150 SPARE=1), by a hand-written edit list that rewires spare
+# cells alone. The routed top is copied and never written.
+
+METAL_ECO ?= trial21
+METAL_DIR ?= build/$(METAL_ECO)
+METAL_EDITS ?= eco/trial/edits.tcl
+METAL_RTL_PATCHES ?= eco/trial/rtl.patch
+METAL_BENCH_PATCHES ?= eco/trial/bench.patch
+METAL_BENCH_TESTS ?= overrun_flag
+METAL_BASE ?= $(ALIGNER_RESULTS)/6_final
+METAL_START = $(METAL_DIR)/start/6_final
+METAL_SRC = $(METAL_DIR)/src
+METAL_BEFORE_SRC = $(METAL_DIR)/before
+METAL_STAGES = $(METAL_DIR)/stages
+METAL_WORK = $(CURDIR)/$(METAL_DIR)/work
+METAL_RESULTS = $(METAL_WORK)/results/ihp-sg13g2/aligner/$(METAL_ECO)
+METAL_SPARE_PATTERN = ^(u_rc_out\.)?spare_
+METAL_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(ALIGNER_CONFIG) WORK_HOME=$(METAL_WORK) FLOW_VARIANT=$(METAL_ECO) \
+	PROJECT_ROOT=$(CURDIR) ALIGNER_SDC=$(ALIGNER_SDC) NUM_CORES=4
+
+.PHONY: metal-src metal-bench metal-synth metal-edits metal-route metal-cases metal-finish metal-layers \
+	metal-timing metal-equivalence-edits metal-equivalence metal-clean
+
+# sources
+# the release 1.1 sources as the grade builds them, with the change on top
+metal-src: $(METAL_SRC)/patched
+
+$(METAL_SRC)/patched: $(GRADE_PATCHES) $(METAL_RTL_PATCHES) $(METAL_BENCH_PATCHES) $(shell find rtl tb model -type f)
+	rm -rf $(METAL_SRC) $(METAL_BEFORE_SRC) && mkdir -p $(METAL_SRC) $(METAL_BEFORE_SRC)
+	cp -r rtl tb model $(METAL_SRC)/
+	cp -r rtl tb model $(METAL_BEFORE_SRC)/
+	for patch in $(GRADE_PATCHES); do \
+		(cd $(METAL_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch) || exit 1; \
+		(cd $(METAL_BEFORE_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch) || exit 1; \
+	done
+	for patch in $(METAL_RTL_PATCHES) $(METAL_BENCH_PATCHES); do \
+		(cd $(METAL_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch) || exit 1; \
+	done
+	touch $@
+
+# the change's tests must pass on the patched RTL and fail on the RTL before it
+metal-bench: $(METAL_SRC)/patched
+	TB_OUT=$(CURDIR)/$(METAL_DIR)/bench TB_RTL=$(CURDIR)/$(METAL_SRC)/rtl $(METAL_SRC)/tb/run.sh $(METAL_BENCH_TESTS)
+	if TB_OUT=$(CURDIR)/$(METAL_DIR)/bench-before TB_RTL=$(CURDIR)/$(METAL_BEFORE_SRC)/rtl \
+		$(METAL_SRC)/tb/run.sh $(METAL_BENCH_TESTS); then \
+		echo "metal-bench: the tests pass without the change"; exit 1; \
+	fi
+	grep -h '^ERROR' $(METAL_DIR)/bench-before/*.log | head -5
+
+# synthesis of the patched RTL, as the top was synthesized, for sign-off's
+# equivalence with the layout; nothing is taken from it into the layout
+metal-synth: $(METAL_DIR)/synth/aligner.v
+
+$(METAL_DIR)/synth/aligner.v: $(METAL_SRC)/patched $(ALIGNER_SDC) tools/synth.tcl
+	rm -rf $(METAL_DIR)/synth && mkdir -p $(METAL_DIR)/synth
+	SYNTH_TOP=aligner SYNTH_OUT=$(METAL_DIR)/synth SYNTH_FILES="$(METAL_RTL)" SYNTH_SDC=$(ALIGNER_SDC) \
+		SLOW_LIB="$(ALIGNER_LIBS_slow)" SYNTH_PLANNED_CELLS=13500 NUM_CORES=4 \
+		$(SYNTHESIZE) > $(METAL_DIR)/synth/synth.log 2>&1 || { tail -20 $(METAL_DIR)/synth/synth.log; exit 1; }
+	cat $(METAL_DIR)/synth/summary.txt
+
+# the routed top, copied with its checksums
+$(METAL_START).odb: $(METAL_BASE).odb
+	rm -rf $(METAL_DIR)/start && mkdir -p $(METAL_DIR)/start
+	for view in odb def v sdc; do cp $(METAL_BASE).$$view $(METAL_DIR)/start/; done
+	cd $(METAL_DIR)/start && sha256sum 6_final.* > sha256.txt
+
+# net names other than registers' change with every build of the top, so
+# an edit list names the netlist it was traced on, and no other is taken
+# arguments: edit list
+define metal-traced-check
+	grep -qx "# traced on 6_final.v sha256 $$(sed -n 's/  6_final.v$$//p' $(METAL_DIR)/start/sha256.txt)" $(1) \
+		|| { echo "metal-edits: $(1) was traced on another netlist than $(METAL_START).v"; exit 1; }
+endef
+
+# spare edits and incremental global route
+# arguments: edit list, folder of the step's files
+define metal-edit-step
+	mkdir -p $(2) && START_ODB=$(METAL_START).odb METAL_EDITS=$(1) OUT_ODB=$(2)/1_edits.odb.new OUT_NETLIST=$(2)/1_edits.v \
+		METAL_REPORT=$(2)/1_edits.txt METAL_CELLS=$(2)/cells.txt \
+		METAL_REROUTED=$(2)/rerouted.txt METAL_USED=$(2)/used.txt \
+		METAL_SPARE_PATTERN='$(METAL_SPARE_PATTERN)' METAL_FLOW_DIR=flow \
+		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		$(ROUTER) -threads 4 flow/eco/metal_edits.tcl > $(2)/1_edits.log 2>&1
+endef
+
+# detailed route, antennas by bridges alone
+# arguments: folder of the step's files
+define metal-route-step
+	START_ODB=$(1)/1_edits.odb OUT_ODB=$(1)/2_route.odb.new METAL_CELLS=$(1)/cells.txt \
+		METAL_DRC_REPORT=$(1)/2_route_drc.rpt METAL_FLOW_DIR=flow \
+		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		$(ROUTER) -threads 4 flow/eco/metal_route.tcl > $(1)/2_route.log 2>&1
+endef
+
+metal-edits: $(METAL_STAGES)/1_edits.odb
+
+$(METAL_STAGES)/1_edits.odb: $(METAL_START).odb $(METAL_EDITS) flow/eco/metal_edits.tcl flow/common/fastroute.tcl
+	$(call metal-traced-check,$(METAL_EDITS))
+	$(call metal-edit-step,$(METAL_EDITS),$(METAL_STAGES)) || { tail -20 $(METAL_STAGES)/1_edits.log; exit 1; }
+	cat $(METAL_STAGES)/1_edits.txt
+	mv $@.new $@
+
+metal-route: $(METAL_STAGES)/2_route.odb
+
+$(METAL_STAGES)/2_route.odb: $(METAL_STAGES)/1_edits.odb flow/eco/metal_route.tcl
+	$(call metal-route-step,$(METAL_STAGES)) || { tail -20 $(METAL_STAGES)/2_route.log; exit 1; }
+	{ grep 'Number of violations' $(METAL_STAGES)/2_route.log | tail -1 | sed 's/.*=/router violations:/'; \
+		grep '^metal eco: antenna violations left' $(METAL_STAGES)/2_route.log | sed 's/^metal eco: //'; } \
+		| tee $(METAL_STAGES)/route.txt
+	grep -qx 'router violations: 0\.' $(METAL_STAGES)/route.txt || { echo "metal-route: the router left violations"; exit 1; }
+	grep -qx 'antenna violations left: 0' $(METAL_STAGES)/route.txt || { echo "metal-route: antenna violations are left"; exit 1; }
+	mv $@.new $@
+
+# the stage must refuse edits that are not metal-only, and must wire a
+# spare diode where a partition output newly drives a spare gate
+METAL_CASES = tests/cases/metal_eco
+metal-cases: $(METAL_START).odb
+	rm -rf $(METAL_DIR)/cases && mkdir -p $(METAL_DIR)/cases
+	for case in not_spare not_tied not_open held_net; do \
+		if $(call metal-edit-step,$(METAL_CASES)/$$case.tcl,$(METAL_DIR)/cases/$$case); then \
+			echo "metal-cases: the edits of $$case passed"; exit 1; \
+		fi; \
+	done
+	grep -q 'is no spare cell' $(METAL_DIR)/cases/not_spare/1_edits.log
+	grep -q 'is not on a tie' $(METAL_DIR)/cases/not_tied/1_edits.log
+	grep -q 'is not open' $(METAL_DIR)/cases/not_open/1_edits.log
+	grep -q 'is held with dont_touch' $(METAL_DIR)/cases/held_net/1_edits.log
+	if ( $(call metal-traced-check,$(METAL_CASES)/other_netlist.tcl) ); then \
+		echo "metal-cases: an edit list traced on another netlist passed"; exit 1; \
+	fi
+	$(call metal-edit-step,$(METAL_CASES)/moved.tcl,$(METAL_DIR)/cases/moved)
+	mv $(METAL_DIR)/cases/moved/1_edits.odb.new $(METAL_DIR)/cases/moved/1_edits.odb
+	if $(call metal-route-step,$(METAL_DIR)/cases/moved); then echo "metal-cases: a moved cell passed"; exit 1; fi
+	grep 'cell .* changed from' $(METAL_DIR)/cases/moved/2_route.log
+	$(call metal-edit-step,$(METAL_CASES)/partition_driven.tcl,$(METAL_DIR)/cases/partition_driven)
+	grep '^diode ' $(METAL_DIR)/cases/partition_driven/1_edits.txt
+
+# final report and GDS by the stock flow's own steps, on a variant of its own
+metal-finish: $(METAL_DIR)/aligner_final.def
+
+$(METAL_DIR)/aligner_final.def: $(METAL_STAGES)/2_route.odb
+	rm -rf $(METAL_RESULTS) && mkdir -p $(METAL_RESULTS)
+	cp $< $(METAL_RESULTS)/6_1_fill.odb
+	cp $(METAL_START).sdc $(METAL_RESULTS)/6_1_fill.sdc
+	$(METAL_FLOW) do-6_report do-gds
+	$(ALIGNER_PYTHON) flow/aligner/gds_check.py --top aligner \
+		--def $(METAL_RESULTS)/6_final.def --tech $(METAL_WORK)/objects/ihp-sg13g2/aligner/$(METAL_ECO)/klayout.lyt \
+		--merged $(METAL_RESULTS)/6_final.gds $$($(METAL_FLOW) print-GDS_FILES | sed -n 's/^GDS_FILES: //p') \
+		> $(METAL_DIR)/gds_check.log 2>&1 || { cat $(METAL_DIR)/gds_check.log; exit 1; }
+	cp $(METAL_RESULTS)/6_final.def $@
+
+# slack, clock arrivals and area in each mode and corner, as the top's own
+# stages are reported, into the trial's folder
+metal-timing: ALIGNER_STAGES = $(METAL_STAGES)
+metal-timing: $(METAL_DIR)/aligner_final.def
+	$(call aligner-stage-report,$(METAL_ECO),$(CURDIR)/$<,extracted)
+
+# nets whose wiring differs from the start, and the layers of those wires
+metal-layers: $(METAL_DIR)/aligner_final.def flow/eco/metal_layers.tcl
+	tclsh flow/eco/metal_layers.tcl $(METAL_START).def $< | tee $(METAL_DIR)/layers.txt
+
+# equivalence with the patched RTL, of the edited netlist ahead of the route
+# and of the final one; memories and partitions are boxes
+METAL_LIBS = $(foreach sram,$(ALIGNER_SRAMS),$(ALIGNER_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(BAND_SLOW_LIB)
+METAL_RTL = $(addprefix $(METAL_SRC)/,$(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)))
+
+metal-equivalence-edits: $(METAL_STAGES)/1_edits.odb $(METAL_SRC)/patched
+	$(PROVE_TOP_EQUIVALENCE) aligner $(METAL_STAGES)/1_edits.v $(ALIGNER_SYNTH) $(METAL_DIR)/equivalence-edits \
+		"$(METAL_LIBS)" $(METAL_RTL)
+
+metal-equivalence: $(METAL_DIR)/aligner_final.def $(METAL_SRC)/patched
+	$(PROVE_TOP_EQUIVALENCE) aligner $(METAL_RESULTS)/6_final.v $(ALIGNER_SYNTH) $(METAL_DIR)/equivalence \
+		"$(METAL_LIBS)" $(METAL_RTL)
+
+metal-clean:
+	rm -rf $(METAL_DIR)
