@@ -70,7 +70,7 @@ checksums, and never writes into the release build.
      - the stock flow's ``do-6_report do-gds``, variant ``trial21``
      - ``build/trial21/work/results/ihp-sg13g2/aligner/trial21/6_final.*``
    * - ``metal-equivalence-edits``, ``metal-equivalence``
-     - ``tools/eqcheck/prove_top.sh``
+     - the top's equivalence job in ``tools/``
      - ``build/trial21/equivalence*/out``
    * - ``metal-timing``, ``metal-layers``
      - the top's stage report, ``flow/eco/metal_layers.tcl``
@@ -204,8 +204,9 @@ the overrun counter's own logic, which the next build no longer had; the
 second named a reset branch that the third lacked. The edit step now
 checks the netlist's checksum before it edits. The spares came FIRM and
 under dont_touch, as did their tie nets, so the first edit stopped on
-ODB-0370. eqcheck refused ``unread: spare`` on this top
-(``tools/README.rst``); the unread spare flops pass without it.
+ODB-0370. The equivalence tool refused its setting for unread spare
+registers on this top (``tools/README.rst``), and the unread spare flops
+pass without it.
 
 Not checked
 -----------
