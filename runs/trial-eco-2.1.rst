@@ -200,7 +200,7 @@ Failed on the way
 The top was built three times while this trial ran, and each build renamed
 the reset tree's branches and the repair buffers. The first edit list,
 traced on the build before the partition was rebuilt, used a NAND gate of
-the overrun counter's own logic, which the next build no longer had; the
+the overrun counter's own logic, which the next build no longer had. The
 second named a reset branch that the third lacked. The edit step now
 checks the netlist's checksum before it edits. The spares came FIRM and
 under dont_touch, as did their tie nets, so the first edit stopped on
