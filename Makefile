@@ -224,6 +224,7 @@ band-clean:
 -include flow/eco/eco.mk
 include flow/grade.mk
 include flow/spare/check.mk
+include flow/eco/metal.mk
 
 # continuous integration
 include flow/ci.mk

@@ -20,12 +20,20 @@ $(ALIGNER_DIR)/aligner_place.def: flow/aligner/capture_places.tcl
 
 # timing repair on the routed top, a stage of its own on the route's
 # extracted wires, whose database the finishing steps take as the routed one
+# release 2.1 first shows that no net carries hold delay into a setup
+# critical endpoint, and repairs shift as well, also on the kit's Liberty
+SPARE_ECO_SCRIPTS = $(if $(SPARE),$(addprefix flow/spare/,shared_hold_check.tcl eco_shift_scenes.tcl shift_kit_scenes.tcl))
+SPARE_ECO_SHIFT = $(if $(SPARE),ECO_SHIFT_SDC=$(CURDIR)/flow/constraints/aligner_shift$(SDC_SUFFIX).sdc)
+SPARE_SHARED_HOLD_CHECK = $(if $(SPARE),CHECK_LAYOUT=$(ALIGNER_ROUTED) CHECK_SDC=$(ALIGNER_SDC) \
+	CHECK_SPEF_DIR=$(ALIGNER_STAGES)/route_spef CHECK_LIBS_SLOW="$(ALIGNER_LIBS_slow)" CHECK_LIBS_FAST="$(ALIGNER_LIBS_fast)" \
+	$(ROUTER) -threads 4 flow/spare/shared_hold_check.tcl 2>&1 | tee $(ALIGNER_DIR)/shared_hold.txt)
 ALIGNER_ROUTED = $(ALIGNER_RESULTS)/5_2_route_routed.odb
 $(ALIGNER_DIR)/aligner_final.def: $(ALIGNER_DIR)/aligner_route_eco.def
 
-$(ALIGNER_DIR)/aligner_route_eco.def: $(ALIGNER_DIR)/aligner_route.def flow/aligner/timing_eco.tcl
+$(ALIGNER_DIR)/aligner_route_eco.def: $(ALIGNER_DIR)/aligner_route.def flow/aligner/timing_eco.tcl $(SPARE_ECO_SCRIPTS)
 	if [ ! -e $(ALIGNER_ROUTED) ] || [ $(ALIGNER_ROUTED) -ot $< ]; then cp $(ALIGNER_RESULTS)/5_2_route.odb $(ALIGNER_ROUTED); fi
-	START_ODB=$(ALIGNER_ROUTED) OUT_ODB=$(ALIGNER_RESULTS)/5_2_route_eco.odb ECO_FLOW_DIR=flow \
+	$(SPARE_SHARED_HOLD_CHECK)
+	$(SPARE_ECO_SHIFT) START_ODB=$(ALIGNER_ROUTED) OUT_ODB=$(ALIGNER_RESULTS)/5_2_route_eco.odb ECO_FLOW_DIR=flow \
 		ECO_LIBS_SLOW="$(ALIGNER_LIBS_slow)" ECO_LIBS_FAST="$(ALIGNER_LIBS_fast)" ECO_SDC=$(ALIGNER_SDC) \
 		ECO_SPEF_DIR=$(ALIGNER_STAGES)/route_spef ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 \
 		ECO_DRC_REPORT=$(ALIGNER_DIR)/route_eco_drc.rpt MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \

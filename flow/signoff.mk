@@ -14,7 +14,7 @@ MEASURES = build/measures/signoff
 # made by ECO on the rebuilt top of release 1.0, and the grade's levels take
 # their pins from the routed levels of 1.0. With make -j 2 the grade is
 # built and signed off beside release 1.1.
-signoff: signoff-own signoff-own-150
+signoff: signoff-own signoff-own-150 signoff-own-150-spare
 
 build-band:
 	$(MAKE) --no-print-directory band-finish band-views
@@ -102,3 +102,48 @@ signoff-own-150: signoff-aligner-150
 	GRADE=150 MEASURES_DIR=$(GRADE_MEASURES) BAND_VIEWS=build/band-150/views flow/checks/run_sram_hold.sh $(SIGNOFF_ALIGNER_150_RUN)
 	GRADE=150 MEASURES_DIR=$(GRADE_MEASURES) BAND_VIEWS=build/band-150/views flow/checks/run_flat_timing.sh \
 		$(SIGNOFF_ALIGNER_150_RUN) $(SIGNOFF_BAND_150_RUN)
+
+# release 2.1, the grade with spare cells
+# it keeps the pins of release 1.0 as the grade does
+SPARE_BAND_FINAL = build/band-150-spare/results/ihp-sg13g2/band/base
+SPARE_ALIGNER_FINAL = build/aligner-150-spare/results/ihp-sg13g2/aligner/base
+SPARE_MEASURES = build/measures/150-spare
+SIGNOFF_BAND_SPARE_RUN = build/signoff/band-150-spare
+SIGNOFF_ALIGNER_SPARE_RUN = build/signoff/aligner-150-spare
+SPARE_CHECKS = GRADE=150 MEASURES_DIR=$(SPARE_MEASURES) BAND_VIEWS=build/band-150-spare/views
+
+.PHONY: signoff-150-spare build-band-150-spare build-aligner-150-spare signoff-band-150-spare \
+	signoff-aligner-150-spare signoff-own-150-spare
+signoff-150-spare: signoff-own-150-spare
+
+build-band-150-spare: build-band
+	$(MAKE) --no-print-directory GRADE=150 SPARE=1 band-finish band-views
+
+signoff-band-150-spare: build-band-150-spare
+	signoff run signoff/band-150-spare.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BAND_SPARE_RUN) -j $(SIGNOFF_JOBS)
+
+build-aligner-150-spare: build-band-150-spare build-aligner
+	$(MAKE) --no-print-directory GRADE=150 SPARE=1 aligner-finish BAND_VIEWS=build/band-150-spare/views
+
+signoff-aligner-150-spare: build-aligner-150-spare signoff-band-150-spare
+	signoff run signoff/aligner-150-spare.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ALIGNER_SPARE_RUN) -j $(SIGNOFF_JOBS)
+
+# the project's own measures on the layouts of release 2.1, the spare
+# check and the partition's equivalence with its spare flops among them
+signoff-own-150-spare: signoff-aligner-150-spare
+	mkdir -p $(SPARE_MEASURES)
+	SCAN_SHIFT_OUT=build/scan_shift/band-150-spare tools/scan_shift.sh band $(SPARE_BAND_FINAL)/6_final.v
+	SCAN_SHIFT_OUT=build/scan_shift/aligner-150-spare tools/scan_shift.sh aligner $(SPARE_ALIGNER_FINAL)/6_final.v \
+		$(SPARE_BAND_FINAL)/6_final.v
+	MEASURES_DIR=$(SPARE_MEASURES) flow/checks/run_floorplan_check.sh band build/band-150-spare/band_place.def \
+		flow/band/config_150_spare.mk
+	MEASURES_DIR=$(SPARE_MEASURES) BAND_LEF=build/band-150-spare/views/band.lef flow/checks/run_floorplan_check.sh aligner \
+		build/aligner-150-spare/aligner_place.def flow/aligner/config_150_spare.mk
+	$(SPARE_CHECKS) flow/checks/run_spare_check.sh band $(SPARE_BAND_FINAL)/6_final.def
+	$(SPARE_CHECKS) flow/checks/run_spare_check.sh aligner $(SPARE_ALIGNER_FINAL)/6_final.def
+	$(MAKE) --no-print-directory GRADE=150 SPARE=1 band-equivalence
+	$(SPARE_CHECKS) flow/checks/run_trunk_report.sh aligner $(SIGNOFF_ALIGNER_SPARE_RUN) $(SIGNOFF_BAND_SPARE_RUN) \
+		| tee $(SPARE_MEASURES)/trunk_report.txt
+	$(SPARE_CHECKS) flow/checks/run_gate_enables.sh aligner $(SIGNOFF_ALIGNER_SPARE_RUN) $(SIGNOFF_BAND_SPARE_RUN)
+	$(SPARE_CHECKS) flow/checks/run_sram_hold.sh $(SIGNOFF_ALIGNER_SPARE_RUN)
+	$(SPARE_CHECKS) flow/checks/run_flat_timing.sh $(SIGNOFF_ALIGNER_SPARE_RUN) $(SIGNOFF_BAND_SPARE_RUN)

@@ -128,7 +128,8 @@ $(ALIGNER_DIR)/aligner_cts.def: $(ALIGNER_DIR)/aligner_place.def flow/aligner/ba
 # global route, whose channels the overflow report reads
 aligner-grt: $(ALIGNER_DIR)/aligner_global_route.def
 
-$(ALIGNER_DIR)/aligner_global_route.def: $(ALIGNER_DIR)/aligner_cts.def flow/aligner/route_diodes.tcl flow/common/fastroute.tcl
+$(ALIGNER_DIR)/aligner_global_route.def: $(ALIGNER_DIR)/aligner_cts.def flow/aligner/route_diodes.tcl flow/common/fastroute.tcl \
+		$(if $(SPARE),flow/aligner/config_150_spare.mk $(addprefix flow/spare/,pre_global_route.tcl hold_apart.tcl))
 	rm -f $(ALIGNER_RESULTS)/5_* $(ALIGNER_LOGS)/5_* $(ALIGNER_RESULTS)/6_*
 	$(ALIGNER_BACKEND) do-5_1_grt
 	$(call ALIGNER_DEF,5_1_grt,global_route)

@@ -14,3 +14,8 @@ export SPARE_MACRO_CLEARANCE = 2
 # clock tree
 # the recombiner cluster's flops hang on the port registers' local tree
 export ALIGNER_RECOMBINER_SPARES = u_rc_out.spare_rc_sdfrbpq_1_*
+
+# global route
+# loads that need hold delay are driven apart from setup-critical loads on
+# the same net before the repair, after the partition diodes
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/spare/pre_global_route.tcl

@@ -17,8 +17,18 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $corner.spef]
 }
+# release 2.1 repairs shift too, also on the kit's cell Liberty
+if {[info exists ::env(ECO_SHIFT_SDC)]} {
+  source [file join $::env(ECO_FLOW_DIR) spare eco_shift_scenes.tcl]
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# endpoints that the repair takes
+puts "timing eco: endpoints under the setup margin"
+report_checks -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -format end -group_path_count 100 -digits 3
+puts "timing eco: endpoints under the hold margin"
+report_checks -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -format end -group_path_count 100 -digits 3
 
 # cells as routed
 set before [dict create]
