@@ -20,7 +20,7 @@ export CTS_SKEW_ARGS := -max_skew 0.2
 # equivalence of a layout's netlist with the rtl
 # arguments: top, netlist, synthesis folder, work folder, rtl files
 PROVE_EQUIVALENCE = tools/eqcheck/prove.sh
-PROVE_EQUIVALENCE_SPARE = EQUIV_JOB_SUFFIX=-spare tools/eqcheck/prove.sh
+PROVE_EQUIVALENCE_SPARE = EQUIV_SPARES='(u_rc_out\.)?spare_' tools/eqcheck/prove.sh
 
 # equivalence of the top's netlist with the rtl, memories and partitions
 # as boxes read from their Liberty

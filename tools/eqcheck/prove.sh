@@ -7,8 +7,7 @@ fi
 top=$1 netlist=$2 synth=$3 work=$4
 shift 4
 here=$(cd "$(dirname "$0")" && pwd)
-# the spare variants accept registers that nothing reads (spare flops)
-job=$here/$top${EQUIV_JOB_SUFFIX:-}.yaml
+job=$here/$top.yaml
 for input in "$job" "$netlist" "$synth/stages" "$synth/hints" "$SLOW_LIB"; do
   [[ -e $input ]] || { echo "equivalence: $input is missing" >&2; exit 5; }
 done
@@ -33,4 +32,14 @@ cd "$work"
 status=0
 timeout 1500 eqcheck --config job.yaml > out/verdict.txt 2>&1 || status=$?
 grep -h "Verdict" out/verdict.txt || tail -5 out/verdict.txt
+
+# spare flops take part in no compare point, since with scan_en at 0 their
+# outputs reach only the next flop's scan input; they are named here, as
+# the job cannot take unread: spare on registers reset through their data
+if [[ -n ${EQUIV_SPARES:-} ]]; then
+  grep -oE "^ *sg13g2_sdfrbpq_1 +[\\]?(${EQUIV_SPARES})[^ ]*" in/netlist.v | awk '{print $2}' > out/spare_flops.txt || true
+  [[ -s out/spare_flops.txt ]] || { echo "equivalence: no spare flop matches ${EQUIV_SPARES}" >&2; exit 5; }
+  echo "equivalence: $(wc -l < out/spare_flops.txt) spare flops read by no compare point: $(tr '\n' ' ' < out/spare_flops.txt)"
+  python3 -c "import json; print('equivalence:', '; '.join(json.load(open('out/report.json'))['assumes']))"
+fi
 exit $status
