@@ -280,3 +280,13 @@ this table.
      - 0
      - 1.0 and 1.1 views rebuilt equal to their releases'; 2.0 abstracts equal to 1.0's but for antenna lines
      - ``release-2.0.rst``
+   * - release 2.1 metal-only ECO trial on the final routed 2.1 top
+     - ``e9a39a7`` (working tree)
+     - ECO layout, sign-off frozen, routing, antenna and electrical groups
+     - +0.385
+     - 0
+     - +0.109
+     -
+     - 0
+     - 7 spare cells used, no cell added or moved, 18 nets rerouted
+     - ``trial-eco-2.1.rst``
