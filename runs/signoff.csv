@@ -31,6 +31,22 @@ aligner-150,setup_slack_ns,0.406691
 aligner-150,synth_cells,16063
 aligner-150,timed_endpoints,13565
 aligner-150,wire_length_um,2.07718e+06
+aligner-150-spare,bench_latency_cycles,12
+aligner-150-spare,bench_samples_per_clock,1
+aligner-150-spare,bench_update_cycles,8192
+aligner-150-spare,cell_area_um2,380443
+aligner-150-spare,core_area_um2,5.01211e+06
+aligner-150-spare,die_area_um2,5.17562e+06
+aligner-150-spare,excepted_endpoints,4
+aligner-150-spare,exceptions,8
+aligner-150-spare,hold_slack_ns,0.108954
+aligner-150-spare,max_delays_ns,5
+aligner-150-spare,period_ns,6.667
+aligner-150-spare,power_mw,90.8627
+aligner-150-spare,setup_slack_ns,0.385142
+aligner-150-spare,synth_cells,16132
+aligner-150-spare,timed_endpoints,13669
+aligner-150-spare,wire_length_um,1.9761e+06
 aligner-eco1,bench_latency_cycles,12
 aligner-eco1,bench_samples_per_clock,1
 aligner-eco1,bench_update_cycles,8192
@@ -75,3 +91,17 @@ band-150,setup_slack_ns,0.506125
 band-150,synth_cells,13003
 band-150,timed_endpoints,4592
 band-150,wire_length_um,484695
+band-150-spare,bench_cycles,16455
+band-150-spare,cell_area_um2,197296
+band-150-spare,core_area_um2,325064
+band-150-spare,die_area_um2,338948
+band-150-spare,excepted_endpoints,86
+band-150-spare,exceptions,7
+band-150-spare,hold_slack_ns,0.137556
+band-150-spare,max_delays_ns,6.4
+band-150-spare,period_ns,6.667
+band-150-spare,power_mw,14.6128
+band-150-spare,setup_slack_ns,0.540101
+band-150-spare,synth_cells,13003
+band-150-spare,timed_endpoints,4624
+band-150-spare,wire_length_um,472483
