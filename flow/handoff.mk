@@ -4,7 +4,9 @@
 # release 1.0 is the released top; release 1.1 takes the top from the ECO
 # layout and keeps the partition's views of 1.0, which must be equal to the
 # released ones; release 2.0 is the 150 MHz grade, a drop-in for 1.0 whose
-# abstracts must equal 1.0's but for antenna areas
+# abstracts must equal 1.0's but for antenna areas; release 2.1 is the grade
+# laid out again with spare cells, a drop-in for 1.0 in the same way, and
+# adds a list of the spare cells of each level
 HANDOFF_RELEASE ?= 1.0
 ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF ?= build/handoff-1.1
@@ -26,8 +28,27 @@ HANDOFF_ALIGNER_RESULTS ?= $(GRADE_ALIGNER_FINAL)
 HANDOFF_TRUNK_REPORT ?= $(GRADE_MEASURES)/trunk_report.txt
 HANDOFF_SAME = --same-footprint band/band.lef=$(HANDOFF_DROP_IN)/band/band.lef \
 	--same-footprint aligner/aligner.lef=$(HANDOFF_DROP_IN)/aligner/aligner.lef
+else ifeq ($(HANDOFF_RELEASE),2.1)
+HANDOFF ?= build/handoff-2.1
+HANDOFF_BUILD_SUFFIX = -150-spare
+HANDOFF_SDC_SUFFIX = _150
+HANDOFF_BAND_RESULTS ?= $(SPARE_BAND_FINAL)
+HANDOFF_ALIGNER_RESULTS ?= $(SPARE_ALIGNER_FINAL)
+HANDOFF_TRUNK_REPORT ?= $(SPARE_MEASURES)/trunk_report.txt
+HANDOFF_SAME = --same-footprint band/band.lef=$(HANDOFF_DROP_IN)/band/band.lef \
+	--same-footprint aligner/aligner.lef=$(HANDOFF_DROP_IN)/aligner/aligner.lef
+# spare cells of each level, the top's list with the partitions' spares in
+# the top's coordinates
+HANDOFF_SPARE_VIEWS = --written band/band_spares.csv=$(HANDOFF_BAND_DEF) \
+	--written aligner/aligner_spares.csv=$(HANDOFF_ALIGNER_DEF)
+HANDOFF_SPARE_LISTS = python3 flow/spare/spare_list.py --def $(HANDOFF_BAND_DEF) --plan flow/spare/band.json \
+		$(foreach lef,$(HANDOFF_BAND_LEFS),--lef $(lef)) --out $(HANDOFF)/band/band_spares.csv \
+	&& python3 flow/spare/spare_list.py --def $(HANDOFF_ALIGNER_DEF) --plan flow/spare/aligner.json \
+		$(foreach lef,$(HANDOFF_ALIGNER_LEFS),--lef $(lef)) --partition-def $(HANDOFF_BAND_DEF) \
+		--partition-plan flow/spare/band.json $(foreach band,0 1 2 3,--instance u_band$(band)) \
+		--out $(HANDOFF)/aligner/aligner_spares.csv
 else
-$(error HANDOFF_RELEASE is 1.0, 1.1 or 2.0)
+$(error HANDOFF_RELEASE is 1.0, 1.1, 2.0 or 2.1)
 endif
 HANDOFF ?= build/handoff
 HANDOFF_EARLIER = --earlier runs/release/MANIFEST --earlier-dateless runs/release/DATELESS
@@ -82,7 +103,8 @@ HANDOFF_VIEWS = --run band=$(HANDOFF_BAND_RUN) --run aligner=$(HANDOFF_ALIGNER_R
 	$(foreach mode,$(HANDOFF_MODES),--written band/band_$(mode).sdc=$(HANDOFF_BAND_DEF) \
 		--written aligner/aligner_$(mode).sdc=$(HANDOFF_ALIGNER_DEF)) \
 	--written aligner/aligner.lef=$(HANDOFF_ALIGNER_DEF) \
-	$(foreach corner,$(HANDOFF_CORNERS),--written aligner/aligner_$(corner).lib=$(HANDOFF_ALIGNER_DEF))
+	$(foreach corner,$(HANDOFF_CORNERS),--written aligner/aligner_$(corner).lib=$(HANDOFF_ALIGNER_DEF)) \
+	$(HANDOFF_SPARE_VIEWS)
 
 .PHONY: handoff handoff-empty-view handoff-earlier-differs handoff-footprint-differs
 .PHONY: release-excerpts release-excerpts-missing
@@ -91,6 +113,7 @@ handoff:
 	$(if $(HANDOFF),,$(error HANDOFF names no folder))
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/band $(HANDOFF)/aligner $(HANDOFF)/logs
 	python3 flow/handoff.py copy --out $(HANDOFF) $(HANDOFF_VIEWS)
+	$(HANDOFF_SPARE_LISTS)
 # constraints of both levels, each mode in a session of its own
 	$(foreach mode,$(HANDOFF_MODES),\
 		VIEW_STEP=constraints LEF_FILES="$(HANDOFF_BAND_LEFS)" LIB_FILES="$(HANDOFF_CELLS_slow)" \
