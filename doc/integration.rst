@@ -324,3 +324,139 @@ shorter period, and the IR drop with it (figures in ``runs/release-2.0.rst``).
 layouts and its constraints. It stops if either abstract differs from
 release 1.0's beyond its antenna lines, after checking that the 1.0
 abstracts it compares with carry the checksums of the 1.0 release.
+
+
+Release 2.1
+-----------
+
+Release 2.1 is the 150 MHz grade of release 2.0 laid out again with
+clusters of spare cells in both levels, so that a later logic fix can be
+made in the metal and via layers alone (see the specification's section
+"Spare cells" for the clusters and their mix). It drops into the place of
+release 1.0 and of release 2.0. The die, the partition outline, every pin
+with its layer, shape and place, the pin order and the supply pins are
+those of release 1.0, and the abstracts of both levels equal release 1.0's
+in every line but their antenna areas. The function, the clocks and the
+windows at the pins are those of release 2.0, so the tables above stand for
+release 2.1 as well.
+
+The spare cells take no part in the function. Their inputs are held by
+tie cells of their own cluster, their outputs are open, and each spare flop
+is clocked from the tree of the registers that its cluster serves and is
+stitched into a scan chain. Test generation takes the chains from the
+netlists of release 2.1.
+
+Hand-off
+~~~~~~~~
+
+``make handoff HANDOFF_RELEASE=2.1`` writes the views of release 2.1 into
+``build/handoff-2.1`` from the layouts of the spare grade and the
+constraints of release 2.0. It writes every view of the table under
+"Hand-off views" and adds a list of the spare cells of each level. Like the
+hand-off of release 2.0, it stops if either abstract differs from release
+1.0's beyond its antenna lines.
+
+``band/band_spares.csv`` holds the partition's spares in the partition's
+coordinates. ``aligner/aligner_spares.csv`` holds the top's spares and then
+the spares of ``u_band0`` to ``u_band3`` in the block's coordinates, each
+named ``u_bandN/`` and the spare's name. Both lists are written from the
+routed DEF files and the spare plans (``flow/spare/band.json`` and
+``flow/spare/aligner.json``) by ``flow/spare/spare_list.py``, which stops
+when a planned cluster or spare cell is missing from a layout or a
+partition instance is missing from the top. Each row is one spare cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``instance``
+     - name of the cell, ``<prefix>_<cell>_<n>`` with the cell's name
+       without ``sg13g2_`` (for example ``spare_fifo_nand2_1_3``)
+   * - ``cell``
+     - library cell
+   * - ``cluster``
+     - cluster of the plan
+   * - ``x_um``, ``y_um``
+     - lower left corner of the placed cell in um
+   * - ``orientation``
+     - DEF orientation of the cell in the same coordinates
+   * - ``clock_net``
+     - leaf net on the flop's ``CLK`` pin, empty for other cells
+   * - ``clock_source``
+     - clock gate output or port at the root of that net's tree, with
+       ``port`` before a port's name, empty for other cells
+
+In the block's list a partition's spare is moved and turned with its
+partition instance, and a clock tree that starts at a partition port is
+followed into the top, so the source of the spare flops on ``clk_b`` is the
+band's clock mux (``u_clocking.u_bN_mux.u_mux/X``).
+
+Metal fixes
+~~~~~~~~~~~
+
+A metal fix is mapped by hand onto the spare cells of the cluster nearest
+to the changed logic and, where those are not enough, of its neighbour. The
+mapping is written as an edit list (``eco/trial/edits.tcl`` is an example),
+traced on the netlist of the routed top that it applies to. The list names
+that netlist's SHA-256, because every build of the top renames its repair
+nets. The metal-only ECO stage (``flow/eco/metal.mk``) applies the list to
+a copy of the routed top:
+
+.. code-block:: text
+
+   make GRADE=150 SPARE=1 METAL_EDITS=LIST metal-edits metal-route metal-finish
+
+It connects spare inputs to functional nets in place of their ties, gives
+spare outputs their nets and moves loads onto them, and wires a spare diode
+of the same cluster to every spare gate that a partition output newly
+drives. It then reroutes every touched net, repairs antennas only by layer
+changes, and writes the final report and a new GDS with every cell and fill
+cell in place. It stops if any cell was added, removed, moved or changed.
+The change itself is given as patches of the RTL and bench
+(``METAL_RTL_PATCHES``, ``METAL_BENCH_PATCHES``). The target
+``metal-equivalence`` proves the new netlist against the patched RTL, and
+``metal-layers`` lists the layers of the changed wiring.
+
+Because every cell keeps its place, the front-end layers (``Activ``,
+``GatPoly``, ``NWell``, ``nSD``, ``pSD``) and the contacts (``Cont``) are
+unchanged, and so are the cells' own shapes. A spare rewiring may change
+these masks and no other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - GDS layer
+     - change
+   * - ``Metal1``
+     - 8/0
+     - via landings on the cells' ``Metal1`` pins
+   * - ``Via1``, ``Via2``, ``Via3``
+     - 19/0, 29/0, 49/0
+     - vias of the new wiring
+   * - ``Metal2``, ``Metal3``, ``Metal4``
+     - 10/0, 30/0, 50/0
+     - wires
+   * - ``Via4``, ``Metal5``
+     - 66/0, 67/0
+     - in a fix of the top only, since the partition routes up to
+       ``Metal4``
+
+``TopVia1``, ``TopMetal1``, ``TopVia2`` and ``TopMetal2`` carry the supply
+grid and are unchanged. The trial fix of ``runs/trial-eco-2.1.rst`` changed
+wires on ``Metal1`` to ``Metal5`` and cuts on ``Via1`` to ``Via4``.
+
+The stage works on the top. A fix in the partition changes all four bands
+alike, because the block places one partition GDS four times, so a fix that
+must reach one band only is made in the top, with the top's spares, on that
+band's pins.
+
+A change is not metal-only, and needs a new layout, if it needs any of the
+following:
+
+- more spare cells than a cluster and its neighbour hold,
+- more hold delay on a path than the two delay cells of a cluster give (a
+  new path from the top into a partition needs about 2.5 of them per pin),
+- a new register on a clock that no spare flop of the nearby clusters has,
+- a new position in a scan chain.
