@@ -205,3 +205,64 @@ release run in ``runs/release-2.0.rst``).
        period.
      - 4.334 ns in the limits and the constraints.
      - sign-off's port budget check
+
+Spare cells (release 2.1)
+-------------------------
+
+The plan of release 2.1 was read against what a metal-only fix needs from
+the base layout. Each case below is covered by a check of the 2.1 layouts
+(``runs/spare-placement-2.1.rst``, ``runs/trial-eco-2.1.rst`` and the
+release run in ``runs/release-2.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 40 30 14
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - serious
+     - One tie-high and one tie-low cell fed a cluster's 66 to 74 tied
+       pins, against the kit's fanout limit of 8, and repair cannot split
+       the nets of dont-touch spares.
+     - Nine tie cells a cluster (one tie-high for the four resets, eight
+       tie-low), none driving more than 8 pins.
+     - sign-off ``electrical`` on both 2.1 levels; spare check items 2
+       and 3
+   * - P2
+     - serious
+     - Spare flops added after scan stitching sit on no chain, which fails
+       the floorplan and scan shift checks and leaves a used spare outside
+       full scan.
+     - Spares are created after a first placement and before the chains
+       are stitched, so every spare flop is on its region's chain
+       (partition chains of 560 flops). The partition's equivalence run
+       names the spare flops, which no compare point reads.
+     - floorplan check and scan shift check on the 2.1 layouts; spare
+       check item 6; the equivalence run of ``band-150-spare``
+   * - P3
+     - serious
+     - The recombiner cluster's flops have no port connection, so the
+       trunk report would count them with the top's registers and read
+       about 1.8 ns of skew against 0.5 ns.
+     - The recombiner spares are named under ``u_rc_out``, hang on the
+       port registers' local tree and are counted in its region.
+     - trunk report on the 2.1 top; spare check item 5
+   * - P4
+     - serious
+     - One cluster per memory column sat between its two pin channels,
+       inside the halos, about 900 um of wire from the other channel.
+     - One cluster in each of the six pin channels, thirteen in the top.
+     - spare check item 7 on the 2.1 top
+   * - P5
+     - serious
+     - No cluster held an antenna diode, so a metal-only route that
+       repairs antennas adds cells and breaks the base layers.
+     - Two unconnected diodes a cluster. The metal-only stage repairs
+       antennas by layer changes or spare diodes only and wires a spare
+       diode to every gate newly driven by a partition output.
+     - the trial fix's ``[frozen]`` run with base layers kept; spare check
+       item 1; ``make metal-cases``

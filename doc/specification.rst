@@ -682,3 +682,184 @@ is placed in the pin channel beside the output that it captures, so that
 the read keeps a single cycle with the memory on the same branch as the
 top's registers. Other placement, tree and repair settings are those of
 release 1.0, but for a setup margin of 0.3 ns in the partition's repair.
+
+Spare cells
+-----------
+
+Release 2.1 is the 150 MHz grade laid out again with spare cells in both
+levels, so that a later fix can be made in metal and via layers alone, with
+every cell, tap and fill cell of the base in place. Function, RTL, bench,
+constraints, outline, pins, pin order and supply pins are those of release
+2.0, so 2.1 drops into the place of releases 1.0 and 2.0. It is built with
+``make GRADE=150 SPARE=1`` and signed off as ``band-150-spare`` and
+``aligner-150-spare``. The plans of both levels are ``flow/spare/band.json``
+and ``flow/spare/aligner.json``, which the flow and the spare check read.
+
+Clusters
+~~~~~~~~
+
+Spares stand in clusters of 45 cells (about 650 um2). The mix is sized
+from release 1.1's change, the per-band adaptation hold, which added
+3 registers, a clock leaf buffer, 6 buffers and about 35 gates to the LMS
+and configuration logic. One cluster and its neighbour hold a change of that
+size, with inverter pairs where buffers run short.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_sdfrbpq_1``
+     - 4
+     - register, on the clock and chain of the registers served
+   * - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - hold delay, the cell that hold repair uses
+   * - ``sg13g2_buf_4``
+     - 2
+     - buffer
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 2 each
+     - inverter
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 4 each
+     - gates
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``
+     - 2 each
+     - gates
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1, 8
+     - ties for the 66 tied pins, at most 8 on each
+   * - ``sg13g2_antennanp``
+     - 2
+     - antenna diode, unconnected
+
+The partition holds four clusters, one in each stage of its data flow, and
+the top holds thirteen. A cluster's flops are on the clock of the registers
+that it serves, ahead of any gate that those registers are behind.
+
+.. list-table:: Clusters of the partition
+   :header-rows: 1
+
+   * - cluster
+     - registers served
+     - spare flops
+   * - ``spare_fifo``
+     - capture FIFO entries, write pointer, read registers
+     - 2 on ``clk_b``, 2 behind the band gate
+   * - ``spare_fir``
+     - both FIR filters
+     - 2 behind the active-tap gate, 2 behind the band gate
+   * - ``spare_taps``
+     - tap and gain registers, complex gain
+     - 2 behind the active-tap gate, 2 behind the band gate
+   * - ``spare_edges``
+     - edge sums and lane outputs
+     - 4 behind the band gate
+
+.. list-table:: Clusters of the top
+   :header-rows: 1
+
+   * - cluster
+     - registers served
+     - spare flops
+   * - ``spare_corr_a``
+     - correlator, southern half by place
+     - 2 behind the correlator gate, 2 on ``clk_smp`` for the correlator's
+       control registers
+   * - ``spare_corr_b``
+     - correlator, northern half by place
+     - 4 behind the correlator gate
+   * - ``spare_lms``
+     - LMS, window counter, the history's and the correlator's control,
+       read index, block reset
+     - 2 behind the correlator gate, 2 on ``clk_smp``
+   * - ``spare_fetch``
+     - tap fetch
+     - 4 on ``clk_smp``
+   * - ``spare_config``
+     - configuration port, registers and tap table
+     - 4 on ``clk_smp``
+   * - ``u_rc_out.spare_rc``
+     - recombiner output and port
+     - 4 on the port registers' local tree
+   * - ``spare_clocking``
+     - partition resets and read index outputs, in the seam gap
+     - 4 on ``clk_smp``
+   * - ``spare_mem0`` to ``spare_mem5``
+     - history capture and write data of memory 0 to 5, in its pin channel
+     - 4 behind the history gate
+
+A cluster in each of the six memory pin channels is needed because
+Metal1 to Metal4 cannot cross a macro pair, so a register in one channel is
+about 900 um of wire from the other channel around the macros. That makes
+180 spare cells in each partition (1.2 % of its cells) and 585 in the top
+(2.5 %), 1,305 in the block. Sign-off's placed-cell figure counts them;
+the design's own count, which is compared with the planned 83,500 cells,
+leaves them out.
+
+Placement, ties and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spares are created by a stage of their own after a first, timing-driven
+global placement and before the chains are stitched by location. Each
+cluster is a block of rows 40 um wide at the median of the registers that
+it serves, or at the middle of its memory's pin channel, moved to the least
+crowded free rows within 30 um (partition) or 40 um (top) of that point,
+or within twice that where none is free. Rows under blockages, macro halos
+and earlier clusters are not free. The cells are fixed there, so the main
+placement fills around them. The first placement is timing-driven, as the
+main one is, so that port registers already stand near their pins.
+
+Every spare input is tied through the cluster's tie cells, never to a rail:
+gate inputs and flop ``D`` to the eight ``sg13g2_tielo`` cells, flop
+``RESET_B`` to the ``sg13g2_tiehi``, at most 8 pins on each tie. Gate
+outputs and both diode pins are open. Gates, ties, diodes and tie nets are
+dont-touch, so repair and buffer removal keep them. Spare flops are not,
+because the tree builder must reach them.
+
+Each spare flop is joined to its clock net before the tree is built, since
+a fix that later adds a flop to a leaf moves that leaf's other sinks
+(release 1.1 lost 15 ps of hold on the tap table so). Its ``SCE`` is on
+``scan_en``, and the chains are stitched with it, so each spare flop is on a
+chain of its own clock region: partition chains hold 560 flops against the
+limit of 600, and the top's 369. The recombiner spares are named under
+``u_rc_out`` and hang on the port registers' local tree, so the port
+registers' timing entries and the trunk report's recombiner region count
+them against 1.2 ns and 0.5 ns.
+
+Every served register must lie within 400 um (partition) or 650 um (top),
+in Manhattan distance, of a spare of each kind in any cluster of its level,
+and of a spare flop on its own clock. The bounds were set from the layouts
+of release 2.1, whose farthest registers, at the far corner of the FIR and
+at the east end of the tap table's capture row, stand 376 um and 617 um
+from a spare (``runs/spare-placement-2.1.rst``).
+
+The equivalence run of the partition names its spare flops as registers
+that nothing reads. With ``scan_en`` held low their outputs reach only the
+next flop's scan input, so with registers compared free they take part in
+no compare point, and the proof lets off nothing that the functional
+netlist reads. It does not prove the spares' own connections (ties, clock,
+chain), which the spare check and the scan shift check cover.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A metal-only fix reconnects spares and routes the changed nets. It may
+connect spare inputs to functional nets and take them off their ties,
+connect spare outputs, and rewire a spare flop's ``D`` and ``Q``; the flop
+keeps its clock, reset tie, scan enable and chain. Antennas are repaired
+only by layer changes or by wiring a spare diode, never by adding a cell,
+and every gate newly driven by a partition output gets a spare diode, as
+the top's flow gives a diode to every gate that a partition drives: the
+partition's abstract stands for its own diodes only, not for the top's wire
+through the channels. A partition fix
+changes all four bands alike; a fix for one band goes in the top.
+
+A fix is not metal-only if it needs more cells than a cluster and its
+neighbour hold, hold delay beyond two delay cells on a path (a new path
+from the top into a partition needs about 2.5 per pin), a register on a
+clock that no nearby spare flop is on, or a new chain position.

@@ -64,8 +64,8 @@ ci-scan: build/band/band_place.def
 # the GDS merge check on a clean merge, a clash and a replaced cell
 ci-gds: aligner-gds-check-cases
 
-# the spare check on its good and bad cases
-ci-spare: spare-check-cases
+# the spare check and the spare list on their good and bad cases
+ci-spare: spare-check-cases spare-list-cases
 
 ci-mutants:
 	signoff run signoff/aligner.toml --only coverage,mutants --out $(CI_OUT)/aligner-mutants -j 8

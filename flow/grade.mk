@@ -65,3 +65,22 @@ doc/figures/aligner$(GRADE_SUFFIX)_capture.png: $(ALIGNER_DIR)/aligner_final.def
 		|| { tail -20 $(ALIGNER_DIR)/capture_picture.log; exit 1; }
 	convert $(ALIGNER_DIR)/capture.png -colors 16 PNG8:$@
 	test $$(stat -c %s $@) -lt 300000
+
+# the spare clusters on the routed levels of release 2.1, for the README
+.PHONY: spare-pictures
+spare-pictures: doc/figures/band$(GRADE_SUFFIX)_spares.png doc/figures/aligner$(GRADE_SUFFIX)_spares.png
+
+SPARE_PICTURE = sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(1) | grep -o '^ *- \(u_rc_out\.\)\?spare_[^ ]*' \
+	| sed 's/^ *- //' > $(2)/spare_cells.txt; \
+	PICTURE_DEF=$(CURDIR)/$(1) PICTURE_PNG=$(CURDIR)/$(2)/spares.png PICTURE_CELLS=$(2)/spare_cells.txt \
+	PICTURE_LEFS="$(3)" QT_QPA_PLATFORM=offscreen \
+	timeout 600 openroad -no_init -exit flow/eco/picture.tcl > $(2)/spare_picture.log 2>&1 \
+	|| { tail -20 $(2)/spare_picture.log; exit 1; }; \
+	convert $(2)/spares.png -colors 16 PNG8:$@; \
+	test $$(stat -c %s $@) -lt 300000
+
+doc/figures/band$(GRADE_SUFFIX)_spares.png: $(BAND_DIR)/band_final.def flow/eco/picture.tcl
+	$(call SPARE_PICTURE,$<,$(BAND_DIR),$(BAND_LEFS))
+
+doc/figures/aligner$(GRADE_SUFFIX)_spares.png: $(ALIGNER_DIR)/aligner_final.def flow/eco/picture.tcl
+	$(call SPARE_PICTURE,$<,$(ALIGNER_DIR),$(ALIGNER_LEFS))
