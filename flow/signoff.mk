@@ -9,11 +9,11 @@ MEASURES = build/measures/signoff
 
 .PHONY: signoff build-band build-aligner signoff-band signoff-aligner signoff-aligner-eco1 signoff-own
 
-# releases 1.0 and 1.1, and the 150 MHz grade of release 2.0. The top is
-# built on the partition's own views, never on the stand-in, release 1.1 is
-# made by ECO on the rebuilt top of release 1.0, and the grade's levels take
-# their pins from the routed levels of 1.0. With make -j 2 the grade is
-# built and signed off beside release 1.1.
+# releases 1.0 and 1.1, the 150 MHz grade of release 2.0 and its spare
+# layout of release 2.1. The top is built on the partition's own views,
+# never on the stand-in, release 1.1 is made by ECO on the rebuilt top of
+# release 1.0, and the grade's levels take their pins from the routed
+# levels of 1.0. With make -j 3 the three chains run side by side.
 signoff: signoff-own signoff-own-150 signoff-own-150-spare
 
 build-band:
@@ -80,7 +80,13 @@ build-band-150: build-band
 signoff-band-150: build-band-150
 	signoff run signoff/band-150.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BAND_150_RUN) -j $(SIGNOFF_JOBS)
 
-build-aligner-150: build-band-150 build-aligner
+# the grade's sources are copied once, ahead of both tops of the grade,
+# which make -j 3 signoff builds side by side
+.PHONY: grade-sources
+grade-sources:
+	$(MAKE) --no-print-directory GRADE=150 build/src-150/patched
+
+build-aligner-150: build-band-150 build-aligner grade-sources
 	$(MAKE) --no-print-directory GRADE=150 aligner-finish BAND_VIEWS=build/band-150/views
 
 signoff-aligner-150: build-aligner-150 signoff-band-150
@@ -104,7 +110,8 @@ signoff-own-150: signoff-aligner-150
 		$(SIGNOFF_ALIGNER_150_RUN) $(SIGNOFF_BAND_150_RUN)
 
 # release 2.1, the grade with spare cells
-# it keeps the pins of release 1.0 as the grade does
+# it keeps the pins of release 1.0 as the grade does, and with make -j 3 it
+# is built and signed off beside releases 1.1 and 2.0
 SPARE_BAND_FINAL = build/band-150-spare/results/ihp-sg13g2/band/base
 SPARE_ALIGNER_FINAL = build/aligner-150-spare/results/ihp-sg13g2/aligner/base
 SPARE_MEASURES = build/measures/150-spare
@@ -122,7 +129,7 @@ build-band-150-spare: build-band
 signoff-band-150-spare: build-band-150-spare
 	signoff run signoff/band-150-spare.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BAND_SPARE_RUN) -j $(SIGNOFF_JOBS)
 
-build-aligner-150-spare: build-band-150-spare build-aligner
+build-aligner-150-spare: build-band-150-spare build-aligner grade-sources
 	$(MAKE) --no-print-directory GRADE=150 SPARE=1 aligner-finish BAND_VIEWS=build/band-150-spare/views
 
 signoff-aligner-150-spare: build-aligner-150-spare signoff-band-150-spare
