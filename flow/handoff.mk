@@ -204,7 +204,7 @@ spare-list-cases:
 # verdict lines of the sign-off runs for a release record, written from each
 # run's report.json with paths from the repository root. Runs made in another
 # clone, or whose build/ has moved since, name that clone and its real build/.
-RELEASE_CONFIGS ?= band aligner aligner-$(ECO) band-150 aligner-150
+RELEASE_CONFIGS ?= band aligner aligner-$(ECO) band-150 aligner-150 band-150-spare aligner-150-spare
 RELEASE_SIGNOFF_DIR ?= build/signoff
 RELEASE_CLONE ?=
 RELEASE_CLONE_BUILD ?=

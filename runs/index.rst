@@ -280,6 +280,16 @@ this table.
      - 0
      - 1.0 and 1.1 views rebuilt equal to their releases'; 2.0 abstracts equal to 1.0's but for antenna lines
      - ``release-2.0.rst``
+   * - release 2.1 spare layouts, three builds of the clusters
+     - ``2c3b88b`` to ``e9a39a7`` (working tree)
+     - sign-off, SIGNOFF PASS on band-150-spare and aligner-150-spare with --record
+     - +0.540 band-150-spare, +0.385 aligner-150-spare
+     - 0
+     - +0.138 band-150-spare, +0.109 aligner-150-spare
+     - 1 edge
+     - 0
+     - 180 and 585 spare cells; spare check 7 of 7 on both levels
+     - ``spare-placement-2.1.rst``
    * - release 2.1 metal-only ECO trial on the final routed 2.1 top
      - ``e9a39a7`` (working tree)
      - ECO layout, sign-off frozen, routing, antenna and electrical groups
@@ -290,3 +300,13 @@ this table.
      - 0
      - 7 spare cells used, no cell added or moved, 18 nets rerouted
      - ``trial-eco-2.1.rst``
+   * - release 2.1, clean checkout, release bars
+     - ``0cc5a2f``
+     - sign-off, SIGNOFF PASS on all seven configurations; hand-off of four releases
+     - +0.540 band-150-spare, +0.385 aligner-150-spare
+     - 0
+     - +0.138 band-150-spare, +0.109 aligner-150-spare
+     - 1 edge
+     - 0
+     - 1.0, 1.1 and 2.0 views equal to their manifests; 2.1 abstracts equal to 1.0's but for antenna lines
+     - ``release-2.1.rst``

@@ -12,9 +12,92 @@ window. Configuration packets arrive in-band on the recombiner's return lane.
 The block is built in IHP SG13G2 as four hardened `band` partitions under
 the `aligner` top with 13 SRAM macros: at 133.0 MHz in releases 1.0 and 1.1,
 and at 150.0 MHz in release 2.0, a speed grade that drops into the place of
-release 1.0.
+release 1.0, and in release 2.1, the same grade with spare cells for
+metal-only fixes.
 
 ![aligner, routed](doc/figures/aligner_routed.png)
+
+## Release 2.1, the 150 MHz grade with spare cells
+
+Release 2.1 is commit `0cc5a2f`. It is the 150 MHz grade of release 2.0
+laid out again with 1,305 spare cells, so that a later fix can be made in
+the metal and via layers alone: four clusters of 45 cells in each
+partition and thirteen in the top, one of them in each of the six memory
+pin channels (`doc/specification.rst`, "Spare cells"). Function, RTL,
+bench and constraints are those of release 2.0, and both levels keep the
+outline, pins, pin order and supply pins of release 1.0, so 2.1 drops into
+the place of releases 1.0 and 2.0. Spare flops are on their clusters'
+clocks and chains, and the project's spare check holds every cluster, tie,
+input, output, clock and chain of both routed levels to the plan. A
+metal-only ECO stage is part of the flow (`make GRADE=150 SPARE=1
+metal-...`) and was tried, unreleased, on a copy of the routed top: a
+sticky status flag made from seven spares, with no cell added or moved
+(`runs/trial-eco-2.1.rst`). From a clean checkout of that commit,
+`make -j 3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5` rebuilt releases
+1.0, 1.1, 2.0 and 2.1, signed off all seven configurations again (SIGNOFF
+PASS on each) and ran the project's scripts on every layout, the spare
+check among them, and `make handoff` wrote the views of all four releases,
+those of 1.0, 1.1 and 2.0 equal to their release manifests
+(`runs/release-2.1.rst`). The spare placement and the fixes of release
+2.0's two review findings are recorded in `runs/spare-placement-2.1.rst`.
+
+![release 2.1, spare clusters in the top](doc/figures/aligner-150-spare_spares.png)
+
+Every figure below is from the release run, configurations `band-150-spare`
+and `aligner-150-spare`, at the slow corner with 5 % OCV unless stated,
+with release 2.0's figure beside it.
+
+| target at 150 MHz | limit or goal | band-150-spare | aligner-150-spare | release 2.0 (band, top) | source |
+|---|---|---|---|---|---|
+| clock | 6.667 ns | setup slack +0.540 ns | setup slack +0.385 ns | +0.506, +0.407 ns | sign-off |
+| hold, both modes, slow and fast | 0 ns | +0.138 ns (fast) | +0.109 ns (func, fast), +0.436 ns (shift, slow) | +0.147; +0.116, +0.089 ns | sign-off |
+| recombiner port budget, FIFO crossing, bench | as release 2.0 | 6.4 ns | met; 1.000 sample per clock, update every 8,192 cycles, latency 12 | as 2.1 | sign-off, bench `workload` |
+| recombiner port registers | 1.2 ns, skew 0.5 ns | | 0.86 to 0.88 ns, skew 0.024 ns (116 registers and 4 spare flops) | 0.76 to 0.77, 0.014 ns | trunk report |
+| top registers and SRAM clock pins | 3.0 ns, skew 0.5 ns | | 2.03 to 2.34 ns, skew 0.313 ns | 2.19 to 2.57, 0.379 ns | trunk report |
+| partition clock pins | within 0.3 ns | | 0.007 ns | 0.018 ns | trunk report |
+| partition registers | 4.6 ns, skew 0.5 ns | | 3.33 to 3.46 ns, skew 0.123 ns | 3.40 to 3.48, 0.056 ns | trunk report |
+| clk_bN capture registers | 1.0 ns, skew 0.5 ns | | 0.87 to 0.88 ns, skew 0.010 ns | 0.82 to 0.83, 0.013 ns | trunk report |
+| regional gate enables | setup and hold against the gate's clock | setup +1.333 ns (band gate), +1.637 ns (active-tap gate), hold +0.775 ns (fast) | setup +2.015 ns, hold +0.537 ns (fast) | +1.052, +1.890, +0.784; +2.428, +0.588 ns | gate-enable check |
+| flat timing across the hierarchy | 0 ns | | setup +0.152 ns, hold +0.079 ns (func, fast), +0.108 ns (shift, fast), +0.400 ns (shift, slow) | +0.216, +0.080, +0.096, +0.009 ns | flat timing check |
+| SRAM input hold, fast | 0 ns | | +0.079 ns (tap table `A_DIN[35]`) | +0.080 ns | SRAM hold check |
+| ports, pins, pin order, outline of release 1.0 | unchanged | 0 changes | 0 changes | 0, 0 | sign-off frozen |
+| static IR drop | 1.5 % per level | 0.04 % | 0.21 % | 0.06, 0.22 % | sign-off (fed over the block's supply pins) |
+| power on the bench workload | | 14.61 mW (partition bench) | 90.86 mW (partitions included) | 14.97, 91.54 mW | sign-off |
+| placed cells, spares included (no fill) | | 14,658 | 24,372 (block 83,004) | 14,602, 23,641 (82,049) | sign-off |
+| placed cells of the design, spares left out | 83,500 planned (band 17,500, top 13,500) | 14,478 | 23,787 (block 81,699) | as above | sign-off less the spare count |
+| spare cells | 45 a cluster | 180 in 4 clusters | 585 in 13 clusters | none | spare check |
+| spare check (mix, ties, inputs, outputs, clocks, chains, distance) | 7 items; 400 um and 650 um | 7 of 7, worst 376 um | 7 of 7, worst 617 um | | spare check |
+| DRC and LVS | no violation | clean | clean | clean | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | 26 of 30, 17 of 20 | as 2.1 | sign-off |
+| coverage | 90 % lines and branches | 100 %, 100 % | 99.7 %, 99.4 % | as 2.1 | sign-off |
+
+Where a figure of release 2.0 got worse, the cause is known and the target
+still holds with room:
+
+- Top setup (+0.407 to +0.385 ns): the worst path is now a history read
+  (5.57 ns of clock-to-output) into its capture register in memory 2's pin
+  channel, whose memory is clocked 0.17 ns after the register on the
+  history gate's tree, which was built anew with the channel clusters'
+  24 spare flops on it.
+- Top hold at the fast corner (+0.116 to +0.109 ns) and SRAM input hold
+  (+0.080 to +0.079 ns): the same class as in 2.0, history write data and
+  tap table data into the memories' data inputs, met with the repair's
+  margin.
+- Partition hold (+0.147 to +0.138 ns) and partition register skew (0.056
+  to 0.123 ns): the chains are now stitched after a real first placement
+  (release 2.0's partition skipped it and stitched in netlist order), so
+  the worst hold is a chain step into a lockup latch, and the partition's
+  tree was built on the new placement with 14 spare flops on it.
+- Flat setup in func (+0.216 to +0.152 ns, timed on the kit's slower cell
+  Liberty): the correlator's multiply into `product[1][22]`, whose capture
+  clock arrives 0.16 ns earlier than in 2.0 and its data 0.09 ns earlier,
+  as the correlator's branch was balanced anew with the gate clocked at
+  1.05 ns (1.45 ns in 2.0). The same move takes the correlator gate's
+  enable setup from +3.43 to +2.02 ns.
+- Active-tap gate enable (+1.890 to +1.637 ns), recombiner skew (0.014 to
+  0.024 ns) and the clk_bN insertion (0.83 to 0.88 ns): the trees of the
+  rebuilt layouts, with spare flops on the recombiner's local tree and on
+  `clk_b`.
 
 ## Release 2.0, the 150 MHz grade
 
@@ -151,16 +234,18 @@ on both levels (`runs/flow-correlation.rst`, `runs/aligner-signoff-4.rst`).
 
 ## Status
 
-Releases 1.0, 1.1 and 2.0 are signed off. In the release run of commit
-`ee8984b` (release 2.0) `band`, `aligner` (release 1.0 rebuilt),
-`aligner-eco1` (release 1.1), `band-150` and `aligner-150` (release 2.0)
-ended SIGNOFF PASS under the release bars, and the project's own scripts
-passed on the three top layouts: reset check, scan shift through all 16
-chains, floorplan targets, trunk report, gate enables, SRAM hold and flat
-timing, and the 1.0 bench on the 1.1 RTL. The release runs of commits
-`9d56bc7` (release 1.0) and `5b9e489` (release 1.1) are recorded in
-`runs/release-1.0.rst` and `runs/release-1.1.rst`. `signoff/pending` is
-empty.
+Releases 1.0, 1.1, 2.0 and 2.1 are signed off. In the release run of commit
+`0cc5a2f` (release 2.1) `band`, `aligner` (release 1.0 rebuilt),
+`aligner-eco1` (release 1.1), `band-150` and `aligner-150` (release 2.0),
+`band-150-spare` and `aligner-150-spare` (release 2.1) ended SIGNOFF PASS
+under the release bars, and the project's own scripts passed on the four
+top layouts: reset check, scan shift through all 16 chains, floorplan
+targets, trunk report, gate enables, SRAM hold and flat timing, the 1.0
+bench on the 1.1 RTL, and on release 2.1 the spare check of both levels and
+the partition's equivalence. The release runs of commits `9d56bc7`
+(release 1.0), `5b9e489` (release 1.1) and `ee8984b` (release 2.0) are
+recorded in `runs/release-1.0.rst`, `runs/release-1.1.rst` and
+`runs/release-2.0.rst`. `signoff/pending` is empty.
 
 Closed: the specification and interface, the reference model, the RTL of
 both levels (frozen at `8f65d4e`, see `runs/rtl-freeze.rst`; release 1.1
@@ -169,7 +254,9 @@ partition's eight-run bench, constraints for both modes, both levels through
 routing and GDS, the partition's abstract and Liberty views, the ECO of
 release 1.1 on the routed top, the 150 MHz grade of release 2.0 at both
 levels with its own constraints, capture placement and timing repair stage,
-the hand-off views of all three releases, and the integration notes
+the spare cells of release 2.1 at both levels with the spare check, the
+metal-only ECO stage and its trial, the hand-off views of all four releases
+with the spare lists of 2.1, and the integration notes
 (`doc/integration.rst`).
 
 Known limits, each written down where it applies:
@@ -205,7 +292,30 @@ Known limits, each written down where it applies:
   product register, and the flat setup in func, +0.216 ns. The grade's
   top left 2 overflowing global-route edges that the detailed router closed,
   and its chains keep release 1.0's ports with the flops in another order
-  (`doc/integration.rst`).
+  (`doc/integration.rst`). Release 2.0's partition skipped the first
+  placement, since every pin was placed, and its chains were stitched in
+  netlist order; release 2.1 places first.
+- In release 2.1 the thinnest margins are the SRAM input hold at the fast
+  corner, +0.079 ns, the top's hold, +0.109 ns, and the flat setup in func
+  on the kit's Liberty, +0.152 ns (the correlator's multiply). The 302 nets
+  that the hold-apart step keeps from the repair stay dont-touch in the
+  routed top, and padding shift in the routed repair put about 1.8 ns of
+  delay cells on the chain input `scan_in[11]` (func setup +0.81 ns there)
+  (`runs/spare-placement-2.1.rst`).
+- The spare distance bounds (400 um in the partition, 650 um in the top)
+  were set from the 2.1 layouts, not derived from a timing budget. A fix
+  is metal-only only within a cluster and its neighbour, with at most two
+  delay cells of hold on a path. The metal-only stage works on the top; a
+  partition fix would need the same stage on the partition, which was not
+  written or tried. Its trial was checked by the frozen, routing, antenna
+  and electrical groups, the router and the equivalence proof, not by DRC,
+  LVS or timing sign-off, and the edit list is tied to one build of the top
+  (`runs/trial-eco-2.1.rst`).
+- The equivalence tool refuses to name the spare flops itself
+  (`unread: spare` needs every register reset through a clear pin); the
+  partition's run proves the function with registers free and names the
+  16 spare flops from the netlist, and their own connections rest on the
+  spare check and the scan shift check.
 - Sign-off's DRC ran only the kit's main rules. The kit's extra rules and
   its density rules were not run on either level in release 1.0 or 1.1,
   because the sign-off command leaves the extra rules out of a release run of
@@ -225,15 +335,15 @@ Known limits, each written down where it applies:
 |---|---|
 | `doc/` | the specification (`specification.rst`), ports and registers (`interface.rst`), integration notes, the design review table |
 | `rtl/` | SystemVerilog of release 1.0: `common/` cell wrappers, `band/` the partition, `top/` the top level |
-| `eco/` | release 1.1 as patches of `rtl/` and `tb/` that make applies to copies in `build/` |
+| `eco/` | release 1.1 as patches of `rtl/` and `tb/` that make applies to copies in `build/`, and the unreleased trial fix of release 2.1 (`eco/trial/`) with its edit list |
 | `model/` | bit-exact reference model used by the testbenches |
 | `tb/` | the top-level testbench (twelve runs), the partition bench (eight runs), the reset bench and the scan shift bench |
-| `flow/` | constraints by level and mode (those of the 150 MHz grade end in `_150`), the floorplan, grid, clock and routing scripts of each level and the grade's configurations (`config_150.mk`), shared hooks, the ECO stage of release 1.1 (`flow/eco/`), the grade's build rules (`flow/grade.mk`) with its capture placement and timing repair stage, the hand-off, and the project's own checks (`flow/checks/`) |
+| `flow/` | constraints by level and mode (those of the 150 MHz grade end in `_150`), the floorplan, grid, clock and routing scripts of each level and the grade's configurations (`config_150.mk`, and `config_150_spare.mk` for release 2.1), shared hooks, the ECO stage of release 1.1 and the metal-only ECO stage of release 2.1 (`flow/eco/`), the grade's build rules (`flow/grade.mk`) with its capture placement and timing repair stage, the spare plans, spare stage and hold scripts of release 2.1 (`flow/spare/`), the hand-off, and the project's own checks (`flow/checks/`, the spare check among them) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, the locked limits and the list of open items (`signoff/pending`) |
 | `designs/` | design descriptions of both levels and of each release's configuration for the sign-off command |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/cases/` | bad inputs that the project's checks are seen to fail on |
+| `tests/cases/` | bad inputs that the project's checks are seen to fail on, and the generators of the spare check's, spare list's and metal-only stage's cases |
 
 ## Building and testing
 
@@ -253,21 +363,29 @@ through global placement with its equivalence proof, the early constraint
 runs of both levels and of the grade's synthesized netlists, the floorplan
 targets of both placed levels, the reset and scan shift checks (with the
 scan bench's assertion seen to fail on a bad shift), the GDS merge check on
-a clean and two bad merges, and coverage with mutants. It ends with a line
+a clean and two bad merges, the spare check and the spare list on their
+good and bad cases, and coverage with mutants. It ends with a line
 `N passed, N failed`.
 
-`make -j 2 signoff` rebuilds release 1.0 from a clean checkout to GDS, makes
+`make -j 3 signoff` rebuilds release 1.0 from a clean checkout to GDS, makes
 the release 1.1 ECO on its routed top (`make eco1-finish`; its netlist
 patch step installs python-sat from PyPI into `build/pyenv`), builds the
-150 MHz grade of release 2.0 beside it (`make GRADE=150 ...`, on the pins of
-the routed 1.0 levels), runs the whole sign-off of `band`, `aligner`,
-`aligner-eco1`, `band-150` and `aligner-150`, and then the project's own
-checks on every top layout. `make signoff SIGNOFF_FLAGS=--release` does the
-same under the release bars. `make handoff` then writes the integration
-views of release 1.0 into `build/handoff/`, and
-`make handoff HANDOFF_RELEASE=1.1` and `HANDOFF_RELEASE=2.0` those of
-releases 1.1 and 2.0 into `build/handoff-1.1/` and `build/handoff-2.0/`,
-each with a manifest of checksums; the 2.0 hand-off also holds both
-abstracts to release 1.0's. `make release-excerpts` copies a sign-off run's
+150 MHz grade of release 2.0 and its spare layout of release 2.1 beside it
+(`make GRADE=150 ...` and `make GRADE=150 SPARE=1 ...`, on the pins of the
+routed 1.0 levels), runs the whole sign-off of `band`, `aligner`,
+`aligner-eco1`, `band-150`, `aligner-150`, `band-150-spare` and
+`aligner-150-spare`, and then the project's own checks on every top layout,
+and on release 2.1 also the spare check of both levels and the partition's
+equivalence with its spare flops. `make signoff SIGNOFF_FLAGS=--release`
+does the same under the release bars. `make handoff` then writes the
+integration views of release 1.0 into `build/handoff/`, and
+`make handoff HANDOFF_RELEASE=1.1`, `2.0` and `2.1` those of the later
+releases into `build/handoff-1.1/`, `build/handoff-2.0/` and
+`build/handoff-2.1/`, each with a manifest of checksums; the 2.0 and 2.1
+hand-offs also hold both abstracts to release 1.0's, and the 2.1 hand-off
+lists the spares of each level. A metal-only fix on release 2.1 is made
+with `make GRADE=150 SPARE=1 METAL_EDITS=LIST metal-edits metal-route
+metal-finish`, then `metal-equivalence` (`doc/integration.rst`).
+`make release-excerpts` copies a sign-off run's
 verdict lines into `runs/`, with paths relative to the repository. `build/` is where
 every result goes; it is never committed.
