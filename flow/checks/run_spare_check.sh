@@ -1,7 +1,8 @@
 #!/bin/bash
 # usage: run_spare_check.sh LEVEL DEF
 # the top's partition abstract is BAND_VIEWS/band.lef, and SPARE_SHOWN sets how
-# many problems each item lists (25)
+# many problems each item lists (25); after a metal-only fix SPARE_EDITS names
+# its edit lists in order and SPARE_WIRING the stage's wiring.txt
 check="spare check"
 source "$(dirname "$0")/common.sh"
 
@@ -20,6 +21,17 @@ for lef in $lefs; do
   [ -s "$lef" ] || give_up "missing abstract $lef"
   arguments+=(--lef "$lef")
 done
+
+# fix
+for edits in ${SPARE_EDITS:-}; do
+  [ -s "$edits" ] || give_up "missing edit list $edits"
+  arguments+=(--edits "$edits")
+done
+if [ -n "${SPARE_WIRING:-}" ]; then
+  [ -n "${SPARE_EDITS:-}" ] || give_up "SPARE_WIRING is set without SPARE_EDITS"
+  [ -s "$SPARE_WIRING" ] || give_up "missing wiring file $SPARE_WIRING"
+  arguments+=(--wiring "$SPARE_WIRING")
+fi
 
 started=$SECONDS
 report=$out/spare_check_$level.txt

@@ -1,12 +1,17 @@
 #!/usr/bin/env python3
 # usage: spare_check.py --def LAYOUT.def --lef TECH.lef --lef CELLS.lef [--lef ...] --plan PLAN.json
+#        [--edits EDITS.tcl ...] [--wiring wiring.txt]
 
 import argparse
 import json
+import os
 import re
 import sys
 import traceback
 from collections import defaultdict
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "spare"))
+from edit_list import EditError, read_edits, read_wiring, used_spares
 
 FLOP = re.compile(r"^sg13g2_s?df")
 CLOCK_BUFFER = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv)_")
@@ -244,6 +249,9 @@ class Checker:
         self.plan = plan
         self.kinds = {entry["cell"]: entry["kind"] for entry in plan["mix"]}
         self.clock_cache = {}
+        self.fix = False
+        self.used = {}
+        self.listed = {}
         self.throughs = {entry["clock"]["through"]: None for cluster in plan["clusters"]
                          for entry in cluster["flops"] if "through" in entry["clock"]}
         for name in self.throughs:
@@ -326,6 +334,42 @@ class Checker:
         return sorted((name for name, spare in self.spares.items()
                        if spare["cluster"] is cluster and spare["kind"] in kinds),
                       key=lambda name: (self.spares[name]["cell"], self.spares[name]["number"]))
+
+    # spares that a metal-only fix used, and the nets its lists give their pins
+    def take_fix(self, edits, wiring):
+        checker = self
+
+        class View:
+            def pins(self, inst):
+                if inst not in checker.layout.components:
+                    return None
+                return {name: pin["direction"] for name, pin in checker.cells[checker.master(inst)]["pins"].items()
+                        if pin["use"] not in SUPPLY_USES}
+
+            def is_spare(self, inst):
+                return inst in checker.spares
+
+            def is_flop(self, inst):
+                return checker.spares[inst]["kind"] == "flop"
+
+            def q_net(self, inst):
+                return checker.layout.pin_net.get((inst, "Q"))
+
+        try:
+            self.used, listed = used_spares(edits, wiring, View())
+        except EditError as error:
+            raise CannotRun(str(error))
+        self.fix = True
+        self.listed = defaultdict(dict)
+        for (inst, pin), entry in listed.items():
+            self.listed[inst][pin] = entry
+        wired = {entry[0] for entry in wiring}
+        self.from_wiring = sorted(inst for inst, where in self.used.items() if where in wired)
+
+    def found_net(self, inst, pin):
+        if (inst, pin) in self.layout.rails:
+            return f"rail {self.layout.rails[(inst, pin)]}"
+        return self.layout.pin_net.get((inst, pin))
 
     # source of a clock pin, up through buffers and inverters
     def clock(self, inst, pin):
@@ -492,6 +536,8 @@ class Checker:
         self.tied = 0
         for cluster in self.plan["clusters"]:
             for inst in self.cluster_spares(cluster, set(self.kinds.values()) - {"tie", "diode"}):
+                if inst in self.used:
+                    continue
                 for pin in self.signal_pins(inst, "INPUT"):
                     if self.spares[inst]["kind"] == "flop" and pin in ("SCE", "SCD", "CLK"):
                         continue
@@ -503,13 +549,16 @@ class Checker:
                         self.tied += 1
         if not self.tied and not offences:
             offences.append("no tied spare input in the layout")
-        return offences, f"{self.tied} inputs on their own cluster's ties"
+        free = " of free spares" if self.fix else ""
+        return offences, f"{self.tied} inputs{free} on their own cluster's ties"
 
     def check_outputs(self):
         offences = []
         checked = 0
         for cluster in self.plan["clusters"]:
             for inst in self.cluster_spares(cluster, set(self.kinds.values()) - {"tie"}):
+                if inst in self.used:
+                    continue
                 kind = self.spares[inst]["kind"]
                 pins = self.signal_pins(inst) if kind == "diode" else self.signal_pins(inst, "OUTPUT")
                 for pin in pins:
@@ -529,7 +578,49 @@ class Checker:
                         offences.append(f"{inst}/{pin} drives {', '.join(others[:4])}")
         if not checked:
             offences.append("no spare output in the layout")
-        return offences, "gate outputs and diodes open, spare flops' Q on chain pins only"
+        free = " of free spares" if self.fix else ""
+        return offences, f"gate outputs and diodes{free} open, spare flops' Q on chain pins only"
+
+    def check_used(self):
+        offences = []
+        pins = tied = 0
+        for inst in sorted(self.used):
+            spare = self.spares[inst]
+            listed = self.listed.get(inst, {})
+            for pin, (net, where) in sorted(listed.items()):
+                found = self.found_net(inst, pin)
+                if found != (net or None):
+                    offences.append(f"{inst}/{pin} on {found or 'no net'}, listed on {net or 'no net'} ({where})")
+                else:
+                    pins += 1
+
+            # pins that the fix leaves stay as planned; a flop's clock, scan
+            # and Q pins are the clock and chain items' own
+            for pin in self.signal_pins(inst):
+                if pin in listed or spare["kind"] == "flop" and pin in ("SCE", "SCD", "CLK", "Q"):
+                    continue
+                if self.pin(inst, pin)["direction"] == "INPUT" and spare["kind"] != "diode":
+                    tie_cell = "sg13g2_tiehi" if pin == "RESET_B" else "sg13g2_tielo"
+                    problem = self.tie_problem(inst, pin, spare["cluster"], tie_cell)
+                    if problem:
+                        offences.append(problem + ", and the fix does not list it")
+                    else:
+                        tied += 1
+                    continue
+                found = self.found_net(inst, pin)
+                others = [self.describe([item]) for item in self.layout.nets.get(found, []) if item != (inst, pin)]
+                if found and (found.startswith("rail ") or others):
+                    offences.append(f"{inst}/{pin} on {found}, planned open, and the fix does not list it")
+        # the stage itself wires diodes alone
+        for inst in self.from_wiring:
+            if self.spares[inst]["kind"] != "diode":
+                offences.append(f"{inst} is wired in the wiring file, and no edit list names it")
+        self.tied += tied
+        if not self.used:
+            return offences, "no spare used by the fix"
+        wired = f" ({len(self.from_wiring)} from the wiring file)" if self.from_wiring else ""
+        return offences, (f"{len(self.used)} spares used by the fix{wired}, {pins} pins on the nets listed, "
+                          f"{tied} other inputs on their ties")
 
     def check_clocks(self):
         offences = []
@@ -657,6 +748,18 @@ class Checker:
         by_kind = {kind: [name for name in placed if self.spares[name]["kind"] == kind] for kind in kinds}
         flop_clocks = {name: self.clock(name, "CLK") for name in by_kind.get("flop", [])}
         self.worst = {kind: (0.0, "") for kind in kinds}
+        self.before = {kind: 0.0 for kind in kinds}
+        self.used_up = defaultdict(list)
+        centres = {}
+        for cluster in self.plan["clusters"]:
+            points = [placed[name] for name in placed if self.spares[name]["cluster"] is cluster]
+            if points:
+                centres[cluster["name"]] = (sum(x for x, _ in points) / len(points),
+                                            sum(y for _, y in points) / len(points))
+
+        def nearest(names, x, y):
+            return min((abs(placed[name][0] - x) + abs(placed[name][1] - y) for name in names), default=float("inf"))
+
         far = []
         for register, clusters in sorted(served.items()):
             component = self.layout.components[register]
@@ -665,23 +768,36 @@ class Checker:
                 continue
             x, y = component["x"] / units, component["y"] / units
             trace = self.clock(register, "CLK")
+            closest = min(centres, key=lambda name: abs(centres[name][0] - x) + abs(centres[name][1] - y),
+                          default=None)
             problems = []
             for kind in kinds:
                 candidates = by_kind[kind]
                 if kind == "flop":
                     candidates = [name for name in candidates if self.same_clock(flop_clocks[name], trace)]
-                distance = min((abs(placed[name][0] - x) + abs(placed[name][1] - y) for name in candidates),
-                               default=float("inf"))
+                free = [name for name in candidates if name not in self.used]
+                distance = nearest(free, x, y)
                 if distance > self.worst[kind][0]:
                     self.worst[kind] = (distance, register)
+                before = nearest(candidates, x, y) if self.fix else distance
+                self.before[kind] = max(self.before[kind], before)
                 if distance > limit:
-                    problems.append((distance, f"{kind} {distance:.1f} um" if candidates else f"no {kind}"))
+                    if before <= limit:
+                        text = f"{kind} used up, " + (f"nearest free {distance:.1f} um" if free else "none free") \
+                            + f", {before:.1f} um before the fix"
+                    else:
+                        text = f"{kind} {distance:.1f} um" if free else f"no {'free ' if self.fix else ''}{kind}"
+                    problems.append((distance, text))
+                home = [name for name in candidates if self.spares[name]["cluster"]["name"] == closest]
+                if self.fix and home and all(name in self.used for name in home):
+                    self.used_up[(closest, kind)].append((distance, register))
             if problems:
                 far.append((max(problems)[0], f"{register} at ({x:.1f}, {y:.1f}): "
                                               f"{', '.join(text for _, text in problems)}"))
         offences += [text for _, text in sorted(far, key=lambda item: -item[0])]
         self.registers = len(served)
-        return offences, f"{len(served)} served registers within {limit} um of a spare of each kind"
+        free = " free" if self.fix else ""
+        return offences, f"{len(served)} served registers within {limit} um of a{free} spare of each kind"
 
     def same_clock(self, spare, register):
         return spare["source"] is not None and spare["source"] == register["source"] \
@@ -694,11 +810,20 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--shown", type=int, default=25, help="problems listed per item")
+    parser.add_argument("--edits", action="append", default=[], help="edit list of a metal-only fix, in order")
+    parser.add_argument("--wiring", help="pins of the spares that the fix's stage wired, INST PIN NET a line")
     arguments = parser.parse_args()
 
     # nothing is printed before every item has run, so a check that stops
     # half way never shows a pass
     try:
+        if arguments.wiring and not arguments.edits:
+            raise CannotRun("a wiring file needs the fix's edit lists")
+        try:
+            edits = read_edits(arguments.edits)
+            wiring = read_wiring(arguments.wiring) if arguments.wiring else []
+        except EditError as error:
+            raise CannotRun(str(error))
         cells = {}
         for path in arguments.lef:
             read_lef(path, cells)
@@ -708,6 +833,8 @@ def main():
             raise CannotRun(f"layout of {layout.design}, plan of {plan['level']}")
         checker = Checker(layout, cells, plan)
         checker.find_spares()
+        if arguments.edits:
+            checker.take_fix(edits, wiring)
         items = [
             ("clusters", checker.check_mix()),
             ("tie fanout", checker.check_ties()),
@@ -717,6 +844,8 @@ def main():
             ("scan chains", checker.check_chains()),
             ("distance", checker.check_distance()),
         ]
+        if checker.fix:
+            items.append(("used spares", checker.check_used()))
     except (OSError, ValueError, CannotRun) as error:
         print(f"FAIL spare check: cannot run: {error}")
         print("0 passed, 1 failed")
@@ -740,13 +869,31 @@ def main():
         else:
             print(f"PASS {number} {title}: {summary}")
 
-    print(f"worst distance on {level} (limit {plan['distance_um']} um):")
-    print(f"  {'kind':10} {'um':>8}  register")
-    for kind, (distance, register) in checker.worst.items():
-        print(f"  {kind:10} {distance:8.1f}  {register}")
+    if checker.fix:
+        print(f"worst distance to a free spare on {level} (limit {plan['distance_um']} um):")
+        print(f"  {'kind':10} {'um':>8} {'before':>8}  register")
+        for kind, (distance, register) in checker.worst.items():
+            print(f"  {kind:10} {distance:8.1f} {checker.before[kind]:8.1f}  {register}")
+
+        # kinds that the nearest cluster of a served register has lost
+        print(f"kinds used up in the nearest cluster of a served register on {level}:")
+        if not checker.used_up:
+            print("  none")
+        else:
+            print(f"  {'cluster':16} {'kind':10} {'registers':>9} {'um':>8}  register farthest from a free one")
+            ranked = sorted(checker.used_up.items(), key=lambda item: -max(item[1])[0])
+            for (cluster, kind), registers in ranked:
+                distance, register = max(registers)
+                print(f"  {cluster:16} {kind:10} {len(registers):9d} {distance:8.1f}  {register}")
+    else:
+        print(f"worst distance on {level} (limit {plan['distance_um']} um):")
+        print(f"  {'kind':10} {'um':>8}  register")
+        for kind, (distance, register) in checker.worst.items():
+            print(f"  {kind:10} {distance:8.1f}  {register}")
     found = sum(1 for cluster in plan["clusters"] if cluster["found"])
     worst = max((distance for distance, _ in checker.worst.values()), default=0.0)
-    print(f"spares {level}: {found} of {len(plan['clusters'])} clusters, {len(checker.spares)} spare cells, "
+    used = f", {len(checker.used)} used by the fix" if checker.fix else ""
+    print(f"spares {level}: {found} of {len(plan['clusters'])} clusters, {len(checker.spares)} spare cells{used}, "
           f"{checker.flop_count} spare flops, {checker.tied} tied pins, {checker.registers} served registers, "
           f"worst distance {worst:.1f} um")
     print(f"{len(items) - failed} passed, {failed} failed")
