@@ -4,6 +4,10 @@ SPARE_CASES ?= build/spare_check_cases
 SPARE_PYTHON ?= python3
 SPARE_CASE = $(SPARE_PYTHON) flow/checks/spare_check.py --def $(SPARE_CASES)/$(1).def \
 	--lef $(TECH_LEF) --lef $(SC_LEF) --plan $(SPARE_CASES)/plan.json > $(SPARE_CASES)/$(1).log 2>&1
+# after a fix: the log's name, the layout, the edit lists and any further options
+SPARE_FIX_CASE = $(SPARE_PYTHON) flow/checks/spare_check.py --def $(SPARE_CASES)/$(2).def \
+	--lef $(TECH_LEF) --lef $(SC_LEF) --plan $(SPARE_CASES)/plan.json \
+	$(foreach list,$(3),--edits $(SPARE_CASES)/$(list).tcl) $(4) > $(SPARE_CASES)/$(1).log 2>&1
 
 .PHONY: spare-check-cases
 spare-check-cases:
@@ -33,4 +37,28 @@ spare-check-cases:
 	done
 	grep -x 'FAIL spare check: cannot run: .*/unparsed.def:[0-9]*: cannot read the placement of u_core.r0' $(SPARE_CASES)/unparsed.log
 	grep -x 'FAIL spare check: cannot run: no LEF has the cell of sg13g2_sdfrbpq_7 (u_core.r1)' $(SPARE_CASES)/unknown_cell.log
-	@echo "spare-check-cases: the good case passed and each bad case failed as expected"
+	$(call SPARE_FIX_CASE,used_good,used_good,used,--wiring $(SPARE_CASES)/wiring.txt) \
+		|| { cat $(SPARE_CASES)/used_good.log; exit 1; }
+	grep -x 'PASS 8 used spares: 2 spares used by the fix (1 from the wiring file), 4 pins on the nets listed, 0 other inputs on their ties' \
+		$(SPARE_CASES)/used_good.log
+	grep -x '8 passed, 0 failed' $(SPARE_CASES)/used_good.log
+	status=0; $(call SPARE_FIX_CASE,used_miswired,used_miswired,used,--wiring $(SPARE_CASES)/wiring.txt) || status=$$?; \
+		[ $$status -eq 1 ] || { cat $(SPARE_CASES)/used_miswired.log; echo "spare-check-cases: used_miswired ended with status $$status"; exit 1; }
+	grep -x 'FAIL 8 used spares: 1 problem' $(SPARE_CASES)/used_miswired.log
+	grep -Fx '  8: spare_north_nand2_1_0/B on u_core.r1_q, listed on u_core.count[0]_q (used.tcl:3)' $(SPARE_CASES)/used_miswired.log
+	status=0; $(call SPARE_FIX_CASE,used_far,used_far,used flop,--wiring $(SPARE_CASES)/wiring.txt) || status=$$?; \
+		[ $$status -eq 1 ] || { cat $(SPARE_CASES)/used_far.log; echo "spare-check-cases: used_far ended with status $$status"; exit 1; }
+	grep -x 'FAIL 7 distance: 2 problems' $(SPARE_CASES)/used_far.log
+	grep -x '  7: u_core.r1 at (45.0, 15.0): flop used up, none free, 40.0 um before the fix' $(SPARE_CASES)/used_far.log
+	grep -x 'PASS 8 used spares: .*' $(SPARE_CASES)/used_far.log
+	for case in bad_line unknown_spare; do \
+		status=0; $(call SPARE_FIX_CASE,$$case,used_good,$$case) || status=$$?; \
+		if [ $$status -ne 2 ] || grep -q '^PASS' $(SPARE_CASES)/$$case.log; then \
+			cat $(SPARE_CASES)/$$case.log; echo "spare-check-cases: the $$case case ended with status $$status"; exit 1; \
+		fi; \
+	done
+	grep -Fx "FAIL spare check: cannot run: bad_line.tcl:2: cannot read 'u_core.count[0]_q', only [spare_q INST] and \$$VAR are substituted" \
+		$(SPARE_CASES)/bad_line.log
+	grep -x 'FAIL spare check: cannot run: unknown_spare.tcl:2: no cell spare_north_nand2_1_5 in the layout' \
+		$(SPARE_CASES)/unknown_spare.log
+	@echo "spare-check-cases: the good cases passed and each bad case failed as expected"

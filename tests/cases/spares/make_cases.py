@@ -12,7 +12,7 @@ MIX = [
     ("sg13g2_mux2_1", 1, "mux2"),
     ("sg13g2_tiehi", 1, "tie"),
     ("sg13g2_tielo", 3, "tie"),
-    ("sg13g2_antennanp", 1, "diode"),
+    ("sg13g2_antennanp", 2, "diode"),
 ]
 GATE_PINS = {
     "sg13g2_nand2_1": (["A", "B"], "Y"),
@@ -34,7 +34,36 @@ PLAN = {
     "clusters": CLUSTERS,
 }
 CASES = ("good", "cluster_removed", "input_on_rail", "wrong_clock", "tie_over_fanout",
-         "unparsed", "unknown_cell")
+         "unparsed", "unknown_cell", "used_good", "used_miswired", "used_far")
+
+# a fix on the north cluster: u_core.r2 takes the nand of two chain nets,
+# and the stage adds a diode on the new net
+EDITS = {
+    "used": """# u_core.r2 from the nand of r0 and count[0]
+spare_input spare_north_nand2_1_0 A u_core.r0_q
+spare_input spare_north_nand2_1_0 B {u_core.count[0]_q}
+spare_output spare_north_nand2_1_0 Y fix_r2_d
+take_loads u_core.r2_d fix_r2_d
+lift_dont_touch fix_r2_d
+""",
+    "flop": """# u_core.r1 from the only spare flop on clk
+set seen [spare_q spare_north_sdfrbpq_1_0]
+spare_flop spare_north_sdfrbpq_1_0 fix_r2_d
+move_pin u_core.r1 D $seen
+""",
+    "bad_line": """spare_input spare_north_nand2_1_0 A u_core.r0_q
+spare_input spare_north_nand2_1_0 B u_core.count[0]_q
+spare_output spare_north_nand2_1_0 Y fix_r2_d
+""",
+    "unknown_spare": """spare_input spare_north_nand2_1_0 A u_core.r0_q
+spare_input spare_north_nand2_1_5 B u_core.r1_q
+""",
+}
+WIRING = """spare_north_nand2_1_0 A u_core.r0_q
+spare_north_nand2_1_0 B u_core.count\\[0\\]_q
+spare_north_nand2_1_0 Y fix_r2_d
+spare_north_antennanp_0 A fix_r2_d
+"""
 
 
 class Design:
@@ -52,6 +81,14 @@ class Design:
 
     def connect(self, net, inst, pin):
         self.nets[net].append((inst, pin))
+
+    def rewire(self, inst, pin, net):
+        for pins in list(self.nets.values()) + list(self.rails.values()):
+            if (inst, pin) in pins:
+                pins.remove((inst, pin))
+        for name in [name for name, pins in self.nets.items() if not pins]:
+            del self.nets[name]
+        self.connect(net, inst, pin)
 
 
 def escaped(name):
@@ -197,6 +234,19 @@ def scan_chain(design, case):
     design.connect(net, "PIN", "scan_out[0]")
 
 
+# the layout after the fix, with one pin off its listed net in the miswired case
+def fix(design, case):
+    design.rewire("spare_north_nand2_1_0", "A", "u_core.r0_q")
+    other = "u_core.r1_q" if case == "used_miswired" else "u_core.count[0]_q"
+    design.rewire("spare_north_nand2_1_0", "B", other)
+    design.rewire("spare_north_nand2_1_0", "Y", "fix_r2_d")
+    design.rewire("u_core.r2", "D", "fix_r2_d")
+    design.rewire("spare_north_antennanp_0", "A", "fix_r2_d")
+    if case == "used_far":
+        design.rewire("spare_north_sdfrbpq_1_0", "D", "fix_r2_d")
+        design.rewire("u_core.r1", "D", "spare_north_sdfrbpq_1_0_q")
+
+
 def write_def(design, path, case):
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN demo ;",
              "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 100000 160000 ) ;"]
@@ -246,7 +296,14 @@ def main():
         if case != "cluster_removed":
             cluster(design, CLUSTERS[1], (15, 130), clocks, case)
         scan_chain(design, case)
+        if case.startswith("used_"):
+            fix(design, case)
         write_def(design, os.path.join(folder, f"{case}.def"), case)
+    for name, text in EDITS.items():
+        with open(os.path.join(folder, f"{name}.tcl"), "w") as handle:
+            handle.write(text)
+    with open(os.path.join(folder, "wiring.txt"), "w") as handle:
+        handle.write(WIRING)
 
 
 if __name__ == "__main__":
