@@ -62,3 +62,24 @@ spare-check-cases:
 	grep -x 'FAIL spare check: cannot run: unknown_spare.tcl:2: no cell spare_north_nand2_1_5 in the layout' \
 		$(SPARE_CASES)/unknown_spare.log
 	@echo "spare-check-cases: the good cases passed and each bad case failed as expected"
+
+# the spare list marks the spares of a fix on the top and in every
+# instance of the partition, and stops on a list of the other level
+SPARE_LIST_FIX ?= build/spare_list_fix_cases
+SPARE_LIST_CHIP = $(SPARE_PYTHON) flow/spare/spare_list.py --lef $(SC_LEF) --lef $(SPARE_LIST_FIX)/unit.lef \
+	--plan $(SPARE_LIST_FIX)/chip.json --def $(SPARE_LIST_FIX)/chip.def --partition-def $(SPARE_LIST_FIX)/unit.def \
+	--partition-plan $(SPARE_LIST_FIX)/unit.json --instance u_unit0 --instance u_unit1 --instance u_unit2 --used-label fix
+
+.PHONY: spare-list-fix-cases
+spare-list-fix-cases:
+	rm -rf $(SPARE_LIST_FIX) && mkdir -p $(SPARE_LIST_FIX)
+	$(SPARE_PYTHON) tests/cases/spare_list/make_cases.py $(SPARE_LIST_FIX)
+	$(SPARE_LIST_CHIP) --edits tests/cases/spare_list/chip_fix.tcl --partition-edits tests/cases/spare_list/unit_fix.tcl \
+		--out $(SPARE_LIST_FIX)/chip_fix_spares.csv
+	diff tests/cases/spare_list/chip_fix_spares.csv $(SPARE_LIST_FIX)/chip_fix_spares.csv
+	if $(SPARE_LIST_CHIP) --partition-edits tests/cases/spare_list/chip_fix.tcl --out $(SPARE_LIST_FIX)/swapped.csv \
+			> $(SPARE_LIST_FIX)/swapped.log; then \
+		echo "spare-list-fix-cases: the list took the top's edits as the partition's"; exit 1; \
+	fi
+	grep -x 'FAIL spare list: chip_fix.tcl:2: no cell spare_glue_nand2_1_0 in the layout' $(SPARE_LIST_FIX)/swapped.log
+	test ! -e $(SPARE_LIST_FIX)/swapped.csv

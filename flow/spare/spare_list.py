@@ -5,6 +5,8 @@ import json
 import re
 import sys
 
+from edit_list import EditError, read_edits, read_wiring, used_spares
+
 CLOCK_BUFFER = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv)_")
 PLACED = ("PLACED", "FIXED", "COVER")
 SKIPPED = ("PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "STYLES", "REGIONS", "BLOCKAGES",
@@ -293,6 +295,34 @@ def micron(value, units):
     return f"{value / units:.3f}"
 
 
+# spares that a fix's edit lists and wiring file use on one level
+def used_by_fix(level, rows, edits, wiring):
+    if not edits and not wiring:
+        return set()
+    spares = {row["name"]: row for row in rows}
+
+    class View:
+        def pins(self, inst):
+            if inst not in level.layout.components:
+                return None
+            return level.cells.get(level.master(inst), {"pins": {}})["pins"]
+
+        def is_spare(self, inst):
+            return inst in spares
+
+        def is_flop(self, inst):
+            return spares[inst]["clock"] is not None
+
+        def q_net(self, inst):
+            return level.layout.pin_net.get((inst, "Q"))
+
+    try:
+        used, _ = used_spares(edits, wiring, View())
+    except EditError as error:
+        raise Stop(str(error))
+    return set(used)
+
+
 def clock_columns(clock, prefix=""):
     if clock is None:
         return "", ""
@@ -309,19 +339,38 @@ def main():
     parser.add_argument("--partition-plan", help="spare plan of the partition")
     parser.add_argument("--instance", action="append", default=[], help="an instance of the partition, in order")
     parser.add_argument("--out", required=True, help="CSV file to write")
+    parser.add_argument("--edits", action="append", default=[], help="edit list of a metal-only fix on the level")
+    parser.add_argument("--wiring", help="the fix stage's wiring file of the level")
+    parser.add_argument("--partition-edits", action="append", default=[], help="edit list of a fix on the partition")
+    parser.add_argument("--partition-wiring", help="the fix stage's wiring file of the partition")
+    parser.add_argument("--used-column", default="used_by", help="column that marks the spares a fix uses")
+    parser.add_argument("--used-label", default="used", help="mark of a spare that the fix uses")
     args = parser.parse_args()
+    fixed = bool(args.edits or args.wiring or args.partition_edits or args.partition_wiring)
 
     try:
+        if fixed and not args.used_label.strip():
+            raise Stop("the mark of a used spare is empty")
+        edits = read_edits(args.edits)
+        wiring = read_wiring(args.wiring) if args.wiring else []
+        partition_edits = read_edits(args.partition_edits)
+        partition_wiring = read_wiring(args.partition_wiring) if args.partition_wiring else []
+        if (partition_edits or partition_wiring) and not args.partition_def:
+            raise Stop("a partition's edit lists need --partition-def")
         top = read_def(args.layout)
         cells = {}
         for path in args.lef:
             read_lef(path, cells, top.units)
         level = Level(top, cells)
         lines = []
-        for row in level.spares(args.plan):
+        rows = level.spares(args.plan)
+        used = used_by_fix(level, rows, edits, wiring)
+        for row in rows:
             x, y, orient = row["place"]
             lines.append([row["name"], row["cell"], row["cluster"], micron(x, top.units), micron(y, top.units),
                           orient, *clock_columns(row["clock"])])
+            if fixed:
+                lines[-1].append(args.used_label if row["name"] in used else "")
 
         if len({bool(args.partition_def), bool(args.partition_plan), bool(args.instance)}) > 1:
             raise Stop("a partition needs --partition-def, --partition-plan and --instance")
@@ -339,6 +388,7 @@ def main():
                 if name not in args.instance:
                     raise Stop(f"{args.layout}: {name} is an instance of {design} that no --instance names")
             rows = inner.spares(args.partition_plan)
+            used = used_by_fix(inner, rows, partition_edits, partition_wiring)
             for instance in args.instance:
                 if instance not in top.components:
                     raise Stop(f"{args.layout}: no partition instance {instance}")
@@ -356,16 +406,19 @@ def main():
                         _, source = clock_columns(("", level.clock(instance, port)[1]))
                     lines.append([f"{instance}/{row['name']}", row["cell"], row["cluster"], micron(x, top.units),
                                   micron(y, top.units), orient, net, source])
+                    if fixed:
+                        lines[-1].append(args.used_label if row["name"] in used else "")
     except (OSError, ValueError, Stop) as error:
         print(f"FAIL spare list: {error}")
         return 1
 
     with open(args.out, "w", newline="") as stream:
         writer = csv.writer(stream, lineterminator="\n")
-        writer.writerow(COLUMNS)
+        writer.writerow(COLUMNS + ((args.used_column,) if fixed else ()))
         writer.writerows(lines)
     flops = sum(1 for line in lines if line[6])
-    print(f"spare list: {len(lines)} spare cells, {flops} of them flops, in {args.out}")
+    taken = f", {sum(1 for line in lines if line[-1] == args.used_label)} used by the fix" if fixed else ""
+    print(f"spare list: {len(lines)} spare cells, {flops} of them flops{taken}, in {args.out}")
     return 0
 
 
