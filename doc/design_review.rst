@@ -266,3 +266,53 @@ release run in ``runs/release-2.1.rst``).
        diode to every gate newly driven by a partition output.
      - the trial fix's ``[frozen]`` run with base layers kept; spare check
        item 1; ``make metal-cases``
+
+Metal-only ECO 2 (release 2.2)
+------------------------------
+
+The plan of release 2.2 was read against the function that it changes and
+against what the spares of release 2.1 can do in metal alone. Each case
+below is covered by the named bench test, by the equivalence runs of the
+fixed layouts or by the cases of the metal-only stage, and the run records
+of release 2.2 in ``runs/`` give their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 40 30 14
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - A flag set when a seam was not ready reports history validity, not
+       signal. It would set at every adaptation start and on every update
+       with a band switched off (``BAND_EN`` of ``0111`` leaves seam 2 never
+       ready), while a seam holding only noise left it at 0.
+     - The flag sets when ``ADAPT`` is 1 in the update cycle and some seam
+       has ``seam_ready & ~seam_gain``. The interface states how the flag
+       differs from bits 18:16.
+     - ``seam_lost`` (noise-only overlap, adaptation start, a band
+       switched off)
+   * - E2
+     - serious
+     - Moving every load of ``result[0]`` onto the new logic would also
+       change the edges, which take ``result[0]`` into their rotation.
+       Moving the lane flop's whole ``D`` net would drop its synchronous
+       reset, and a buffer added to a net at 8 loads makes 9.
+     - The spares drive only the ``D`` pin of the lane's bit 0 flop, with
+       ``rst_n & (result[0] | (result[11] & ~|result[10:1]))`` and a tap on
+       the reset net. The metal-only stage moves a single pin and has a
+       case that refuses a bad move. A new load goes only on a net under 8
+       loads or after an existing buffer of that net.
+     - equivalence of the edited partition before routing; sign-off
+       ``equiv``, ``rtl`` and ``electrical`` on ``band-150-eco2``; the
+       stage's cases (``make metal-cases``)
+
+Minor points were settled as follows: the flag is cleared by any write to
+``STATUS`` rather than by a new write-one-to-clear rule, dont-touch is not
+lifted wholesale from the top's 302 hold-apart nets, both benches keep
+separate model values for lanes and edges, and the bench's ``STATUS`` mask
+gains bit 19.

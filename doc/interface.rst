@@ -482,3 +482,76 @@ Partition ports
      - 2 each
      - ``clk_scan``
      - two scan chains
+
+Release 2.2
+-----------
+
+Release 2.2 changes the range of the lanes and adds one bit to ``STATUS``.
+Everything else in this chapter stands as written.
+
+Lane range
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - releases 1.0 to 2.1
+     - release 2.2
+   * - ``lane_i``, ``lane_q`` of each partition and the lanes of ``rc_data``
+     - -2048 to 2047
+     - -2047 to 2047
+   * - ``edge_lo_i``, ``edge_lo_q``, ``edge_hi_i``, ``edge_hi_q``
+     - -2048 to 2047
+     - -2048 to 2047
+
+A lane sample that would read -2048 (``0x800``) reads -2047 (``0x801``). No
+other lane value changes, and the edge samples keep -2048.
+
+Seam-lost flag
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - name
+     - access
+     - reset
+     - function
+   * - ``STATUS`` (``0x0008``)
+     - 19
+     - ``SEAM_LOST``
+     - read, any write to ``STATUS`` clears
+     - 0
+     - an LMS update skipped a seam with valid history for too little
+       signal; a set and a clear in the same cycle leave it set
+
+Bits 18:16 report history validity in the last update. They read 0 in the
+updates after adaptation starts, until a whole window has been written with
+``ADAPT`` set, and for a seam beside a band switched off (``BAND_EN`` of
+``0111`` leaves seam 2 never valid). ``SEAM_LOST`` reports a seam whose
+history was valid but whose signal was too small for an update. It is set in
+an update cycle in which ``ADAPT`` is set and some seam has valid history
+(the value that its seam-valid bit takes in that update) and an on-time
+correlation of at most an eighth of the summed edge powers. A seam without
+valid history never sets it, and ``HOLD`` has no effect on it.
+
+A write of any value to ``STATUS`` clears ``SEAM_LOST``, and the other bits
+stay read-only. In releases 1.0 to 2.1 bit 19 reads 0 and a write to
+``STATUS`` is ignored.
+
+At the ports, with T the first cycle in which a request's frame is low as
+in "Checks and counters":
+
+* The flag sets at the ``clk_smp`` edge that ends the update cycle
+  ``c = 7040``. A read that samples its register in cycle 7041 or later
+  (T+2 at or after 7041) sees 1, and a read that samples in cycle 7040 sees
+  the value before the update.
+* The update uses ``ADAPT`` as it stands at the start of cycle 7040, so a
+  ``CTRL`` write in that cycle applies from the next update.
+* A write to ``STATUS`` clears the flag at the end of cycle T+2, and a read
+  from T+3 sees 0 until an update sets it again. If T+2 is the update cycle
+  and that update skips a seam, the flag stays set.
+* Reset clears the flag.

@@ -863,3 +863,94 @@ A fix is not metal-only if it needs more cells than a cluster and its
 neighbour hold, hold delay beyond two delay cells on a path (a new path
 from the top into a partition needs about 2.5 per pin), a register on a
 clock that no nearby spare flop is on, or a new chain position.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with two changes of function, both made in the
+metal and via layers alone through the spare cells of release 2.1. Every
+cell, tap and fill cell, the base layers, the outline, the pins, the pin
+order and the supply pins of release 2.1 are kept. The RTL is that of
+release 1.1 with the patches in ``eco/eco2/``.
+
+Symmetric lanes
+~~~~~~~~~~~~~~~
+
+The recombiner negates the samples of a band whose spectrum it flips, and
+-2048 has no negative in 12 bits. From release 2.2 the partition's output
+register therefore sends -2047 where the gain output is -2048. Bit 0 of
+``lane_i`` and of ``lane_q`` is loaded with
+``result[0] | (result[11] & ~|result[10:1])``, where ``result`` is that
+component of the complex gain output, and bits 11:1 are loaded as before.
+No other value changes, and the register keeps its synchronous reset to
+zero.
+
+The edge extraction still takes the gain outputs, so the edge samples and
+everything that the top computes from them see -2048 as before. Edge sample
+``m`` (see `Window schedule`_) is the sum of the rotated gain outputs, which
+equal the band's lanes except where a lane carries -2047 for -2048.
+
+Seam-lost flag
+~~~~~~~~~~~~~~
+
+A seam whose streams are both valid but whose on-time correlation is at
+most ``Tg`` makes no update (see `LMS`_). Software needs to learn that
+adaptation skipped a seam for too little signal without reading the block
+every window, so release 2.2 adds the sticky flag ``SEAM_LOST`` in bit 19 of
+``STATUS``. The LMS forms its set term in the update cycle:
+
+``seam_lost_set = lms_cycle & ADAPT & |(seam_ready & ~seam_gain)``
+
+``lms_cycle`` is high in cycle ``c = 7040``, ``seam_ready[s]`` is high when
+both streams of seam s are valid in the bank that the correlator read, and
+``seam_gain[s]`` is the gain decision ``mag(Con) > Tg`` of seam s. The flag
+register stands with the configuration registers on the free ``clk_smp``,
+never behind the history or correlator gate, so a write is not lost while
+those gates are closed. Reset clears the flag, the set term sets it and any
+write to ``STATUS`` clears it. A set and a clear in the same cycle leave it
+set. ``HOLD`` has no effect on the flag.
+
+The seam-valid bits 18:16 report history validity. They read 0 in the
+updates after adaptation starts, until a whole window has been written with
+``ADAPT`` set, and for a seam beside a band switched off. The flag stays 0
+in both cases. A seam that holds only noise in its overlap keeps its
+seam-valid bit at 1 and sets the flag.
+
+Metal-only implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is changed on Metal1 to Metal4 and Via1 to Via3, and the top
+on Metal1 to Metal5 and Via1 to Via4. The partition fix reaches all four
+bands, because the block places one partition GDS four times.
+
+In the partition the spares drive the ``D`` pin of each lane's bit 0 flop
+alone, with ``rst_n & (result[0] | (result[11] & ~|result[10:1]))``. The
+synchronous reset is part of the flop's ``D`` logic, so the new gates take
+``rst_n`` from the reset net, and ``result[0]`` keeps its other loads, the
+edge rotation among them. In the top the set term is made from spares of
+the LMS cluster and carried to the configuration cluster on one net. There a
+spare flop on ``clk_smp`` holds the flag, with its reset, set and clear in
+its ``D`` logic, since the flop's own reset pin stays on its tie, and a
+spare gate adds it to bit 19 of the read data.
+
+A new load goes only on a net with fewer than 8 loads, or after an existing
+buffer of that net, so that no net passes the fanout limit of 8.
+
+.. list-table:: Expected cost of the fix
+   :header-rows: 1
+
+   * - level
+     - spares
+     - clusters
+     - nets rerouted
+   * - ``band``
+     - about 24
+     - ``spare_edges`` and its neighbour ``spare_taps``
+     - about 60
+   * - ``aligner``
+     - about 16
+     - ``spare_lms`` (set term) and ``spare_config`` (flag and read data)
+     - about 40
+
+The figures are estimates from the size of the two changes. The run
+records in ``runs/`` give those of the fix as routed.
