@@ -1,5 +1,5 @@
 # overrun flag in STATUS bit 15, on the config cluster
-# traced on 6_final.v sha256 8d96c807b965dbdb9b9c6b2097188cc3d29addaf1cefb49121fbc291370ba4b8
+# netlist 6_final.v sha256 8d96c807b965dbdb9b9c6b2097188cc3d29addaf1cefb49121fbc291370ba4b8
 # nets of that routed top of release 2.1, traced from the registers named:
 #   net11632   address == 0x0008, as the read of seam_valid in STATUS takes it
 #   net13972   ~top_rst_n, a branch of the reset tree 32 um from the cluster

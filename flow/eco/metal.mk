@@ -70,7 +70,7 @@ $(METAL_START).odb: $(METAL_BASE).odb
 # an edit list names the netlist it was traced on, and no other is taken
 # arguments: edit list
 define metal-traced-check
-	grep -qx "# traced on 6_final.v sha256 $$(sed -n 's/  6_final.v$$//p' $(METAL_DIR)/start/sha256.txt)" $(1) \
+	grep -qx "# netlist 6_final.v sha256 $$(sed -n 's/  6_final.v$$//p' $(METAL_DIR)/start/sha256.txt)" $(1) \
 		|| { echo "metal-edits: $(1) was traced on another netlist than $(METAL_START).v"; exit 1; }
 endef
 
@@ -79,7 +79,8 @@ endef
 define metal-edit-step
 	mkdir -p $(2) && START_ODB=$(METAL_START).odb METAL_EDITS=$(1) OUT_ODB=$(2)/1_edits.odb.new OUT_NETLIST=$(2)/1_edits.v \
 		METAL_REPORT=$(2)/1_edits.txt METAL_CELLS=$(2)/cells.txt \
-		METAL_REROUTED=$(2)/rerouted.txt METAL_USED=$(2)/used.txt \
+		METAL_REROUTED=$(2)/rerouted.txt METAL_USED=$(2)/used.txt METAL_WIRING=$(2)/wiring.txt \
+		METAL_NETS=$(2)/nets.txt METAL_LIFTED=$(2)/lifted.txt \
 		METAL_SPARE_PATTERN='$(METAL_SPARE_PATTERN)' METAL_FLOW_DIR=flow \
 		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 		$(ROUTER) -threads 4 flow/eco/metal_edits.tcl > $(2)/1_edits.log 2>&1
@@ -113,20 +114,19 @@ $(METAL_STAGES)/2_route.odb: $(METAL_STAGES)/1_edits.odb flow/eco/metal_route.tc
 	grep -qx 'antenna violations left: 0' $(METAL_STAGES)/route.txt || { echo "metal-route: antenna violations are left"; exit 1; }
 	mv $@.new $@
 
-# the stage must refuse edits that are not metal-only, and must wire a
-# spare diode where a partition output newly drives a spare gate
+# the stage must refuse edits that are not metal-only, each with its own
+# message, and must wire a spare diode where a partition output newly
+# drives a gate, and lift a held net's hold when asked
 METAL_CASES = tests/cases/metal_eco
 metal-cases: $(METAL_START).odb
 	rm -rf $(METAL_DIR)/cases && mkdir -p $(METAL_DIR)/cases
-	for case in not_spare not_tied not_open held_net; do \
+	grep -v '^#' $(METAL_CASES)/refusals.txt | while read -r case levels message; do \
 		if $(call metal-edit-step,$(METAL_CASES)/$$case.tcl,$(METAL_DIR)/cases/$$case); then \
 			echo "metal-cases: the edits of $$case passed"; exit 1; \
 		fi; \
+		grep -m 1 -o "metal eco: .*$$message.*" $(METAL_DIR)/cases/$$case/1_edits.log | sed "s/^/$$case: /" \
+			|| { echo "metal-cases: $$case failed without: $$message"; tail -5 $(METAL_DIR)/cases/$$case/1_edits.log; exit 1; }; \
 	done
-	grep -q 'is no spare cell' $(METAL_DIR)/cases/not_spare/1_edits.log
-	grep -q 'is not on a tie' $(METAL_DIR)/cases/not_tied/1_edits.log
-	grep -q 'is not open' $(METAL_DIR)/cases/not_open/1_edits.log
-	grep -q 'is held with dont_touch' $(METAL_DIR)/cases/held_net/1_edits.log
 	if ( $(call metal-traced-check,$(METAL_CASES)/other_netlist.tcl) ); then \
 		echo "metal-cases: an edit list traced on another netlist passed"; exit 1; \
 	fi
@@ -134,6 +134,9 @@ metal-cases: $(METAL_START).odb
 	mv $(METAL_DIR)/cases/moved/1_edits.odb.new $(METAL_DIR)/cases/moved/1_edits.odb
 	if $(call metal-route-step,$(METAL_DIR)/cases/moved); then echo "metal-cases: a moved cell passed"; exit 1; fi
 	grep 'cell .* changed from' $(METAL_DIR)/cases/moved/2_route.log
+	$(call metal-edit-step,$(METAL_CASES)/lifted_net.tcl,$(METAL_DIR)/cases/lifted_net)
+	grep '^dont_touch lifted on' $(METAL_DIR)/cases/lifted_net/1_edits.txt
+	test -s $(METAL_DIR)/cases/lifted_net/lifted.txt
 	$(call metal-edit-step,$(METAL_CASES)/partition_driven.tcl,$(METAL_DIR)/cases/partition_driven)
 	grep '^diode ' $(METAL_DIR)/cases/partition_driven/1_edits.txt
 

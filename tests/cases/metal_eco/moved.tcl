@@ -1,5 +1,6 @@
 # a spare moved by one site, which only the route step's comparison sees
-set inst [inst_of spare_config_inv_1_0]
+source [file join [file dirname [info script]] pick.tcl]
+set inst [inst_of [case_spare sg13g2_inv_1]]
 $inst setDoNotTouch 0
 $inst setPlacementStatus PLACED
 lassign [$inst getLocation] x y

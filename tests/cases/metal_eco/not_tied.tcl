@@ -1,3 +1,5 @@
 # the second edit finds the pin off its tie
-spare_input spare_config_nor2_1_2 A u_config.u_pkt_rx.write_strobe
-spare_input spare_config_nor2_1_2 A u_config.u_pkt_rx.read_strobe
+source [file join [file dirname [info script]] pick.tcl]
+set spare [case_spare sg13g2_nor2_1]
+spare_input $spare A [case_net 3]
+spare_input $spare A [case_net 4]
