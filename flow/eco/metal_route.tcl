@@ -5,10 +5,13 @@ source $::env(METAL_FLOW_DIR)/common/fastroute.tcl
 # detailed route
 # antennas are cured by bridges to other layers alone, since a diode or a
 # repeater would be a new cell
-detailed_route -bridge_antennas -output_drc $::env(METAL_DRC_REPORT) -verbose 1
+# the layers are named, since the partition's masks stop at Metal4 and
+# Via3
+set layers [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+detailed_route -bridge_antennas {*}$layers -output_drc $::env(METAL_DRC_REPORT) -verbose 1
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas -jumper_only
-  detailed_route -bridge_antennas -output_drc $::env(METAL_DRC_REPORT) -verbose 1
+  detailed_route -bridge_antennas {*}$layers -output_drc $::env(METAL_DRC_REPORT) -verbose 1
 }
 puts "metal eco: antenna violations left: [check_antennas]"
 
