@@ -223,9 +223,10 @@ $(METAL_DIR)/views/band.lef: $(METAL_TIMING)
 	done
 	cp $(METAL_RESULTS)/band.lef $@
 
-# nets whose wiring differs from the start, and the layers of those wires
-metal-layers: $(METAL_FINAL) flow/eco/metal_layers.tcl
-	tclsh flow/eco/metal_layers.tcl $(METAL_START).def $< | tee $(METAL_DIR)/layers.txt
+# nets whose wiring differs from the start, and the changed wiring of each
+# layer, which must stay within the level's routing layers
+metal-layers: $(METAL_FINAL) flow/eco/metal_layers.tcl flow/eco/metal_def.tcl
+	tclsh flow/eco/metal_layers.tcl $(METAL_START).def $< $(METAL_TOP_LAYER) | tee $(METAL_DIR)/layers.txt
 
 # equivalence with the patched RTL, of the edited netlist ahead of the route
 # and of the final one; the top's memories and partitions are boxes, and the

@@ -1,130 +1,66 @@
-if {$argc != 2} {
-  puts stderr "usage: tclsh metal_layers.tcl START.def FINAL.def"
+if {$argc != 3} {
+  puts stderr "usage: tclsh metal_layers.tcl START.def FINAL.def TOP_LAYER"
   exit 2
 }
+source [file join [file dirname [info script]] metal_def.tcl]
 
-# pins and wires of each signal net
-proc read_nets {path} {
-  set file [open $path]
-  set units 0
-  set in_nets 0
-  set nets [dict create]
-  set statement ""
-  while {[gets $file line] >= 0} {
-    set line [string trim $line]
-    if {!$in_nets} {
-      regexp {^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units
-      if {[regexp {^NETS\s+\d+} $line]} {
-        set in_nets 1
-      }
-      continue
-    }
-    if {$line eq "END NETS"} {
-      break
-    }
-    append statement " " $line
-    if {![string match {*;} $line]} {
-      continue
-    }
-    if {![regexp {^\s*-\s+(\S+)(.*);$} $statement -> name body]} {
-      close $file
-      error "metal layers: unread statement in $path: [string range $statement 0 80]"
-    }
-    set statement ""
-    set parts [split [string map {" + " "\x01"} $body] "\x01"]
-    set pins [lsort [regexp -all -inline {\(\s*\S+\s+\S+\s*\)} [lindex $parts 0]]]
-    set wires {}
-    set layers {}
-    foreach part [lrange $parts 1 end] {
-      if {![regexp {^(ROUTED|FIXED|COVER)\s+(.*)$} $part -> kind routing]} {
-        continue
-      }
-      foreach segment [split [string map {" NEW " "\x01"} $routing] "\x01"] {
-        set segment [string trim $segment]
-        lappend wires $segment
-        lappend layers [lindex $segment 0]
-      }
-    }
-    dict set nets $name [list $pins [lsort $wires] [lsort -unique $layers]]
-  }
-  close $file
-  if {!$in_nets || !$units} {
-    error "metal layers: no NETS section or units in $path"
-  }
-  set ::units $units
-  return $nets
+lassign $argv start_path final_path top_layer
+if {$top_layer ni $layer_order} {
+  puts stderr "metal layers: no layer $top_layer"
+  exit 2
 }
-
-# wire length in microns on each metal layer and cuts on each via layer
-proc amounts {wires} {
-  set amount [dict create]
-  foreach segment $wires {
-    set layer [lindex $segment 0]
-    regsub -all {RECT\s*\([^)]*\)} $segment "" path
-    set points [regexp -all -inline {\(\s*(\S+)\s+(\S+)[^)]*\)} $path]
-    set x ""
-    set y ""
-    foreach {-> px py} $points {
-      if {$px eq "*"} {
-        set px $x
-      }
-      if {$py eq "*"} {
-        set py $y
-      }
-      if {$x ne ""} {
-        dict incr amount $layer [expr {abs($px - $x) + abs($py - $y)}]
-      }
-      set x $px
-      set y $py
-    }
-    if {[regexp {\)\s*([Vv]ia(\d)\S*)\s*$} $segment -> via cut]} {
-      dict incr amount Via$cut
-    }
-  }
-  return $amount
-}
-
-lassign $argv start_path final_path
 set start [read_nets $start_path]
 set final [read_nets $final_path]
 
+# nets whose pins or wires differ, and on each layer the nets whose items
+# there differ, so that the masks a fix changes can be read off
 set reconnected {}
 set rewired {}
-set layer_count [dict create]
+set layer_nets [dict create]
 set before_amount [dict create]
 set after_amount [dict create]
 foreach name [lsort -unique [concat [dict keys $start] [dict keys $final]]] {
-  set before [expr {[dict exists $start $name] ? [dict get $start $name] : {{} {} {}}}]
-  set after [expr {[dict exists $final $name] ? [dict get $final $name] : {{} {} {}}}]
+  set before [expr {[dict exists $start $name] ? [dict get $start $name] : {{} {}}}]
+  set after [expr {[dict exists $final $name] ? [dict get $final $name] : {{} {}}}]
   if {[lindex $before 0] ne [lindex $after 0]} {
     lappend reconnected $name
   }
-  if {[lindex $before 1] ne [lindex $after 1]} {
-    lappend rewired $name
-    foreach layer [lsort -unique [concat [lindex $before 2] [lindex $after 2]]] {
-      dict incr layer_count $layer
+  if {[lindex $before 1] eq [lindex $after 1]} {
+    continue
+  }
+  lappend rewired $name
+  set items_before [layer_items [lindex $before 1]]
+  set items_after [layer_items [lindex $after 1]]
+  foreach layer [lsort -unique [concat [dict keys $items_before] [dict keys $items_after]]] {
+    set old [expr {[dict exists $items_before $layer] ? [dict get $items_before $layer] : {}}]
+    set new [expr {[dict exists $items_after $layer] ? [dict get $items_after $layer] : {}}]
+    if {$old ne $new} {
+      dict incr layer_nets $layer
     }
-    dict for {layer value} [amounts [lindex $before 1]] {
-      dict incr before_amount $layer $value
-    }
-    dict for {layer value} [amounts [lindex $after 1]] {
-      dict incr after_amount $layer $value
-    }
+  }
+  dict for {layer value} [amounts [lindex $before 1]] {
+    dict incr before_amount $layer $value
+  }
+  dict for {layer value} [amounts [lindex $after 1]] {
+    dict incr after_amount $layer $value
   }
 }
 
 puts "nets with pins changed: [llength $reconnected]"
 puts "nets with wires changed: [llength $rewired]"
-foreach layer [lsort [dict keys $layer_count]] {
-  puts "layer $layer: wires of [dict get $layer_count $layer] changed nets"
-}
-foreach layer [lsort -unique [concat [dict keys $before_amount] [dict keys $after_amount]]] {
+set highest ""
+foreach layer $layer_order {
+  set count [expr {[dict exists $layer_nets $layer] ? [dict get $layer_nets $layer] : 0}]
   set old [expr {[dict exists $before_amount $layer] ? [dict get $before_amount $layer] : 0}]
   set new [expr {[dict exists $after_amount $layer] ? [dict get $after_amount $layer] : 0}]
-  if {[string match Via* $layer]} {
-    puts "cuts $layer: $old before, $new after"
+  if {[string match *Via* $layer]} {
+    set amount "$old cuts before, $new after"
   } else {
-    puts [format "wire %s: %.1f um before, %.1f um after" $layer [expr {double($old) / $::units}] [expr {double($new) / $::units}]]
+    set amount [format "%.1f um before, %.1f um after" [expr {double($old) / $units}] [expr {double($new) / $units}]]
+  }
+  puts [format "layer %-10s %s, changed on %d nets" $layer: $amount $count]
+  if {$count} {
+    set highest $layer
   }
 }
 foreach name $reconnected {
@@ -134,4 +70,15 @@ foreach name $rewired {
   if {$name ni $reconnected} {
     puts "wires changed: $name"
   }
+}
+
+# a fix may change the masks up to the level's top routing layer and the
+# cut below it
+if {$highest eq ""} {
+  puts "highest layer changed: none"
+} elseif {[lsearch $layer_order $highest] > [lsearch $layer_order $top_layer]} {
+  puts "FAIL metal layers: wiring changed on $highest, above $top_layer"
+  exit 1
+} else {
+  puts "highest layer changed: $highest, within $top_layer"
 }
