@@ -52,7 +52,7 @@ METAL_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	PROJECT_ROOT=$(CURDIR) ALIGNER_SDC=$(ALIGNER_SDC) NUM_CORES=4
 
 .PHONY: metal-src metal-bench metal-synth metal-edits metal-route metal-cases metal-finish metal-layers \
-	metal-timing metal-views metal-equivalence-edits metal-equivalence metal-clean
+	metal-timing metal-views metal-paths metal-wires metal-equivalence-edits metal-equivalence metal-clean
 
 # sources
 # the release 1.1 sources as the grade builds them, with the change on top;
@@ -196,14 +196,17 @@ $(METAL_FINAL): $(METAL_STAGES)/2_route.odb
 	cp $(METAL_RESULTS)/6_final.def $@
 
 # slack, clock arrivals and area in each mode and corner, as the level's own
-# stages are reported
+# stages are reported, of the start and of the edited layout
 metal-timing: $(METAL_TIMING)
 
-$(METAL_TIMING): ALIGNER_STAGES = $(METAL_STAGES)
-$(METAL_TIMING): BAND_STAGES = $(METAL_STAGES)
+$(METAL_TIMING) $(METAL_STAGES)/start.txt: ALIGNER_STAGES = $(METAL_STAGES)
+$(METAL_TIMING) $(METAL_STAGES)/start.txt: BAND_STAGES = $(METAL_STAGES)
 
 $(METAL_TIMING): $(METAL_FINAL)
 	$(call $(METAL_LEVEL)-stage-report,$(METAL_ECO),$(CURDIR)/$<,extracted)
+
+$(METAL_STAGES)/start.txt: $(METAL_START).odb
+	$(call $(METAL_LEVEL)-stage-report,start,$(CURDIR)/$(METAL_START).def,extracted)
 
 # the partition's abstract and timing views of the edited layout, as
 # band-views writes them: each corner in a session of its own on its own
@@ -227,6 +230,44 @@ $(METAL_DIR)/views/band.lef: $(METAL_TIMING)
 # layer, which must stay within the level's routing layers
 metal-layers: $(METAL_FINAL) flow/eco/metal_layers.tcl flow/eco/metal_def.tcl
 	tclsh flow/eco/metal_layers.tcl $(METAL_START).def $< $(METAL_TOP_LAYER) | tee $(METAL_DIR)/layers.txt
+
+# worst slack through every net that the edits touched, setup at the slow
+# corner and hold at the fast one, in each mode, on the start and the final
+# layout, and the setup of every load of a net whose hold was lifted
+# arguments: layout (start or final), DEF, parasitics folder
+define metal-paths-step
+	$(foreach mode,$(METAL_MODES),$(foreach corner,slow fast,\
+		LAYOUT=$(1) DEF_FILE=$(2) LEF_FILES="$(METAL_LEFS)" SPEF_FILE=$(3)/$(corner).spef \
+			MODE=$(mode) CORNER=$(corner) LIB_FILES="$(METAL_LIBS_$(corner))" \
+			SDC_FILE=flow/constraints/$(METAL_LEVEL)_$(mode)$(SDC_SUFFIX).sdc \
+			METAL_NETS=$(METAL_STAGES)/nets.txt METAL_LIFTED=$(METAL_STAGES)/lifted.txt \
+			OUT_FILE=$(METAL_DIR)/paths/$(1)_$(mode)_$(corner).txt \
+			timeout 1200 $(TIMER) flow/eco/metal_paths.tcl > $(METAL_DIR)/paths/$(1)_$(mode)_$(corner).log 2>&1 \
+			|| { tail -20 $(METAL_DIR)/paths/$(1)_$(mode)_$(corner).log; exit 1; };))
+endef
+
+metal-paths: $(METAL_DIR)/paths.txt
+
+$(METAL_DIR)/paths.txt: $(METAL_STAGES)/start.txt $(METAL_TIMING) flow/eco/metal_paths.tcl flow/eco/metal_paths_table.tcl
+	rm -rf $(METAL_DIR)/paths && mkdir -p $(METAL_DIR)/paths
+	$(call metal-paths-step,start,$(CURDIR)/$(METAL_START).def,$(METAL_STAGES)/start_spef)
+	$(call metal-paths-step,final,$(CURDIR)/$(METAL_FINAL),$(METAL_STAGES)/$(METAL_ECO)_spef)
+	tclsh flow/eco/metal_paths_table.tcl "$(METAL_MODES)" $(METAL_DIR)/paths/*.txt > $@.new
+	mv $@.new $@
+	cat $@
+
+# routed length on each layer and wire delay to each load of every rerouted
+# net, at the slow corner on the extracted wires of the final layout
+metal-wires: $(METAL_DIR)/wires.txt
+
+$(METAL_DIR)/wires.txt: $(METAL_TIMING) flow/eco/metal_wires.tcl flow/eco/metal_def.tcl
+	DEF_FILE=$(CURDIR)/$(METAL_FINAL) LEF_FILES="$(METAL_LEFS)" SPEF_FILE=$(METAL_STAGES)/$(METAL_ECO)_spef/slow.spef \
+		LIB_FILES="$(METAL_LIBS_slow)" SDC_FILE=flow/constraints/$(METAL_LEVEL)_func$(SDC_SUFFIX).sdc \
+		METAL_REROUTED=$(METAL_STAGES)/rerouted.txt OUT_FILE=$@.new \
+		timeout 1200 $(TIMER) flow/eco/metal_wires.tcl > $(METAL_DIR)/wires.log 2>&1 \
+		|| { tail -20 $(METAL_DIR)/wires.log; exit 1; }
+	mv $@.new $@
+	cat $@
 
 # equivalence with the patched RTL, of the edited netlist ahead of the route
 # and of the final one; the top's memories and partitions are boxes, and the
