@@ -225,6 +225,7 @@ band-clean:
 include flow/grade.mk
 include flow/spare/check.mk
 include flow/eco/metal.mk
+include flow/eco/eco2.mk
 
 # continuous integration
 include flow/ci.mk

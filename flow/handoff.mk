@@ -6,7 +6,9 @@
 # released ones; release 2.0 is the 150 MHz grade, a drop-in for 1.0 whose
 # abstracts must equal 1.0's but for antenna areas; release 2.1 is the grade
 # laid out again with spare cells, a drop-in for 1.0 in the same way, and
-# adds a list of the spare cells of each level
+# adds a list of the spare cells of each level; release 2.2 is the metal-only
+# ECO 2 on the layouts of 2.1, whose abstracts must equal 2.1's but for
+# antenna areas, and its spare lists mark the spares that the fix used
 HANDOFF_RELEASE ?= 1.0
 ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF ?= build/handoff-1.1
@@ -47,8 +49,34 @@ HANDOFF_SPARE_LISTS = python3 flow/spare/spare_list.py --def $(HANDOFF_BAND_DEF)
 		$(foreach lef,$(HANDOFF_ALIGNER_LEFS),--lef $(lef)) --partition-def $(HANDOFF_BAND_DEF) \
 		--partition-plan flow/spare/band.json $(foreach band,0 1 2 3,--instance u_band$(band)) \
 		--out $(HANDOFF)/aligner/aligner_spares.csv
+else ifeq ($(HANDOFF_RELEASE),2.2)
+HANDOFF ?= build/handoff-2.2
+HANDOFF_SDC_SUFFIX = _150
+HANDOFF_BAND_RUN ?= build/signoff/band-150-eco2
+HANDOFF_ALIGNER_RUN ?= build/signoff/aligner-150-eco2
+HANDOFF_BAND_VIEWS ?= build/eco2/band/views
+HANDOFF_BAND_RESULTS ?= $(ECO2_BAND_FINAL)
+HANDOFF_ALIGNER_RESULTS ?= $(ECO2_ALIGNER_FINAL)
+HANDOFF_BAND_SPEF_DIR ?= build/eco2/band/stages/eco2_spef
+HANDOFF_ALIGNER_SPEF_DIR ?= build/eco2/aligner/stages/eco2_spef
+HANDOFF_TRUNK_REPORT ?= $(ECO2_MEASURES)/trunk_report.txt
+HANDOFF_DROP_IN_2.1 ?= build/handoff-2.1
+HANDOFF_SAME = --same-footprint band/band.lef=$(HANDOFF_DROP_IN_2.1)/band/band.lef \
+	--same-footprint aligner/aligner.lef=$(HANDOFF_DROP_IN_2.1)/aligner/aligner.lef
+HANDOFF_SPARE_VIEWS = --written band/band_spares.csv=$(HANDOFF_BAND_DEF) \
+	--written aligner/aligner_spares.csv=$(HANDOFF_ALIGNER_DEF)
+HANDOFF_ECO2_BAND_USED = --edits build/eco2/band/edits.tcl --wiring build/eco2/band/stages/wiring.txt
+HANDOFF_SPARE_LISTS = python3 flow/spare/spare_list.py --def $(HANDOFF_BAND_DEF) --plan flow/spare/band.json \
+		$(foreach lef,$(HANDOFF_BAND_LEFS),--lef $(lef)) $(HANDOFF_ECO2_BAND_USED) --used-label eco2 \
+		--out $(HANDOFF)/band/band_spares.csv \
+	&& python3 flow/spare/spare_list.py --def $(HANDOFF_ALIGNER_DEF) --plan flow/spare/aligner.json \
+		$(foreach lef,$(HANDOFF_ALIGNER_LEFS),--lef $(lef)) --partition-def $(HANDOFF_BAND_DEF) \
+		--partition-plan flow/spare/band.json $(foreach band,0 1 2 3,--instance u_band$(band)) \
+		--edits build/eco2/aligner/edits.tcl --wiring build/eco2/aligner/stages/wiring.txt \
+		--partition-edits build/eco2/band/edits.tcl --partition-wiring build/eco2/band/stages/wiring.txt \
+		--used-label eco2 --out $(HANDOFF)/aligner/aligner_spares.csv
 else
-$(error HANDOFF_RELEASE is 1.0, 1.1, 2.0 or 2.1)
+$(error HANDOFF_RELEASE is 1.0, 1.1, 2.0, 2.1 or 2.2)
 endif
 HANDOFF ?= build/handoff
 HANDOFF_EARLIER = --earlier runs/release/MANIFEST --earlier-dateless runs/release/DATELESS

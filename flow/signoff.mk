@@ -9,12 +9,14 @@ MEASURES = build/measures/signoff
 
 .PHONY: signoff build-band build-aligner signoff-band signoff-aligner signoff-aligner-eco1 signoff-own
 
-# releases 1.0 and 1.1, the 150 MHz grade of release 2.0 and its spare
-# layout of release 2.1. The top is built on the partition's own views,
-# never on the stand-in, release 1.1 is made by ECO on the rebuilt top of
-# release 1.0, and the grade's levels take their pins from the routed
-# levels of 1.0. With make -j 3 the three chains run side by side.
-signoff: signoff-own signoff-own-150 signoff-own-150-spare
+# releases 1.0 and 1.1, the 150 MHz grade of release 2.0, its spare layout
+# of release 2.1 and the metal-only ECO 2 of release 2.2 on that layout.
+# The top is built on the partition's own views, never on the stand-in,
+# release 1.1 is made by ECO on the rebuilt top of release 1.0, the grade's
+# levels take their pins from the routed levels of 1.0, and release 2.2
+# edits copies of the routed levels of 2.1. With make -j 3 the chains run
+# three at a time.
+signoff: signoff-own signoff-own-150 signoff-own-150-spare signoff-own-150-eco2
 
 build-band:
 	$(MAKE) --no-print-directory band-finish band-views
@@ -154,3 +156,52 @@ signoff-own-150-spare: signoff-aligner-150-spare
 	$(SPARE_CHECKS) flow/checks/run_gate_enables.sh aligner $(SIGNOFF_ALIGNER_SPARE_RUN) $(SIGNOFF_BAND_SPARE_RUN)
 	$(SPARE_CHECKS) flow/checks/run_sram_hold.sh $(SIGNOFF_ALIGNER_SPARE_RUN)
 	$(SPARE_CHECKS) flow/checks/run_flat_timing.sh $(SIGNOFF_ALIGNER_SPARE_RUN) $(SIGNOFF_BAND_SPARE_RUN)
+
+# release 2.2, metal-only ECO 2 on copies of the routed levels of release 2.1
+# the top's sign-off reads the partition's run for its level, and is timed
+# and merged on the edited partition's views
+ECO2_BAND_FINAL = build/eco2/band/work/results/ihp-sg13g2/band/eco2
+ECO2_ALIGNER_FINAL = build/eco2/aligner/work/results/ihp-sg13g2/aligner/eco2
+ECO2_MEASURES = build/measures/150-eco2
+SIGNOFF_BAND_ECO2_RUN = build/signoff/band-150-eco2
+SIGNOFF_ALIGNER_ECO2_RUN = build/signoff/aligner-150-eco2
+ECO2_CHECKS = GRADE=150 MEASURES_DIR=$(ECO2_MEASURES) BAND_VIEWS=build/eco2/band/views
+
+.PHONY: signoff-150-eco2 build-band-150-eco2 build-aligner-150-eco2 signoff-band-150-eco2 \
+	signoff-aligner-150-eco2 signoff-own-150-eco2
+signoff-150-eco2: signoff-own-150-eco2
+
+build-band-150-eco2: build-band-150-spare
+	$(MAKE) --no-print-directory eco2-band
+
+signoff-band-150-eco2: build-band-150-eco2
+	signoff run signoff/band-150-eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BAND_ECO2_RUN) -j $(SIGNOFF_JOBS)
+
+build-aligner-150-eco2: build-aligner-150-spare build-band-150-eco2
+	$(MAKE) --no-print-directory eco2-aligner
+
+signoff-aligner-150-eco2: build-aligner-150-eco2 signoff-band-150-eco2
+	signoff run signoff/aligner-150-eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ALIGNER_ECO2_RUN) -j $(SIGNOFF_JOBS)
+
+# the project's own measures on the layouts of release 2.2, with the spare
+# check reading the edit lists, and the stage's own checks
+signoff-own-150-eco2: signoff-aligner-150-eco2
+	mkdir -p $(ECO2_MEASURES)
+	RESET_CHECK_OUT=build/reset_check/eco2 tools/reset_check.sh $(wildcard build/eco2/aligner/src/rtl/*/*.sv)
+	SCAN_SHIFT_OUT=build/scan_shift/band-150-eco2 tools/scan_shift.sh band $(ECO2_BAND_FINAL)/6_final.v
+	SCAN_SHIFT_OUT=build/scan_shift/aligner-150-eco2 tools/scan_shift.sh aligner $(ECO2_ALIGNER_FINAL)/6_final.v \
+		$(ECO2_BAND_FINAL)/6_final.v
+	MEASURES_DIR=$(ECO2_MEASURES) flow/checks/run_floorplan_check.sh band $(ECO2_BAND_FINAL)/6_final.def \
+		flow/band/config_150_spare.mk
+	MEASURES_DIR=$(ECO2_MEASURES) BAND_LEF=build/eco2/band/views/band.lef flow/checks/run_floorplan_check.sh aligner \
+		$(ECO2_ALIGNER_FINAL)/6_final.def flow/aligner/config_150_spare.mk
+	$(ECO2_CHECKS) SPARE_EDITS=build/eco2/band/edits.tcl SPARE_WIRING=build/eco2/band/stages/wiring.txt \
+		flow/checks/run_spare_check.sh band $(ECO2_BAND_FINAL)/6_final.def
+	$(ECO2_CHECKS) SPARE_EDITS=build/eco2/aligner/edits.tcl SPARE_WIRING=build/eco2/aligner/stages/wiring.txt \
+		flow/checks/run_spare_check.sh aligner $(ECO2_ALIGNER_FINAL)/6_final.def
+	$(ECO2_CHECKS) flow/checks/run_trunk_report.sh aligner $(SIGNOFF_ALIGNER_ECO2_RUN) $(SIGNOFF_BAND_ECO2_RUN) \
+		| tee $(ECO2_MEASURES)/trunk_report.txt
+	$(ECO2_CHECKS) flow/checks/run_gate_enables.sh aligner $(SIGNOFF_ALIGNER_ECO2_RUN) $(SIGNOFF_BAND_ECO2_RUN)
+	$(ECO2_CHECKS) flow/checks/run_sram_hold.sh $(SIGNOFF_ALIGNER_ECO2_RUN)
+	$(ECO2_CHECKS) flow/checks/run_flat_timing.sh $(SIGNOFF_ALIGNER_ECO2_RUN) $(SIGNOFF_BAND_ECO2_RUN)
+	$(MAKE) --no-print-directory eco2-checks
