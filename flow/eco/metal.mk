@@ -38,6 +38,12 @@ else
 $(error METAL_LEVEL is aligner or band, not $(METAL_LEVEL))
 endif
 
+# the stage report writes stages/$(METAL_ECO).txt beside the edit step's own
+# files and the start's report
+ifneq ($(filter $(METAL_ECO),start route rerouted used wiring nets lifted cells),)
+$(error METAL_ECO=$(METAL_ECO) would overwrite a file of the stage)
+endif
+
 METAL_DIR ?= build/$(METAL_ECO)
 METAL_START = $(METAL_DIR)/start/6_final
 METAL_SRC = $(METAL_DIR)/src

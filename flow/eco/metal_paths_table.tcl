@@ -91,7 +91,11 @@ foreach key [lsort [dict keys $loads]] {
   foreach mode $modes {
     foreach layout {start final} {
       set value [list $name $pin setup $mode $layout]
-      append line [format " %-7s" [expr {[dict exists $values $value] ? [shown $value] : "-"}]]
+      set slack -
+      if {[dict exists $values $value]} {
+        set slack [shown $value]
+      }
+      append line [format " %-7s" $slack]
     }
   }
   puts [string trimright $line]
