@@ -1,15 +1,3 @@
-# a spare input onto a net held with dont_touch; the partition holds no
-# functional net, so one is held here as the top's hold-apart step holds it
+# a spare input onto a net held with dont_touch
 source [file join [file dirname [info script]] pick.tcl]
-set held ""
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch] && ![spare_driven $net] && [load_count $net] < 8} {
-    set held $net
-    break
-  }
-}
-if {$held eq ""} {
-  set held [net_of [case_net 3]]
-  $held setDoNotTouch 1
-}
-spare_input [case_spare sg13g2_nor2_1] A [$held getName]
+spare_input [case_spare sg13g2_nor2_1] A [case_held_net]

@@ -52,3 +52,16 @@ proc case_net {loads} {
   }
   error "case: no net with $loads loads"
 }
+
+# a net held with dont_touch that a design cell drives; the partition holds
+# none, so one is held here as the top's hold-apart step holds it
+proc case_held_net {} {
+  foreach net [$::block getNets] {
+    if {[$net isDoNotTouch] && ![spare_driven $net] && [load_count $net] < 8} {
+      return [$net getName]
+    }
+  }
+  set net [net_of [case_net 3]]
+  $net setDoNotTouch 1
+  return [$net getName]
+}
