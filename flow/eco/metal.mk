@@ -40,7 +40,7 @@ endif
 
 # the stage report writes stages/$(METAL_ECO).txt beside the edit step's own
 # files and the start's report
-ifneq ($(filter $(METAL_ECO),start route rerouted used wiring nets lifted cells),)
+ifneq ($(filter $(METAL_ECO),start 1_edits route rerouted used wiring nets lifted cells),)
 $(error METAL_ECO=$(METAL_ECO) would overwrite a file of the stage)
 endif
 
