@@ -15,7 +15,7 @@ ECO2_ALIGNER = $(MAKE) --no-print-directory GRADE=150 SPARE=1 METAL_LEVEL=aligne
 	BAND_CLOCKS=$(ECO2_DIR)/band/stages/eco2.txt
 ECO2_ALIGNER_RESULTS = $(ECO2_DIR)/aligner/work/results/ihp-sg13g2/aligner/eco2
 
-.PHONY: eco2 eco2-band eco2-aligner eco2-checks eco2-band-checks eco2-aligner-checks metal-derive metal-derive-cases
+.PHONY: eco2 eco2-band eco2-aligner eco2-checks eco2-band-checks eco2-aligner-checks metal-derive metal-derive-cases metal-bounds
 
 # the derivation
 # the start's cell places and held nets, then the edit list from the
@@ -68,6 +68,27 @@ metal-derive-cases: $(METAL_DERIVED)
 	fi
 	grep 'differs from the patched one' $(METAL_DIR)/derive_cases/miswired.log
 
+# wire delay against length and setup lost against wire added on the
+# fix's own nets, with the start's wires of the nets that it had already
+metal-bounds: $(METAL_DIR)/bounds.txt
+
+$(METAL_DIR)/wires_start.txt: $(METAL_DIR)/wires.txt $(METAL_STAGES)/start.txt
+	grep -v '^$(METAL_DERIVE_PREFIX)' $(METAL_STAGES)/rerouted.txt > $(METAL_DIR)/rerouted_start.txt
+	DEF_FILE=$(CURDIR)/$(METAL_START).def LEF_FILES="$(METAL_LEFS)" SPEF_FILE=$(METAL_STAGES)/start_spef/slow.spef \
+		LIB_FILES="$(METAL_LIBS_slow)" SDC_FILE=flow/constraints/$(METAL_LEVEL)_func$(SDC_SUFFIX).sdc \
+		METAL_REROUTED=$(METAL_DIR)/rerouted_start.txt OUT_FILE=$@.new \
+		timeout 1200 $(TIMER) flow/eco/metal_wires.tcl > $(METAL_DIR)/wires_start.log 2>&1 \
+		|| { tail -20 $(METAL_DIR)/wires_start.log; exit 1; }
+	mv $@.new $@
+
+$(METAL_DIR)/bounds.txt: $(METAL_DIR)/wires_start.txt $(METAL_DIR)/paths.txt flow/eco/metal_bounds.py
+	python3 flow/eco/metal_bounds.py --level $(METAL_LEVEL) --start-wires $(METAL_DIR)/wires_start.txt \
+		--final-wires $(METAL_DIR)/wires.txt --paths $(METAL_DIR)/paths --routed $(METAL_START).v \
+		--netinfo $(METAL_DIR)/netinfo.txt --slack $(METAL_DIR)/slack.txt --edits $(METAL_DERIVED) \
+		--plan flow/spare/$(METAL_LEVEL).json --liberty $(SLOW_LIB) > $@.new
+	mv $@.new $@
+	cat $@
+
 # both levels, the partition first since the top is finished on its views
 eco2: eco2-aligner
 
@@ -91,7 +112,7 @@ eco2-aligner: eco2-band
 eco2-checks: eco2-band-checks eco2-aligner-checks
 
 eco2-band-checks: eco2-band
-	$(ECO2_BAND) metal-derive-cases metal-equivalence metal-layers metal-paths metal-wires metal-cases metal-bench
+	$(ECO2_BAND) metal-derive-cases metal-equivalence metal-layers metal-paths metal-wires metal-bounds metal-cases metal-bench
 
 eco2-aligner-checks: eco2-aligner
-	$(ECO2_ALIGNER) metal-derive-cases metal-equivalence metal-layers metal-paths metal-wires metal-cases metal-bench
+	$(ECO2_ALIGNER) metal-derive-cases metal-equivalence metal-layers metal-paths metal-wires metal-bounds metal-cases metal-bench

@@ -50,6 +50,22 @@ foreach line [read_lines $::env(METAL_NETS)] {
     set slack [worst_through $net]
   }
   puts $out "net $name $roles $check $mode $layout $slack"
+
+  # a tapped net's loads of the design alone, whose setup the tap's wire
+  # takes away
+  if {$check eq "setup" && [string match *tapped* $roles] && $net ne "NULL"} {
+    set worst ""
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "input" || [regexp {(^|\.)spare_} [get_full_name [get_cells -of_objects $pin]]]} {
+        continue
+      }
+      set pin_slack [get_property $pin slack_max]
+      if {$pin_slack ne "" && $pin_slack < 1e20 && ($worst eq "" || $pin_slack < $worst)} {
+        set worst $pin_slack
+      }
+    }
+    puts $out "design_loads $name - $check $mode $layout [expr {$worst eq "" ? "unconstrained" : [format %.3f $worst]}]"
+  }
 }
 
 # every load of a lifted net, at setup only

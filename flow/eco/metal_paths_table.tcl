@@ -8,6 +8,7 @@ set modes [lindex $argv 0]
 set nets [dict create]
 set loads [dict create]
 set values [dict create]
+set design_loads [dict create]
 foreach path [lrange $argv 1 end] {
   set file [open $path]
   while {[gets $file line] >= 0} {
@@ -17,7 +18,10 @@ foreach path [lrange $argv 1 end] {
       exit 1
     }
     lassign $fields kind name detail check mode layout slack
-    if {$kind eq "net"} {
+    if {$kind eq "design_loads"} {
+      dict set design_loads $name 1
+      dict set values [list $name design $mode $layout] $slack
+    } elseif {$kind eq "net"} {
       dict set nets $name $detail
       dict set values [list $name $check $mode $layout] $slack
     } else {
@@ -65,6 +69,27 @@ foreach name [lsort [dict keys $nets]] {
       foreach layout {start final} {
         append line [format " %-7s" [shown [list $name $check $mode $layout]]]
       }
+    }
+  }
+  puts [string trimright $line]
+}
+
+puts ""
+puts "Setup slack in ns at the slow corner at the design loads of each tapped net, the spares aside."
+puts ""
+set header [format "%-*s" $width net]
+set columns [format "%-*s" $width ""]
+foreach mode $modes {
+  append header [format " %-15s" "setup $mode"]
+  append columns [format " %-7s %-7s" start final]
+}
+puts [string trimright $header]
+puts [string trimright $columns]
+foreach name [lsort [dict keys $design_loads]] {
+  set line [format "%-*s" $width $name]
+  foreach mode $modes {
+    foreach layout {start final} {
+      append line [format " %-7s" [shown [list $name design $mode $layout]]]
     }
   }
   puts [string trimright $line]
