@@ -167,6 +167,21 @@ handoff:
 		$(HANDOFF_EARLIER) $(HANDOFF_SAME)
 	cat $(HANDOFF)/MANIFEST
 
+# the views of an earlier release written again, against its manifest; no
+# copy of release 1.0's trunk report was kept, so that view is not compared
+HANDOFF_COMPARE_1.0 = --earlier runs/release/MANIFEST --earlier-dateless runs/release/DATELESS \
+	--not-compared "aligner/trunk_report.txt=no copy of release 1.0's report was kept"
+HANDOFF_COMPARE_1.1 = --earlier runs/release/1.1/MANIFEST --earlier-dateless runs/release/1.1/MANIFEST \
+	--recorded aligner/trunk_report.txt=runs/release/1.1/trunk_report-eco1.txt
+HANDOFF_COMPARE_2.0 = --earlier runs/release/2.0/MANIFEST --earlier-dateless runs/release/2.0/MANIFEST \
+	--recorded aligner/trunk_report.txt=runs/release/2.0/trunk_report-150.txt
+HANDOFF_COMPARE_2.1 = --earlier runs/release/2.1/MANIFEST --earlier-dateless runs/release/2.1/MANIFEST \
+	--recorded aligner/trunk_report.txt=runs/release/2.1/trunk_report-150-spare.txt
+.PHONY: handoff-compare
+handoff-compare:
+	$(if $(HANDOFF_COMPARE_$(HANDOFF_RELEASE)),,$(error release $(HANDOFF_RELEASE) has no manifest to compare with))
+	python3 flow/handoff.py compare --out $(HANDOFF) $(HANDOFF_COMPARE_$(HANDOFF_RELEASE))
+
 # the hand-off must stop on an empty view
 HANDOFF_TEST ?= build/handoff-test
 handoff-empty-view:

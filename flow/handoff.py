@@ -73,6 +73,50 @@ def earlier_views(path, contents):
     return found
 
 
+# every view of an earlier release's manifest against a hand-off written
+# again: equal, equal once the dates of a GDS or SPEF header are masked, or
+# for a report of which the release kept a copy, equal but for run time
+def compare(args):
+    earlier = earlier_views(args.earlier, args.earlier_dateless)
+    if not earlier:
+        fail(f"{args.earlier} lists no view")
+    recorded = dict(pairs(args.recorded, "recorded report"))
+    skipped = dict(pairs(args.not_compared, "view not compared"))
+    lines = []
+    differ = []
+    for view, (content, masked) in sorted(earlier.items()):
+        path = os.path.join(args.out, view)
+        if view in skipped:
+            lines.append(f"{view} not compared: {skipped[view]}")
+            continue
+        if not os.path.isfile(path):
+            differ.append(view)
+            lines.append(f"{view} missing")
+            continue
+        if checksum(path) == content:
+            lines.append(f"{view} equal")
+        elif masked and dateless(path) == masked:
+            lines.append(f"{view} equal but for the dates in its header")
+        elif view in recorded and checksum(recorded[view]) == content:
+            kept = [line for line in open(recorded[view]) if not line.startswith("run time ")]
+            written = [line for line in open(path) if not line.startswith("run time ")]
+            if kept == written:
+                lines.append(f"{view} equal but for its run-time lines")
+            else:
+                differ.append(view)
+                lines.append(f"{view} differs")
+        else:
+            differ.append(view)
+            lines.append(f"{view} differs")
+    lines.append(f"{len(earlier) - len(differ) - len(skipped)} of {len(earlier)} views as in {args.earlier}, "
+                 f"{len(skipped)} not compared")
+    if differ:
+        for line in lines:
+            print(f"handoff: {line}")
+        fail(f"{', '.join(differ)} differ from {args.earlier}")
+    return lines
+
+
 def pairs(entries, what):
     found = []
     for entry in entries or []:
@@ -364,7 +408,7 @@ def main():
         "footprint: compares its abstracts with the earlier release's but for their antenna lines; "
         "excerpts: writes each sign-off run's verdict lines into the folder"
     )
-    parser.add_argument("step", choices=["copy", "manifest", "dateless", "footprint", "excerpts"])
+    parser.add_argument("step", choices=["copy", "manifest", "dateless", "footprint", "excerpts", "compare"])
     parser.add_argument("--out", required=True, help="the hand-off folder, or the record folder of the excerpts")
     parser.add_argument("--run", action="append", help="LEVEL=FOLDER of a sign-off run, or NAME=FOLDER for excerpts")
     parser.add_argument("--copy", action="append", help="VIEW=SOURCE, a view copied from SOURCE")
@@ -375,6 +419,9 @@ def main():
     parser.add_argument("--same", action="append", help="views under this prefix must equal the earlier release's")
     parser.add_argument("--same-footprint", action="append",
                         help="VIEW=REFERENCE, an abstract equal to REFERENCE, the earlier release's view, but for antenna lines")
+    parser.add_argument("--recorded", action="append",
+                        help="VIEW=COPY, a report of the earlier run that may differ in its run-time lines alone")
+    parser.add_argument("--not-compared", action="append", help="VIEW=REASON, a view left out of the comparison")
     parser.add_argument("--root", help="the repository root that the runs' paths start with (this checkout's by default)")
     parser.add_argument("--build", help="the real folder of build/ when the runs were made (where it links now by default)")
     args = parser.parse_args()
@@ -384,6 +431,12 @@ def main():
                 if name.endswith((".gds", ".spef")):
                     path = os.path.join(folder, name)
                     print(os.path.relpath(path, args.out), dateless(path))
+        return
+    if args.step == "compare":
+        if not args.earlier:
+            fail("no --earlier manifest given")
+        for line in compare(args):
+            print(f"handoff: {line}")
         return
     if args.step == "footprint":
         if not args.same_footprint:
