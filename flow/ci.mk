@@ -23,11 +23,13 @@ ci-tools:
 	tools/check_tools.sh
 
 # lock, design description and the bench on both levels, on release 1.1's
-# patched copy of the top and on the 150 MHz grade, three runs side by side
-CI_FUNCTION = aligner aligner-eco1 aligner-150 band band-150
+# patched copy of the top, on the 150 MHz grade and on release 2.2's
+# patched sources, three runs side by side
+CI_FUNCTION = aligner aligner-eco1 aligner-150 band band-150 band-150-eco2 aligner-150-eco2
 ci-function:
 	$(MAKE) --no-print-directory eco1-src
 	$(MAKE) --no-print-directory GRADE=150 build/src-150/patched
+	$(MAKE) --no-print-directory eco2-src
 	$(MAKE) --no-print-directory -j 3 --output-sync=target $(addprefix ci-function-,$(CI_FUNCTION))
 
 ci-function-%:
@@ -65,7 +67,7 @@ ci-scan: build/band/band_place.def
 ci-gds: aligner-gds-check-cases
 
 # the spare check and the spare list on their good and bad cases
-ci-spare: spare-check-cases spare-list-cases
+ci-spare: spare-check-cases spare-list-cases spare-list-fix-cases
 
 ci-mutants:
 	signoff run signoff/aligner.toml --only coverage,mutants --out $(CI_OUT)/aligner-mutants -j 8

@@ -15,7 +15,7 @@ ECO2_ALIGNER = $(MAKE) --no-print-directory GRADE=150 SPARE=1 METAL_LEVEL=aligne
 	BAND_CLOCKS=$(ECO2_DIR)/band/stages/eco2.txt
 ECO2_ALIGNER_RESULTS = $(ECO2_DIR)/aligner/work/results/ihp-sg13g2/aligner/eco2
 
-.PHONY: eco2 eco2-band eco2-aligner eco2-checks eco2-band-checks eco2-aligner-checks metal-derive metal-derive-cases metal-bounds
+.PHONY: eco2-src eco2 eco2-band eco2-aligner eco2-checks eco2-band-checks eco2-aligner-checks metal-derive metal-derive-cases metal-bounds
 
 # the derivation
 # the start's cell places and held nets, then the edit list from the
@@ -88,6 +88,11 @@ $(METAL_DIR)/bounds.txt: $(METAL_DIR)/wires_start.txt $(METAL_DIR)/paths.txt flo
 		--plan flow/spare/$(METAL_LEVEL).json --liberty $(SLOW_LIB) > $@.new
 	mv $@.new $@
 	cat $@
+
+# the patched sources of both levels, which the sign-off configurations read
+eco2-src:
+	$(ECO2_BAND) metal-src
+	$(ECO2_ALIGNER) metal-src
 
 # both levels, the partition first since the top is finished on its views
 eco2: eco2-aligner
