@@ -447,10 +447,12 @@ these masks and no other:
 grid and are unchanged. The trial fix of ``runs/trial-eco-2.1.rst`` changed
 wires on ``Metal1`` to ``Metal5`` and cuts on ``Via1`` to ``Via4``.
 
-The stage works on the top. A fix in the partition changes all four bands
-alike, because the block places one partition GDS four times, so a fix that
-must reach one band only is made in the top, with the top's spares, on that
-band's pins.
+In release 2.1 the stage worked on the top only. From release 2.2 it works
+on either level (``METAL_LEVEL=band`` or ``aligner``), and the edit lists
+are derived from the patched RTL (see "Release 2.2"). A fix in the partition
+changes all four bands alike, because the block places one partition GDS
+four times, so a fix that must reach one band only is made in the top, with
+the top's spares, on that band's pins.
 
 A change is not metal-only, and needs a new layout, if it needs any of the
 following:
@@ -460,3 +462,97 @@ following:
   new path from the top into a partition needs about 2.5 of them per pin),
 - a new register on a clock that no spare flop of the nearby clusters has,
 - a new position in a scan chain.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with two changes of function, made in the metal
+and via layers alone through spares of release 2.1 (see the interface's
+section "Release 2.2"):
+
+- the lanes ``lane_i`` and ``lane_q`` of every band carry -2047 where the
+  gain output is -2048; the edges are unchanged,
+- ``STATUS`` bit 19 is the sticky flag ``SEAM_LOST``, cleared by any write
+  to ``STATUS``.
+
+It drops into the place of releases 2.1, 2.0 and 1.0. Every cell, tap, fill
+cell and diode stands where release 2.1 has it, and the die, the pins, the
+pin order, the supply pins and the clock trees are those of 2.1. Both
+abstracts equal release 2.1's but for their antenna lines, and the
+partition's abstract came out equal in every line. The windows at the pins
+are those of release 2.0.
+
+Masks
+~~~~~
+
+Only the masks of the table under "Metal fixes" change, within each level's
+routing layers. ``metal-layers`` counted the changed wiring of the fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers changed
+     - layers unchanged
+     - nets rerouted
+   * - ``band``
+     - ``Metal1`` (via landings), ``Via1`` to ``Via3``, ``Metal2`` to
+       ``Metal4``
+     - ``Via4`` and above
+     - 67
+   * - ``aligner``
+     - ``Metal1`` (via landings), ``Via1`` to ``Via4``, ``Metal2`` to
+       ``Metal5``
+     - ``TopVia1`` and above
+     - 37
+
+A chip that takes release 2.2 therefore orders new masks for ``Metal1`` to
+``Metal5`` and ``Via1`` to ``Via4`` of the block. The partition's change
+lies in its own GDS, which the block places four times. The router rewired
+three partition nets and one clock net of the top (``clknet_1_0_0__00954_``)
+that no edit touched, on the same layers. The clock tree keeps every cell
+and sink, and the top's clock arrivals stand in the trunk report of the
+release run.
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - spares used
+     - clusters
+     - left
+   * - ``band``
+     - 24 of 180 (nor2, nand2, or2, a21oi and inverters)
+     - ``spare_edges`` 12, ``spare_taps`` 10, ``spare_fir`` 2
+     - 156
+   * - ``aligner``
+     - 12 of 585, one of them the flop ``spare_config_sdfrbpq_1_0``
+     - ``spare_corr_b`` 6, ``spare_config`` 5, ``spare_mem3`` 1
+     - 573
+
+The partition's spares used are the same in all four bands. The spare lists
+of the hand-off (``make handoff HANDOFF_RELEASE=2.2``) have a column
+``used_by`` that reads ``eco2`` for each spare that the fix uses and is
+empty for the others. The partition's ``spare_edges`` cluster has no free
+nor2, or2 or a21oi left, and the spare check names the kinds used up near
+a served register.
+
+The flag is held by ``spare_config_sdfrbpq_1_0``, which keeps its clock
+(``clk_smp`` through the free top tree), its reset tie and its place in its
+scan chain. Test generation takes the chains from the netlists of release
+2.2, in which that flop now holds the flag.
+
+Taps on held nets
+~~~~~~~~~~~~~~~~~
+
+The hold repair of release 2.1 left 302 nets of the top under
+``dont_touch``, because other loads of those nets lie within 0.75 ns of
+setup. A fix must not load them as they are. It taps the copy of the signal
+after the net's hold-side buffer, or it lifts ``dont_touch`` on that one net
+with the edit command ``lift_dont_touch``, after which ``metal-paths``
+reports the setup of each of the net's loads for the record. The fix of
+release 2.2 tapped no held net and lifted none.
+

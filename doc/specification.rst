@@ -833,10 +833,30 @@ them against 1.2 ns and 0.5 ns.
 
 Every served register must lie within 400 um (partition) or 650 um (top),
 in Manhattan distance, of a spare of each kind in any cluster of its level,
-and of a spare flop on its own clock. The bounds were set from the layouts
-of release 2.1, whose farthest registers, at the far corner of the FIR and
-at the east end of the tap table's capture row, stand 376 um and 617 um
-from a spare (``runs/spare-placement-2.1.rst``).
+and of a spare flop on its own clock. The bounds were first set from the
+layouts of release 2.1, whose farthest registers, at the far corner of the
+FIR and at the east end of the tap table's capture row, stand 376 um and
+617 um from a spare (``runs/spare-placement-2.1.rst``).
+
+The fix of release 2.2 measured what a spare's distance costs
+(``make eco2-checks``, target ``metal-bounds``, ``runs/eco2.rst``). On its
+new nets the wire delay at the slow corner is 38 ps/mm in the partition and
+51 ps/mm in the top, so the wire to a spare and back at the bound costs
+less than 0.1 ns. The larger cost is the load that a tap puts on the
+tapped net's driver: its other loads lost 1.08 ns of setup per mm of wire
+added in the partition and 2.16 ns/mm in the top (least squares over 26 and
+15 tapped nets), and a tap added 0.81 um and 0.91 um of wire for each um
+from the driver to the spare. A tap at distance ``d`` therefore costs about
+0.87 ns/mm times ``d`` in the partition and 1.97 ns/mm times ``d`` in the
+top. The bound is the distance at which a tap would take the setup slack of
+a served register at the tenth percentile of its level (0.736 ns of the
+partition's 1,100 served registers, 1.345 ns of the top's 2,895, at their
+outputs on the routed 2.1 layouts): 839 um in the partition and 682 um in
+the top. Both bounds of the plan lie within these, so they stand. At the
+bounds a tap costs about 0.35 ns in the partition and 1.28 ns in the top,
+and up to 0.81 ns and 2.21 ns on the weakest drivers measured, which a fix
+must check on its own paths (``metal-paths``). The spare check reads the
+same bounds on both releases.
 
 The equivalence run of the partition names its spare flops as registers
 that nothing reads. With ``scan_en`` held low their outputs reach only the
@@ -928,10 +948,21 @@ alone, with ``rst_n & (result[0] | (result[11] & ~|result[10:1]))``. The
 synchronous reset is part of the flop's ``D`` logic, so the new gates take
 ``rst_n`` from the reset net, and ``result[0]`` keeps its other loads, the
 edge rotation among them. In the top the set term is made from spares of
-the LMS cluster and carried to the configuration cluster on one net. There a
-spare flop on ``clk_smp`` holds the flag, with its reset, set and clear in
-its ``D`` logic, since the flop's own reset pin stays on its tie, and a
-spare gate adds it to bit 19 of the read data.
+the cluster nearest to its inputs and carried to the configuration cluster
+on one net. There a spare flop on ``clk_smp`` holds the flag, with its
+reset, set and clear in its ``D`` logic, since the flop's own reset pin
+stays on its tie, and spare gates add it to bit 19 of the read data ahead
+of the four response slots.
+
+The edit lists are not written by hand. ``flow/eco/derive_edits.py``
+derives them from the synthesized netlist of the patched RTL and the routed
+netlist of release 2.1: it finds the registers whose next state changed,
+takes the patched logic of each down to nets that the layout already has,
+maps it onto the spare kinds of the nearest clusters, and picks taps under
+8 loads, off held nets and with at least 1.5 ns of setup slack where the
+layout has such a net. It then simulates the edited netlist against the
+patched one at every register, macro input and port, and the equivalence
+tool proves the edited netlist before it is routed.
 
 A new load goes only on a net with fewer than 8 loads, or after an existing
 buffer of that net, so that no net passes the fanout limit of 8.
