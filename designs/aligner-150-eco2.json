@@ -115,10 +115,8 @@
       "+test=hold +first=reads +period_ns=6.667",
       "+test=taptable +period_ns=6.667",
       "+test=saturate +period_ns=6.667",
-      "+test=lms_limits +period_ns=6.667",
-      "+test=edges +period_ns=6.667",
-      "+test=symmetric_lanes +period_ns=6.667",
-      "+test=seam_lost +period_ns=6.667"
+      "+test=seam_lost +first=lms_limits +period_ns=6.667",
+      "+test=symmetric_lanes +first=edges +period_ns=6.667"
     ],
     "timescale": "1ns/1ps"
   },

@@ -91,6 +91,20 @@ band-150,setup_slack_ns,0.506125
 band-150,synth_cells,13003
 band-150,timed_endpoints,4592
 band-150,wire_length_um,484695
+band-150-eco2,bench_cycles,16455
+band-150-eco2,cell_area_um2,197296
+band-150-eco2,core_area_um2,325064
+band-150-eco2,die_area_um2,338948
+band-150-eco2,excepted_endpoints,86
+band-150-eco2,exceptions,7
+band-150-eco2,hold_slack_ns,0.137949
+band-150-eco2,max_delays_ns,6.4
+band-150-eco2,period_ns,6.667
+band-150-eco2,power_mw,14.6693
+band-150-eco2,setup_slack_ns,0.411489
+band-150-eco2,synth_cells,12939
+band-150-eco2,timed_endpoints,4624
+band-150-eco2,wire_length_um,478837
 band-150-spare,bench_cycles,16455
 band-150-spare,cell_area_um2,197296
 band-150-spare,core_area_um2,325064

@@ -141,16 +141,52 @@
  
    // run
  
-@@ -2604,6 +2612,8 @@
+@@ -2543,6 +2551,7 @@
+     real period_ns;
+     longint watchdog_cycles;
+     string first_test = "";
++    string second_test = "";
+ 
+     for (int b = 0; b < 4; b++) begin
+       bm[b] = new();
+@@ -2585,11 +2594,14 @@
+     verbose = $test$plusargs("verbose");
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "workload";
+-    // the bench is held to twelve runs, so hold can follow a 1.0 test (+first) in one run and starts from its own reset
+-    if (test_name == "hold" && $value$plusargs("first=%s", first_test))
++    // the bench is held to twelve runs, so hold and the tests of release 2.2 can follow a 1.0 test (+first) in one
++    // run and start from their own reset
++    if (test_name inside {"hold", "symmetric_lanes", "seam_lost"} && $value$plusargs("first=%s", first_test)) begin
++      second_test = test_name;
+       test_name = first_test;
++    end
+     if (first_test != "")
+-      $display("test %s then hold, clk_smp period %0d ps", test_name, period_ps);
++      $display("test %s then %s, clk_smp period %0d ps", test_name, second_test, period_ps);
+     else
+       $display("test %s, clk_smp period %0d ps", test_name, period_ps);
+ 
+@@ -2604,10 +2616,16 @@
        "edges": watchdog_cycles = 60000;
        "reset_smp": watchdog_cycles = 60000;
        "hold": watchdog_cycles = HOLD_CYCLES;
 +      "symmetric_lanes": watchdog_cycles = 90000;
 +      "seam_lost": watchdog_cycles = 140000;
++      default: ;
++    endcase
++    case (second_test)
++      "hold": watchdog_cycles += HOLD_CYCLES;
++      "symmetric_lanes": watchdog_cycles += 90000;
++      "seam_lost": watchdog_cycles += 140000;
        default: ;
      endcase
-     if (first_test != "")
-@@ -2640,6 +2650,8 @@
+-    if (first_test != "")
+-      watchdog_cycles += HOLD_CYCLES;
+     fork
+       begin
+         #(watchdog_cycles * longint'(period_ps));
+@@ -2640,11 +2658,18 @@
        "lms_limits": test_lms_limits();
        "edges": test_edges();
        "hold": test_hold();
@@ -159,9 +195,20 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      if (first_test != "") begin
+       drain();
+-      test_hold();
++      case (second_test)
++        "hold": test_hold();
++        "symmetric_lanes": test_symmetric_lanes();
++        "seam_lost": test_seam_lost();
++        default: ;
++      endcase
+     end
+ 
+     drain();
 --- /dev/null
 +++ b/tb/aligner_tb_eco2.svh
-@@ -0,0 +1,337 @@
+@@ -0,0 +1,364 @@
 +  // marked edge plan
 +  // In each span of 16 edge terms one band in five is marked: its lower and upper edge values sum to
 +  // -2041 in both parts, and its first sample of the span takes -7 and its fifth +14, so that the first
@@ -314,8 +361,34 @@
 +    end
 +  end
 +
++  // alone a run starts from power-up. After another test (+first) the block is reset in mid-traffic, released on
++  // the power-up cycle modulo 4 as in the hold test, so that the edges of a seam agree as they do after power-up.
++  task automatic start_fresh();
++    if (reset_end < 0) begin
++      bring_up();
++      return;
++    end
++    while ((cyc + 7) % 4 != 14 % 4)
++      @(negedge clk_smp);
++    pulse_reset(6);
++    wait_cycles(40);
++    if (reset_end % 4 != 17 % 4)
++      fail($sformatf("the regions left reset in cycle %0d, off the power-up phase", reset_end));
++  endtask
++
++  // the stimulus of the test before goes back to its defaults
++  task automatic stimulus_defaults();
++    src_mode = '{default: SRC_COMMON};
++    src_delay = '{default: 0};
++    src_gain = '{default: 1024};
++    src_amp = 600;
++    src_shift = '{default: 0};
++    lane_watch = 1'b0;
++  endtask
++
 +  task automatic test_symmetric_lanes();
-+    bring_up();
++    stimulus_defaults();
++    start_fresh();
 +    measure_offsets();
 +    lane_watch = 1'b1;
 +
@@ -429,10 +502,11 @@
 +  endtask
 +
 +  task automatic test_seam_lost();
++    stimulus_defaults();
 +    src_delay = '{0, 1, 0, 2};
 +    src_gain = '{1024, 900, 1100, 980};
 +    src_mode[3] = SRC_NOISE;
-+    bring_up();
++    start_fresh();
 +    program_table(90, 130);
 +    reg_write(reg_delay(0), 110);
 +    reg_write(reg_delay(1), 106);
