@@ -294,8 +294,9 @@ of release 2.2 in ``runs/`` give their results.
      - The flag sets when ``ADAPT`` is 1 in the update cycle and some seam
        has ``seam_ready & ~seam_gain``. The interface states how the flag
        differs from bits 18:16.
-     - ``seam_lost`` (noise-only overlap, adaptation start, a band
-       switched off)
+     - the top bench's ``seam_lost``, run after ``lms_limits`` (noise-only
+       overlap, adaptation start, a band switched off), and sign-off's
+       bench on ``aligner-150-eco2``
    * - E2
      - serious
      - Moving every load of ``result[0]`` onto the new logic would also
@@ -309,7 +310,7 @@ of release 2.2 in ``runs/`` give their results.
        loads or after an existing buffer of that net.
      - equivalence of the edited partition before routing; sign-off
        ``equiv``, ``rtl`` and ``electrical`` on ``band-150-eco2``; the
-       stage's cases (``make metal-cases``)
+       stage's cases (``make metal-cases``); ``runs/eco2.rst``
 
 Minor points were settled as follows: the flag is cleared by any write to
 ``STATUS`` rather than by a new write-one-to-clear rule, dont-touch is not
