@@ -36,6 +36,11 @@ proc draw_picture {} {
   foreach name $::names {
     select -type Inst -name $name -highlight 0
   }
+  if {[info exists ::env(PICTURE_NETS)]} {
+    foreach line [split [string trim [read [open $::env(PICTURE_NETS)]]] "\n"] {
+      select -type Net -name [lindex $line 0] -highlight 1
+    }
+  }
   set width [expr {[lindex $::area 2] - [lindex $::area 0]}]
   save_image -area $::area -resolution [expr {$width / 900.0}] $::env(PICTURE_PNG)
 }
