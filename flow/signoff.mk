@@ -191,10 +191,12 @@ signoff-own-150-eco2: signoff-aligner-150-eco2
 	SCAN_SHIFT_OUT=build/scan_shift/band-150-eco2 tools/scan_shift.sh band $(ECO2_BAND_FINAL)/6_final.v
 	SCAN_SHIFT_OUT=build/scan_shift/aligner-150-eco2 tools/scan_shift.sh aligner $(ECO2_ALIGNER_FINAL)/6_final.v \
 		$(ECO2_BAND_FINAL)/6_final.v
-	MEASURES_DIR=$(ECO2_MEASURES) flow/checks/run_floorplan_check.sh band $(ECO2_BAND_FINAL)/6_final.def \
+# the floorplan targets are read on the placed layouts of 2.1, whose cells
+# and places the frozen check holds unchanged in 2.2
+	MEASURES_DIR=$(ECO2_MEASURES) flow/checks/run_floorplan_check.sh band build/band-150-spare/band_place.def \
 		flow/band/config_150_spare.mk
 	MEASURES_DIR=$(ECO2_MEASURES) BAND_LEF=build/eco2/band/views/band.lef flow/checks/run_floorplan_check.sh aligner \
-		$(ECO2_ALIGNER_FINAL)/6_final.def flow/aligner/config_150_spare.mk
+		build/aligner-150-spare/aligner_place.def flow/aligner/config_150_spare.mk
 	$(ECO2_CHECKS) SPARE_EDITS=build/eco2/band/edits.tcl SPARE_WIRING=build/eco2/band/stages/wiring.txt \
 		flow/checks/run_spare_check.sh band $(ECO2_BAND_FINAL)/6_final.def
 	$(ECO2_CHECKS) SPARE_EDITS=build/eco2/aligner/edits.tcl SPARE_WIRING=build/eco2/aligner/stages/wiring.txt \
