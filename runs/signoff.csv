@@ -31,6 +31,22 @@ aligner-150,setup_slack_ns,0.406691
 aligner-150,synth_cells,16063
 aligner-150,timed_endpoints,13565
 aligner-150,wire_length_um,2.07718e+06
+aligner-150-eco2,bench_latency_cycles,12
+aligner-150-eco2,bench_samples_per_clock,1
+aligner-150-eco2,bench_update_cycles,8192
+aligner-150-eco2,cell_area_um2,380443
+aligner-150-eco2,core_area_um2,5.01211e+06
+aligner-150-eco2,die_area_um2,5.17562e+06
+aligner-150-eco2,excepted_endpoints,4
+aligner-150-eco2,exceptions,8
+aligner-150-eco2,hold_slack_ns,0.108954
+aligner-150-eco2,max_delays_ns,5
+aligner-150-eco2,period_ns,6.667
+aligner-150-eco2,power_mw,91.0917
+aligner-150-eco2,setup_slack_ns,0.385142
+aligner-150-eco2,synth_cells,16066
+aligner-150-eco2,timed_endpoints,13671
+aligner-150-eco2,wire_length_um,1.98113e+06
 aligner-150-spare,bench_latency_cycles,12
 aligner-150-spare,bench_samples_per_clock,1
 aligner-150-spare,bench_update_cycles,8192
