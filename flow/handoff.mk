@@ -61,6 +61,7 @@ HANDOFF_BAND_SPEF_DIR ?= build/eco2/band/stages/eco2_spef
 HANDOFF_ALIGNER_SPEF_DIR ?= build/eco2/aligner/stages/eco2_spef
 HANDOFF_TRUNK_REPORT ?= $(ECO2_MEASURES)/trunk_report.txt
 HANDOFF_DROP_IN_2.1 ?= build/handoff-2.1
+HANDOFF_EARLIER ?= --earlier runs/release/2.1/MANIFEST --earlier-dateless runs/release/2.1/MANIFEST
 HANDOFF_SAME = --same-footprint band/band.lef=$(HANDOFF_DROP_IN_2.1)/band/band.lef \
 	--same-footprint aligner/aligner.lef=$(HANDOFF_DROP_IN_2.1)/aligner/aligner.lef
 HANDOFF_SPARE_VIEWS = --written band/band_spares.csv=$(HANDOFF_BAND_DEF) \
@@ -79,7 +80,7 @@ else
 $(error HANDOFF_RELEASE is 1.0, 1.1, 2.0, 2.1 or 2.2)
 endif
 HANDOFF ?= build/handoff
-HANDOFF_EARLIER = --earlier runs/release/MANIFEST --earlier-dateless runs/release/DATELESS
+HANDOFF_EARLIER ?= --earlier runs/release/MANIFEST --earlier-dateless runs/release/DATELESS
 # release 1.0 views that a drop-in is compared with
 HANDOFF_DROP_IN ?= build/handoff
 HANDOFF_BAND_RUN ?= build/signoff/band$(HANDOFF_BUILD_SUFFIX)
