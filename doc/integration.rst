@@ -499,20 +499,18 @@ routing layers. ``metal-layers`` counted the changed wiring of the fix:
      - ``Metal1`` (via landings), ``Via1`` to ``Via3``, ``Metal2`` to
        ``Metal4``
      - ``Via4`` and above
-     - 67
+     - 72
    * - ``aligner``
      - ``Metal1`` (via landings), ``Via1`` to ``Via4``, ``Metal2`` to
        ``Metal5``
      - ``TopVia1`` and above
-     - 37
+     - 40
 
 A chip that takes release 2.2 therefore orders new masks for ``Metal1`` to
 ``Metal5`` and ``Via1`` to ``Via4`` of the block. The partition's change
 lies in its own GDS, which the block places four times. The router rewired
-three partition nets and one clock net of the top (``clknet_1_0_0__00954_``)
-that no edit touched, on the same layers. The clock tree keeps every cell
-and sink, and the top's clock arrivals stand in the trunk report of the
-release run.
+four partition nets and one net of the top that no edit touched, on the
+same layers. No clock net was rewired.
 
 Spares used and left
 ~~~~~~~~~~~~~~~~~~~~
@@ -526,19 +524,20 @@ Spares used and left
      - left
    * - ``band``
      - 24 of 180 (nor2, nand2, or2, a21oi and inverters)
-     - ``spare_edges`` 12, ``spare_taps`` 10, ``spare_fir`` 2
+     - ``spare_edges`` 9, ``spare_taps`` 7, ``spare_fir`` 6, ``spare_fifo`` 2
      - 156
    * - ``aligner``
-     - 12 of 585, one of them the flop ``spare_config_sdfrbpq_1_0``
-     - ``spare_corr_b`` 6, ``spare_config`` 5, ``spare_mem3`` 1
-     - 573
+     - 13 of 585, one of them the flop ``spare_config_sdfrbpq_1_0``
+     - ``spare_corr_b`` 6, ``spare_lms`` 3, ``spare_config`` 3,
+       ``spare_mem3`` 1
+     - 572
 
 The partition's spares used are the same in all four bands. The spare lists
 of the hand-off (``make handoff HANDOFF_RELEASE=2.2``) have a column
 ``used_by`` that reads ``eco2`` for each spare that the fix uses and is
-empty for the others. The partition's ``spare_edges`` cluster has no free
-nor2, or2 or a21oi left, and the spare check names the kinds used up near
-a served register.
+empty for the others. Every served register keeps a free spare of each
+kind within the bound of its level. ``spare_edges`` has no free or2 left,
+and the spare check names such kinds used up near a served register.
 
 The flag is held by ``spare_config_sdfrbpq_1_0``, which keeps its clock
 (``clk_smp`` through the free top tree), its reset tie and its place in its

@@ -841,22 +841,23 @@ FIR and at the east end of the tap table's capture row, stand 376 um and
 The fix of release 2.2 measured what a spare's distance costs
 (``make eco2-checks``, target ``metal-bounds``, ``runs/eco2.rst``). On its
 new nets the wire delay at the slow corner is 38 ps/mm in the partition and
-51 ps/mm in the top, so the wire to a spare and back at the bound costs
+53 ps/mm in the top, so the wire to a spare and back at the bound costs
 less than 0.1 ns. The larger cost is the load that a tap puts on the
-tapped net's driver: its other loads lost 1.08 ns of setup per mm of wire
-added in the partition and 2.16 ns/mm in the top (least squares over 26 and
-15 tapped nets), and a tap added 0.81 um and 0.91 um of wire for each um
+tapped net's driver: its other loads lost 0.95 ns of setup per mm of wire
+added in the partition and 2.05 ns/mm in the top (least squares over 26 and
+15 tapped nets), and a tap added 0.85 um and 0.96 um of wire for each um
 from the driver to the spare. A tap at distance ``d`` therefore costs about
-0.87 ns/mm times ``d`` in the partition and 1.97 ns/mm times ``d`` in the
+0.81 ns/mm times ``d`` in the partition and 1.97 ns/mm times ``d`` in the
 top. The bound is the distance at which a tap would take the setup slack of
 a served register at the tenth percentile of its level (0.736 ns of the
 partition's 1,100 served registers, 1.345 ns of the top's 2,895, at their
-outputs on the routed 2.1 layouts): 839 um in the partition and 682 um in
+outputs on the routed 2.1 layouts): 912 um in the partition and 682 um in
 the top. Both bounds of the plan lie within these, so they stand. At the
-bounds a tap costs about 0.35 ns in the partition and 1.28 ns in the top,
-and up to 0.81 ns and 2.21 ns on the weakest drivers measured, which a fix
+bounds a tap costs about 0.32 ns in the partition and 1.28 ns in the top,
+and up to 1.07 ns and 1.71 ns on the weakest drivers measured, which a fix
 must check on its own paths (``metal-paths``). The spare check reads the
-same bounds on both releases.
+same bounds on both releases, and a derived fix takes a spare only where
+every served register keeps a free spare of that kind within the bound.
 
 The equivalence run of the partition names its spare flops as registers
 that nothing reads. With ``scan_en`` held low their outputs reach only the

@@ -13,9 +13,9 @@ never writes into the 2.1 builds. The starts are the 2.1 layouts of the
 release run of ``0cc5a2f``: the partition's netlist has the SHA-256
 ``651c6dfe...``, the top's ``8d96c807...``.
 
-The runs of this record were made in the main checkout at commits
-``1327aab`` to ``6be8919``. The release run (``release-2.2.rst``) repeated
-them from a clean checkout.
+The figures of this record are from the main checkout at commit
+``bc15ada``, whose derived edit lists the release run
+(``release-2.2.rst``) wrote again byte for byte from a clean checkout.
 
 Derivation
 ----------
@@ -47,6 +47,9 @@ cell places, held nets and worst setup slack at every driver, and runs
 - a tap goes on a net under 8 loads, never on a held net, and with at
   least 1.5 ns of setup slack at the start where the layout has such a net
   of the same value;
+- a spare is taken only if every served register keeps a free spare of its
+  kind within the plan's distance bound (400 um, 650 um), measured as the
+  spare check measures; otherwise a spare of a farther cluster stands in;
 - the routed netlist with the edits is simulated against the patched one
   at all 2,295 (partition) and 9,304 (top) registers, macro inputs and
   ports on three more sets of patterns.
@@ -64,7 +67,7 @@ cell places, held nets and worst setup slack at every driver, and runs
    derive edits: rare nets near the change: 22, 22 with patterns from the solver
    derive edits: changed points: 4   (u_config.u_resp_tx.slot_data[19], [51], [83], [115])
    derive edits: points ... share _02790_, whose loads move
-   derive edits: eco2_seam0: 9 gates for _13894_
+   derive edits: eco2_seam0: 10 gates for _13894_
    derive edits: eco2_seam1: 2 gates for _02790_
    derive edits: the edited netlist equals the patched one at all 9304 points on 3 more seeds of 6144 bits
 
@@ -90,18 +93,18 @@ Edits
      - moves
      - nets rerouted
    * - ``band``
-     - 24: 9 nor2, 4 nand2, 4 or2, 5 a21oi, 2 inverters
-     - ``spare_edges`` 12, ``spare_taps`` 10, ``spare_fir`` 2
+     - 24: 11 nor2, 4 nand2, 4 or2, 3 a21oi, 2 inverters
+     - ``spare_edges`` 9, ``spare_taps`` 7, ``spare_fir`` 6, ``spare_fifo`` 2
      - the ``D`` pin of ``lane_i[0]`` and of ``lane_q[0]``
-     - 67
+     - 72
    * - ``aligner``
-     - 12: 3 a21oi, 3 o21ai, 2 xnor2, 1 or2, 2 inverters and the flop
-       ``spare_config_sdfrbpq_1_0``
-     - ``spare_corr_b`` 6 (set term), ``spare_config`` 5 (flag, clear,
-       next state, read data), ``spare_mem3`` 1
+     - 13: 2 a21oi, 3 o21ai, 2 xnor2, 1 or2, 1 mux2, 3 inverters and the
+       flop ``spare_config_sdfrbpq_1_0``
+     - ``spare_corr_b`` 6 (set term), ``spare_lms`` 3 (set term, next
+       state), ``spare_config`` 3 (flag, read data), ``spare_mem3`` 1
      - the 4 loads of ``_02790_``, bit 19 of the read data into the
        response slots
-     - 37
+     - 40
 
 In the partition each lane's new logic reads ``result[1]`` to
 ``result[11]`` of its component, some of them through their existing
@@ -110,16 +113,18 @@ the lane register's ``D`` pin alone. The old ``D`` gate is left with no
 load, and ``result[0]`` keeps every load it had. In the top the set term
 was placed on ``spare_corr_b``, the cluster nearest the LMS registers and
 the history's valid bits that it reads, rather than on ``spare_lms`` as the
-plan expected, and carried to ``spare_config`` on one net. The clear decode
-reads the existing ``STATUS`` read decode and ``write_strobe``. No held net
-was tapped, and no ``dont_touch`` was lifted.
+plan expected, and the flag's next state on ``spare_lms``, 267 um from the
+flop. The clear decode reads the existing ``STATUS`` read decode and
+``write_strobe``. No held net was tapped, and no ``dont_touch`` was lifted.
+In the partition the nearest clusters' last nor2, or2 and a21oi would have
+left lane and edge registers up to 671 um from a free one, so the
+derivation took those gates from ``spare_fir`` and ``spare_fifo``.
 
 The plan expected about 24 and 16 spares and 60 and 40 rerouted nets. The
-partition used 24 spares, the top 12. The partition rerouted 67 nets: 64
-with changed pins and 3 that the router rewired beside them. The top
-rerouted 37: 36 with changed pins and the clock net
-``clknet_1_0_0__00954_``, whose wires the detailed router moved without a
-change to its pins, cells or sinks.
+partition used 24 spares, the top 13. The partition rerouted 72 nets: 68
+with changed pins and 4 that the router rewired beside them. The top
+rerouted 40: 39 with changed pins and ``net5776``, whose wires the detailed
+router moved without a change to its pins.
 
 Layout
 ------
@@ -127,9 +132,10 @@ Layout
 .. code-block:: text
 
    band:    router violations: 0.   antenna violations left: 0
-            PASS  frozen       6 of 6 items passed (cells added, removed, resized, moved 0; nets rerouted 67)
    aligner: router violations: 0.   antenna violations left: 0
-            PASS  frozen       6 of 6 items passed (cells added, removed, resized, moved 0; nets rerouted 37)
+
+The frozen group of sign-off, on the release run, is in
+``release-2.2.rst``.
 
 ``metal-layers``, wiring of the changed nets before and after:
 
@@ -143,11 +149,11 @@ Layout
      - via landings only
      - via landings only
    * - Via1 / Via2 / Via3 / Via4 cuts
-     - 271 to 293 / 223 to 318 / 64 to 176 / none
-     - 141 to 151 / 114 to 150 / 33 to 67 / 30 to 79
+     - 311 to 333 / 245 to 330 / 64 to 207 / none
+     - 163 to 174 / 135 to 172 / 34 to 74 / 18 to 71
    * - Metal2 / Metal3 / Metal4 / Metal5 um
-     - 693 to 976 / 1,500 to 5,488 / 1,047 to 3,131 / none
-     - 409 to 768 / 724 to 1,293 / 980 to 2,504 / 1,302 to 3,883
+     - 788 to 1,205 / 1,574 to 5,873 / 1,047 to 5,755 / none
+     - 469 to 882 / 851 to 1,480 / 629 to 2,178 / 865 to 3,652
    * - TopVia1 and above
      - none
      - none
@@ -170,27 +176,27 @@ extracted wires of each layout (``metal-timing``, ``metal-paths``):
      - 2.2
    * - partition setup / hold
      - +0.540 / +0.138 ns
-     - +0.411 / +0.138 ns
+     - +0.384 / +0.138 ns
    * - top setup / hold
      - +0.385 / +0.109 ns
      - +0.385 / +0.109 ns
    * - new partition paths, worst setup / hold
      - 
-     - +1.211 / +0.463 ns (``lane_q[0]``'s ``D``)
+     - +0.945 / +0.453 ns (``lane_q[0]``'s ``D``)
    * - new top paths, worst setup / hold
      - 
-     - +1.167 / +0.324 ns (the flag's ``D``)
+     - +1.107 / +0.421 ns (the flag's ``D``)
    * - partition tapped nets, worst design load
      - +0.703 ns (``result_q[0]``)
-     - +0.411 ns
+     - +0.384 ns
    * - top tapped nets, worst design load
      - +1.658 ns (``net10701``)
-     - +1.247 ns (``net10763``)
+     - +1.285 ns (``net10763``)
 
 The partition's worst path is now through ``result_q[0]``, which the fix
 taps 426 um from its driver. No other net has its value, and its 0.703 ns
 of slack lies below the 1.5 ns that a tap should have, so the derivation
-took it and said so. It lost 0.292 ns. Shift mode kept more than 19 ns of
+took it and said so. It lost 0.319 ns. Shift mode kept more than 19 ns of
 setup on every new and tapped net, and its hold equals func's.
 
 Wire delay and distance
@@ -201,25 +207,28 @@ specification's spare distance bounds rest on:
 
 .. code-block:: text
 
-   band:    wire delay 38.2 ps/mm fitted, at most 100.0 ps/mm, 24 nets
-            setup lost 1.08 ns/mm of wire fitted, at most 2.50 ns/mm, 26 nets
-            wire added 0.81 um for each um from driver to spare, 26 taps
+   band:    wire delay 38.4 ps/mm fitted, at most 100.0 ps/mm, 24 nets
+            setup lost 0.95 ns/mm of wire fitted, at most 3.14 ns/mm, 26 nets
+            wire added 0.85 um for each um from driver to spare, 26 taps
             1100 served registers, setup slack at their outputs 0.540 ns least, 0.736 ns at the tenth percentile
-            a tap at 839 um costs the tenth-percentile slack at the fitted rate (plan bound 400 um)
-   aligner: wire delay 50.9 ps/mm fitted, at most 55.6 ps/mm, 11 nets
-            setup lost 2.16 ns/mm of wire fitted, at most 3.71 ns/mm, 15 nets
-            wire added 0.91 um for each um from driver to spare, 15 taps
+            a tap at 912 um costs the tenth-percentile slack at the fitted rate (plan bound 400 um)
+   aligner: wire delay 52.5 ps/mm fitted, at most 58.7 ps/mm, 12 nets
+            setup lost 2.05 ns/mm of wire fitted, at most 2.74 ns/mm, 15 nets
+            wire added 0.96 um for each um from driver to spare, 15 taps
             2895 served registers, setup slack at their outputs 0.485 ns least, 1.345 ns at the tenth percentile
             a tap at 682 um costs the tenth-percentile slack at the fitted rate (plan bound 650 um)
 
 Both bounds stand, so the spare check reads the same bounds on 2.1 and
-2.2. On 2.2 its distance item is taken over free spares.
+2.2. On 2.2 its distance item is taken over free spares: every served
+register stays within 400 um (partition, worst 376 um) and 650 um (top,
+worst 617 um) of a free spare of each kind.
 
 Run times
 ---------
 
-At 4 threads, in a separate folder of the same commit (both derived lists
-byte-equal to the main build's):
+At 4 threads, in a separate folder at commit ``6be8919`` (before the
+derivation kept spares for the bound; its lists were byte-equal to the
+main build's of that commit):
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +264,14 @@ slots did not show the change either.
 The first routed partition tapped ``_00019_`` and ``_00021_``, nets of the
 gain's saturation with +0.891 ns of slack, 300 um away, and its setup fell
 to -0.356 ns. The derivation then took the start's slack into account, and
-the second build kept +0.411 ns. The top's first derivation, before
+the second build kept +0.411 ns. That build used up the nor2, or2 and a21oi
+of ``spare_edges``, and the spare check's distance item failed on 282
+registers, up to 671 um from a free one. Keeping the last spare of every
+kind in every cluster moved the top's set term through ``spare_mem3`` and
+cost the top 2.5 ns of setup (-2.144 ns), so the derivation now keeps a
+spare only where taking it would break the bound. Measured from cell
+centres, three lane registers still came out at 401 to 407 um; measured
+from the placed corners, as the spare check does, none. The top's first derivation, before
 resubstitution, rebuilt the history's valid bits from 12 registers and took
 32 spares over six clusters; with it, 12.
 
