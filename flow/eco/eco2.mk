@@ -29,7 +29,7 @@ $(METAL_DIR)/netinfo.txt: $(METAL_START).odb flow/eco/derive_netinfo.tcl
 	mv $@.new $@
 
 # worst setup slack at every driver of the start, in func at the slow corner
-$(METAL_DIR)/slack.txt: $(METAL_STAGES)/start.txt flow/eco/derive_slack.tcl
+$(METAL_DIR)/slack.txt: $(METAL_STAGES)/start.txt flow/eco/derive_slack.tcl $(METAL_LIBS_slow)
 	DEF_FILE=$(CURDIR)/$(METAL_START).def LEF_FILES="$(METAL_LEFS)" SPEF_FILE=$(METAL_STAGES)/start_spef/slow.spef \
 		LIB_FILES="$(METAL_LIBS_slow)" SDC_FILE=flow/constraints/$(METAL_LEVEL)_func$(SDC_SUFFIX).sdc SLACK_FILE=$@.new \
 		timeout 1200 $(TIMER) flow/eco/derive_slack.tcl > $(METAL_DIR)/slack.log 2>&1 || { tail -20 $(METAL_DIR)/slack.log; exit 1; }
