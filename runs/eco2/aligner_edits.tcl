@@ -1,0 +1,48 @@
+# netlist 6_final.v sha256 8d96c807b965dbdb9b9c6b2097188cc3d29addaf1cefb49121fbc291370ba4b8
+# derived by flow/eco/derive_edits.py from aligner.v
+
+# eco2_seam0: the new register on spare_config_sdfrbpq_1_0
+# register u_config.u_regs.seam_lost$_SDFFE_PP0P_ on spare_config_sdfrbpq_1_0
+spare_output spare_mem3_inv_1_0 Y eco2_seam0_0
+spare_output spare_config_o21ai_1_0 Y eco2_seam0_1
+spare_output spare_corr_b_xnor2_1_0 Y eco2_seam0_2
+spare_output spare_corr_b_or2_1_0 X eco2_seam0_3
+spare_output spare_corr_b_xnor2_1_1 Y eco2_seam0_4
+spare_output spare_corr_b_a21oi_1_0 Y eco2_seam0_5
+spare_output spare_corr_b_o21ai_1_0 Y eco2_seam0_6
+spare_output spare_corr_b_o21ai_1_1 Y eco2_seam0_7
+spare_output spare_config_a21oi_1_0 Y eco2_seam0_out
+
+# eco2_seam1: the loads of _02790_
+spare_output spare_config_inv_1_0 Y eco2_seam1_0
+spare_output spare_config_a21oi_1_1 Y eco2_seam1_out
+
+take_loads _02790_ eco2_seam1_out
+
+spare_input spare_mem3_inv_1_0 A net10763
+spare_input spare_config_o21ai_1_0 A1 _01689_
+spare_input spare_config_o21ai_1_0 A2 _02450_
+spare_input spare_config_o21ai_1_0 B1 spare_config_sdfrbpq_1_0_q
+spare_input spare_corr_b_xnor2_1_0 A _03812_
+spare_input spare_corr_b_xnor2_1_0 B _03813_
+spare_input spare_corr_b_or2_1_0 A {u_adapt.u_lms.seam_gain[2]}
+spare_input spare_corr_b_or2_1_0 B eco2_seam0_2
+spare_input spare_corr_b_xnor2_1_1 A _03807_
+spare_input spare_corr_b_xnor2_1_1 B _03808_
+spare_input spare_corr_b_a21oi_1_0 A1 _03794_
+spare_input spare_corr_b_a21oi_1_0 A2 _03793_
+spare_input spare_corr_b_a21oi_1_0 B1 {u_adapt.u_lms.seam_gain[0]}
+spare_input spare_corr_b_o21ai_1_0 A1 {u_adapt.u_lms.seam_gain[1]}
+spare_input spare_corr_b_o21ai_1_0 A2 eco2_seam0_4
+spare_input spare_corr_b_o21ai_1_0 B1 eco2_seam0_3
+spare_input spare_corr_b_o21ai_1_1 A1 eco2_seam0_5
+spare_input spare_corr_b_o21ai_1_1 A2 eco2_seam0_6
+spare_input spare_corr_b_o21ai_1_1 B1 eco2_seam0_0
+spare_input spare_config_a21oi_1_0 A1 eco2_seam0_1
+spare_input spare_config_a21oi_1_0 A2 eco2_seam0_7
+spare_input spare_config_a21oi_1_0 B1 net10701
+spare_flop spare_config_sdfrbpq_1_0 eco2_seam0_out
+spare_input spare_config_inv_1_0 A _02790_
+spare_input spare_config_a21oi_1_1 A1 spare_config_sdfrbpq_1_0_q
+spare_input spare_config_a21oi_1_1 A2 net11632
+spare_input spare_config_a21oi_1_1 B1 eco2_seam1_0
