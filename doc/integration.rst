@@ -504,13 +504,14 @@ routing layers. ``metal-layers`` counted the changed wiring of the fix:
      - ``Metal1`` (via landings), ``Via1`` to ``Via4``, ``Metal2`` to
        ``Metal5``
      - ``TopVia1`` and above
-     - 40
+     - 37
 
 A chip that takes release 2.2 therefore orders new masks for ``Metal1`` to
 ``Metal5`` and ``Via1`` to ``Via4`` of the block. The partition's change
 lies in its own GDS, which the block places four times. The router rewired
-four partition nets and one net of the top that no edit touched, on the
-same layers. No clock net was rewired.
+four partition nets that no edit touched, on the same layers, and in the
+top the wires of one clock net, ``clknet_1_0_0__00954_``, with no change to
+its pins; the frozen check of sign-off found the clock tree unchanged.
 
 Spares used and left
 ~~~~~~~~~~~~~~~~~~~~
@@ -527,17 +528,17 @@ Spares used and left
      - ``spare_edges`` 9, ``spare_taps`` 7, ``spare_fir`` 6, ``spare_fifo`` 2
      - 156
    * - ``aligner``
-     - 13 of 585, one of them the flop ``spare_config_sdfrbpq_1_0``
-     - ``spare_corr_b`` 6, ``spare_lms`` 3, ``spare_config`` 3,
-       ``spare_mem3`` 1
-     - 572
+     - 12 of 585, one of them the flop ``spare_config_sdfrbpq_1_0``
+     - ``spare_corr_b`` 6, ``spare_config`` 5, ``spare_mem3`` 1
+     - 573
 
 The partition's spares used are the same in all four bands. The spare lists
 of the hand-off (``make handoff HANDOFF_RELEASE=2.2``) have a column
 ``used_by`` that reads ``eco2`` for each spare that the fix uses and is
 empty for the others. Every served register keeps a free spare of each
-kind within the bound of its level. ``spare_edges`` has no free or2 left,
-and the spare check names such kinds used up near a served register.
+kind within the bound of its level. ``spare_edges`` has no free or2 left, nor
+``spare_config`` an a21oi or ``spare_corr_b`` an xnor2 or o21ai, and the
+spare check names such kinds used up near a served register.
 
 The flag is held by ``spare_config_sdfrbpq_1_0``, which keeps its clock
 (``clk_smp`` through the free top tree), its reset tie and its place in its

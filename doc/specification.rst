@@ -841,11 +841,11 @@ FIR and at the east end of the tap table's capture row, stand 376 um and
 The fix of release 2.2 measured what a spare's distance costs
 (``make eco2-checks``, target ``metal-bounds``, ``runs/eco2.rst``). On its
 new nets the wire delay at the slow corner is 38 ps/mm in the partition and
-53 ps/mm in the top, so the wire to a spare and back at the bound costs
+51 ps/mm in the top, so the wire to a spare and back at the bound costs
 less than 0.1 ns. The larger cost is the load that a tap puts on the
 tapped net's driver: its other loads lost 0.95 ns of setup per mm of wire
-added in the partition and 2.05 ns/mm in the top (least squares over 26 and
-15 tapped nets), and a tap added 0.85 um and 0.96 um of wire for each um
+added in the partition and 2.16 ns/mm in the top (least squares over 26 and
+15 tapped nets), and a tap added 0.85 um and 0.91 um of wire for each um
 from the driver to the spare. A tap at distance ``d`` therefore costs about
 0.81 ns/mm times ``d`` in the partition and 1.97 ns/mm times ``d`` in the
 top. The bound is the distance at which a tap would take the setup slack of

@@ -13,9 +13,12 @@ never writes into the 2.1 builds. The starts are the 2.1 layouts of the
 release run of ``0cc5a2f``: the partition's netlist has the SHA-256
 ``651c6dfe...``, the top's ``8d96c807...``.
 
-The figures of this record are from the main checkout at commit
-``bc15ada``, whose derived edit lists the release run
-(``release-2.2.rst``) wrote again byte for byte from a clean checkout.
+The partition's figures of this record are from the main checkout at
+commit ``bc15ada``, whose partition edit list the release run of
+``0cc1959`` (``release-2.2.rst``) wrote again byte for byte from a clean
+checkout, with the same figures. The top's figures are from that release
+run: the main build's top list had been derived from a start slack kept
+from an earlier partition view (fixed in ``0cc1959``), and differed.
 
 Derivation
 ----------
@@ -64,10 +67,10 @@ cell places, held nets and worst setup slack at every driver, and runs
    derive edits: the edited netlist equals the patched one at all 2295 points on 3 more seeds of 6144 bits
 
    derive edits: register u_config.u_regs.seam_lost$_SDFFE_PP0P_ on spare_config_sdfrbpq_1_0 (spare_config, clock u_clocking.u_smp_mux.u_mux/X)
-   derive edits: rare nets near the change: 22, 22 with patterns from the solver
+   derive edits: rare nets near the change: 26, 26 with patterns from the solver
    derive edits: changed points: 4   (u_config.u_resp_tx.slot_data[19], [51], [83], [115])
    derive edits: points ... share _02790_, whose loads move
-   derive edits: eco2_seam0: 10 gates for _13894_
+   derive edits: eco2_seam0: 9 gates for _13894_
    derive edits: eco2_seam1: 2 gates for _02790_
    derive edits: the edited netlist equals the patched one at all 9304 points on 3 more seeds of 6144 bits
 
@@ -98,13 +101,13 @@ Edits
      - the ``D`` pin of ``lane_i[0]`` and of ``lane_q[0]``
      - 72
    * - ``aligner``
-     - 13: 2 a21oi, 3 o21ai, 2 xnor2, 1 or2, 1 mux2, 3 inverters and the
+     - 12: 3 a21oi, 3 o21ai, 2 xnor2, 1 or2, 2 inverters and the
        flop ``spare_config_sdfrbpq_1_0``
-     - ``spare_corr_b`` 6 (set term), ``spare_lms`` 3 (set term, next
-       state), ``spare_config`` 3 (flag, read data), ``spare_mem3`` 1
+     - ``spare_corr_b`` 6 (set term), ``spare_config`` 5 (set term, next
+       state, flag, read data), ``spare_mem3`` 1 (set term)
      - the 4 loads of ``_02790_``, bit 19 of the read data into the
        response slots
-     - 40
+     - 37
 
 In the partition each lane's new logic reads ``result[1]`` to
 ``result[11]`` of its component, some of them through their existing
@@ -113,7 +116,7 @@ the lane register's ``D`` pin alone. The old ``D`` gate is left with no
 load, and ``result[0]`` keeps every load it had. In the top the set term
 was placed on ``spare_corr_b``, the cluster nearest the LMS registers and
 the history's valid bits that it reads, rather than on ``spare_lms`` as the
-plan expected, and the flag's next state on ``spare_lms``, 267 um from the
+plan expected, and the flag's next state on ``spare_config``, beside the
 flop. The clear decode reads the existing ``STATUS`` read decode and
 ``write_strobe``. No held net was tapped, and no ``dont_touch`` was lifted.
 In the partition the nearest clusters' last nor2, or2 and a21oi would have
@@ -121,9 +124,10 @@ left lane and edge registers up to 671 um from a free one, so the
 derivation took those gates from ``spare_fir`` and ``spare_fifo``.
 
 The plan expected about 24 and 16 spares and 60 and 40 rerouted nets. The
-partition used 24 spares, the top 13. The partition rerouted 72 nets: 68
+partition used 24 spares, the top 12. The partition rerouted 72 nets: 68
 with changed pins and 4 that the router rewired beside them. The top
-rerouted 40: 39 with changed pins and ``net5776``, whose wires the detailed
+rerouted 37: 36 with changed pins and the clock net
+``clknet_1_0_0__00954_``, whose wires the detailed
 router moved without a change to its pins.
 
 Layout
@@ -150,10 +154,10 @@ The frozen group of sign-off, on the release run, is in
      - via landings only
    * - Via1 / Via2 / Via3 / Via4 cuts
      - 311 to 333 / 245 to 330 / 64 to 207 / none
-     - 163 to 174 / 135 to 172 / 34 to 74 / 18 to 71
+     - 141 to 151 / 114 to 150 / 33 to 67 / 30 to 79
    * - Metal2 / Metal3 / Metal4 / Metal5 um
      - 788 to 1,205 / 1,574 to 5,873 / 1,047 to 5,755 / none
-     - 469 to 882 / 851 to 1,480 / 629 to 2,178 / 865 to 3,652
+     - 409 to 768 / 724 to 1,293 / 980 to 2,504 / 1,302 to 3,883
    * - TopVia1 and above
      - none
      - none
@@ -185,13 +189,13 @@ extracted wires of each layout (``metal-timing``, ``metal-paths``):
      - +0.945 / +0.453 ns (``lane_q[0]``'s ``D``)
    * - new top paths, worst setup / hold
      - 
-     - +1.107 / +0.421 ns (the flag's ``D``)
+     - +1.167 / +0.324 ns (the flag's ``D``)
    * - partition tapped nets, worst design load
      - +0.703 ns (``result_q[0]``)
      - +0.384 ns
    * - top tapped nets, worst design load
      - +1.658 ns (``net10701``)
-     - +1.285 ns (``net10763``)
+     - +1.247 ns (``net10763``)
 
 The partition's worst path is now through ``result_q[0]``, which the fix
 taps 426 um from its driver. No other net has its value, and its 0.703 ns
@@ -212,9 +216,9 @@ specification's spare distance bounds rest on:
             wire added 0.85 um for each um from driver to spare, 26 taps
             1100 served registers, setup slack at their outputs 0.540 ns least, 0.736 ns at the tenth percentile
             a tap at 912 um costs the tenth-percentile slack at the fitted rate (plan bound 400 um)
-   aligner: wire delay 52.5 ps/mm fitted, at most 58.7 ps/mm, 12 nets
-            setup lost 2.05 ns/mm of wire fitted, at most 2.74 ns/mm, 15 nets
-            wire added 0.96 um for each um from driver to spare, 15 taps
+   aligner: wire delay 50.9 ps/mm fitted, at most 55.6 ps/mm, 11 nets
+            setup lost 2.16 ns/mm of wire fitted, at most 3.71 ns/mm, 15 nets
+            wire added 0.91 um for each um from driver to spare, 15 taps
             2895 served registers, setup slack at their outputs 0.485 ns least, 1.345 ns at the tenth percentile
             a tap at 682 um costs the tenth-percentile slack at the fitted rate (plan bound 650 um)
 

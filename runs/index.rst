@@ -310,3 +310,13 @@ this table.
      - 0
      - 1.0, 1.1 and 2.0 views equal to their manifests; 2.1 abstracts equal to 1.0's but for antenna lines
      - ``release-2.1.rst``
+   * - release 2.2, clean checkout, release bars
+     - ``0cc1959``
+     - sign-off, SIGNOFF PASS on all nine configurations; hand-off of five releases
+     - +0.384 band-150-eco2, +0.385 aligner-150-eco2
+     - 0
+     - +0.138 band-150-eco2, +0.109 aligner-150-eco2
+     -
+     - 0
+     - ECO 2: 0 cells changed, 72 and 37 nets rerouted; 1.0 to 2.1 views equal to their manifests
+     - ``release-2.2.rst``, ``eco2.rst``
