@@ -1,15 +1,118 @@
 Releases
 ========
 
-The aligner has four releases. Releases 1.0 and 1.1 run at 133.0 MHz.
+The aligner has five releases. Releases 1.0 and 1.1 run at 133.0 MHz.
 Releases 2.0 and 2.1 form the 150.0 MHz grade, which drops into the place
-of release 1.0, and 2.1 adds spare cells for metal-only fixes. Each release
+of release 1.0; 2.1 adds spare cells for metal-only fixes, and 2.2 is the
+first such fix. Each release
 is a commit from whose clean checkout ``make signoff SIGNOFF_FLAGS=--release``
 rebuilt the layouts and signed them off under the release bars, and ``make
 handoff`` wrote the integration views. Every release run also rebuilt and
 signed off the releases before it. The newest release comes first below.
 The figures are at the slow corner (1.08 V, 125 C) with 5 % OCV unless
 stated.
+
+Release 2.2
+-----------
+
+:Commit: ``0cc1959``
+:Configurations: ``band-150-eco2`` and ``aligner-150-eco2``
+:Run records: ``runs/release-2.2.rst`` (release run), ``runs/release/2.2/``
+   (verdict lines, trunk report, spare check reports, manifest),
+   ``runs/eco2.rst`` (the fix)
+
+Release 2.2 is release 2.1 changed in the metal and via layers alone,
+through its spare cells: in the partition a lane never reads -2048
+(symmetric lanes), and in the top ``STATUS`` bit 19 ``SEAM_LOST`` is a
+sticky flag set when the LMS update skips a seam with valid history. The
+edit lists were derived from the patched RTL's synthesized cones, proved
+equal to it before routing, and routed on copies of the 2.1 levels with no
+cell added, removed, resized or moved. From a clean checkout of the commit,
+``make -j 4 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`` signed off all
+nine configurations of releases 1.0 to 2.2 again, each with SIGNOFF PASS,
+and ``make handoff`` wrote the views of all five releases; those of 1.0 to
+2.1 equal their manifests, and both abstracts of 2.2 equal 2.1's but for
+their antenna lines.
+
+.. figure:: figures/aligner-150-eco2_spares.png
+   :width: 90 %
+
+   The routed top of release 2.2 with the spares and nets of the fix
+   highlighted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target at 150 MHz
+     - limit or goal
+     - band-150-eco2
+     - aligner-150-eco2
+     - source
+   * - clock
+     - 6.667 ns
+     - setup slack +0.384 ns
+     - setup slack +0.385 ns
+     - sign-off
+   * - hold, both modes, slow and fast
+     - 0 ns
+     - +0.138 ns (fast)
+     - +0.109 ns (func, fast)
+     - sign-off
+   * - metal-only fix
+     - 0 cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+     - sign-off (goals, frozen)
+   * - nets rerouted
+     - at most 75 and 50
+     - 72
+     - 37
+     - sign-off
+   * - base layers, clock tree, ports, pins, pin order, outline of 2.1
+     - unchanged
+     - 0 changes
+     - 0 changes
+     - sign-off (frozen)
+   * - layers changed by the fix
+     - Metal1 to Metal4 / Metal5
+     - Metal1 (via landings) to Metal4
+     - Metal1 (via landings) to Metal5
+     - ``metal-layers``
+   * - new paths, worst setup / hold
+     - 0 ns
+     - +0.945 / +0.453 ns
+     - +1.167 / +0.324 ns
+     - ``metal-paths``
+   * - spare check, distance to a free spare
+     - 400 um and 650 um
+     - 8 of 8, 375.6 um (24 spares used)
+     - 8 of 8, 617.0 um (12 used)
+     - spare check
+   * - trunk, gate enables, SRAM hold, flat timing
+     - as 2.1
+     - 
+     - 22 of 22; 20 of 20; 30 of 30 (+0.079 ns); 12 of 12, setup +0.112 ns
+     - project's checks
+   * - power on the bench workload
+     - 
+     - 14.69 mW
+     - 91.18 mW
+     - sign-off
+   * - DRC, LVS, antenna
+     - no violation
+     - clean
+     - clean
+     - sign-off
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 100 %, 85 %
+     - 86.7 %, 85 %
+     - sign-off
+   * - coverage
+     - 90 % lines and branches
+     - 100 %, 100 %
+     - 99.7 %, 99.5 %
+     - sign-off
 
 Release 2.1
 -----------

@@ -15,66 +15,51 @@ the `aligner` top with 13 SRAM macros. Releases 1.0 and 1.1 run at
 place of release 1.0, and 2.1 adds spare cells for metal-only fixes. Each
 release, with its figures and limits, is described in `doc/releases.rst`.
 
-![release 2.1, routed top around its spare clusters](doc/figures/aligner-150-spare_spares.png)
+![release 2.2, routed top with the spares and nets of the fix](doc/figures/aligner-150-eco2_spares.png)
 
-## Targets and results of release 2.1
+## Targets and results of release 2.2
 
-Release 2.1 is commit `0cc5a2f`. Every figure below is from its release
-run (`runs/release-2.1.rst`), at the slow corner with 5 % OCV unless
-stated. In the run column, sign-off is the sign-off command on the
-column's configuration, whose verdict lines are in
-`runs/release/2.1/band-150-spare_signoff.txt` and
-`runs/release/2.1/aligner-150-spare_signoff.txt`. The other runs are the
-project's scripts that the same `make signoff` ran on those layouts, with
-their reports in `runs/release/2.1/`.
+Release 2.2 is commit `0cc1959`, a metal-only fix of release 2.1 through
+its spare cells: symmetric lanes in the partition and the sticky
+`SEAM_LOST` flag (bit 19 of `STATUS`) in the top. Every figure below is
+from its release run (`runs/release-2.2.rst`, verdict lines and reports in
+`runs/release/2.2/`, the fix in `runs/eco2.rst`), at the slow corner with
+5 % OCV unless stated.
 
-| target at 150 MHz | limit or goal | band-150-spare | aligner-150-spare | run |
+| target at 150 MHz | limit or goal | band-150-eco2 | aligner-150-eco2 | run |
 |---|---|---|---|---|
-| clock | 6.667 ns | setup slack +0.540 ns | setup slack +0.385 ns | sign-off |
-| hold, both modes, slow and fast | 0 ns | +0.138 ns (fast) | +0.109 ns (func, fast), +0.436 ns (shift, slow) | sign-off |
-| capture FIFO crossing | 6.6 ns at most (6.4 ns set) | 6.4 ns | | sign-off |
-| recombiner port budget | 4.334 ns in and out, input at least 1.5 ns | | met | sign-off |
-| throughput, LMS update, latency | 1 sample per clock per band, every 8,192 cycles, 12 cycles | | 1.000, 8,192, 12 | sign-off, bench `workload` |
-| recombiner port registers | 1.2 ns, skew 0.5 ns | | 0.86 to 0.88 ns, skew 0.024 ns (116 registers and 4 spare flops) | trunk report |
-| top registers and SRAM clock pins | 3.0 ns, skew 0.5 ns | | 2.03 to 2.34 ns, skew 0.313 ns | trunk report |
-| partition clock pins | within 0.3 ns | | 0.007 ns | trunk report |
-| partition registers | 4.6 ns, skew 0.5 ns | | 3.33 to 3.46 ns, skew 0.123 ns | trunk report |
-| clk_bN capture registers | 1.0 ns, skew 0.5 ns | | 0.87 to 0.88 ns, skew 0.010 ns | trunk report |
-| regional gate enables | setup and hold against the gate's clock | setup +1.333 ns (band gate), +1.637 ns (active-tap gate), hold +0.775 ns (fast) | setup +2.015 ns, hold +0.537 ns (fast) | gate-enable check |
-| flat timing across the hierarchy | 0 ns | | setup +0.152 ns, hold +0.079 ns (func, fast), +0.108 ns (shift, fast), +0.400 ns (shift, slow) | flat timing check |
-| SRAM input hold, fast | 0 ns | | +0.079 ns (tap table `A_DIN[35]`) | SRAM hold check |
-| ports, pins, pin order, outline of release 1.0 | unchanged | 0 changes | 0 changes | sign-off |
-| static IR drop | 1.5 % per level | 0.04 % | 0.21 % | sign-off |
-| power on the bench workload | | 14.61 mW (partition bench) | 90.86 mW (partitions included) | sign-off |
-| placed cells, spares included (no fill) | | 14,658 | 24,372 (block 83,004) | sign-off |
-| placed cells of the design, spares left out | 83,500 planned (band 17,500, top 13,500) | 14,478 | 23,787 (block 81,699) | sign-off less the spare count |
-| spare cells | 45 a cluster | 180 in 4 clusters | 585 in 13 clusters | spare check |
-| spare check (mix, ties, inputs, outputs, clocks, chains, distance) | 7 items; 400 um and 650 um | 7 of 7, worst 376 um | 7 of 7, worst 617 um | spare check |
-| DRC and LVS | no violation | clean | clean | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | 26 of 30, 17 of 20 | sign-off |
-| coverage | 90 % lines and branches | 100 %, 100 % | 99.7 %, 99.4 % | sign-off |
+| clock | 6.667 ns | setup slack +0.384 ns | setup slack +0.385 ns | sign-off |
+| hold, both modes, slow and fast | 0 ns | +0.138 ns (fast) | +0.109 ns (func, fast) | sign-off |
+| metal-only fix | 0 cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off (goals, frozen) |
+| nets rerouted | at most 75 and 50 | 72 | 37 | sign-off |
+| base layers, clock tree, ports, pins, pin order, outline of 2.1 | unchanged | 0 changes | 0 changes | sign-off (frozen) |
+| layers changed by the fix | Metal1 to Metal4 / Metal5 | Metal1 (via landings) to Metal4 | Metal1 (via landings) to Metal5 | `metal-layers` |
+| new paths, worst setup / hold | 0 ns | +0.945 / +0.453 ns | +1.167 / +0.324 ns | `metal-paths` |
+| spare check, distance to a free spare | 400 um and 650 um | 8 of 8, 375.6 um (24 spares used) | 8 of 8, 617.0 um (12 used) | spare check |
+| trunk, gate enables, SRAM hold, flat timing | as 2.1 | | 22 of 22; 20 of 20; 30 of 30 (+0.079 ns); 12 of 12, setup +0.112 ns | project's checks |
+| power on the bench workload | | 14.69 mW | 91.18 mW | sign-off |
+| DRC, LVS, antenna | no violation | clean | clean | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 100 %, 85 % | 86.7 %, 85 % | sign-off |
+| coverage | 90 % lines and branches | 100 %, 100 % | 99.7 %, 99.5 % | sign-off |
 
-The tables of releases 2.0, 1.1 and 1.0, and the cause of every 2.1 figure
-that is worse than in 2.0, are in `doc/releases.rst`.
+The tables of releases 2.1, 2.0, 1.1 and 1.0 are in `doc/releases.rst`.
 
 ## Status
 
-Releases 1.0, 1.1, 2.0 and 2.1 are signed off. The release run of 2.1
-signed off all seven configurations again under the release bars, from
-`band` and `aligner` of release 1.0 to `band-150-spare` and
-`aligner-150-spare`, and the project's scripts passed on the four top
-layouts and on both levels of 2.1. Open items are listed in
-`signoff/pending`, which is empty.
+Releases 1.0, 1.1, 2.0, 2.1 and 2.2 are signed off. The release run of 2.2
+signed off all nine configurations again under the release bars, from
+`band` and `aligner` of release 1.0 to `band-150-eco2` and
+`aligner-150-eco2`; the project's scripts passed on every layout and on
+both levels of 2.2, and the views of 1.0 to 2.1 written in that run equal
+their manifests. Open items are listed in `signoff/pending`, which is empty.
 
 Closed are the specification and interface, the reference model, the RTL of
-both levels (frozen at `8f65d4e`, see `runs/rtl-freeze.rst`, and changed for
-release 1.1 only by `eco/rtl.patch`), the top's twelve-run testbench and the
-partition's eight-run bench, constraints for both modes, both levels through
-routing and GDS with the partition's abstract and Liberty views, the ECO of
-release 1.1, the 150 MHz grade, the spare cells of release 2.1 with the
-spare check, the metal-only ECO stage and its trial, the hand-off views of
-all four releases with the spare lists of 2.1, and the integration notes
-(`doc/integration.rst`).
+both levels (frozen at `8f65d4e`, changed for release 1.1 by `eco/rtl.patch`
+and for release 2.2 by `eco/eco2/rtl.patch`), the benches, constraints for
+both modes, both levels through routing and GDS, the ECO of release 1.1, the
+150 MHz grade, the spare cells of release 2.1 with the spare check, the
+metal-only ECO 2 of release 2.2 with its derived edit lists, the hand-off
+views of all five releases, and the integration notes (`doc/integration.rst`).
 
 ## Known limits
 
@@ -93,10 +78,14 @@ Each limit is given in full, with its record, in `doc/releases.rst`.
   rules and the density rules were not run.
 - In release 2.1 the thinnest margins are the SRAM input hold, +0.079 ns,
   the top's hold, +0.109 ns, and the flat setup in func, +0.152 ns.
-- A metal-only fix on release 2.1 stays within a spare cluster and its
-  neighbour, with at most two delay cells of hold on a path. The stage was
-  written and tried for the top only, and its trial was not checked by DRC,
-  LVS or timing sign-off.
+- The derived edit lists rest on simulation of both netlists; the
+  equivalence tool's proof before the route is what shows them right. The
+  derivation's cone mapping uses Yosys and ABC (`tools/README.rst`), and its
+  patterns use Z3.
+- In release 2.2 the partition's worst path runs through `result_q[0]`,
+  which the fix taps with 0.703 ns of slack at the start, below the 1.5 ns
+  the derivation asks of a tap (no other net carries its value); it lost
+  0.319 ns. The partition rerouted 72 nets against a bound of 75.
 
 ## Building and testing
 
