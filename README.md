@@ -11,9 +11,11 @@ window. Configuration packets arrive in-band on the recombiner's return lane.
 
 The block is built in IHP SG13G2 as four hardened `band` partitions under
 the `aligner` top with 13 SRAM macros. Releases 1.0 and 1.1 run at
-133.0 MHz. Releases 2.0 and 2.1 form a 150.0 MHz grade that drops into the
-place of release 1.0, and 2.1 adds spare cells for metal-only fixes. Each
-release, with its figures and limits, is described in `doc/releases.rst`.
+133.0 MHz. Releases 2.0 to 2.2 form a 150.0 MHz grade that drops into the
+place of release 1.0; 2.1 adds spare cells for metal-only fixes, and 2.2 is
+the first such fix, made on the routed layouts of 2.1 through those spares.
+Each release, with its figures and limits, is described in
+`doc/releases.rst`.
 
 ![release 2.2, routed top with the spares and nets of the fix](doc/figures/aligner-150-eco2_spares.png)
 
