@@ -78,8 +78,9 @@ Each limit is given in full, with its record, in `doc/releases.rst`.
   so their figures stand below sign-off's.
 - Sign-off's DRC ran only the kit's main rules in every release. The extra
   rules and the density rules were not run.
-- In release 2.1 the thinnest margins are the SRAM input hold, +0.079 ns,
-  the top's hold, +0.109 ns, and the flat setup in func, +0.152 ns.
+- In release 2.2 the thinnest margins are the SRAM input hold, +0.079 ns,
+  the top's hold, +0.109 ns, and the flat setup in func, +0.112 ns (2.1:
+  +0.152 ns; release run of `0cc1959`, `runs/release-2.2.rst`).
 - The derived edit lists rest on simulation of both netlists; the
   equivalence tool's proof before the route is what shows them right. The
   derivation's cone mapping uses Yosys and ABC (`tools/README.rst`), and its
