@@ -32,6 +32,11 @@ set_timing_derate -late 1.10 -net_delay
 # the instantiated clock gates must stay even where an enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# clock gates from the registers' load enables, in the low-power build
+if {[info exists ::env(SYNTH_CLOCK_GATE)]} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 8
+}
+
 synthesize -stages $out/stages
 write_netlist $out/$top.v
 write_hints $out/hints

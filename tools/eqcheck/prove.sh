@@ -27,6 +27,14 @@ cp -r "$synth/stages" "$work/in/stages"
 cp -r "$synth/hints" "$work/in/hints"
 sed "s|@LIBERTY@|$SLOW_LIB|" "$job" > "$work/job.yaml"
 
+# keys that the hints ask of the job, such as the model of inferred clock gates
+needs=$(sed -n 's/^# the job needs //p' "$synth/hints/hints.lec")
+if [[ -n $needs ]]; then
+  [[ $needs =~ ^[a-z_]+:\ [a-z_]+(,\ [a-z_]+:\ [a-z_]+)*$ ]] || { echo "equivalence: cannot read the hints' needs: $needs" >&2; exit 5; }
+  tr ',' '\n' <<< "$needs" | sed 's/^ *//' >> "$work/job.yaml"
+  echo "equivalence: job keys from the hints: $needs"
+fi
+
 # proof
 cd "$work"
 status=0
