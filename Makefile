@@ -25,12 +25,21 @@ SDC_SUFFIX = $(if $(GRADE),_$(GRADE))
 # release 2.1 is the grade with spare cells (SPARE=1), in folders and
 # configurations of its own, on the grade's sources and constraints
 SPARE ?=
-GRADE_SUFFIX = $(if $(GRADE),-$(GRADE))$(if $(SPARE),-spare)
-CONFIG_SUFFIX = $(SDC_SUFFIX)$(if $(SPARE),_spare)
+# release 2.3 is the grade's low-power build (LP=1): the sources of release
+# 2.2 with clock gates from synthesis, placed with the spares of 2.1, in
+# folders and configurations of its own
+LP ?=
+ifneq ($(LP),)
+override SPARE = 1
+endif
+GRADE_SUFFIX = $(if $(GRADE),-$(GRADE))$(if $(LP),-lp,$(if $(SPARE),-spare))
+CONFIG_SUFFIX = $(SDC_SUFFIX)$(if $(LP),_lp,$(if $(SPARE),_spare))
 SPARE_SCRIPTS = $(if $(SPARE),$(addprefix flow/spare/,first_place.tcl spares.tcl plan_dict.py))
 
 COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
-BAND_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/band/*.sv))
+# the low-power build reads the patched copy of release 2.2
+LP_SRC = $(if $(LP),build/src-150-lp/)
+BAND_RTL = $(addprefix $(LP_SRC),$(COMMON_RTL) $(sort $(wildcard rtl/band/*.sv)))
 
 .PHONY: all help
 all: band-place
@@ -41,6 +50,17 @@ help:
 	@echo "top:       aligner-synth aligner-floorplan aligner-place aligner-timing aligner-picture"
 	@echo "           aligner-cts aligner-grt aligner-route aligner-finish aligner-channels"
 	@echo "ci:        ci-band"
+
+# clock gates of the low-power build
+# synthesis infers them from the registers' load enables with the kit's
+# gate cell; the finishing step puts scan_en on their test enables and
+# joins gates of one enable until each serves 8 flops or more
+LP_CLOCK_GATE = $(if $(LP),SYNTH_CLOCK_GATE=sg13g2_slgcp_1)
+define finish-clock-gates
+	python3 flow/common/clock_gates.py --netlist $(1)/$(2).v --out $(1)/$(2)_gated.v \
+		--report $(1)/clock_gates.tsv | tee $(1)/clock_gates.txt
+	mv $(1)/$(2)_gated.v $(1)/$(2).v
+endef
 
 # partition band
 BAND_SYNTH = build/synth/band$(GRADE_SUFFIX)
@@ -65,10 +85,11 @@ BAND_SCRIPTS = $(BAND_CONFIG) flow/band/pdn.tcl flow/band/pins.tcl $(SPARE_SCRIP
 
 band-synth: $(BAND_SYNTH)/band.v
 
-$(BAND_SYNTH)/band.v: $(BAND_RTL) $(BAND_FUNC_SDC) tools/synth.tcl
+$(BAND_SYNTH)/band.v: $(BAND_RTL) $(BAND_FUNC_SDC) tools/synth.tcl $(if $(LP),flow/common/clock_gates.py)
 	rm -rf $(BAND_SYNTH) && mkdir -p $(BAND_SYNTH)
-	SYNTH_TOP=band SYNTH_OUT=$(BAND_SYNTH) SYNTH_FILES="$(BAND_RTL)" SYNTH_SDC=$(BAND_FUNC_SDC) \
+	SYNTH_TOP=band SYNTH_OUT=$(BAND_SYNTH) SYNTH_FILES="$(BAND_RTL)" SYNTH_SDC=$(BAND_FUNC_SDC) $(LP_CLOCK_GATE) \
 		SYNTH_PLANNED_CELLS=17500 $(SYNTHESIZE) > $(BAND_SYNTH)/synth.log 2>&1 || { tail -20 $(BAND_SYNTH)/synth.log; exit 1; }
+	$(if $(LP),$(call finish-clock-gates,$(BAND_SYNTH),band))
 	cat $(BAND_SYNTH)/summary.txt
 
 $(BAND_DIR)/outline.mk: $(BAND_SYNTH)/band.v flow/common/outline.tcl flow/common/scan_cells.tcl

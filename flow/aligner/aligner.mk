@@ -6,7 +6,7 @@ ALIGNER_WORK = $(CURDIR)/$(ALIGNER_DIR)
 ALIGNER_RESULTS = $(ALIGNER_WORK)/results/ihp-sg13g2/aligner/base
 ALIGNER_CONFIG = flow/aligner/config$(CONFIG_SUFFIX).mk
 # the grade starts from the patched copy of release 1.1
-GRADE_SRC = $(if $(GRADE),build/src-$(GRADE)/)
+GRADE_SRC = $(if $(GRADE),build/src-$(GRADE)$(if $(LP),-lp)/)
 ALIGNER_RTL = $(addprefix $(GRADE_SRC),$(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)))
 ALIGNER_SDC ?= $(CURDIR)/flow/constraints/aligner_func$(SDC_SUFFIX).sdc
 # scripts of the floorplan and placement; the later stages name their own
@@ -47,12 +47,13 @@ $(BAND_PLACEHOLDER)/band.lef: flow/aligner/band_placeholder.tcl $(BAND_OUTLINE)
 
 aligner-synth: $(ALIGNER_SYNTH)/aligner.v
 
-$(ALIGNER_SYNTH)/aligner.v: $(ALIGNER_RTL) $(ALIGNER_SDC) tools/synth.tcl $(BAND_LEF)
+$(ALIGNER_SYNTH)/aligner.v: $(ALIGNER_RTL) $(ALIGNER_SDC) tools/synth.tcl $(BAND_LEF) $(if $(LP),flow/common/clock_gates.py)
 	rm -rf $(ALIGNER_SYNTH) && mkdir -p $(ALIGNER_SYNTH)
-	SYNTH_TOP=aligner SYNTH_OUT=$(ALIGNER_SYNTH) SYNTH_FILES="$(ALIGNER_RTL)" SYNTH_SDC=$(ALIGNER_SDC) \
+	SYNTH_TOP=aligner SYNTH_OUT=$(ALIGNER_SYNTH) SYNTH_FILES="$(ALIGNER_RTL)" SYNTH_SDC=$(ALIGNER_SDC) $(LP_CLOCK_GATE) \
 		SLOW_LIB="$(SLOW_LIB) $(foreach sram,$(ALIGNER_SRAMS),$(ALIGNER_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(BAND_SLOW_LIB)" \
 		SYNTH_PLANNED_CELLS=13500 $(SYNTHESIZE) > $(ALIGNER_SYNTH)/synth.log 2>&1 \
 		|| { tail -20 $(ALIGNER_SYNTH)/synth.log; exit 1; }
+	$(if $(LP),$(call finish-clock-gates,$(ALIGNER_SYNTH),aligner))
 	cat $(ALIGNER_SYNTH)/summary.txt
 
 aligner-floorplan: $(ALIGNER_DIR)/aligner_floorplan.def

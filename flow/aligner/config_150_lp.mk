@@ -1,0 +1,5 @@
+# release 2.3: the low-power build of the grade, with the spares of 2.1
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+include $(PROJECT_ROOT)/flow/aligner/config_150_spare.mk
+
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/aligner-150-lp/aligner.v
