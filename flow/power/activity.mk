@@ -1,0 +1,68 @@
+# simulation activity of the power cases that the benches do not run, from the
+# harness in tb/activity on the sources of release 2.2 and on its routed
+# netlists
+
+ACTIVITY_DIR = build/activity
+ACTIVITY_SRC = $(ACTIVITY_DIR)/src
+ACTIVITY_PATCHES = eco/rtl.patch eco/bench.patch eco/eco2/bench.patch eco/eco2/rtl.patch
+ACTIVITY_CASES = frozen narrow_stopped narrow_running idle
+ACTIVITY_PERIOD_NS = 6.667
+ACTIVITY_HARNESS = $(sort $(wildcard tb/activity/*.sv))
+
+ACTIVITY_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+ACTIVITY_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+ACTIVITY_MODELS = $(ACTIVITY_CELLS)/sg13g2_udp.v $(ACTIVITY_CELLS)/sg13g2_stdcell.v \
+	$(ACTIVITY_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(ACTIVITY_SRAMS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(ACTIVITY_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+ACTIVITY_BENCH = $(ACTIVITY_SRC)/model/bsa_model_pkg.sv $(ACTIVITY_SRC)/tb/aligner_tb_pkg.sv $(ACTIVITY_HARNESS)
+
+# zero delay, from X in every flop, two threads a run
+ACTIVITY_SIM ?= poppy sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --seed 1 --threads 2 --build-threads 2
+ACTIVITY_TIMEOUT ?= 1800
+
+.PHONY: activity-src activity-rtl activity-netlist
+
+# patched copy of release 2.2
+activity-src: $(ACTIVITY_SRC)/patched
+
+$(ACTIVITY_SRC)/patched: $(ACTIVITY_PATCHES) $(shell find rtl model -type f) $(wildcard tb/*.sv tb/*.sh)
+	rm -rf $(ACTIVITY_SRC) && mkdir -p $(ACTIVITY_SRC)/tb
+	cp -r rtl model $(ACTIVITY_SRC)/
+	cp tb/*.sv tb/*.sh $(ACTIVITY_SRC)/tb/
+	for patch in $(ACTIVITY_PATCHES); do \
+		(cd $(ACTIVITY_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch) || exit 1; \
+	done
+	touch $@
+
+# one run of a case: arguments case, folder, sources, extra options
+define activity-run
+	mkdir -p $(2)
+	printf '%s\n' $(3) > $(2)/$(1).f
+	timeout $(ACTIVITY_TIMEOUT) $(ACTIVITY_SIM) -f $(2)/$(1).f --top aligner_activity $(4) \
+		+case=$(1) +period_ns=$(ACTIVITY_PERIOD_NS) > $(2)/$(1).log 2>&1 \
+		|| { tail -20 $(2)/$(1).log; echo "activity: $(1) failed, see $(2)/$(1).log"; exit 1; }
+	! grep -iE '^(error|fatal)|[^a-z]error[: ]' $(2)/$(1).log
+	grep -q '^ACTIVITY DONE case=$(1)$$' $(2)/$(1).log \
+		|| { echo "activity: $(1) did not finish, see $(2)/$(1).log"; exit 1; }
+	grep '^FIGURE window_' $(2)/$(1).log
+endef
+
+# every case on the RTL
+ACTIVITY_RTL = $(addprefix $(ACTIVITY_SRC)/rtl/,common/*.sv band/*.sv top/*.sv)
+
+activity-rtl: $(addprefix $(ACTIVITY_DIR)/rtl/,$(addsuffix .done,$(ACTIVITY_CASES)))
+
+$(ACTIVITY_DIR)/rtl/%.done: $(ACTIVITY_SRC)/patched $(ACTIVITY_HARNESS)
+	$(call activity-run,$*,$(ACTIVITY_DIR)/rtl,$(ACTIVITY_MODELS) $(ACTIVITY_RTL) $(ACTIVITY_BENCH))
+	touch $@
+
+# one case on the routed netlists, with a dump of the whole run
+CASE ?= idle
+NETLIST_TOP ?= build/eco2/aligner/work/results/ihp-sg13g2/aligner/eco2/6_final.v
+NETLIST_BAND ?= build/eco2/band/work/results/ihp-sg13g2/band/eco2/6_final.v
+VCD ?= $(ACTIVITY_DIR)/netlist/$(CASE).vcd
+
+activity-netlist: $(ACTIVITY_SRC)/patched
+	mkdir -p $(dir $(VCD))
+	$(call activity-run,$(CASE),$(ACTIVITY_DIR)/netlist,$(ACTIVITY_MODELS) $(NETLIST_BAND) $(NETLIST_TOP) $(ACTIVITY_BENCH),-vcd $(VCD))
