@@ -82,26 +82,30 @@ running.
 Window
 ~~~~~~
 
-The case is set in window 0, by about cycle 5,250. Window 1 settles. Its
-swap applies the tap sets fetched under the case, and its history is
-written under the case for the correlator to read in window 2. The
-steady-state window is window 2, or ``+windows=N`` windows from its start,
-so that it holds every step of the window schedule exactly once. Its ends
-lie before the ``clk_smp`` edges that start ``c = 0``, in the longest span
-of the period in which no clock edge and no input change falls (0.733 ns
-before the edge at 6.667 ns), so that each edge counts exactly once. The
-harness prints both ends in ns of simulation time and stops with
-``$finish`` at the end of the window:
+The case is set in window 0, by about cycle 5,250, and windows 1 and 2
+settle. The swap at the start of window 1 applies the tap sets fetched under
+the case. The correlator of window 1 reads history from window 0, part of
+it never written, and its sums stay unknown into window 2 until its first
+pass there clears them. The steady-state window is window 3, or
+``+windows=N`` windows from its start, so that it holds every step of the
+window schedule exactly once. Its ends lie before the ``clk_smp`` edges that
+start ``c = 0``, in the longest span of the period in which no clock edge
+and no input change falls (0.733 ns before the edge at 6.667 ns), so that
+each edge counts exactly once. The harness prints both ends in ns of
+simulation time and stops with ``$finish`` at the end of the window:
 
 .. code-block:: none
 
-   FIGURE window_from_ns 109344.734
-   FIGURE window_to_ns 163960.798
+   FIGURE window_from_ns 163960.798
+   FIGURE window_to_ns 218576.862
    FIGURE window_cycles 8192
    ACTIVITY DONE case=idle
 
 At 6.667 ns all four cases have this window, 8,192 cycles of ``clk_smp``,
-on the RTL and on the routed netlists.
+on the RTL and on the routed netlists. Within it no net of the block is
+unknown in ``narrow_stopped``, ``narrow_running`` and ``idle``. In
+``frozen`` the history memories are never accessed, so their outputs and
+the read capture registers stay unknown throughout, without toggling.
 
 Runs
 ~~~~
@@ -121,9 +125,9 @@ the sources in ``build/activity/src`` and runs the cases at 6.667 ns.
    * - ``activity-netlist``
      - case ``CASE`` (default ``idle``) on ``NETLIST_TOP`` and
        ``NETLIST_BAND``, the routed netlists of release 2.2 by default, with
-       the cell and SRAM models of the PDK, about 30 s
+       the cell and SRAM models of the PDK, 20 to 40 s
      - ``build/activity/netlist/CASE.log`` and the dump ``VCD``
-       (``build/activity/netlist/CASE.vcd``, about 4.5 GB)
+       (``build/activity/netlist/CASE.vcd``, 3 to 6 GB)
 
 A run fails if the simulator exits with an error, if its log holds an
 error, or if it does not print ``ACTIVITY DONE``. The dump holds the whole

@@ -399,9 +399,10 @@ module aligner_activity;
       window_reads();
     join_none
 
-    // one whole window to settle, so that the history read in the window
-    // was written under the case
-    start_cycle = cycle_of(0, WINDOW_CYCLES + 2);
+    // two whole windows to settle. The correlator of the first reads history
+    // from before the case, part of it never written, and its sums stay
+    // unknown into the next window until its first pass clears them.
+    start_cycle = cycle_of(0, 2 * WINDOW_CYCLES + 2);
     from_ps = start_cycle * longint'(period_ps) - longint'(quiet_offset());
     to_ps = from_ps + longint'(windows) * WINDOW_CYCLES * longint'(period_ps);
 
