@@ -184,7 +184,8 @@ band-cts: $(BAND_DIR)/band_cts.def
 
 $(BAND_DIR)/band_cts.def: $(BAND_DIR)/band_place.def flow/band/clock.mk flow/band/pre_cts.tcl \
 		flow/common/post_cts.tcl flow/common/repair_modes.tcl \
-		flow/common/stage_report.tcl $(BAND_FUNC_SDC) $(BAND_SHIFT_SDC)
+		flow/common/stage_report.tcl $(BAND_FUNC_SDC) $(BAND_SHIFT_SDC) \
+		$(if $(LP),$(BAND_CONFIG) flow/common/post_cts_lp.tcl)
 	rm -f $(BAND_RESULTS)/4_* $(BAND_LOGS)/4_*
 	$(BAND_BACKEND) do-cts
 	DATABASE=$(BAND_RESULTS)/4_cts.odb DEF_FILE=$@ $(ROUTER) flow/common/write_def.tcl > $(BAND_DIR)/write_def.log 2>&1

@@ -141,7 +141,9 @@ for {set band 0} {$band < 4} {incr band} {
   set mux [trunk_inst u_clocking.u_b${band}_mux.u_mux]
   lassign [port_point clk_b$band] x
   move_cell $mux [expr {$x - 2.0}] $south_y
-  buffer_ahead [get_pins u_band$band/clk_b] [list $x [expr {$south_y + $row}]] clk_b${band}_pin
+  if {![info exists ::env(ALIGNER_CLK_B_DIRECT)]} {
+    buffer_ahead [get_pins u_band$band/clk_b] [list $x [expr {$south_y + $row}]] clk_b${band}_pin
+  }
 }
 
 # scan clock
@@ -319,6 +321,17 @@ foreach inst $::trunk_cells {
 set ::trunk_fixed_nets $fixed_nets
 dict for {group gate} $gates {
   lappend tap_nets [[[trunk_inst $gate] findITerm GCLK] getNet]
+}
+# a gate that synthesis inferred drives a bank of up to 8 flops itself and
+# gets a tree only for a larger bank
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match {clockgate$*} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {[llength [$net getITerms]] - 1 > 8} {
+    lappend tap_nets $net
+  }
 }
 set tap_names [lmap net $tap_nets {$net getName}]
 puts "clock trunk: [llength $::trunk_cells] buffers, tree below [join $tap_names {, }]"

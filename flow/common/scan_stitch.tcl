@@ -9,13 +9,32 @@ proc location {inst} {
   list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
 
+# tree of a clock net
+# a gate that synthesis inferred for a register bank stays in its parent's
+# tree, since the tree step balances through it; a chain that passes from
+# bank to bank then needs no lockup latch
+proc tree_of {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match {clockgate$*} [$inst getName]]} {
+      break
+    }
+    set net [[$inst findITerm CLK] getNet]
+  }
+  return [$net getName]
+}
+
 # scan flops by clock tree
 set trees {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
     continue
   }
-  dict lappend trees [[[$inst findITerm CLK] getNet] getName] $inst
+  dict lappend trees [tree_of [[$inst findITerm CLK] getNet]] $inst
 }
 
 # order of the trees
@@ -89,7 +108,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     # lockup latch between trees
     # it holds the last bit of the old tree through the low phase of that
     # tree's clock, so the next tree may clock late without a hold race
-    if {$previous_clock ne "" && $previous_clock ne $clock_net} {
+    if {$previous_clock ne "" && [tree_of $previous_clock] ne [tree_of $clock_net]} {
       incr lockups
       lassign [$previous_inst getLocation] x y
       set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_$lockups"]
