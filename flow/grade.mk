@@ -5,7 +5,7 @@
 ifneq ($(GRADE),)
 GRADE_PATCHES = eco/rtl.patch eco/bench.patch $(if $(LP),eco/eco2/bench.patch eco/eco2/rtl.patch)
 
-$(GRADE_SRC)patched: $(GRADE_PATCHES) $(shell find rtl tb model -type f)
+$(GRADE_SRC)patched: $(GRADE_PATCHES) $(shell find rtl tb model -type f -not -path 'tb/activity/*')
 	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
 	cp -r rtl tb model $(GRADE_SRC)
 	for patch in $(GRADE_PATCHES); do \

@@ -16,7 +16,7 @@ MEASURES = build/measures/signoff
 # levels take their pins from the routed levels of 1.0, and release 2.2
 # edits copies of the routed levels of 2.1. With make -j 3 the chains run
 # three at a time.
-signoff: signoff-own signoff-own-150 signoff-own-150-spare signoff-own-150-eco2
+signoff: signoff-own signoff-own-150 signoff-own-150-spare signoff-own-150-eco2 signoff-own-150-lp
 
 build-band:
 	$(MAKE) --no-print-directory band-finish band-views
@@ -207,3 +207,47 @@ signoff-own-150-eco2: signoff-aligner-150-eco2
 	$(ECO2_CHECKS) flow/checks/run_sram_hold.sh $(SIGNOFF_ALIGNER_ECO2_RUN)
 	$(ECO2_CHECKS) flow/checks/run_flat_timing.sh $(SIGNOFF_ALIGNER_ECO2_RUN) $(SIGNOFF_BAND_ECO2_RUN)
 	$(MAKE) --no-print-directory eco2-checks
+
+# release 2.3, the low-power build of the grade on the sources of release
+# 2.2, with the spare plans of 2.1; the top is built, timed and merged on the
+# low-power partition's views
+LP_BAND_FINAL = build/band-150-lp/results/ihp-sg13g2/band/base
+LP_ALIGNER_FINAL = build/aligner-150-lp/results/ihp-sg13g2/aligner/base
+LP_MEASURES = build/measures/150-lp
+SIGNOFF_BAND_LP_RUN = build/signoff/band-150-lp
+SIGNOFF_ALIGNER_LP_RUN = build/signoff/aligner-150-lp
+LP_CHECKS = GRADE=150 MEASURES_DIR=$(LP_MEASURES) BAND_VIEWS=build/band-150-lp/views
+
+.PHONY: signoff-150-lp build-band-150-lp build-aligner-150-lp signoff-band-150-lp signoff-aligner-150-lp signoff-own-150-lp
+signoff-150-lp: signoff-own-150-lp
+
+build-band-150-lp: build-band
+	$(MAKE) --no-print-directory GRADE=150 LP=1 band-finish band-views
+
+signoff-band-150-lp: build-band-150-lp
+	signoff run signoff/band-150-lp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BAND_LP_RUN) -j $(SIGNOFF_JOBS)
+
+build-aligner-150-lp: build-band-150-lp build-aligner
+	$(MAKE) --no-print-directory GRADE=150 LP=1 aligner-finish BAND_VIEWS=build/band-150-lp/views
+
+signoff-aligner-150-lp: build-aligner-150-lp signoff-band-150-lp
+	signoff run signoff/aligner-150-lp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ALIGNER_LP_RUN) -j $(SIGNOFF_JOBS)
+
+# the project's own measures on the layouts of release 2.3
+signoff-own-150-lp: signoff-aligner-150-lp
+	mkdir -p $(LP_MEASURES)
+	SCAN_SHIFT_OUT=build/scan_shift/band-150-lp tools/scan_shift.sh band $(LP_BAND_FINAL)/6_final.v
+	SCAN_SHIFT_OUT=build/scan_shift/aligner-150-lp tools/scan_shift.sh aligner $(LP_ALIGNER_FINAL)/6_final.v \
+		$(LP_BAND_FINAL)/6_final.v
+	MEASURES_DIR=$(LP_MEASURES) flow/checks/run_floorplan_check.sh band build/band-150-lp/band_place.def \
+		flow/band/config_150_lp.mk
+	MEASURES_DIR=$(LP_MEASURES) BAND_LEF=build/band-150-lp/views/band.lef flow/checks/run_floorplan_check.sh aligner \
+		build/aligner-150-lp/aligner_place.def flow/aligner/config_150_lp.mk
+	$(LP_CHECKS) flow/checks/run_spare_check.sh band $(LP_BAND_FINAL)/6_final.def
+	$(LP_CHECKS) flow/checks/run_spare_check.sh aligner $(LP_ALIGNER_FINAL)/6_final.def
+	$(MAKE) --no-print-directory GRADE=150 LP=1 band-equivalence
+	$(LP_CHECKS) flow/checks/run_trunk_report.sh aligner $(SIGNOFF_ALIGNER_LP_RUN) $(SIGNOFF_BAND_LP_RUN) \
+		| tee $(LP_MEASURES)/trunk_report.txt
+	$(LP_CHECKS) flow/checks/run_gate_enables.sh aligner $(SIGNOFF_ALIGNER_LP_RUN) $(SIGNOFF_BAND_LP_RUN)
+	$(LP_CHECKS) flow/checks/run_sram_hold.sh $(SIGNOFF_ALIGNER_LP_RUN)
+	$(LP_CHECKS) flow/checks/run_flat_timing.sh $(SIGNOFF_ALIGNER_LP_RUN) $(SIGNOFF_BAND_LP_RUN)

@@ -16,7 +16,7 @@ ECO_PYTHON = build/pyenv/bin/python
 # patched copy
 eco1-src: $(ECO_SRC)/patched
 
-$(ECO_SRC)/patched: $(ECO_PATCHES) $(shell find rtl tb model -type f)
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(shell find rtl tb model -type f -not -path 'tb/activity/*')
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \

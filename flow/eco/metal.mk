@@ -65,7 +65,7 @@ METAL_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 # the copy before the change takes the bench patches alone
 metal-src: $(METAL_SRC)/patched
 
-$(METAL_SRC)/patched: $(GRADE_PATCHES) $(METAL_RTL_PATCHES) $(METAL_BENCH_PATCHES) $(shell find rtl tb model -type f)
+$(METAL_SRC)/patched: $(GRADE_PATCHES) $(METAL_RTL_PATCHES) $(METAL_BENCH_PATCHES) $(shell find rtl tb model -type f -not -path 'tb/activity/*')
 	rm -rf $(METAL_SRC) $(METAL_BEFORE_SRC) && mkdir -p $(METAL_SRC) $(METAL_BEFORE_SRC)
 	cp -r rtl tb model $(METAL_SRC)/
 	cp -r rtl tb model $(METAL_BEFORE_SRC)/
