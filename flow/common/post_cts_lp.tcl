@@ -1,12 +1,8 @@
-# buffers below the inferred gates
-# the tree step puts a buffer below each gate even where the gate can drive
-# the bank itself; the buffer costs a level that the clk_b capture side
-# cannot spend, so where the bank fits the fanout limit the gate drives it
 set block [ord::get_db_block]
 
+# clock port at the root of a net
 proc tree_root {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set net [[lindex [[$driver getInst] getITerms] 0] getNet]
     foreach iterm [[$driver getInst] getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
         set net [$iterm getNet]
@@ -15,37 +11,6 @@ proc tree_root {net} {
   }
   return [$net getName]
 }
-set gates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match {clockgate$*} [$inst getName]]} {
-    lappend gates $inst
-  }
-}
-set removed 0
-foreach gate $gates {
-  set gate_net [[$gate findITerm GCLK] getNet]
-  set loads [lsearch -all -inline -not -exact [$gate_net getITerms] [$gate findITerm GCLK]]
-  if {[llength $loads] != 1} {
-    continue
-  }
-  set buffer [[lindex $loads 0] getInst]
-  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-    continue
-  }
-  set buffer_net [[$buffer findITerm X] getNet]
-  set sinks [lsearch -all -inline -not -exact [$buffer_net getITerms] [$buffer findITerm X]]
-  if {[llength $sinks] > $::env(CTS_CLUSTER_SIZE) || [llength [$buffer_net getBTerms]]} {
-    continue
-  }
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $gate_net
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $buffer_net
-  incr removed
-}
-puts "clock gates: $removed buffers below inferred gates removed"
 
 # leaf buffers of the sample clock
 # a leaf drives a bank of 8 flops or fewer nearby, which the smaller buffer
