@@ -30,6 +30,9 @@ SPARE_SHARED_HOLD_CHECK = $(if $(SPARE),CHECK_LAYOUT=$(ALIGNER_ROUTED) CHECK_SDC
 	CHECK_SPEF_DIR=$(ALIGNER_STAGES)/route_spef CHECK_LIBS_SLOW="$(ALIGNER_LIBS_slow)" CHECK_LIBS_FAST="$(ALIGNER_LIBS_fast)" \
 	$(ROUTER) -threads 4 flow/spare/shared_hold_check.tcl 2>&1 | tee $(ALIGNER_DIR)/shared_hold.txt)
 ALIGNER_ROUTED = $(ALIGNER_RESULTS)/5_2_route_routed.odb
+# the low-power top keeps setup slack for the flat check on the kit's
+# Liberty, which reads the top's paths about 0.23 ns slower
+ALIGNER_ECO_SETUP_MARGIN = $(if $(LP),0.45,0.05)
 $(ALIGNER_DIR)/aligner_final.def: $(ALIGNER_DIR)/aligner_route_eco.def
 
 $(ALIGNER_DIR)/aligner_route_eco.def: $(ALIGNER_DIR)/aligner_route.def flow/aligner/timing_eco.tcl $(SPARE_ECO_SCRIPTS)
@@ -37,7 +40,7 @@ $(ALIGNER_DIR)/aligner_route_eco.def: $(ALIGNER_DIR)/aligner_route.def flow/alig
 	$(SPARE_SHARED_HOLD_CHECK)
 	$(SPARE_ECO_SHIFT) START_ODB=$(ALIGNER_ROUTED) OUT_ODB=$(ALIGNER_RESULTS)/5_2_route_eco.odb ECO_FLOW_DIR=flow \
 		ECO_LIBS_SLOW="$(ALIGNER_LIBS_slow)" ECO_LIBS_FAST="$(ALIGNER_LIBS_fast)" ECO_SDC=$(ALIGNER_SDC) \
-		ECO_SPEF_DIR=$(ALIGNER_STAGES)/route_spef ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 \
+		ECO_SPEF_DIR=$(ALIGNER_STAGES)/route_spef ECO_SETUP_MARGIN=$(ALIGNER_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=0.05 \
 		ECO_DRC_REPORT=$(ALIGNER_DIR)/route_eco_drc.rpt MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 		$(ROUTER) -threads 8 flow/aligner/timing_eco.tcl > $(ALIGNER_DIR)/route_eco.log 2>&1 \
 		|| { tail -20 $(ALIGNER_DIR)/route_eco.log; exit 1; }

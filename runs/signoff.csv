@@ -121,6 +121,20 @@ band-150-eco2,setup_slack_ns,0.411489
 band-150-eco2,synth_cells,12939
 band-150-eco2,timed_endpoints,4624
 band-150-eco2,wire_length_um,478837
+band-150-lp,bench_cycles,16455
+band-150-lp,cell_area_um2,193480
+band-150-lp,core_area_um2,325064
+band-150-lp,die_area_um2,338948
+band-150-lp,excepted_endpoints,86
+band-150-lp,exceptions,7
+band-150-lp,hold_slack_ns,0.120565
+band-150-lp,max_delays_ns,6.4
+band-150-lp,period_ns,6.667
+band-150-lp,power_mw,12.9208
+band-150-lp,setup_slack_ns,0.493809
+band-150-lp,synth_cells,12397
+band-150-lp,timed_endpoints,4702
+band-150-lp,wire_length_um,470668
 band-150-spare,bench_cycles,16455
 band-150-spare,cell_area_um2,197296
 band-150-spare,core_area_um2,325064

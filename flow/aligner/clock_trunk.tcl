@@ -322,15 +322,11 @@ set ::trunk_fixed_nets $fixed_nets
 dict for {group gate} $gates {
   lappend tap_nets [[[trunk_inst $gate] findITerm GCLK] getNet]
 }
-# a gate that synthesis inferred drives a bank of up to 8 flops itself and
-# gets a tree only for a larger bank
+# each gate that synthesis inferred gets a tree of its own, since a gate
+# driving its bank by itself leaves the flops' clock slew too slow
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match {clockgate$*} [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  if {[llength [$net getITerms]] - 1 > 8} {
-    lappend tap_nets $net
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match {clockgate$*} [$inst getName]]} {
+    lappend tap_nets [[$inst findITerm GCLK] getNet]
   }
 }
 set tap_names [lmap net $tap_nets {$net getName}]

@@ -19,6 +19,8 @@ SCAN_BUFFER = re.compile(r"^sg13g2_(buf|clkbuf|dlygate|inv|clkinv)")
 ENABLE_BUFFER = re.compile(r"^sg13g2_(buf|clkbuf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_(inv|clkinv)_")
 LOCKUP = re.compile(r"^sg13g2_dll")
+INFERRED_GATE = re.compile(r"^clockgate\$_\d+$")
+GATE_CELL = "sg13g2_slgcp_1"
 SUPPLY_USES = ("POWER", "GROUND")
 PLACED = ("PLACED", "FIXED", "COVER")
 COMPONENT_OPTIONS = ("PLACED", "FIXED", "COVER", "UNPLACED", "SOURCE", "WEIGHT", "REGION",
@@ -394,6 +396,13 @@ class Checker:
                     net = self.layout.pin_net.get((driver, "A"))
                     if net is None:
                         result = {"source": None, "problem": f"{driver}/A unconnected"}
+                # a bank's gate that synthesis inferred stays in its parent's
+                # tree, so a spare flop on that tree serves the bank
+                elif INFERRED_GATE.match(driver) and self.master(driver) == GATE_CELL and driver not in path:
+                    path.add(driver)
+                    net = self.layout.pin_net.get((driver, "CLK"))
+                    if net is None:
+                        result = {"source": None, "problem": f"{driver}/CLK unconnected"}
                 else:
                     result = {"source": f"{driver}/{output}", "problem": None}
             result["path"] = path

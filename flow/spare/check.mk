@@ -83,3 +83,25 @@ spare-list-fix-cases:
 	fi
 	grep -x 'FAIL spare list: chip_fix.tcl:2: no cell spare_glue_nand2_1_0 in the layout' $(SPARE_LIST_FIX)/swapped.log
 	test ! -e $(SPARE_LIST_FIX)/swapped.csv
+
+# setup slack of the registers that the spares serve on the built levels,
+# against the tenth-percentile slack that each plan's distance bound needs
+# (0.32 ns in the partition, 1.28 ns in the top), for builds that size
+# cells down
+SERVED_DIR = build/measures/served$(GRADE_SUFFIX)
+SERVED_SLACK = python3 flow/spare/served_slack.py --liberty $(SLOW_LIB)
+.PHONY: served-slack
+served-slack:
+	mkdir -p $(SERVED_DIR)
+	DEF_FILE=$(CURDIR)/$(BAND_RESULTS)/6_final.def LEF_FILES="$(BAND_LEFS)" SPEF_FILE=$(BAND_STAGES)/final_spef/slow.spef \
+		LIB_FILES="$(SLOW_LIB)" SDC_FILE=$(BAND_FUNC_SDC) SLACK_FILE=$(SERVED_DIR)/band_slack.txt \
+		timeout 1200 $(TIMER) flow/eco/derive_slack.tcl > $(SERVED_DIR)/band_slack.log 2>&1 \
+		|| { tail -20 $(SERVED_DIR)/band_slack.log; exit 1; }
+	$(SERVED_SLACK) --level band --netlist $(BAND_RESULTS)/6_final.v --slack $(SERVED_DIR)/band_slack.txt \
+		--plan flow/spare/band.json --least 0.32 | tee $(SERVED_DIR)/band.txt
+	DEF_FILE=$(CURDIR)/$(ALIGNER_DIR)/aligner_final.def LEF_FILES="$(ALIGNER_LEFS)" \
+		SPEF_FILE=$(ALIGNER_STAGES)/final_spef/slow.spef LIB_FILES="$(ALIGNER_LIBS_slow)" SDC_FILE=$(ALIGNER_SDC) \
+		SLACK_FILE=$(SERVED_DIR)/aligner_slack.txt timeout 1200 $(TIMER) flow/eco/derive_slack.tcl \
+		> $(SERVED_DIR)/aligner_slack.log 2>&1 || { tail -20 $(SERVED_DIR)/aligner_slack.log; exit 1; }
+	$(SERVED_SLACK) --level aligner --netlist $(ALIGNER_RESULTS)/6_final.v --slack $(SERVED_DIR)/aligner_slack.txt \
+		--plan flow/spare/aligner.json --least 1.28 | tee $(SERVED_DIR)/aligner.txt
