@@ -24,12 +24,14 @@ ci-tools:
 
 # lock, design description and the bench on both levels, on release 1.1's
 # patched copy of the top, on the 150 MHz grade and on release 2.2's
-# patched sources, three runs side by side
-CI_FUNCTION = aligner aligner-eco1 aligner-150 band band-150 band-150-eco2 aligner-150-eco2
+# patched sources, which the low-power build of release 2.3 reads too, three
+# runs side by side
+CI_FUNCTION = aligner aligner-eco1 aligner-150 band band-150 band-150-eco2 aligner-150-eco2 band-150-lp aligner-150-lp
 ci-function:
 	$(MAKE) --no-print-directory eco1-src
 	$(MAKE) --no-print-directory GRADE=150 build/src-150/patched
 	$(MAKE) --no-print-directory eco2-src
+	$(MAKE) --no-print-directory GRADE=150 LP=1 build/src-150-lp/patched
 	$(MAKE) --no-print-directory -j 3 --output-sync=target $(addprefix ci-function-,$(CI_FUNCTION))
 
 ci-function-%:
