@@ -986,3 +986,75 @@ buffer of that net, so that no net passes the fanout limit of 8.
 
 The figures are estimates from the size of the two changes. The run
 records in ``runs/`` give those of the fix as routed.
+
+Release 2.3
+-----------
+
+Release 2.3 is a low-power build of the 150 MHz grade. Its function is that
+of release 2.2, from the same RTL, benches and model (release 1.1 with the
+patches in ``eco/eco2/``), so it is a drop-in for release 2.2 with the
+outline, pins, pin order and supply pins of release 1.0. Synthesis, the
+floorplan's contents, placement, clock trees and routing are made anew. The
+spares are placed by the plans of release 2.1 and keep the bounds of the
+spare check. The power goals are 13.2 mW for the partition on its bench's
+workload and 82.0 mW for the top on its bench's workload with each band
+counted at the partition's figure, 10 % below release 2.2 (14.69 and
+91.18 mW).
+
+Clock gates
+~~~~~~~~~~~
+
+Synthesis turns the load enables that the RTL already has into clock gates
+of the kit's cell ``sg13g2_slgcp_1``, where at least 8 register bits share
+an enable. No gate is written into the RTL, so the mutant draw and the
+benches are those of release 2.2. A bank with more bits than one gate
+drives is split, and gates of one clock and one enable are joined again
+until each serves at least 8 flops. The tree step puts a buffer below each
+gate, because a gate driving its bank itself leaves the flops' clock slew
+above sign-off's 150 ps at the typical corner.
+
+Every inferred gate has ``scan_en`` on its test enable, so it passes the
+clock while the chains shift and acts on its enable in capture. In ``func``
+``scan_en`` is low, and the equivalence proof models each gate as the
+enable of its flops with ``scan_en`` held at 0. The regional gates keep
+``test_mode`` on their test enables. A scan chain that passes from one bank
+to another below the same regional gate or clock port needs no lockup
+latch, because the tree step balances the tree through the gates.
+
+The gates are listed by bank in `Clock gates of release 2.3`_, generated
+from the synthesized netlists. The project's gate enable report lists them
+by bank after the regional gates, with the setup and hold slack of each
+gate's enable at its own clock pin, which sign-off times as clock-gating
+checks.
+
+Clock trees and sizing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The capture side of the partition gains the gate and its buffer as a level
+of its tree, which would take the ``clk_bN`` capture registers past their
+1.0 ns from the ``clk_bN`` port. In the top the scan mux of each ``clk_bN``
+therefore drives the partition's ``clk_b`` pin without the buffer that
+releases 2.0 to 2.2 put ahead of it, which moves the pin about 0.1 ns
+earlier. The leaf buffers of the partition's ``clk_smp`` tree, each
+driving 8 flops or fewer nearby, are ``sg13g2_buf_2`` instead of
+``sg13g2_buf_4``.
+
+After the repair against the built tree, cells on paths with more than
+0.45 ns of setup slack are sized down in the partition. The margin keeps the
+flat check on the kit's Liberty, which reads the partition's paths about
+0.27 ns slower than sign-off, above 0.1 ns, and keeps the tenth-percentile
+setup slack of the registers that the spares serve above the 0.32 ns that
+the partition's spare distance bound needs. The top is not sized down,
+since its bound needs 1.28 ns at those registers.
+
+Power analysis
+~~~~~~~~~~~~~~
+
+Power is analysed by group and region from the routed levels in
+``doc/power.rst``. Memories are enabled only in a cycle that writes or reads
+them, and every read feeds a correlator pass, so release 2.3 leaves them as
+they are.
+
+.. _Clock gates of release 2.3:
+
+.. include:: gates-2.3.rst
