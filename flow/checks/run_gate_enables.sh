@@ -3,8 +3,22 @@
 #        run_gate_enables.sh aligner RUN [BAND_RUN]
 # RUN is a sign-off run folder (layout/final.odb, parasitics/CORNER.spef),
 # or a flow database (.odb) or DEF, with a .spef of the same name if extracted
+# GATE_SDC_EXTRA names constraints sourced after the level's own
 check="gate enables"
 source "$(dirname "$0")/common.sh"
+
+# as tally, but a passing gate that synthesis inferred is only counted, since
+# its bank's line in the table stands for it. A failing one is listed.
+tally_gates() {
+  grep -E "^gate enables: " "$1"
+  grep -E '^table: ' "$1" | sed 's/^table: /  /'
+  grep -E '^(PASS|FAIL) ' "$1" | grep -v '^PASS clockgate\$_[0-9]* '
+  these_passed=$(grep -c '^PASS ' "$1")
+  these_failed=$(grep -c '^FAIL ' "$1")
+  grep -qx "gate enables done: $these_passed passed, $these_failed failed" "$1" || give_up "the counts in $1 do not add up"
+  passed=$((passed + these_passed))
+  failed=$((failed + these_failed))
+}
 
 [ $# -ge 1 ] && [ $# -le 3 ] || give_up "usage: $0 band [RUN] | aligner RUN [BAND_RUN]"
 level=$1
@@ -15,6 +29,7 @@ case $level in
 esac
 
 use_kit gates openroad
+[ -z "${GATE_SDC_EXTRA:-}" ] || [ -s "$GATE_SDC_EXTRA" ] || give_up "missing constraints $GATE_SDC_EXTRA"
 rm -f "$out"/*.log "$out"/*.paths
 top_lefs
 
@@ -39,7 +54,7 @@ for corner in slow_1p08V_125C fast_1p32V_m40C; do
       SDC_FILE=$sdc GATE_PATHS=$out/$name.paths \
       timeout "${CHECK_TIMEOUT:-900}" openroad -no_init -exit "$checks/gate_enables.tcl" > "$log" 2>&1
     session_ended "$name" $? "$log" "gate enables done" '^\[(ERROR|WARNING STA-16(48|50)\])'
-    tally "$log" "gate enables" "gate enables done"
+    tally_gates "$log"
     echo "$name run time $((SECONDS - start)) s"
   done
 done

@@ -40,3 +40,20 @@ gate-table-cases:
 			{ echo "gate-table-cases: $$name did not fail with '$$expected'"; cat $(GATE_TABLE_CASES)/$$name.log; exit 1; }; \
 	done < $(GATE_TABLE_CASES)/expected.txt
 	@echo "gate-table-cases: $$(wc -l < $(GATE_TABLE_CASES)/expected.txt) bad inputs failed as expected"
+
+# the gate enable report must fail on an enable that arrives late, and name
+# the inferred gates and their bank
+GATE_ENABLES_CASE_RUN ?= build/signoff/band-150-lp
+GATE_ENABLES_CASE = $(GATE_TABLE_OUT)/late_load
+.PHONY: gate-enables-late-load
+gate-enables-late-load:
+	rm -rf $(GATE_ENABLES_CASE) && mkdir -p $(GATE_ENABLES_CASE)
+	if GATE_SDC_EXTRA=tests/cases/gate_table/late_load.sdc GRADE=150 MEASURES_DIR=$(GATE_ENABLES_CASE) \
+			flow/checks/run_gate_enables.sh band $(GATE_ENABLES_CASE_RUN) > $(GATE_ENABLES_CASE).log 2>&1; then \
+		echo "gate-enables-late-load: the report passed a late enable"; exit 1; \
+	fi
+	grep -E '^FAIL u_band_gate\.u_icg slow_1p08V_125C enable setup slack -' $(GATE_ENABLES_CASE).log
+	grep -E '^FAIL clockgate\$$_[0-9]+ \(u_taps\.shadow_taps\) slow_1p08V_125C enable setup slack -' $(GATE_ENABLES_CASE).log
+	grep -E '^  u_taps\.shadow_taps +6 +-[0-9.]+ +[0-9.]+ +fail$$' $(GATE_ENABLES_CASE).log
+	grep -E '^  u_fifo\.entries +24 +[0-9.]+ +[0-9.]+ +pass$$' $(GATE_ENABLES_CASE).log
+	tail -1 $(GATE_ENABLES_CASE).log
