@@ -248,6 +248,8 @@ include flow/grade.mk
 include flow/spare/check.mk
 include flow/eco/metal.mk
 include flow/eco/eco2.mk
+include flow/common/gate_table.mk
+include flow/power/activity.mk
 
 # continuous integration
 include flow/ci.mk

@@ -1,7 +1,7 @@
 # continuous integration, run by .ci/run on every landing
 
 CI_OUT = build/signoff/ci
-CI_STEPS = ci-tools ci-function ci-band ci-early ci-early-150 ci-floorplan ci-reset ci-scan ci-gds ci-spare ci-mutants
+CI_STEPS = ci-tools ci-function ci-band ci-early ci-early-150 ci-floorplan ci-reset ci-scan ci-gds ci-spare ci-gates ci-mutants
 
 .PHONY: ci $(CI_STEPS)
 
@@ -70,6 +70,9 @@ ci-gds: aligner-gds-check-cases
 
 # the spare check and the spare list on their good and bad cases
 ci-spare: spare-check-cases spare-list-cases spare-list-fix-cases
+
+# the generated gate tables of release 2.3 on their bad cases
+ci-gates: gate-table-cases
 
 ci-mutants:
 	signoff run signoff/aligner.toml --only coverage,mutants --out $(CI_OUT)/aligner-mutants -j 8

@@ -247,6 +247,7 @@ signoff-own-150-lp: signoff-aligner-150-lp
 	$(LP_CHECKS) flow/checks/run_spare_check.sh aligner $(LP_ALIGNER_FINAL)/6_final.def
 	$(MAKE) --no-print-directory GRADE=150 LP=1 band-equivalence
 	$(MAKE) --no-print-directory GRADE=150 LP=1 BAND_VIEWS=build/band-150-lp/views served-slack
+	$(MAKE) --no-print-directory gate-table-check
 	$(LP_CHECKS) flow/checks/run_trunk_report.sh aligner $(SIGNOFF_ALIGNER_LP_RUN) $(SIGNOFF_BAND_LP_RUN) \
 		| tee $(LP_MEASURES)/trunk_report.txt
 	$(LP_CHECKS) flow/checks/run_gate_enables.sh aligner $(SIGNOFF_ALIGNER_LP_RUN) $(SIGNOFF_BAND_LP_RUN)
