@@ -224,13 +224,14 @@ signoff-150-lp: signoff-own-150-lp
 build-band-150-lp: build-band
 	$(MAKE) --no-print-directory GRADE=150 LP=1 band-finish band-views
 
-signoff-band-150-lp: build-band-150-lp
+# the frozen check compares each level with the routed level of release 2.1
+signoff-band-150-lp: build-band-150-lp build-band-150-spare
 	signoff run signoff/band-150-lp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BAND_LP_RUN) -j $(SIGNOFF_JOBS)
 
 build-aligner-150-lp: build-band-150-lp build-aligner
 	$(MAKE) --no-print-directory GRADE=150 LP=1 aligner-finish BAND_VIEWS=build/band-150-lp/views
 
-signoff-aligner-150-lp: build-aligner-150-lp signoff-band-150-lp
+signoff-aligner-150-lp: build-aligner-150-lp signoff-band-150-lp build-aligner-150-spare
 	signoff run signoff/aligner-150-lp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ALIGNER_LP_RUN) -j $(SIGNOFF_JOBS)
 
 # the project's own measures on the layouts of release 2.3
