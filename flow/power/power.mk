@@ -71,15 +71,18 @@ export POWER_HARNESS_FILES POWER_NETLIST_ACTIVITY POWER_PARTITION_RESULT
 # the top's full span counts its partitions at the partition run's figure
 power-report:
 	$(if $(filter aligner-full,$(POWER_LEVEL)-$(POWER_CASE)),test -s $(POWER_PARTITION_RESULT) \
-		|| $(MAKE) --no-print-directory power-report POWER_LEVEL=band POWER_CASE=full)
+		|| POWER_LEVEL=band POWER_OUT=$(POWER_DIR)/band/full POWER_SIGNOFF=$(POWER_SIGNOFF_band) flow/power/run_power.sh)
 	flow/power/run_power.sh
 
 # every case of a level, then the table and the rule on closed gates
 power-table:
+	$(if $(filter aligner,$(POWER_LEVEL)),test -s $(POWER_PARTITION_RESULT) \
+		|| POWER_LEVEL=band POWER_CASE=full POWER_OUT=$(POWER_DIR)/band/full POWER_SIGNOFF=$(POWER_SIGNOFF_band) flow/power/run_power.sh)
 	status=0; \
 	for case in $(POWER_CASES); do \
 		mkdir -p $(POWER_DIR)/$(POWER_LEVEL); \
-		$(MAKE) --no-print-directory power-report POWER_CASE=$$case > $(POWER_DIR)/$(POWER_LEVEL)/$$case.log 2>&1 \
+		POWER_CASE=$$case POWER_OUT=$(POWER_DIR)/$(POWER_LEVEL)/$$case flow/power/run_power.sh \
+			> $(POWER_DIR)/$(POWER_LEVEL)/$$case.log 2>&1 \
 			|| { echo "FAIL power case $$case, see $(POWER_DIR)/$(POWER_LEVEL)/$$case"; status=1; }; \
 	done; \
 	python3 flow/power/power_table.py $(POWER_DIR) $(POWER_LEVEL) $(POWER_CASES) \
