@@ -72,11 +72,13 @@ for case in cases:
     summary = summaries[case]
     if summary is None or case == "full":
         continue
+    # the converter clocks end in the partitions' capture fifos and reach no
+    # region of a top gate, so those gates stand under the rule in every case
     converters = [port for port in full["clocks_density"] if port.startswith("clk_b")]
-    stopped = bool(converters) and all(
+    stopped = all(
         (summary["clocks_density"].get(port) or 0.0) <= STOPPED * (full["clocks_density"][port] or 0.0)
         for port in converters)
-    rows += [(case,) + row for row in gate_rows(level, full, summary, stopped)]
+    rows += [(case,) + row for row in gate_rows(level, full, summary, stopped or level == "aligner")]
     for entry in sorted(os.listdir("%s/%s/%s" % (folder, level, case))):
         inner = load("%s/%s/%s/%s/summary.json" % (folder, level, case, entry))
         reference = load("%s/%s/full/%s/summary.json" % (folder, level, entry))
