@@ -47,6 +47,22 @@ aligner-150-eco2,setup_slack_ns,0.385142
 aligner-150-eco2,synth_cells,16066
 aligner-150-eco2,timed_endpoints,13671
 aligner-150-eco2,wire_length_um,1.98113e+06
+aligner-150-lp,bench_latency_cycles,12
+aligner-150-lp,bench_samples_per_clock,1
+aligner-150-lp,bench_update_cycles,8192
+aligner-150-lp,cell_area_um2,378148
+aligner-150-lp,core_area_um2,5.01211e+06
+aligner-150-lp,die_area_um2,5.17562e+06
+aligner-150-lp,excepted_endpoints,4
+aligner-150-lp,exceptions,8
+aligner-150-lp,hold_slack_ns,0.111856
+aligner-150-lp,max_delays_ns,5
+aligner-150-lp,period_ns,6.667
+aligner-150-lp,power_mw,77.7782
+aligner-150-lp,setup_slack_ns,0.442713
+aligner-150-lp,synth_cells,14899
+aligner-150-lp,timed_endpoints,13857
+aligner-150-lp,wire_length_um,1.95418e+06
 aligner-150-spare,bench_latency_cycles,12
 aligner-150-spare,bench_samples_per_clock,1
 aligner-150-spare,bench_update_cycles,8192
