@@ -32,16 +32,28 @@ print("power of %s by case (mW)" % level)
 heading = "%-16s %8s %8s %8s" % ("case", "total", "own", "parts")
 heading += "".join(" %14s" % group[:14] for group in groups) + " %8s" % "leakage"
 print(heading)
+inner_runs = {}
 for case in cases:
     summary = summaries[case]
     if summary is None:
         print("%-16s not run" % case)
         failed = True
         continue
+    case_folder = "%s/%s/%s" % (folder, level, case)
+    inner_runs[case] = [load("%s/%s/summary.json" % (case_folder, entry)) for entry in sorted(os.listdir(case_folder))
+                        if entry.startswith("u_") and os.path.isdir("%s/%s" % (case_folder, entry))]
     row = "%-16s %8.3f %8.3f %8.3f" % (case, summary["power_mw"], summary["own_mw"], summary["partitions_mw"])
     row += "".join(" %14.3f" % summary["groups_mw"].get(group, 0.0) for group in groups)
     row += " %8.3f" % summary["leakage_mw"]
     print(row)
+
+# the full span counts its partitions at the partition run's figure, as
+# sign-off does, and the other cases at the partitions' own runs
+full_inner = [run for run in inner_runs.get("full", []) if run]
+if full_inner:
+    parts = sum(run["power_mw"] for run in full_inner)
+    print("full span with the partitions at their own runs on the top's activity: %.3f mW (%s)"
+          % (full["own_mw"] + parts, ", ".join("%.3f" % run["power_mw"] for run in full_inner)))
 
 print("")
 print("dynamic power of %s by region and case (mW)" % level)
@@ -63,7 +75,7 @@ def gate_rows(name, reference, summary, stopped):
         base = reference["regions_mw"].get(region, 0.0)
         left = summary["regions_mw"].get(region, 0.0)
         fraction = left / base if base else 0.0
-        rows.append((name, region, left, base, fraction, stopped))
+        rows.append((name, region, left, base, fraction, stopped, reference["gates_open"].get(region, 0.0)))
     return rows
 
 
@@ -95,14 +107,16 @@ for case in cases:
 print("")
 print("closed regional gates: share of the region's full-span dynamic power left (at most %.0f %% with converter clocks stopped)"
       % (100 * RULE))
-print("%-16s %-10s %-28s %9s %9s %7s  %s" % ("case", "level", "region", "left mW", "full mW", "share", "verdict"))
-for case, name, region, left, base, fraction, stopped in rows:
+print("%-16s %-10s %-28s %9s %9s %7s %9s  %s" % ("case", "level", "region", "left mW", "full mW", "share",
+                                                  "full open", "verdict"))
+for case, name, region, left, base, fraction, stopped, opened in rows:
     if stopped:
         verdict = "PASS" if fraction <= RULE else "FAIL"
         failed |= verdict == "FAIL"
     else:
         verdict = "converter clock running, not under the rule"
-    print("%-16s %-10s %-28s %9.3f %9.3f %6.1f%%  %s" % (case, name, region, left, base, 100 * fraction, verdict))
+    print("%-16s %-10s %-28s %9.3f %9.3f %6.1f%% %8.1f%%  %s" % (case, name, region, left, base, 100 * fraction,
+                                                              100 * opened, verdict))
 if not rows:
     print("no closed regional gate in the runs")
 sys.exit(1 if failed else 0)
