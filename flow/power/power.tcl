@@ -90,6 +90,27 @@ if {$duration eq "" || $timescale eq ""} {
   error "activity file without DURATION or TIMESCALE"
 }
 set window [expr {$duration * $timescale * 1e9}]
+
+# clocks that the run held still or slowed
+# the timer gives the tree of a clock's source port the clock's own toggle
+# rate whatever the annotation says, so such a clock is defined again with
+# the period of the run's toggle rate (a clock removed outright crashed the
+# timer)
+foreach clock [all_clocks] {
+  set expected [expr {2.0 / [get_property $clock period]}]
+  foreach source [get_property $clock sources] {
+    set key [get_full_name $source]
+    if {![dict exists $found $key]} {
+      continue
+    }
+    lassign [dict get $found $key] density duty
+    if {abs($density - $expected) > 0.01 * $expected} {
+      set period [expr {$density > 0 ? 2.0 / $density : 1e9}]
+      puts "power: clock [get_name $clock] toggles [format %.4f $density] times a ns in the run, not [format %.4f $expected], and takes a period of [format %.6g $period] ns"
+      create_clock -name [get_name $clock] -period $period [get_ports $key]
+    }
+  }
+}
 puts "power: window [format %.3f $window] ns, [dict size $found] nets of scope $::env(POWER_SCOPE), $stray names not in the netlist"
 
 # annotated pins
