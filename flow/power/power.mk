@@ -19,6 +19,7 @@ POWER_BAND_SPEF ?= $(POWER_BAND_DIR)/stages/eco2_spef/typ.spef
 POWER_ALIGNER_SPEF ?= $(POWER_ALIGNER_DIR)/stages/eco2_spef/typ.spef
 POWER_SIGNOFF_band ?= build/signoff/band-150-eco2/report.json
 POWER_SIGNOFF_aligner ?= build/signoff/aligner-150-eco2-power/report.json
+POWER_SOURCES ?= build/eco2/aligner/src
 else ifeq ($(POWER_RELEASE),2.3)
 POWER_BAND_DIR ?= build/band-150-lp
 POWER_ALIGNER_DIR ?= build/aligner-150-lp
@@ -28,12 +29,11 @@ POWER_BAND_SPEF ?= $(POWER_BAND_DIR)/stages/final_spef/typ.spef
 POWER_ALIGNER_SPEF ?= $(POWER_ALIGNER_DIR)/stages/final_spef/typ.spef
 POWER_SIGNOFF_band ?= build/signoff/band-150-lp-power/report.json
 POWER_SIGNOFF_aligner ?= build/signoff/aligner-150-lp-power/report.json
+POWER_SOURCES ?= build/src-150-lp
 else
 $(error POWER_RELEASE is 2.2 or 2.3)
 endif
 
-# release 2.3 is built on the sources of release 2.2
-POWER_SOURCES ?= build/eco2/aligner/src
 POWER_BAND_NETLIST ?= $(POWER_BAND_RESULTS)/6_final.v
 POWER_ALIGNER_NETLIST ?= $(POWER_ALIGNER_RESULTS)/6_final.v
 POWER_BAND_SDC ?= flow/constraints/band_func_150.sdc
