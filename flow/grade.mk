@@ -89,3 +89,16 @@ doc/figures/band$(GRADE_SUFFIX)_spares.png: $(BAND_DIR)/band_final.def flow/eco/
 
 doc/figures/aligner$(GRADE_SUFFIX)_spares.png: $(ALIGNER_DIR)/aligner_final.def flow/eco/picture.tcl
 	$(call SPARE_PICTURE,$<,$(ALIGNER_DIR),$(ALIGNER_LEFS))
+
+# the clock gates of release 2.3 on the routed top, regional and inferred
+.PHONY: gate-picture
+gate-picture: doc/figures/aligner$(GRADE_SUFFIX)_gates.png
+
+doc/figures/aligner$(GRADE_SUFFIX)_gates.png: $(ALIGNER_DIR)/aligner_final.def flow/eco/picture.tcl
+	grep -o '^ *- \(clockgate\$$_[0-9]*\|[^ ]*u_icg\)' $< | sed 's/^ *- //' > $(ALIGNER_DIR)/gate_cells.txt
+	PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$(ALIGNER_DIR)/gates.png PICTURE_CELLS=$(ALIGNER_DIR)/gate_cells.txt \
+		PICTURE_LEFS="$(ALIGNER_LEFS)" QT_QPA_PLATFORM=offscreen \
+		timeout 600 openroad -no_init -exit flow/eco/picture.tcl > $(ALIGNER_DIR)/gate_picture.log 2>&1 \
+		|| { tail -20 $(ALIGNER_DIR)/gate_picture.log; exit 1; }
+	convert $(ALIGNER_DIR)/gates.png -colors 16 PNG8:$@
+	test $$(stat -c %s $@) -lt 300000
