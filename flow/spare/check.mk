@@ -93,7 +93,7 @@ SERVED_SLACK = python3 flow/spare/served_slack.py --liberty $(SLOW_LIB)
 .PHONY: served-slack
 served-slack:
 	mkdir -p $(SERVED_DIR)
-	DEF_FILE=$(CURDIR)/$(BAND_RESULTS)/6_final.def LEF_FILES="$(BAND_LEFS)" SPEF_FILE=$(BAND_STAGES)/final_spef/slow.spef \
+	DEF_FILE=$(BAND_RESULTS)/6_final.def LEF_FILES="$(BAND_LEFS)" SPEF_FILE=$(BAND_STAGES)/final_spef/slow.spef \
 		LIB_FILES="$(SLOW_LIB)" SDC_FILE=$(BAND_FUNC_SDC) SLACK_FILE=$(SERVED_DIR)/band_slack.txt \
 		timeout 1200 $(TIMER) flow/eco/derive_slack.tcl > $(SERVED_DIR)/band_slack.log 2>&1 \
 		|| { tail -20 $(SERVED_DIR)/band_slack.log; exit 1; }
