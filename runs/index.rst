@@ -320,3 +320,13 @@ this table.
      - 0
      - ECO 2: 0 cells changed, 72 and 37 nets rerouted; 1.0 to 2.1 views equal to their manifests
      - ``release-2.2.rst``, ``eco2.rst``
+   * - release 2.3, low-power build, main checkout
+     - ``1468221`` (band), ``e7286d5`` (aligner)
+     - sign-off, SIGNOFF PASS on band-150-lp and aligner-150-lp
+     - +0.494 band-150-lp, +0.443 aligner-150-lp
+     - 0
+     - +0.121 band-150-lp, +0.112 aligner-150-lp
+     -
+     - 0
+     - power 12.92 and 77.78 mW (2.2: 14.69 and 91.18); trunk report 20 of 22, top spare distance open
+     - ``lowpower-2.3.rst``
