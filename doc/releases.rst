@@ -1,16 +1,109 @@
 Releases
 ========
 
-The aligner has five releases. Releases 1.0 and 1.1 run at 133.0 MHz.
-Releases 2.0 and 2.1 form the 150.0 MHz grade, which drops into the place
-of release 1.0; 2.1 adds spare cells for metal-only fixes, and 2.2 is the
-first such fix. Each release
-is a commit from whose clean checkout ``make signoff SIGNOFF_FLAGS=--release``
-rebuilt the layouts and signed them off under the release bars, and ``make
-handoff`` wrote the integration views. Every release run also rebuilt and
-signed off the releases before it. The newest release comes first below.
+The aligner has six releases. Releases 1.0 and 1.1 run at 133.0 MHz.
+Releases 2.0 to 2.3 form the 150.0 MHz grade, which drops into the place
+of release 1.0; 2.1 adds spare cells for metal-only fixes, 2.2 is the
+first such fix, and 2.3 is a low-power build of 2.2. Releases 1.0 to 2.2
+are each a commit from whose clean checkout ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt the layouts and signed them off under the
+release bars, and ``make handoff`` wrote the integration views. Every such
+release run also rebuilt and signed off the releases before it. Release 2.3
+was signed off from the main checkout, with two of the project's own
+checks open. The newest release comes first below.
 The figures are at the slow corner (1.08 V, 125 C) with 5 % OCV unless
 stated.
+
+Release 2.3
+-----------
+
+:Commits: ``1468221`` (partition), ``e7286d5`` (top)
+:Configurations: ``band-150-lp`` and ``aligner-150-lp``
+:Run records: ``runs/lowpower-2.3.rst``, ``runs/power-2.2.rst``
+
+Release 2.3 has the function of release 2.2, from the same RTL, and drops
+into its place. Synthesis infers clock gates from the registers' load
+enables (39 in the partition, 96 in the top), the partition's sample clock
+leaves are smaller buffers, and the partition's cells are sized down to a
+0.45 ns setup margin. Sign-off ended SIGNOFF PASS on both levels in the
+main checkout. The trunk report fails the top registers' insertion and
+skew, and the spare check fails its distance item in the top; both stand
+in ``signoff/pending``. No release run from a clean checkout and no
+hand-off were made for 2.3.
+
+.. figure:: figures/aligner-150-lp_gates.png
+   :width: 90 %
+
+   Part of the routed top of release 2.3 with its clock gates highlighted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target at 150 MHz
+     - limit or goal
+     - band-150-lp
+     - aligner-150-lp
+     - source
+   * - power on the bench workload
+     - 13.2 mW and 82.0 mW
+     - 12.92 mW (2.2: 14.69)
+     - 77.78 mW (2.2: 91.18)
+     - sign-off
+   * - clock
+     - 6.667 ns
+     - setup slack +0.494 ns
+     - setup slack +0.443 ns
+     - sign-off
+   * - hold, both modes, slow and fast
+     - 0 ns
+     - +0.121 ns (fast)
+     - +0.112 ns (func, fast)
+     - sign-off
+   * - ports, pins, pin order, outline of 2.1
+     - unchanged
+     - 0 changes
+     - 0 changes
+     - sign-off (frozen)
+   * - flat timing on the kit's Liberty
+     - above +0.1 ns
+     -
+     - setup +0.218 ns, hold +0.073 ns
+     - ``flat timing``
+   * - served registers' setup slack, tenth percentile
+     - 0.32 ns and 1.28 ns
+     - 0.757 ns
+     - 1.309 ns
+     - ``served-slack``
+   * - spare check, distance to a spare
+     - 400 um and 650 um
+     - 7 of 7, 351.5 um
+     - 6 of 7, 8 registers at 650.2 to 676.3 um
+     - spare check
+   * - top registers from ``clk_smp``, ``clk_bN`` capture registers
+     - 3.0 ns and 0.5 ns skew; 1.0 ns
+     -
+     - 2.292 to 3.037 ns, skew 0.744 ns; 0.909 to 0.953 ns
+     - trunk report (20 of 22)
+   * - gate enables, SRAM hold
+     -
+     -
+     - 560 of 560; 30 of 30 (+0.073 ns)
+     - project's checks
+   * - DRC, LVS, antenna
+     - no violation
+     - clean
+     - clean
+     - sign-off
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 100 %, 85 %
+     - 86.7 %, 85 %
+     - sign-off
+   * - coverage
+     - 90 % lines and branches
+     - 100 %, 100 %
+     - 99.7 %, 99.5 %
+     - sign-off
 
 Release 2.2
 -----------

@@ -11,57 +11,60 @@ window. Configuration packets arrive in-band on the recombiner's return lane.
 
 The block is built in IHP SG13G2 as four hardened `band` partitions under
 the `aligner` top with 13 SRAM macros. Releases 1.0 and 1.1 run at
-133.0 MHz. Releases 2.0 to 2.2 form a 150.0 MHz grade that drops into the
-place of release 1.0; 2.1 adds spare cells for metal-only fixes, and 2.2 is
-the first such fix, made on the routed layouts of 2.1 through those spares.
-Each release, with its figures and limits, is described in
-`doc/releases.rst`.
+133.0 MHz. Releases 2.0 to 2.3 form a 150.0 MHz grade that drops into the
+place of release 1.0; 2.1 adds spare cells for metal-only fixes, 2.2 is
+the first such fix, and 2.3 is a low-power build of 2.2 with clock gates
+inferred by synthesis. Each release, with its figures and limits, is
+described in `doc/releases.rst`.
 
-![release 2.2, routed top with the spares and nets of the fix](doc/figures/aligner-150-eco2_spares.png)
+![release 2.3, routed top](doc/figures/aligner-150-lp_routed.png)
 
-## Targets and results of release 2.2
+## Targets and results of release 2.3
 
-Release 2.2 is commit `0cc1959`, a metal-only fix of release 2.1 through
-its spare cells: symmetric lanes in the partition and the sticky
-`SEAM_LOST` flag (bit 19 of `STATUS`) in the top. Every figure below is
-from its release run (`runs/release-2.2.rst`, verdict lines and reports in
-`runs/release/2.2/`, the fix in `runs/eco2.rst`), at the slow corner with
-5 % OCV unless stated.
+Release 2.3 has the function of release 2.2 from the same RTL, at 12 % less
+power in the partition and 15 % less in the block. Every figure below is
+from the sign-off runs of the main checkout (partition at `1468221`, top
+at `e7286d5`, record `runs/lowpower-2.3.rst`), at the slow corner with 5 %
+OCV unless stated. Power is at the typical corner on the benches'
+workloads.
 
-| target at 150 MHz | limit or goal | band-150-eco2 | aligner-150-eco2 | run |
+| target at 150 MHz | limit or goal | band-150-lp | aligner-150-lp | run |
 |---|---|---|---|---|
-| clock | 6.667 ns | setup slack +0.384 ns | setup slack +0.385 ns | sign-off |
-| hold, both modes, slow and fast | 0 ns | +0.138 ns (fast) | +0.109 ns (func, fast) | sign-off |
-| metal-only fix | 0 cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off (goals, frozen) |
-| nets rerouted | at most 75 and 50 | 72 | 37 | sign-off |
-| base layers, clock tree, ports, pins, pin order, outline of 2.1 | unchanged | 0 changes | 0 changes | sign-off (frozen) |
-| layers changed by the fix | Metal1 to Metal4 / Metal5 | Metal1 (via landings) to Metal4 | Metal1 (via landings) to Metal5 | `metal-layers` |
-| new paths, worst setup / hold | 0 ns | +0.945 / +0.453 ns | +1.167 / +0.324 ns | `metal-paths` |
-| spare check, distance to a free spare | 400 um and 650 um | 8 of 8, 375.6 um (24 spares used) | 8 of 8, 617.0 um (12 used) | spare check |
-| trunk, gate enables, SRAM hold, flat timing | as 2.1 | | 22 of 22; 20 of 20; 30 of 30 (+0.079 ns); 12 of 12, setup +0.112 ns | project's checks |
-| power on the bench workload | | 14.69 mW | 91.18 mW | sign-off |
+| power | 13.2 mW and 82.0 mW | 12.92 mW (2.2: 14.69) | 77.78 mW (2.2: 91.18) | sign-off |
+| clock | 6.667 ns | setup slack +0.494 ns | setup slack +0.443 ns | sign-off |
+| hold, both modes, slow and fast | 0 ns | +0.121 ns (fast) | +0.112 ns (func, fast) | sign-off |
+| ports, pins, pin order, outline | those of 2.1 | unchanged | unchanged | sign-off (frozen) |
+| flat timing on the kit's Liberty | above +0.1 ns | | setup +0.218 ns, hold +0.073 ns | flat timing |
+| served registers' slack, tenth percentile | 0.32 ns and 1.28 ns | 0.757 ns | 1.309 ns | `served-slack` |
+| spare check, distance to a spare | 400 um and 650 um | 7 of 7, 351.5 um | 6 of 7, worst 676.3 um | spare check |
+| top registers, `clk_bN` capture registers | 3.0 ns, skew 0.5 ns; 1.0 ns | | 3.037 ns, skew 0.744 ns; 0.953 ns | trunk report (20 of 22) |
+| gate enables, SRAM hold | | | 560 of 560; 30 of 30 | project's checks |
 | DRC, LVS, antenna | no violation | clean | clean | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 100 %, 85 % | 86.7 %, 85 % | sign-off |
 | coverage | 90 % lines and branches | 100 %, 100 % | 99.7 %, 99.5 % | sign-off |
 
-The tables of releases 2.1, 2.0, 1.1 and 1.0 are in `doc/releases.rst`.
+The tables of releases 2.2 to 1.0 are in `doc/releases.rst`.
 
 ## Status
 
-Releases 1.0, 1.1, 2.0, 2.1 and 2.2 are signed off. The release run of 2.2
-signed off all nine configurations again under the release bars, from
-`band` and `aligner` of release 1.0 to `band-150-eco2` and
-`aligner-150-eco2`; the project's scripts passed on every layout and on
-both levels of 2.2, and the views of 1.0 to 2.1 written in that run equal
-their manifests. Open items are listed in `signoff/pending`, which is empty.
+Releases 1.0 to 2.2 are signed off, each by a release run from a clean
+checkout. Release 2.3 ended SIGNOFF PASS on `band-150-lp` and
+`aligner-150-lp` in the main checkout. Two of the project's own checks are
+open on its top and stand in `signoff/pending`: the trunk report (the flops
+behind inferred gates arrive about 0.6 ns after their neighbours, so the
+top registers reach 3.037 ns with 0.744 ns of skew) and the spare check's
+distance (eight registers up to 676.3 um from a spare). No release run from
+a clean checkout and no hand-off views were made for 2.3.
 
 Closed are the specification and interface, the reference model, the RTL of
 both levels (frozen at `8f65d4e`, changed for release 1.1 by `eco/rtl.patch`
 and for release 2.2 by `eco/eco2/rtl.patch`), the benches, constraints for
 both modes, both levels through routing and GDS, the ECO of release 1.1, the
 150 MHz grade, the spare cells of release 2.1 with the spare check, the
-metal-only ECO 2 of release 2.2 with its derived edit lists, the hand-off
-views of all five releases, and the integration notes (`doc/integration.rst`).
+metal-only ECO 2 of release 2.2, the low-power build of release 2.3 with its
+gate tables (`doc/gates-2.3.rst`) and power analysis (`doc/power.rst`), the
+hand-off views of releases 1.0 to 2.2, and the integration notes
+(`doc/integration.rst`).
 
 ## Known limits
 
@@ -78,17 +81,13 @@ Each limit is given in full, with its record, in `doc/releases.rst`.
   so their figures stand below sign-off's.
 - Sign-off's DRC ran only the kit's main rules in every release. The extra
   rules and the density rules were not run.
-- In release 2.2 the thinnest margins are the SRAM input hold, +0.079 ns,
-  the top's hold, +0.109 ns, and the flat setup in func, +0.112 ns (2.1:
-  +0.152 ns; release run of `0cc1959`, `runs/release-2.2.rst`).
-- The derived edit lists rest on simulation of both netlists; the
-  equivalence tool's proof before the route is what shows them right. The
-  derivation's cone mapping uses Yosys and ABC (`tools/README.rst`), and its
-  patterns use Z3.
-- In release 2.2 the partition's worst path runs through `result_q[0]`,
-  which the fix taps with 0.703 ns of slack at the start, below the 1.5 ns
-  the derivation asks of a tap (no other net carries its value); it lost
-  0.319 ns. The partition rerouted 72 nets against a bound of 75.
+- In release 2.3 the thinnest margin is the SRAM input hold at the fast
+  corner, +0.073 ns (2.2: +0.079 ns).
+- Release 2.3 gates no register bank whose enable synthesis does not take:
+  the history read capture has no load enable in the RTL, and the history
+  write packing and the fetched tap sets keep their multiplexers.
+- Release 2.2's edit lists rest on simulation of both netlists; the
+  equivalence tool's proof before the route is what shows them right.
 
 ## Building and testing
 
@@ -103,11 +102,12 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the design and bench checks of both levels, of the patched release
-1.1 copy and of the 150 MHz grade, the partition's flow through global
+1.1 copy, of the 150 MHz grade and of releases 2.2 and 2.3, the partition's flow through global
 placement with its equivalence proof, the early constraint runs, the
 floorplan targets, the reset and scan shift checks, the GDS merge check on a
 clean and two bad merges, the spare check and the spare list on their good
-and bad cases, and coverage with mutants. It ends with a line
+and bad cases, the gate tables of release 2.3 on their bad cases, and
+coverage with mutants. It ends with a line
 `N passed, N failed`.
 
 | command | what it does |
@@ -115,6 +115,7 @@ and bad cases, and coverage with mutants. It ends with a line
 | `make -j 3 signoff` | rebuilds release 1.0 to GDS, makes the 1.1 ECO on its routed top, builds releases 2.0 and 2.1 (`make GRADE=150 ...` and `make GRADE=150 SPARE=1 ...`) on the pins of the routed 1.0 levels, signs off all seven configurations and runs the project's checks on every top layout and on both levels of 2.1 |
 | `make signoff SIGNOFF_FLAGS=--release` | the same under the release bars |
 | `make handoff` | the integration views of release 1.0 in `build/handoff/`, with a manifest of checksums |
+| `make -j 3 signoff-150-lp` | builds release 2.3 (`make GRADE=150 LP=1 ...`), signs off `band-150-lp` and `aligner-150-lp` and runs the project's checks on both levels |
 | `make handoff HANDOFF_RELEASE=2.1` | the views of release 2.1 in `build/handoff-2.1/`, with the spare lists, and likewise for 1.1 and 2.0 |
 | `make GRADE=150 SPARE=1 METAL_EDITS=LIST metal-edits metal-route metal-finish`, then `metal-equivalence` | a metal-only fix on release 2.1 (`doc/integration.rst`) |
 | `make release-excerpts` | copies a sign-off run's verdict lines into `runs/` |
