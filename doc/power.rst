@@ -120,15 +120,16 @@ the sources in ``build/activity/src`` and runs the cases at 6.667 ns.
      - runs
      - output
    * - ``activity-rtl``
-     - every case on the RTL of release 2.2, about 1 s each
-     - ``build/activity/rtl/CASE.log``
+     - every case on the RTL of release 2.2, a few seconds each
+     - ``build/activity/rtl/CASE.log`` and ``CASE.saif``
    * - ``activity-netlist``
      - case ``CASE`` (default ``idle``) on ``NETLIST_TOP`` and
        ``NETLIST_BAND``, the routed netlists of release 2.2 by default, with
        the cell and SRAM models of the PDK, 20 to 40 s
-     - ``build/activity/netlist/CASE.log`` and the dump ``VCD``
-       (``build/activity/netlist/CASE.vcd``, 3 to 6 GB)
+     - ``build/activity/netlist/CASE.log`` and ``CASE.saif``
 
-A run fails if the simulator exits with an error, if its log holds an
-error, or if it does not print ``ACTIVITY DONE``. The dump holds the whole
-run, and ``aligner_activity.dut`` is the scope of the block.
+Both run through the simulation script of the power breakdown
+(``tools/netlist_activity.sh``), from a seeded random power-up state. A run
+fails if the simulator exits with an error, if its log holds an error, or
+if it does not print ``ACTIVITY DONE``. The toggle counts cover the whole
+run under the scope ``aligner_activity.dut``.

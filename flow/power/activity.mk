@@ -17,9 +17,10 @@ ACTIVITY_MODELS = $(ACTIVITY_CELLS)/sg13g2_udp.v $(ACTIVITY_CELLS)/sg13g2_stdcel
 	$(ACTIVITY_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 ACTIVITY_BENCH = $(ACTIVITY_SRC)/model/bsa_model_pkg.sv $(ACTIVITY_SRC)/tb/aligner_tb_pkg.sv $(ACTIVITY_HARNESS)
 
-# zero delay, from X in every flop, two threads a run
-ACTIVITY_SIM ?= poppy sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --seed 1 --threads 2 --build-threads 2
+# zero delay, through the simulation script of the power breakdown, which
+# also writes the nets' toggle counts under dut
 ACTIVITY_TIMEOUT ?= 1800
+export ACTIVITY_TIMEOUT
 
 .PHONY: activity-src activity-rtl activity-netlist
 
@@ -35,13 +36,12 @@ $(ACTIVITY_SRC)/patched: $(ACTIVITY_PATCHES) $(shell find rtl model -type f) $(w
 	done
 	touch $@
 
-# one run of a case: arguments case, folder, sources, extra options
+# one run of a case: arguments case, folder, sources
 define activity-run
 	mkdir -p $(2)
 	printf '%s\n' $(3) > $(2)/$(1).f
-	timeout $(ACTIVITY_TIMEOUT) $(ACTIVITY_SIM) -f $(2)/$(1).f --top aligner_activity $(4) \
-		+case=$(1) +period_ns=$(ACTIVITY_PERIOD_NS) > $(2)/$(1).log 2>&1 \
-		|| { tail -20 $(2)/$(1).log; echo "activity: $(1) failed, see $(2)/$(1).log"; exit 1; }
+	tools/netlist_activity.sh $(2)/$(1).f aligner_activity.dut $(2)/$(1).saif $(2)/$(1).log aligner_activity -- \
+		+case=$(1) +period_ns=$(ACTIVITY_PERIOD_NS) || { tail -20 $(2)/$(1).log; echo "activity: $(1) failed, see $(2)/$(1).log"; exit 1; }
 	! grep -iE '^(error|fatal)|[^a-z]error[: ]' $(2)/$(1).log
 	grep -q '^ACTIVITY DONE case=$(1)$$' $(2)/$(1).log \
 		|| { echo "activity: $(1) did not finish, see $(2)/$(1).log"; exit 1; }
@@ -57,12 +57,10 @@ $(ACTIVITY_DIR)/rtl/%.done: $(ACTIVITY_SRC)/patched $(ACTIVITY_HARNESS)
 	$(call activity-run,$*,$(ACTIVITY_DIR)/rtl,$(ACTIVITY_MODELS) $(ACTIVITY_RTL) $(ACTIVITY_BENCH))
 	touch $@
 
-# one case on the routed netlists, with a dump of the whole run
+# one case on the routed netlists, with the toggle counts of the whole run
 CASE ?= idle
 NETLIST_TOP ?= build/eco2/aligner/work/results/ihp-sg13g2/aligner/eco2/6_final.v
 NETLIST_BAND ?= build/eco2/band/work/results/ihp-sg13g2/band/eco2/6_final.v
-VCD ?= $(ACTIVITY_DIR)/netlist/$(CASE).vcd
 
 activity-netlist: $(ACTIVITY_SRC)/patched
-	mkdir -p $(dir $(VCD))
-	$(call activity-run,$(CASE),$(ACTIVITY_DIR)/netlist,$(ACTIVITY_MODELS) $(NETLIST_BAND) $(NETLIST_TOP) $(ACTIVITY_BENCH),-vcd $(VCD))
+	$(call activity-run,$(CASE),$(ACTIVITY_DIR)/netlist,$(ACTIVITY_MODELS) $(NETLIST_BAND) $(NETLIST_TOP) $(ACTIVITY_BENCH))
