@@ -71,8 +71,12 @@ ci-gds: aligner-gds-check-cases
 # the spare check and the spare list on their good and bad cases
 ci-spare: spare-check-cases spare-list-cases spare-list-fix-cases
 
-# the generated gate tables of release 2.3 on their bad cases
-ci-gates: gate-table-cases
+# the generated gate tables of release 2.3 against the synthesized netlists
+# of both levels (the top's on the partition's stand-in) and on their bad
+# cases
+ci-gates:
+	$(MAKE) --no-print-directory GRADE=150 LP=1 band-synth aligner-synth
+	$(MAKE) --no-print-directory gate-table-check gate-table-cases
 
 ci-mutants:
 	signoff run signoff/aligner.toml --only coverage,mutants --out $(CI_OUT)/aligner-mutants -j 8
