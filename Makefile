@@ -250,6 +250,7 @@ include flow/eco/metal.mk
 include flow/eco/eco2.mk
 include flow/common/gate_table.mk
 include flow/power/activity.mk
+include flow/power/power.mk
 
 # continuous integration
 include flow/ci.mk

@@ -1,7 +1,7 @@
 # continuous integration, run by .ci/run on every landing
 
 CI_OUT = build/signoff/ci
-CI_STEPS = ci-tools ci-function ci-band ci-early ci-early-150 ci-floorplan ci-reset ci-scan ci-gds ci-spare ci-gates ci-mutants
+CI_STEPS = ci-tools ci-function ci-band ci-early ci-early-150 ci-floorplan ci-reset ci-scan ci-gds ci-spare ci-gates ci-power ci-mutants
 
 .PHONY: ci $(CI_STEPS)
 
@@ -77,6 +77,9 @@ ci-spare: spare-check-cases spare-list-cases spare-list-fix-cases
 ci-gates:
 	$(MAKE) --no-print-directory GRADE=150 LP=1 band-synth aligner-synth
 	$(MAKE) --no-print-directory gate-table-check gate-table-cases
+
+# the power breakdown on its bad inputs
+ci-power: power-cases
 
 ci-mutants:
 	signoff run signoff/aligner.toml --only coverage,mutants --out $(CI_OUT)/aligner-mutants -j 8
