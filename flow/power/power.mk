@@ -18,7 +18,7 @@ POWER_ALIGNER_RESULTS ?= $(POWER_ALIGNER_DIR)/work/results/ihp-sg13g2/aligner/ec
 POWER_BAND_SPEF ?= $(POWER_BAND_DIR)/stages/eco2_spef/typ.spef
 POWER_ALIGNER_SPEF ?= $(POWER_ALIGNER_DIR)/stages/eco2_spef/typ.spef
 POWER_SIGNOFF_band ?= build/signoff/band-150-eco2/report.json
-POWER_SIGNOFF_aligner ?= build/signoff/aligner-150-eco2-power/report.json
+POWER_SIGNOFF_aligner ?= build/signoff/aligner-150-eco2/report.json
 POWER_SOURCES ?= build/eco2/aligner/src
 else ifeq ($(POWER_RELEASE),2.3)
 POWER_BAND_DIR ?= build/band-150-lp
@@ -27,8 +27,8 @@ POWER_BAND_RESULTS ?= $(POWER_BAND_DIR)/results/ihp-sg13g2/band/base
 POWER_ALIGNER_RESULTS ?= $(POWER_ALIGNER_DIR)/results/ihp-sg13g2/aligner/base
 POWER_BAND_SPEF ?= $(POWER_BAND_DIR)/stages/final_spef/typ.spef
 POWER_ALIGNER_SPEF ?= $(POWER_ALIGNER_DIR)/stages/final_spef/typ.spef
-POWER_SIGNOFF_band ?= build/signoff/band-150-lp-power/report.json
-POWER_SIGNOFF_aligner ?= build/signoff/aligner-150-lp-power/report.json
+POWER_SIGNOFF_band ?= build/signoff/band-150-lp/report.json
+POWER_SIGNOFF_aligner ?= build/signoff/aligner-150-lp/report.json
 POWER_SOURCES ?= build/src-150-lp
 else
 $(error POWER_RELEASE is 2.2 or 2.3)
