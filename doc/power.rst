@@ -212,7 +212,8 @@ Usage
 ``POWER_RELEASE=2.3`` takes the layouts of ``build/band-150-lp`` and
 ``build/aligner-150-lp`` (``results/ihp-sg13g2/LEVEL/base``,
 ``stages/final_spef/typ.spef``) and their sign-off runs
-``build/signoff/band-150-lp-power`` and ``aligner-150-lp-power``. Every
+``build/signoff/band-150-lp`` and ``aligner-150-lp``. Release 2.2's are
+``build/signoff/band-150-eco2`` and ``aligner-150-eco2``. Every
 input can be given on the command line (``POWER_BAND_NETLIST``,
 ``POWER_ALIGNER_SPEF``, ``POWER_SIGNOFF`` and so on). The top's full span
 first runs the partition's full span when its result is missing. Results go
