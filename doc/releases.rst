@@ -8,28 +8,30 @@ first such fix, and 2.3 is a low-power build of 2.2. Releases 1.0 to 2.2
 are each a commit from whose clean checkout ``make signoff
 SIGNOFF_FLAGS=--release`` rebuilt the layouts and signed them off under the
 release bars, and ``make handoff`` wrote the integration views. Every such
-release run also rebuilt and signed off the releases before it. Release 2.3
-was signed off from the main checkout, with two of the project's own
-checks open. The newest release comes first below.
+release run also rebuilt and signed off the releases before it. The
+release run of 2.3 signed off its own two configurations alone, with two of
+the project's own checks open. The newest release comes first below.
 The figures are at the slow corner (1.08 V, 125 C) with 5 % OCV unless
 stated.
 
 Release 2.3
 -----------
 
-:Commits: ``1468221`` (partition), ``e7286d5`` (top)
+:Commit: ``937417a``
 :Configurations: ``band-150-lp`` and ``aligner-150-lp``
-:Run records: ``runs/lowpower-2.3.rst``, ``runs/power-2.2.rst``
+:Run records: ``runs/lowpower-2.3.rst``, ``runs/release/2.3/`` (verdict
+   lines, trunk report, spare check reports), ``runs/power-2.2.rst``
 
 Release 2.3 has the function of release 2.2, from the same RTL, and drops
 into its place. Synthesis infers clock gates from the registers' load
 enables (39 in the partition, 96 in the top), the partition's sample clock
 leaves are smaller buffers, and the partition's cells are sized down to a
-0.45 ns setup margin. Sign-off ended SIGNOFF PASS on both levels in the
-main checkout. The trunk report fails the top registers' insertion and
-skew, and the spare check fails its distance item in the top; both stand
-in ``signoff/pending``. No release run from a clean checkout and no
-hand-off were made for 2.3.
+0.45 ns setup margin. From a clean checkout of the commit, ``make -j 3
+signoff-150-lp SIGNOFF_FLAGS=--release`` signed off both levels with
+SIGNOFF PASS, with the figures of the main checkout. The trunk report
+fails the top registers' insertion and skew, and the spare check fails its
+distance item in the top; both stand in ``signoff/pending``. No hand-off
+was made for 2.3.
 
 .. figure:: figures/aligner-150-lp_gates.png
    :width: 90 %

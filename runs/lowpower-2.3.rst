@@ -8,8 +8,22 @@ spare plans of release 2.1 and builds new trees and routes. The figures
 below are from the main checkout: the partition of commit ``1468221``
 (signed off in ``build/signoff/band-150-lp``) and the top of commit
 ``e7286d5`` (``build/signoff/aligner-150-lp``). Sign-off ended SIGNOFF PASS
-on both, with the rows in ``runs/signoff.csv``. No release run from a clean
-checkout was made for 2.3.
+on both, with the rows in ``runs/signoff.csv``.
+
+A clean checkout of ``937417a`` then ran ``make -j 3 signoff-150-lp
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5`` (26 minutes to its stop). It built
+releases 1.0 and 2.1 for their pins and frozen starts, built both levels of
+2.3 again and signed them off under the release bars: SIGNOFF PASS on
+``band-150-lp`` and ``aligner-150-lp``, with the same figures as the main
+checkout to the last digit (12.921 and 77.778 mW, setup +0.494 and +0.443
+ns, hold +0.121 and +0.112 ns). The project's checks of the target then
+passed scan shift, floorplan targets and the partition's spare check and
+stopped at the top's spare distance; run by hand in the same clone, the
+partition's equivalence, the served slack, the gate tables, gate enables
+(560 of 560), SRAM hold (30 of 30) and flat timing (+0.218 ns) passed and
+the trunk report failed the same two items. Verdict lines and reports are
+in ``runs/release/2.3/``. Releases 1.0 to 2.2 were not signed off again in
+this run.
 
 Where the power went
 --------------------
@@ -153,5 +167,6 @@ The spare check fails its distance item in the top: eight registers of the
 tap fetch and the tap table lie 650.2 to 676.3 um from a spare of some
 kinds, against 650 um. The partition passes.
 
-Not run for 2.3: a release run from a clean checkout, the hand-off views,
-and the kit's extra DRC and density rules (as in every release).
+Not run for 2.3: the hand-off views, a sign-off of the older releases in
+the same run, and the kit's extra DRC and density rules (as in every
+release).

@@ -23,9 +23,9 @@ described in `doc/releases.rst`.
 
 Release 2.3 has the function of release 2.2 from the same RTL, at 12 % less
 power in the partition and 15 % less in the block. Every figure below is
-from the sign-off runs of the main checkout (partition at `1468221`, top
-at `e7286d5`, record `runs/lowpower-2.3.rst`), at the slow corner with 5 %
-OCV unless stated. Power is at the typical corner on the benches'
+from the release run of its two configurations from a clean checkout of
+`937417a` (record `runs/lowpower-2.3.rst`, verdict lines and reports in
+`runs/release/2.3/`), at the slow corner with 5 % OCV unless stated. Power is at the typical corner on the benches'
 workloads.
 
 | target at 150 MHz | limit or goal | band-150-lp | aligner-150-lp | run |
@@ -49,12 +49,14 @@ The tables of releases 2.2 to 1.0 are in `doc/releases.rst`.
 
 Releases 1.0 to 2.2 are signed off, each by a release run from a clean
 checkout. Release 2.3 ended SIGNOFF PASS on `band-150-lp` and
-`aligner-150-lp` in the main checkout. Two of the project's own checks are
+`aligner-150-lp` under the release bars from a clean checkout of
+`937417a`; that run did not sign off the older releases again. Two of the
+project's own checks are
 open on its top and stand in `signoff/pending`: the trunk report (the flops
 behind inferred gates arrive about 0.6 ns after their neighbours, so the
 top registers reach 3.037 ns with 0.744 ns of skew) and the spare check's
-distance (eight registers up to 676.3 um from a spare). No release run from
-a clean checkout and no hand-off views were made for 2.3.
+distance (eight registers up to 676.3 um from a spare). No hand-off views
+were made for 2.3.
 
 Closed are the specification and interface, the reference model, the RTL of
 both levels (frozen at `8f65d4e`, changed for release 1.1 by `eco/rtl.patch`
