@@ -320,9 +320,9 @@ this table.
      - 0
      - ECO 2: 0 cells changed, 72 and 37 nets rerouted; 1.0 to 2.1 views equal to their manifests
      - ``release-2.2.rst``, ``eco2.rst``
-   * - release 2.3, low-power build, main checkout
-     - ``1468221`` (band), ``e7286d5`` (aligner)
-     - sign-off, SIGNOFF PASS on band-150-lp and aligner-150-lp
+   * - release 2.3, low-power build, clean checkout, release bars
+     - ``937417a``
+     - sign-off, SIGNOFF PASS on band-150-lp and aligner-150-lp (the older releases not run)
      - +0.494 band-150-lp, +0.443 aligner-150-lp
      - 0
      - +0.121 band-150-lp, +0.112 aligner-150-lp
