@@ -166,7 +166,16 @@ for instance in $(ls -d "$out"/u_band* 2> /dev/null); do
 done
 if [ "$case" = full ]; then
   [ -s "$POWER_SIGNOFF" ] || fail "missing sign-off report $POWER_SIGNOFF"
-  expected=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" "$POWER_SIGNOFF") \
+  # a whole run counts each partition at its own run's power, which its power
+  # notes give; the top's own part is what remains
+  partitions=$(ls -d "$out"/u_band* 2> /dev/null | wc -l)
+  expected=$(python3 -c "
+import json, re, sys
+report = json.load(open(sys.argv[1]))
+figure = report['figures']['power_mw']
+notes = report.get('checks', {}).get('power', {}).get('notes', [])
+counted = [float(m.group(1)) for note in notes for m in [re.search(r'counts with the ([0-9.]+) mW of its own run', note)] if m]
+print(figure - int(sys.argv[2]) * counted[0] if counted else figure)" "$POWER_SIGNOFF" "$partitions") \
     || fail "no power_mw in $POWER_SIGNOFF"
   report+=(--expected-mw "$expected" --expected-from "$POWER_SIGNOFF")
 fi
