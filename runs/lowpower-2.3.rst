@@ -147,6 +147,49 @@ The thinnest margin of release 2.3 is the SRAM input hold at the fast
 corner, +0.073 ns (2.2: +0.079 ns), in both the flat check and the SRAM
 report.
 
+Power by case
+-------------
+
+``make power-table POWER_LEVEL=aligner POWER_RELEASE=2.3`` at commit
+``7616e63`` (on the main checkout's layouts, which equal the release
+run's) reproduced the top's own part within 2.12 % of sign-off (25.545
+against 26.098 mW) and the partition within 0.01 %. Against release 2.2
+(``runs/power-2.2.rst``), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - 2.2 total
+     - 2.3 total
+     - 2.3 top's own part
+   * - full span, adapting
+     - 90.43
+     - 77.24
+     - 25.55
+   * - adaptation frozen
+     - 79.27
+     - 66.82
+     - 11.52
+   * - narrow span, converter clocks stopped
+     - 46.84
+     - 38.44
+     - 23.93
+   * - narrow span, converter clocks running
+     - 53.42
+     - 42.67
+     - 24.06
+   * - idle, converter clocks running
+     - 39.60
+     - 29.83
+     - 23.15
+
+Every closed regional gate under the rule leaves at most 10 % of its
+region's full-span dynamic power: the history gate 4.8 % and the correlator
+gate 2.2 % when adaptation is frozen, a stopped band's gate under 0.1 %.
+With its converter clock running, a switched-off band's gate leaves 0.6 to
+0.7 %, reported apart as the rule asks.
+
 What is open
 ------------
 
