@@ -63,10 +63,53 @@ foreach net [[ord::get_db_block] getNets] {
 # out here with buffers ahead of them, until the registers of every group
 # meet at one mean arrival and the partition pins at theirs. Arrivals are
 # the late ones at the slow corner, as the clock targets are given.
-set delay_cell [plan_env ALIGNER_DELAY_BUFFER sg13g2_buf_2]
+set ::delay_cell [plan_env ALIGNER_DELAY_BUFFER sg13g2_buf_2]
+# the platform's clock wire values are those of Metal2; a build may give the
+# values of the layers that its routed clock wires take, for this step alone
+if {[info exists ::env(ALIGNER_BALANCE_CLOCK_RC)]} {
+  lassign $::env(ALIGNER_BALANCE_CLOCK_RC) resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+}
 estimate_parasitics -placement
+
+# buffers ahead of a head cell until the pins' mean arrival comes within
+# half a step of the target
+proc balance_to {group head pins target} {
+  set before [group_mean $pins]
+  set mean $before
+  set added 0
+  set step 0.0
+  while {$added < 40} {
+    if {$mean + $step / 2.0 >= $target} {
+      break
+    }
+    set head [delay_ahead $head $::delay_cell]
+    incr added
+    set now [group_mean $pins]
+    set step [expr {$now - $mean}]
+    set mean $now
+  }
+  puts [format "clock balance: %-11s %2d buffers, mean arrival %.3f to %.3f ns (aim %.3f)" $group $added $before $mean $target]
+}
+
+# a regional gate whose inferred gates have a buffer of their own counts the
+# later of its two sets of registers, and the earlier set is then delayed
+# below the regional gate to the same aim
+foreach group $::trunk_split {
+  set direct [group_mean [dict get $::trunk_sinks ${group}_direct]]
+  set gated [group_mean [dict get $::trunk_sinks ${group}_gates]]
+  puts [format "clock balance: %s registers %.3f ns, behind its inferred gates %.3f ns" $group $direct $gated]
+  if {$gated > $direct} {
+    dict set ::trunk_sinks $group [dict get $::trunk_sinks ${group}_gates]
+    dict set ::trunk_early $group direct
+  } else {
+    dict set ::trunk_sinks $group [dict get $::trunk_sinks ${group}_direct]
+    dict set ::trunk_early $group gates
+  }
+}
+
 set top_groups {}
-foreach group {north middle seam history correlator} {
+foreach group {north middle seam history correlator gates} {
   if {[dict exists $::trunk_taps $group]} {
     lappend top_groups $group
   }
@@ -80,23 +123,16 @@ foreach group $top_groups {
   dict set targets $group [expr {max($latest, [plan_env ALIGNER_TOP_ARRIVAL 2.2])}]
 }
 dict for {group target} $targets {
-  set head [dict get $::trunk_taps $group]
-  set pins [dict get $::trunk_sinks $group]
-  set before [group_mean $pins]
-  set mean $before
-  set added 0
-  set step 0.0
-  while {$added < 40} {
-    if {$mean + $step / 2.0 >= $target} {
-      break
-    }
-    set head [delay_ahead $head $delay_cell]
-    incr added
-    set now [group_mean $pins]
-    set step [expr {$now - $mean}]
-    set mean $now
-  }
-  puts [format "clock balance: %-11s %2d buffers, mean arrival %.3f to %.3f ns (aim %.3f)" $group $added $before $mean $target]
+  balance_to $group [dict get $::trunk_taps $group] [dict get $::trunk_sinks $group] $target
+}
+foreach group $::trunk_split {
+  set early ${group}_[dict get $::trunk_early $group]
+  balance_to $early [dict get $::trunk_taps $early] [dict get $::trunk_sinks $early] [dict get $targets $group]
+}
+
+if {[info exists ::env(ALIGNER_BALANCE_CLOCK_RC)]} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
 }
 
 set_dont_touch [get_cells [lmap inst $::trunk_cells {$inst getName}]]

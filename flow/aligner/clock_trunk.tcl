@@ -219,6 +219,11 @@ dict for {group gate} $gates {
   set gate_group($gate) $group
 }
 set groups {recombiner {} partitions {} north {} middle {} seam {}}
+# the low-power build's inferred gates get taps of their own (see below)
+set gate_taps [info exists ::env(ALIGNER_GATE_TAPS)]
+if {$gate_taps} {
+  dict set groups gates {}
+}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} {
     continue
@@ -231,6 +236,8 @@ foreach iterm [$root_net getITerms] {
     set group recombiner
   } elseif {[info exists gate_group($name)]} {
     set group $gate_group($name)
+  } elseif {$gate_taps && [string match {clockgate$*} $name]} {
+    set group gates
   } elseif {[[$inst getMaster] getName] eq "band"} {
     set group partitions
   } elseif {$y > $column_top} {
@@ -243,10 +250,17 @@ foreach iterm [$root_net getITerms] {
   dict lappend groups $group $pin
   dict lappend centres $group [list $x $y]
 }
+set gates_below {}
 dict for {group gate} $gates {
   foreach iterm [[[[trunk_inst $gate] findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      dict lappend groups_below $group [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$gate_taps && [string match {clockgate$*} [[$iterm getInst] getName]]} {
+      dict lappend gates_below $group $pin
+    } else {
+      dict lappend groups_below $group $pin
     }
   }
 }
@@ -260,6 +274,36 @@ dict for {group pins} $groups_below {
   dict set ::trunk_sinks $group [lmap pin $pins {get_full_name $pin}]
 }
 
+# the registers behind inferred gates arrive a gate, a buffer and a tree
+# level after the gate's pin, 0.3 to 0.6 ns at the slow corner, so in the
+# low-power build the gates do not share their neighbours' taps: those of
+# the ungated logic hang on a tap of their own, and those behind a regional
+# gate on one of two buffers beside it, the other taking the regional
+# gate's own registers. The balance step then lines up the registers behind
+# the gates, not the gates' pins, with the rest.
+proc registers_behind {pins} {
+  set behind {}
+  foreach pin $pins {
+    set gate [trunk_inst [get_full_name [get_cells -of_objects $pin]]]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend behind [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $behind
+}
+set ::trunk_split {}
+if {$gate_taps} {
+  dict set ::trunk_sinks gates [registers_behind [dict get $groups gates]]
+  puts "clock trunk: gates [llength [dict get $groups gates]] sinks, [llength [dict get $::trunk_sinks gates]] registers behind them"
+  dict for {group pins} $gates_below {
+    dict set ::trunk_sinks ${group}_gates [registers_behind $pins]
+    dict set ::trunk_sinks ${group}_direct [dict get $::trunk_sinks $group]
+    puts "clock trunk: $group gate, [llength $pins] inferred gates behind it, [llength [dict get $::trunk_sinks ${group}_gates]] registers behind them"
+  }
+}
+
 # local tree of the recombiner port, at the mux
 set recombiner_tap [buffer_ahead [dict get $groups recombiner] \
   [list [expr {$smp_x + 4.0}] [expr {$core_top - 2 * $row}]] clk_recombiner]
@@ -267,12 +311,27 @@ set recombiner_tap [buffer_ahead [dict get $groups recombiner] \
 # top registers, memories and gates, each group from a tap at its middle,
 # so that the balance step can delay it as a whole
 set ::trunk_taps {}
-foreach group {north middle seam history correlator} {
+foreach group {north middle seam history correlator gates} {
+  if {![dict exists $groups $group]} {
+    continue
+  }
   set pins [dict get $groups $group]
   if {[llength $pins]} {
     set tap($group) [buffer_ahead $pins [centre [dict get $centres $group]] clk_top_$group]
     dict set ::trunk_taps $group [$tap($group) getName]
   }
+}
+# the two buffers below a regional gate with inferred gates behind it stand
+# beside the gate, so that its weak output drives two short wires, and each
+# drives its own tree
+dict for {group pins} $gates_below {
+  set gate [trunk_inst [dict get $gates $group]]
+  lassign [pin_point $gate GCLK] x y
+  set below($group,direct) [buffer_ahead [dict get $groups_below $group] [list [expr {$x + 3.0}] $y] clk_top_${group}_direct]
+  set below($group,gates) [buffer_ahead $pins [list [expr {$x + 3.0}] [expr {$y + $row}]] clk_top_${group}_gates]
+  dict set ::trunk_taps ${group}_direct [$below($group,direct) getName]
+  dict set ::trunk_taps ${group}_gates [$below($group,gates) getName]
+  lappend ::trunk_split $group
 }
 
 # h-tree in the seam gap, from the middle to the four partition pins
@@ -306,10 +365,13 @@ buffer_line $corners $trunk_step [get_pins "[$htree getName]/A"] $hung clk_trunk
 # the hand-built part stays as it is, and the tree step builds only below
 # the taps and the gates
 set tap_nets [list [[$recombiner_tap findITerm X] getNet]]
-foreach group {north middle seam} {
+foreach group {north middle seam gates} {
   if {[info exists tap($group)]} {
     lappend tap_nets [[$tap($group) findITerm X] getNet]
   }
+}
+foreach key [array names below] {
+  lappend tap_nets [[$below($key) findITerm X] getNet]
 }
 set fixed_nets {}
 foreach inst $::trunk_cells {
@@ -320,7 +382,9 @@ foreach inst $::trunk_cells {
 }
 set ::trunk_fixed_nets $fixed_nets
 dict for {group gate} $gates {
-  lappend tap_nets [[[trunk_inst $gate] findITerm GCLK] getNet]
+  if {$group ni $::trunk_split} {
+    lappend tap_nets [[[trunk_inst $gate] findITerm GCLK] getNet]
+  }
 }
 # each gate that synthesis inferred gets a tree of its own, since a gate
 # driving its bank by itself leaves the flops' clock slew too slow
