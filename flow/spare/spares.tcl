@@ -66,6 +66,16 @@ proc median_point {points} {
   list [lindex $xs $middle] [lindex $ys $middle]
 }
 
+# the centre of the smallest Manhattan ball around the registers, which
+# bounds the farthest one rather than the typical one
+proc minimax_point {points} {
+  set sums [lmap point $points {expr {[lindex $point 0] + [lindex $point 1]}}]
+  set diffs [lmap point $points {expr {[lindex $point 0] - [lindex $point 1]}}]
+  set u [expr {([tcl::mathfunc::max {*}$sums] + [tcl::mathfunc::min {*}$sums]) / 2.0}]
+  set v [expr {([tcl::mathfunc::max {*}$diffs] + [tcl::mathfunc::min {*}$diffs]) / 2.0}]
+  list [expr {($u + $v) / 2.0}] [expr {($u - $v) / 2.0}]
+}
+
 # middle of a memory's pin channel, between its two banks
 proc channel_centre {memory} {
   set boxes {}
@@ -259,6 +269,8 @@ foreach cluster [dict get $plan clusters] {
   }
   if {[dict exists $cluster channel]} {
     set target [channel_centre [dict get $cluster channel]]
+  } elseif {[info exists ::env(SPARE_MINIMAX_CLUSTERS)] && [dict get $cluster name] in $::env(SPARE_MINIMAX_CLUSTERS)} {
+    set target [minimax_point $points]
   } else {
     set target [median_point $points]
   }
