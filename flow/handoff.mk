@@ -8,7 +8,10 @@
 # laid out again with spare cells, a drop-in for 1.0 in the same way, and
 # adds a list of the spare cells of each level; release 2.2 is the metal-only
 # ECO 2 on the layouts of 2.1, whose abstracts must equal 2.1's but for
-# antenna areas, and its spare lists mark the spares that the fix used
+# antenna areas, and its spare lists mark the spares that the fix used;
+# release 2.3 is the low-power layout of the grade, a drop-in for 2.2 whose
+# abstracts must equal 2.2's but for antenna areas, with the spare lists of
+# its new placement
 HANDOFF_RELEASE ?= 1.0
 ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF ?= build/handoff-1.1
@@ -76,8 +79,27 @@ HANDOFF_SPARE_LISTS = python3 flow/spare/spare_list.py --def $(HANDOFF_BAND_DEF)
 		--edits build/eco2/aligner/edits.tcl --wiring build/eco2/aligner/stages/wiring.txt \
 		--partition-edits build/eco2/band/edits.tcl --partition-wiring build/eco2/band/stages/wiring.txt \
 		--used-label eco2 --out $(HANDOFF)/aligner/aligner_spares.csv
+else ifeq ($(HANDOFF_RELEASE),2.3)
+HANDOFF ?= build/handoff-2.3
+HANDOFF_BUILD_SUFFIX = -150-lp
+HANDOFF_SDC_SUFFIX = _150
+HANDOFF_BAND_RESULTS ?= $(LP_BAND_FINAL)
+HANDOFF_ALIGNER_RESULTS ?= $(LP_ALIGNER_FINAL)
+HANDOFF_TRUNK_REPORT ?= $(LP_MEASURES)/trunk_report.txt
+HANDOFF_DROP_IN_2.2 ?= build/handoff-2.2
+HANDOFF_EARLIER ?= --earlier runs/release/2.2/MANIFEST --earlier-dateless runs/release/2.2/MANIFEST
+HANDOFF_SAME = --same-footprint band/band.lef=$(HANDOFF_DROP_IN_2.2)/band/band.lef \
+	--same-footprint aligner/aligner.lef=$(HANDOFF_DROP_IN_2.2)/aligner/aligner.lef
+HANDOFF_SPARE_VIEWS = --written band/band_spares.csv=$(HANDOFF_BAND_DEF) \
+	--written aligner/aligner_spares.csv=$(HANDOFF_ALIGNER_DEF)
+HANDOFF_SPARE_LISTS = python3 flow/spare/spare_list.py --def $(HANDOFF_BAND_DEF) --plan flow/spare/band.json \
+		$(foreach lef,$(HANDOFF_BAND_LEFS),--lef $(lef)) --out $(HANDOFF)/band/band_spares.csv \
+	&& python3 flow/spare/spare_list.py --def $(HANDOFF_ALIGNER_DEF) --plan flow/spare/aligner.json \
+		$(foreach lef,$(HANDOFF_ALIGNER_LEFS),--lef $(lef)) --partition-def $(HANDOFF_BAND_DEF) \
+		--partition-plan flow/spare/band.json $(foreach band,0 1 2 3,--instance u_band$(band)) \
+		--out $(HANDOFF)/aligner/aligner_spares.csv
 else
-$(error HANDOFF_RELEASE is 1.0, 1.1, 2.0, 2.1 or 2.2)
+$(error HANDOFF_RELEASE is 1.0, 1.1, 2.0, 2.1, 2.2 or 2.3)
 endif
 HANDOFF ?= build/handoff
 HANDOFF_EARLIER ?= --earlier runs/release/MANIFEST --earlier-dateless runs/release/DATELESS
@@ -178,6 +200,8 @@ HANDOFF_COMPARE_2.0 = --earlier runs/release/2.0/MANIFEST --earlier-dateless run
 	--recorded aligner/trunk_report.txt=runs/release/2.0/trunk_report-150.txt
 HANDOFF_COMPARE_2.1 = --earlier runs/release/2.1/MANIFEST --earlier-dateless runs/release/2.1/MANIFEST \
 	--recorded aligner/trunk_report.txt=runs/release/2.1/trunk_report-150-spare.txt
+HANDOFF_COMPARE_2.2 = --earlier runs/release/2.2/MANIFEST --earlier-dateless runs/release/2.2/MANIFEST \
+	--recorded aligner/trunk_report.txt=runs/release/2.2/trunk_report-150-eco2.txt
 .PHONY: handoff-compare
 handoff-compare:
 	$(if $(HANDOFF_COMPARE_$(HANDOFF_RELEASE)),,$(error release $(HANDOFF_RELEASE) has no manifest to compare with))
