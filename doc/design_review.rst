@@ -317,3 +317,62 @@ Minor points were settled as follows: the flag is cleared by any write to
 lifted wholesale from the top's 302 hold-apart nets, both benches keep
 separate model values for lanes and edges, and the bench's ``STATUS`` mask
 gains bit 19.
+
+Low-power build (release 2.3)
+-----------------------------
+
+The plan of release 2.3 was read against the targets that the grade already
+holds and against what the locked benches can judge. Each case below names
+the run that covers it; the release run of 2.3 is recorded in
+``runs/release-2.3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 40 30 14
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - serious
+     - Sizing down to +0.2 ns at a level's sign-off would leave the flat
+       check, which times the same paths on the kit's slower Liberty about
+       0.27 ns (partition) and 0.23 ns (top) lower, below zero. It would
+       also spend the served registers' slack on which the spare distance
+       bounds rest (0.32 ns in the partition and 1.28 ns in the top at the
+       tenth percentile).
+     - Sizing stops where the flat check would fall below +0.1 ns or the
+       tenth-percentile slack of the served registers below 0.32 ns
+       (partition) or 1.28 ns (top). The partition is sized down only on
+       paths with more than 0.45 ns of setup slack, and the top not at all;
+       the routed top's repair keeps 0.45 ns of setup. The record gives both
+       figures before and after.
+     - the project's flat timing and ``make served-slack`` on the 2.3
+       layouts (``runs/release-2.3.rst``)
+   * - L2
+     - serious
+     - The top catches 26 of 30 mutants on release 2.2. A clock gate written
+       into the RTL adds sites that only power shows (a test enable stuck
+       open), and with the benches locked one such site in the draw would
+       take the top below its bar with no test that may be added.
+     - Gates are inferred by synthesis from the load enables of the 2.2
+       RTL, so the RTL and its mutant draw are those of 2.2; no gate is
+       written into the RTL. The netlist is proved against the RTL with the
+       gates modelled as enables.
+     - sign-off ``mutants``, ``rtl`` and ``equiv`` on ``band-150-lp`` and
+       ``aligner-150-lp``; the partition's equivalence run
+   * - L3
+     - serious
+     - The narrow-span and idle cases, and the 10 % rule with converter
+       clocks stopped, cannot be measured on the locked benches: no run
+       stops a converter clock or holds band 0 alone.
+     - The cases come from an activity harness of their own
+       (``tb/activity/``), driven through the benches' stimulus tasks and
+       checking nothing; the full-span case is sign-off's workload, which
+       the power script first reproduces within 3 %. With a converter clock
+       running, the write side and the read multiplexer behind a closed gate
+       are reported by themselves.
+     - the power script's case tables on 2.2 (``runs/power-2.2.rst``) and
+       2.3 (``runs/release-2.3.rst``, ``doc/power.rst``)

@@ -556,3 +556,39 @@ with the edit command ``lift_dont_touch``, after which ``metal-paths``
 reports the setup of each of the net's loads for the record. The fix of
 release 2.2 tapped no held net and lifted none.
 
+Release 2.3
+-----------
+
+Release 2.3 is the low-power layout of the 150 MHz grade, built again from
+the sources of release 2.2 with register clock gates inferred by synthesis
+(the specification's section "Release 2.3"). Its function, ports and
+registers are those of release 2.2, and it drops into the place of release
+2.2 (and so of 2.1, 2.0 and 1.0): the die, the pins, the pin order and the
+supply pins are those of 2.1, which sign-off's frozen check holds on both
+levels, and ``make handoff HANDOFF_RELEASE=2.3`` compares both abstracts with
+release 2.2's but for their antenna lines. Everything else is a new layout:
+every cell, the clock trees and the wiring of every layer, so a chip that
+takes release 2.3 takes all of its masks.
+
+Clocks and test
+~~~~~~~~~~~~~~~
+
+Each inferred gate (``sg13g2_slgcp_1``, named ``clockgate$_N``) has its test
+enable on ``scan_en``, so that every gate passes the clock while the chains
+shift and every flop shifts. In capture the gates follow their enables as in
+functional operation. The chains are stitched again: test generation takes
+them from the netlists of release 2.3, not from those of 2.2. The clock
+targets of the chapter "Clocks" hold as the trunk report of the release run
+gives them (``runs/release/2.3/``).
+
+Spares
+~~~~~~
+
+The spare plans of release 2.1 (180 cells a partition, 585 in the top) are
+placed again on the new layout, so every spare stands somewhere new and the
+spare lists of release 2.2 do not apply. The hand-off of release 2.3 writes
+new lists (``band/band_spares.csv`` and ``aligner/aligner_spares.csv``, the
+top's with the partitions' spares in its own coordinates), with every spare
+free. The edit lists of release 2.2 are not part of release 2.3: its RTL
+already carries that fix.
+

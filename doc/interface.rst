@@ -555,3 +555,12 @@ in "Checks and counters":
   from T+3 sees 0 until an update sets it again. If T+2 is the update cycle
   and that update skips a seam, the flag stays set.
 * Reset clears the flag.
+
+Release 2.3
+-----------
+
+Release 2.3 is built from the sources of release 2.2 with no change to the
+RTL, so its ports, registers, packets, latencies and reset values are those
+of release 2.2 as this chapter gives them. Its clock gates are inferred by
+synthesis from load enables that the RTL already has, and a gate closes only
+on a cycle in which its registers would have kept their value.

@@ -19,7 +19,7 @@ Release 2.3
 
 :Commit: ``937417a``
 :Configurations: ``band-150-lp`` and ``aligner-150-lp``
-:Run records: ``runs/lowpower-2.3.rst``, ``runs/release/2.3/`` (verdict
+:Run records: ``runs/release-2.3.rst``, ``runs/release/2.3/`` (verdict
    lines, trunk report, spare check reports), ``runs/power-2.2.rst``
 
 Release 2.3 has the function of release 2.2, from the same RTL, and drops

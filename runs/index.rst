@@ -329,4 +329,4 @@ this table.
      -
      - 0
      - power 12.92 and 77.78 mW (2.2: 14.69 and 91.18); trunk report 20 of 22, top spare distance open
-     - ``lowpower-2.3.rst``
+     - ``release-2.3.rst``

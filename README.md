@@ -24,7 +24,7 @@ described in `doc/releases.rst`.
 Release 2.3 has the function of release 2.2 from the same RTL, at 12 % less
 power in the partition and 15 % less in the block. Every figure below is
 from the release run of its two configurations from a clean checkout of
-`937417a` (record `runs/lowpower-2.3.rst`, verdict lines and reports in
+`937417a` (record `runs/release-2.3.rst`, verdict lines and reports in
 `runs/release/2.3/`), at the slow corner with 5 % OCV unless stated. Power is at the typical corner on the benches'
 workloads.
 
