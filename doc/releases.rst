@@ -129,7 +129,7 @@ and ``make handoff`` wrote the views of all five releases; those of 1.0 to
 2.1 equal their manifests, and both abstracts of 2.2 equal 2.1's but for
 their antenna lines.
 
-.. figure:: figures/aligner-150-eco2_spares.png
+.. figure:: ../runs/figures/aligner-150-eco2_spares.png
    :width: 90 %
 
    The routed top of release 2.2 with the spares and nets of the fix
@@ -467,7 +467,7 @@ SIGNOFF_FLAGS=--release`` rebuilt releases 1.0, 1.1 and 2.0 and ended
 SIGNOFF PASS on all five configurations, and the project's scripts passed
 on every top layout.
 
-.. figure:: figures/aligner-150_capture.png
+.. figure:: ../runs/figures/aligner-150_capture.png
    :width: 90 %
 
    Release 2.0, the history capture registers in the memories' pin
@@ -624,7 +624,7 @@ top, ran the sign-off command under the release bars on ``band``,
 top layouts. ``make handoff`` wrote the views of both releases. All three
 configurations ended SIGNOFF PASS.
 
-.. figure:: figures/aligner_eco1_cells.png
+.. figure:: ../runs/figures/aligner_eco1_cells.png
    :width: 60 %
 
    Release 1.1, the cells added by the ECO on the routed top.

@@ -58,11 +58,11 @@ endif
 print-band-views:
 	@echo $(BAND_VIEWS)
 
-# the history capture registers beside their memories, for the README
+# the history capture registers beside their memories, a crop for the records
 .PHONY: aligner-capture-picture
-aligner-capture-picture: doc/figures/aligner$(GRADE_SUFFIX)_capture.png
+aligner-capture-picture: runs/figures/aligner$(GRADE_SUFFIX)_capture.png
 
-doc/figures/aligner$(GRADE_SUFFIX)_capture.png: $(ALIGNER_DIR)/aligner_final.def flow/eco/picture.tcl
+runs/figures/aligner$(GRADE_SUFFIX)_capture.png: $(ALIGNER_DIR)/aligner_final.def flow/eco/picture.tcl
 	grep -o '^ *- u_adapt\.u_history\.capture[^ ]*' $< | sed -e 's/^ *- //' -e 's/\\/\\\\/g' > $(ALIGNER_DIR)/capture_cells.txt
 	PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$(ALIGNER_DIR)/capture.png PICTURE_CELLS=$(ALIGNER_DIR)/capture_cells.txt \
 		PICTURE_LEFS="$(ALIGNER_LEFS)" QT_QPA_PLATFORM=offscreen \

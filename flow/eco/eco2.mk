@@ -125,16 +125,16 @@ eco2-aligner-checks: eco2-aligner
 # the spares that the fix used and the nets it rerouted, highlighted on
 # each routed level
 .PHONY: eco2-pictures
-eco2-pictures: doc/figures/band-150-eco2_spares.png doc/figures/aligner-150-eco2_spares.png
+eco2-pictures: runs/figures/band-150-eco2_spares.png runs/figures/aligner-150-eco2_spares.png
 
-ECO2_PICTURE = mkdir -p doc/figures && PICTURE_DEF=$(abspath $(1)) PICTURE_PNG=$(CURDIR)/$(2).full.png \
+ECO2_PICTURE = mkdir -p runs/figures && PICTURE_DEF=$(abspath $(1)) PICTURE_PNG=$(CURDIR)/$(2).full.png \
 	PICTURE_CELLS=$(3) PICTURE_NETS=$(dir $(3))nets.txt PICTURE_LEFS="$(4)" QT_QPA_PLATFORM=offscreen \
 	timeout 600 openroad -no_init -exit flow/eco/picture.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }; \
 	convert $(2).full.png -colors 16 PNG8:$(5) && test $$(stat -c %s $(5)) -lt 300000
 
-doc/figures/band-150-eco2_spares.png: $(ECO2_BAND_RESULTS)/6_final.def flow/eco/picture.tcl
+runs/figures/band-150-eco2_spares.png: $(ECO2_BAND_RESULTS)/6_final.def flow/eco/picture.tcl
 	$(call ECO2_PICTURE,$<,$(ECO2_DIR)/band/picture,$(ECO2_DIR)/band/stages/used.txt,$(TECH_LEF) $(SC_LEF),$@)
 
-doc/figures/aligner-150-eco2_spares.png: $(ECO2_ALIGNER_RESULTS)/6_final.def flow/eco/picture.tcl
+runs/figures/aligner-150-eco2_spares.png: $(ECO2_ALIGNER_RESULTS)/6_final.def flow/eco/picture.tcl
 	$(call ECO2_PICTURE,$<,$(ECO2_DIR)/aligner/picture,$(ECO2_DIR)/aligner/stages/used.txt,$(TECH_LEF) $(SC_LEF) \
 		$(foreach sram,$(ALIGNER_SRAMS),$(ALIGNER_SRAM_DIR)/lef/$(sram).lef) $(CURDIR)/$(ECO2_DIR)/band/views/band.lef,$@)

@@ -114,11 +114,12 @@ coverage with mutants. It ends with a line
 
 | command | what it does |
 |---|---|
-| `make -j 3 signoff` | rebuilds release 1.0 to GDS, makes the 1.1 ECO on its routed top, builds releases 2.0 and 2.1 (`make GRADE=150 ...` and `make GRADE=150 SPARE=1 ...`) on the pins of the routed 1.0 levels, signs off all seven configurations and runs the project's checks on every top layout and on both levels of 2.1 |
+| `make -j 3 signoff` | rebuilds release 1.0 to GDS, makes the 1.1 ECO on its routed top, builds releases 2.0 and 2.1 (`make GRADE=150 ...` and `make GRADE=150 SPARE=1 ...`) on the pins of the routed 1.0 levels, makes the metal-only ECO 2 of release 2.2 on copies of the routed 2.1 levels, builds release 2.3 (`make GRADE=150 LP=1 ...`), signs off all eleven configurations and runs the project's checks on every top layout and on both levels of 2.1, 2.2 and 2.3 |
 | `make signoff SIGNOFF_FLAGS=--release` | the same under the release bars |
 | `make handoff` | the integration views of release 1.0 in `build/handoff/`, with a manifest of checksums |
 | `make -j 3 signoff-150-lp` | builds release 2.3 (`make GRADE=150 LP=1 ...`), signs off `band-150-lp` and `aligner-150-lp` and runs the project's checks on both levels |
-| `make handoff HANDOFF_RELEASE=2.1` | the views of release 2.1 in `build/handoff-2.1/`, with the spare lists, and likewise for 1.1 and 2.0 |
+| `make handoff HANDOFF_RELEASE=2.1` | the views of release 2.1 in `build/handoff-2.1/`, with the spare lists, and likewise for 1.1, 2.0, 2.2 and 2.3 (2.3 compares its abstracts with those in `build/handoff-2.2/`, which must be written first) |
+| `make handoff-compare HANDOFF_RELEASE=2.1` | compares the views that `make handoff` wrote for an earlier release (1.0 to 2.2) with that release's manifest in `runs/release/` |
 | `make GRADE=150 SPARE=1 METAL_EDITS=LIST metal-edits metal-route metal-finish`, then `metal-equivalence` | a metal-only fix on release 2.1 (`doc/integration.rst`) |
 | `make release-excerpts` | copies a sign-off run's verdict lines into `runs/` |
 
@@ -132,11 +133,11 @@ committed.
 |---|---|
 | `doc/` | the specification (`specification.rst`), ports and registers (`interface.rst`), integration notes, the design review table, the releases (`releases.rst`) |
 | `rtl/` | SystemVerilog of release 1.0 (`common/`, `band/`, `top/`) |
-| `eco/` | release 1.1 as patches of `rtl/` and `tb/`, and the trial fix of release 2.1 (`eco/trial/`) |
+| `eco/` | release 1.1 as patches of `rtl/` and `tb/`, release 2.2 as patches over them (`eco/eco2/`), and the trial fix of release 2.1 (`eco/trial/`) |
 | `model/` | bit-exact reference model |
-| `tb/` | testbenches of the top and the partition, reset bench, scan shift bench |
-| `flow/` | constraints by level and mode (the grade's end in `_150`), layout scripts of each level, the grade's configurations (`config_150.mk`, `config_150_spare.mk`) and build rules (`flow/grade.mk`), the ECO stages of releases 1.1 and 2.1 (`flow/eco/`), the spare plans and stage (`flow/spare/`), the hand-off and the project's checks (`flow/checks/`) |
+| `tb/` | testbenches of the top and the partition, reset bench, scan shift bench, and the activity harness of the power analysis (`tb/activity/`, which checks nothing) |
+| `flow/` | constraints by level and mode (the grade's end in `_150`), layout scripts of each level, the grade's configurations (`config_150.mk`, `config_150_spare.mk`, `config_150_lp.mk`) and build rules (`flow/grade.mk`), the ECO stages of releases 1.1, 2.1 and 2.2 (`flow/eco/`), the spare plans and stage (`flow/spare/`), the power breakdown (`flow/power/`), the hand-off and the project's checks (`flow/checks/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items, design descriptions |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and crops of layouts (`runs/figures/`) |
 | `tests/cases/` | bad inputs that the checks are seen to fail on |
