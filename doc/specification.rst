@@ -814,6 +814,15 @@ and earlier clusters are not free. The cells are fixed there, so the main
 placement fills around them. The first placement is timing-driven, as the
 main one is, so that port registers already stand near their pins.
 
+In the top of release 2.3 the clusters that stand at a median stand
+instead at the centre of the smallest Manhattan ball around the registers
+that they serve, which bounds the farthest register rather than the typical
+one: at the medians, the 2.3 placement left eight registers of the tap
+fetch and the tap table 650.2 to 676.3 um from a spare. The recombiner's
+cluster keeps its median, so that its flops stay on the port registers'
+local tree at the top edge. The plan (cells, mix, clocks and the registers
+each cluster serves) is that of release 2.1.
+
 Every spare input is tied through the cluster's tie cells, never to a rail:
 gate inputs and flop ``D`` to the eight ``sg13g2_tielo`` cells, flop
 ``RESET_B`` to the ``sg13g2_tiehi``, at most 8 pins on each tie. Gate
@@ -858,6 +867,26 @@ and up to 1.07 ns and 1.71 ns on the weakest drivers measured, which a fix
 must check on its own paths (``metal-paths``). The spare check reads the
 same bounds on both releases, and a derived fix takes a spare only where
 every served register keeps a free spare of that kind within the bound.
+
+The bound does not cover the registers below the tenth percentile. On the
+routed 2.1 top the least served slack is 0.485 ns, and a tap at 650 um
+would cost about 1.28 ns, more than such a register has. Three things stand
+for them. The derivation taps a net with at least 1.5 ns of setup slack
+wherever a net with the value has it, and takes a net short of slack only
+where no other net carries the value, saying so in its notes. ``metal-paths``
+then times every load of every tapped net on the routed fix, so that a loss
+shows before the fix is released. Where a tap would cost more than its net
+has, the fix takes a spare buffer beside the net's driver and taps the
+buffer's output, so that the driver sees one pin and not the wire to the
+spare; the derivation does not make that edit itself. The fix of release
+2.2 took one net short of slack (the partition's ``result_q[0]``, 0.703 ns,
+426 um from its spare), which lost 0.319 ns and needed no buffer.
+
+On the layouts of release 2.3 (``make served-slack``, release run of
+``runs/release-2.3.rst``) the partition's 1,100 served registers have
+0.494 ns least and 0.757 ns at the tenth percentile, and the top's 2,896
+TOPLEAST ns least and TOPP10 ns at the tenth percentile, so the bounds at
+the fitted rates are TOPBOUNDS, and both bounds of the plan lie within them.
 
 The equivalence run of the partition names its spare flops as registers
 that nothing reads. With ``scan_en`` held low their outputs reach only the
@@ -1019,7 +1048,9 @@ clock while the chains shift and acts on its enable in capture. In ``func``
 enable of its flops with ``scan_en`` held at 0. The regional gates keep
 ``test_mode`` on their test enables. A scan chain that passes from one bank
 to another below the same regional gate or clock port needs no lockup
-latch, because the tree step balances the tree through the gates.
+latch, because the registers behind a gate arrive with their neighbours:
+in the partition the tree step balances the tree through the gates, and in
+the top the balance step lines up the taps that carry the gates (see below).
 
 The gates are listed by bank in `Clock gates of release 2.3`_, generated
 from the synthesized netlists. The project's gate enable report lists them
@@ -1038,6 +1069,22 @@ releases 2.0 to 2.2 put ahead of it, which moves the pin about 0.1 ns
 earlier. The leaf buffers of the partition's ``clk_smp`` tree, each
 driving 8 flops or fewer nearby, are ``sg13g2_buf_2`` instead of
 ``sg13g2_buf_4``.
+
+In the top, the registers behind an inferred gate arrive a gate, a buffer
+and a tree level after the gate's clock pin, 0.3 to 0.6 ns at the slow
+corner, so a gate does not share a tap with the registers beside it. The
+gates of the ungated ``clk_smp`` logic hang on a tap of their own, and the
+gates behind the correlator's regional gate on one of two buffers beside
+that gate, the other taking the regional gate's own registers; the
+regional gate drives only those two short wires. The balance step then
+delays each tap until the mean arrival of the registers it serves, counted
+behind the gates, meets the latest group's, and below the correlator gate
+it delays the earlier of its two buffers to the same aim. It estimates
+clock wires with the resistance and capacitance per micron of the layers
+that the routed clock nets take (about 1.10 ohm and 0.140 fF, weighted by
+the first 2.3 top's clock wire lengths on ``Metal2`` to ``Metal5``),
+because the platform's ``Metal2`` values put the groups' routed means 0.1
+to 0.3 ns apart. The history gate has no inferred gate behind it.
 
 After the repair against the built tree, cells on paths with more than
 0.45 ns of setup slack are sized down in the partition. The margin keeps the
