@@ -33,7 +33,7 @@ fails the top registers' insertion and skew, and the spare check fails its
 distance item in the top; both stand in ``signoff/pending``. No hand-off
 was made for 2.3.
 
-.. figure:: figures/aligner-150-lp_gates.png
+.. figure:: ../runs/figures/aligner-150-lp_gates.png
    :width: 90 %
 
    Part of the routed top of release 2.3 with its clock gates highlighted.

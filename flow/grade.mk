@@ -92,9 +92,9 @@ doc/figures/aligner$(GRADE_SUFFIX)_spares.png: $(ALIGNER_DIR)/aligner_final.def 
 
 # the clock gates of release 2.3 on the routed top, regional and inferred
 .PHONY: gate-picture
-gate-picture: doc/figures/aligner$(GRADE_SUFFIX)_gates.png
+gate-picture: runs/figures/aligner$(GRADE_SUFFIX)_gates.png
 
-doc/figures/aligner$(GRADE_SUFFIX)_gates.png: $(ALIGNER_DIR)/aligner_final.def flow/eco/picture.tcl
+runs/figures/aligner$(GRADE_SUFFIX)_gates.png: $(ALIGNER_DIR)/aligner_final.def flow/eco/picture.tcl
 	grep -o '^ *- \(clockgate\$$_[0-9]*\|[^ ]*u_icg\)' $< | sed 's/^ *- //' > $(ALIGNER_DIR)/gate_cells.txt
 	PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$(ALIGNER_DIR)/gates.png PICTURE_CELLS=$(ALIGNER_DIR)/gate_cells.txt \
 		PICTURE_LEFS="$(ALIGNER_LEFS)" QT_QPA_PLATFORM=offscreen \
