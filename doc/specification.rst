@@ -885,8 +885,11 @@ spare; the derivation does not make that edit itself. The fix of release
 On the layouts of release 2.3 (``make served-slack``, release run of
 ``runs/release-2.3.rst``) the partition's 1,100 served registers have
 0.494 ns least and 0.757 ns at the tenth percentile, and the top's 2,896
-TOPLEAST ns least and TOPP10 ns at the tenth percentile, so the bounds at
-the fitted rates are TOPBOUNDS, and both bounds of the plan lie within them.
+0.467 ns least and 1.364 ns at the tenth percentile, so the bounds at
+the fitted rates are about 940 um and 690 um, and both bounds of the plan
+lie within them. At the top's least slack, 0.467 ns, a tap at the 650 um
+bound would again cost more than the register has, and the three measures
+above stand for it.
 
 The equivalence run of the partition names its spare flops as registers
 that nothing reads. With ``scan_en`` held low their outputs reach only the

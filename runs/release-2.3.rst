@@ -1,29 +1,54 @@
-Low-power build of release 2.3
-==============================
+Release 2.3
+===========
 
 Release 2.3 synthesizes the sources of release 2.2 again with clock gates
 inferred from the registers' load enables (``make GRADE=150 LP=1 ...``,
 configurations ``band-150-lp`` and ``aligner-150-lp``), places them with the
-spare plans of release 2.1 and builds new trees and routes. The figures
-below are from the main checkout: the partition of commit ``1468221``
-(signed off in ``build/signoff/band-150-lp``) and the top of commit
-``e7286d5`` (``build/signoff/aligner-150-lp``). Sign-off ended SIGNOFF PASS
-on both, with the rows in ``runs/signoff.csv``.
+spare plans of release 2.1 and builds new trees and routes. Release 2.3 is
+commit ``f315bb7``: the partition as first signed off at ``1468221`` (its
+build is unchanged since), and the top with the inferred gates on taps of
+their own and the spare clusters at the centres of their registers
+(``58bc4c5`` to ``70e5c12``).
 
-A clean checkout of ``937417a`` then ran ``make -j 3 signoff-150-lp
-SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5`` (26 minutes to its stop). It built
-releases 1.0 and 2.1 for their pins and frozen starts, built both levels of
-2.3 again and signed them off under the release bars: SIGNOFF PASS on
-``band-150-lp`` and ``aligner-150-lp``, with the same figures as the main
-checkout to the last digit (12.921 and 77.778 mW, setup +0.494 and +0.443
-ns, hold +0.121 and +0.112 ns). The project's checks of the target then
-passed scan shift, floorplan targets and the partition's spare check and
-stopped at the top's spare distance; run by hand in the same clone, the
-partition's equivalence, the served slack, the gate tables, gate enables
-(560 of 560), SRAM hold (30 of 30) and flat timing (+0.218 ns) passed and
-the trunk report failed the same two items. Verdict lines and reports are
-in ``runs/release/2.3/``. Releases 1.0 to 2.2 were not signed off again in
-this run.
+The release run
+---------------
+
+In a clean clone of ``f315bb7``, with ``build/`` empty:
+
+.. code-block:: text
+
+   make -j 2 signoff-150-lp SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4    40 minutes 44 seconds
+
+It built releases 1.0 and 2.1 for their pins and frozen starts, built both
+levels of 2.3 and signed them off under the release bars, and ran the
+project's checks on both levels. Verdict lines (``make release-excerpts``),
+the trunk report and the spare check reports are in ``runs/release/2.3/``:
+
+.. code-block:: text
+
+   SIGNOFF PASS band-150-lp: 29 passed; not applicable: lock, macros, rebuilt, levels, faults
+   SIGNOFF PASS aligner-150-lp: 31 passed; not applicable: lock, rebuilt, faults
+
+``lock`` reads a folder beside the checkout that a clone elsewhere does not
+have; ``signoff lock`` in the main checkout passed (0 of 50 locked files
+missing or changed). Power 12.921 and 78.194 mW against the goals of 13.2
+and 82.0 mW (release 2.2: 14.69 and 91.18 mW, so -12.0 % and -14.2 %);
+setup +0.494 and +0.380 ns, hold +0.121 and +0.121 ns; mutants 100 % and
+86.7 % (control 85 % both); coverage 100 %/100 % and 99.7 %/99.5 %; DRC,
+LVS and antenna clean; the top's ``levels`` item read ``band-150-lp``.
+
+Every project check of the target passed: scan shift 2 of 2 and 16 of 16
+chains (3 and 2 lockup latches); floorplan targets 14 of 14 and 28 of 28;
+spare check 7 of 7 on both levels (worst distance 351.5 um against 400 and
+606.8 um against 650); the partition's equivalence EQUIVALENT with the
+gates modelled as enables (``scan_en`` held at 0); served-register slack
+0.757 ns at the tenth percentile (0.494 ns least) in the partition and
+1.364 ns (0.467 ns least) in the top, against 0.32 and 1.28 ns; gate tables
+of the specification; trunk report 22 of 22; gate enables 560 of 560, the
+least enable hold +0.591 ns (history gate, fast); SRAM hold 30 of 30, worst
++0.053 ns (``u_adapt.u_history.g_memory[3]``, ``A_DIN[6]``, fast corner);
+flat timing 12 of 12, func setup +0.203 ns at the slow corner and hold
++0.053 ns at the fast one.
 
 Where the power went
 --------------------
@@ -99,53 +124,114 @@ setup slack are then sized down (``repair_timing -recover_power``).
 Top
 ---
 
-Synthesis inferred 115 gates for 875 flops, 96 after joining. The first top
-put a tree only below gates with more than 8 flops and drew 26.05 mW for
-its own part, but its setup fell to +0.208 ns, since the gates driving
-their banks directly were late and slow at the correlator's counters, and
-the partition had shown that such gates fail the clock slew. Every inferred
-gate now gets a tree, the scan mux of each ``clk_bN`` drives the partition
-pin without the buffer that 2.0 to 2.2 put ahead of it (pin at 0.205 ns
-instead of 0.301 ns), and the routed repair keeps 0.45 ns of setup for the
-flat check instead of 0.05 ns.
+Synthesis inferred 115 gates for 875 flops, 96 after joining: 74 in the
+ungated ``clk_smp`` logic and 22 behind the correlator's regional gate, none
+behind the history gate. The first top put a tree only below gates with
+more than 8 flops and drew 26.05 mW for its own part, but its setup fell to
++0.208 ns, since the gates driving their banks directly were late and slow
+at the correlator's counters, and the partition had shown that such gates
+fail the clock slew. Every inferred gate now gets a tree, the scan mux of
+each ``clk_bN`` drives the partition pin without the buffer that 2.0 to 2.2
+put ahead of it (pin at 0.205 ns instead of 0.301 ns), and the routed
+repair keeps 0.45 ns of setup for the flat check instead of 0.05 ns. That
+top was signed off at ``e7286d5`` (77.778 mW, the row of ``runs/signoff.csv``)
+and released from ``937417a`` with two of the project's checks failing.
+
+Trunk: three attempts
+~~~~~~~~~~~~~~~~~~~~~
+
+In that top the registers behind the inferred gates arrived 0.35 to 0.6 ns
+after their neighbours (top registers 2.292 to 3.037 ns, skew 0.744 ns,
+against 3.0 and 0.5 ns), because the tree step balances a gate's clock pin
+with the registers beside it, and the gate, its buffer and its own tree
+come after. Read on its extracted layout, the lag was 0.33 ns behind a gate
+of 8 flops and up to 0.56 ns behind one of 14.
+
+1. The gates on taps of their own, the correlator's behind a tap on its
+   regional gate's output: dropped at the tree step, since the correlator's
+   gated registers could not be brought earlier than the regional gate and
+   came out at a mean of 3.49 ns (placement estimate).
+2. The regional gate's output split into a tap for its own registers and
+   one for its inferred gates, each at the middle of its sinks: dropped at
+   the tree step, since the weak gate cell drove both long wires and the
+   balance aim rose to 3.19 ns.
+3. Each gate's clock pin moved up its built tree by the lag (this session's
+   first try): the tree's upper nets had 8 loads already, copies of their
+   drivers added load to the regional gate's output, and the groups' means
+   rose to 3.0 to 3.1 ns; dropped at the tree step. The try that stands
+   then takes the taps of attempt 1 and the split of attempt 2 with the two
+   buffers beside the regional gate, so that its weak output drives two
+   short wires, and balances each tap on the registers behind its gates.
+   Routed, the groups' means still lay 0.1 to 0.3 ns apart (top registers
+   2.063 to 2.655 ns, skew 0.591 ns): the balance step estimated clock
+   wires with the platform's ``Metal2`` resistance, 2.49 ohm/um, where the
+   routed clock wires lie mostly on ``Metal4`` and ``Metal5`` (14, 19, 27 and
+   36 mm on ``Metal2`` to ``Metal5``, 1.10 ohm/um and 0.140 fF/um weighted).
+   With those values for the balance step alone, the top registers come to
+   2.011 to 2.503 ns and skew 0.492 ns (SRAM clock pins 2.103 to 2.302 ns),
+   and the trunk report passes 22 of 22.
+
+The last layout also places the spare clusters that 2.1 puts at a median
+at the centre of the smallest Manhattan ball around their registers (the
+recombiner's excepted). At the medians the earlier top left eight
+registers of the tap fetch and the tap table 650.2 to 676.3 um from a spare;
+with only those two clusters moved, the new placement left two correlator
+registers 803 and 814 um from a spare flop on their clock; with all six
+moved, the worst distance is 606.8 um.
 
 .. list-table:: Top, bench workload, typical corner, bands at 12.92 mW
    :header-rows: 1
 
    * - figure
      - release 2.2
+     - 2.3 at ``e7286d5``
      - release 2.3
    * - power, all levels
      - 91.18 mW
-     - 77.78 mW (-14.7 %)
+     - 77.78 mW
+     - 78.19 mW (-14.2 %)
    * - the top's own part
      - 32.42 mW
      - 26.09 mW
+     - 26.51 mW
    * - setup, hold (sign-off)
      - +0.385, +0.109 ns
      - +0.443, +0.112 ns
+     - +0.380, +0.121 ns
    * - flat check on the kit's Liberty, func setup and hold
      - +0.112, +0.079 ns
      - +0.218, +0.073 ns
+     - +0.203, +0.053 ns
    * - served registers' setup slack, tenth percentile
      - 1.345 ns (2.1)
-     - 1.309 ns (needs 1.28)
+     - 1.309 ns
+     - 1.364 ns (needs 1.28)
+   * - top registers from ``clk_smp``
+     - 2.05 to 2.36 ns (2.1)
+     - 2.292 to 3.037 ns, skew 0.744 ns
+     - 2.011 to 2.503 ns, skew 0.492 ns
    * - ``clk_bN`` capture registers from the port
      - 0.815 to 0.824 ns (2.1)
+     - 0.909 to 0.953 ns
      - 0.909 to 0.953 ns
    * - gate enables (project's report), SRAM hold
      - 20 of 20; 30 of 30
      - 560 of 560; 30 of 30, worst +0.073 ns
+     - 560 of 560; 30 of 30, worst +0.053 ns
    * - trunk report
      - 22 of 22
      - 20 of 22
+     - 22 of 22
    * - spare check
      - 8 of 8, 617.0 um
      - 6 of 7, 8 registers at 650.2 to 676.3 um
+     - 7 of 7, 606.8 um
 
-The thinnest margin of release 2.3 is the SRAM input hold at the fast
-corner, +0.073 ns (2.2: +0.079 ns), in both the flat check and the SRAM
-report.
+The gate taps cost 0.42 mW of the top's own part against ``e7286d5``: the
+taps, the two buffers below the correlator gate and the delays ahead of
+the early taps. The thinnest margins of release 2.3 are the SRAM input hold
+at the fast corner, +0.053 ns in both the flat check and the SRAM report,
+and the trunk report's skew, 0.492 ns against 0.5 ns.
 
 Power by case
 -------------
