@@ -202,6 +202,8 @@ HANDOFF_COMPARE_2.1 = --earlier runs/release/2.1/MANIFEST --earlier-dateless run
 	--recorded aligner/trunk_report.txt=runs/release/2.1/trunk_report-150-spare.txt
 HANDOFF_COMPARE_2.2 = --earlier runs/release/2.2/MANIFEST --earlier-dateless runs/release/2.2/MANIFEST \
 	--recorded aligner/trunk_report.txt=runs/release/2.2/trunk_report-150-eco2.txt
+HANDOFF_COMPARE_2.3 = --earlier runs/release/2.3/MANIFEST --earlier-dateless runs/release/2.3/MANIFEST \
+	--recorded aligner/trunk_report.txt=runs/release/2.3/trunk_report-150-lp.txt
 .PHONY: handoff-compare
 handoff-compare:
 	$(if $(HANDOFF_COMPARE_$(HANDOFF_RELEASE)),,$(error release $(HANDOFF_RELEASE) has no manifest to compare with))
