@@ -9,15 +9,16 @@ are each a commit from whose clean checkout ``make signoff
 SIGNOFF_FLAGS=--release`` rebuilt the layouts and signed them off under the
 release bars, and ``make handoff`` wrote the integration views. Every such
 release run also rebuilt and signed off the releases before it. The
-release run of 2.3 signed off its own two configurations alone, with two of
-the project's own checks open. The newest release comes first below.
+release run of 2.3 signed off its own two configurations, and a run of the
+same session from the commit before its top changes rebuilt and signed off
+releases 1.0 to 2.2. The newest release comes first below.
 The figures are at the slow corner (1.08 V, 125 C) with 5 % OCV unless
 stated.
 
 Release 2.3
 -----------
 
-:Commit: ``937417a``
+:Commit: ``f315bb7``
 :Configurations: ``band-150-lp`` and ``aligner-150-lp``
 :Run records: ``runs/release-2.3.rst``, ``runs/release/2.3/`` (verdict
    lines, trunk report, spare check reports), ``runs/power-2.2.rst``
@@ -26,12 +27,15 @@ Release 2.3 has the function of release 2.2, from the same RTL, and drops
 into its place. Synthesis infers clock gates from the registers' load
 enables (39 in the partition, 96 in the top), the partition's sample clock
 leaves are smaller buffers, and the partition's cells are sized down to a
-0.45 ns setup margin. From a clean checkout of the commit, ``make -j 3
-signoff-150-lp SIGNOFF_FLAGS=--release`` signed off both levels with
-SIGNOFF PASS, with the figures of the main checkout. The trunk report
-fails the top registers' insertion and skew, and the spare check fails its
-distance item in the top; both stand in ``signoff/pending``. No hand-off
-was made for 2.3.
+0.45 ns setup margin. In the top the inferred gates hang on taps of their
+own, balanced on the registers behind them, and the spare clusters stand at
+the centres of their registers. From a clean checkout of the commit,
+``make -j 2 signoff-150-lp SIGNOFF_FLAGS=--release`` signed off both levels
+with SIGNOFF PASS, and every project check of the target passed.
+``make handoff HANDOFF_RELEASE=2.3`` wrote its views with new spare lists,
+and both abstracts equal release 2.2's but for their antenna lines. In the
+same session a clean checkout of ``aa323e2`` signed off releases 1.0 to 2.2
+again, and their views equal their manifests (``runs/release-2.3.rst``).
 
 .. figure:: ../runs/figures/aligner-150-lp_gates.png
    :width: 90 %
@@ -49,17 +53,17 @@ was made for 2.3.
    * - power on the bench workload
      - 13.2 mW and 82.0 mW
      - 12.92 mW (2.2: 14.69)
-     - 77.78 mW (2.2: 91.18)
+     - 78.19 mW (2.2: 91.18)
      - sign-off
    * - clock
      - 6.667 ns
      - setup slack +0.494 ns
-     - setup slack +0.443 ns
+     - setup slack +0.380 ns
      - sign-off
    * - hold, both modes, slow and fast
      - 0 ns
      - +0.121 ns (fast)
-     - +0.112 ns (func, fast)
+     - +0.121 ns
      - sign-off
    * - ports, pins, pin order, outline of 2.1
      - unchanged
@@ -69,27 +73,27 @@ was made for 2.3.
    * - flat timing on the kit's Liberty
      - above +0.1 ns
      -
-     - setup +0.218 ns, hold +0.073 ns
+     - setup +0.203 ns, hold +0.053 ns
      - ``flat timing``
    * - served registers' setup slack, tenth percentile
      - 0.32 ns and 1.28 ns
      - 0.757 ns
-     - 1.309 ns
+     - 1.364 ns
      - ``served-slack``
    * - spare check, distance to a spare
      - 400 um and 650 um
      - 7 of 7, 351.5 um
-     - 6 of 7, 8 registers at 650.2 to 676.3 um
+     - 7 of 7, 606.8 um
      - spare check
    * - top registers from ``clk_smp``, ``clk_bN`` capture registers
      - 3.0 ns and 0.5 ns skew; 1.0 ns
      -
-     - 2.292 to 3.037 ns, skew 0.744 ns; 0.909 to 0.953 ns
-     - trunk report (20 of 22)
+     - 2.011 to 2.503 ns, skew 0.492 ns; 0.909 to 0.953 ns
+     - trunk report (22 of 22)
    * - gate enables, SRAM hold
      -
      -
-     - 560 of 560; 30 of 30 (+0.073 ns)
+     - 560 of 560; 30 of 30 (+0.053 ns)
      - project's checks
    * - DRC, LVS, antenna
      - no violation
@@ -106,6 +110,28 @@ was made for 2.3.
      - 100 %, 100 %
      - 99.7 %, 99.5 %
      - sign-off
+
+Limits of release 2.3:
+
+- The thinnest margins are the SRAM input hold at the fast corner,
+  +0.053 ns (``u_adapt.u_history.g_memory[3]``, ``A_DIN[6]``; 2.2:
+  +0.079 ns) in the flat check and the SRAM report, and the top registers'
+  skew in the trunk report, 0.492 ns against 0.5 ns.
+- The balance step of the top estimates clock wires with values measured on
+  the routed clock nets of the first layout of this top (1.104 ohm/um and
+  0.1396 fF/um). A layout that routes its clock on other layers needs them
+  measured again.
+- Banks whose enable synthesis does not take are not gated: the history
+  read capture has no load enable in the RTL, and the history write packing
+  and the fetched tap sets keep their multiplexers.
+- The top's power counts each band at its own bench's figure (12.92 mW);
+  on the top's workload the power analysis puts the bands at 13.50 to
+  14.30 mW, and the block at 81.73 mW against sign-off's 78.19 mW.
+- The ``scan_in[11]`` chain input still carries four
+  ``sg13g2_dlygate4sd3_1`` ahead of its first flop, as in 2.1 and 2.2; the
+  lever that would trace and remove them was not taken in this release.
+- The power cases come from an activity harness that restates the benches'
+  stimulus tasks (they are local to the locked bench) and checks nothing.
 
 Release 2.2
 -----------

@@ -320,7 +320,7 @@ this table.
      - 0
      - ECO 2: 0 cells changed, 72 and 37 nets rerouted; 1.0 to 2.1 views equal to their manifests
      - ``release-2.2.rst``, ``eco2.rst``
-   * - release 2.3, low-power build, clean checkout, release bars
+   * - first 2.3 build (superseded), clean checkout, release bars
      - ``937417a``
      - sign-off, SIGNOFF PASS on band-150-lp and aligner-150-lp (the older releases not run)
      - +0.494 band-150-lp, +0.443 aligner-150-lp
@@ -329,4 +329,24 @@ this table.
      -
      - 0
      - power 12.92 and 77.78 mW (2.2: 14.69 and 91.18); trunk report 20 of 22, top spare distance open
+     - ``release-2.3.rst``
+   * - release 2.3, low-power build, clean checkout, release bars
+     - ``f315bb7``
+     - sign-off, SIGNOFF PASS on band-150-lp and aligner-150-lp; every project check passed
+     - +0.494 band-150-lp, +0.380 aligner-150-lp
+     - 0
+     - +0.121 band-150-lp, +0.121 aligner-150-lp
+     -
+     - 0
+     - power 12.92 and 78.19 mW (2.2: 14.69 and 91.18); trunk report 22 of 22, spare check 7 of 7 on both levels; hand-off with new spare lists
+     - ``release-2.3.rst``
+   * - releases 1.0 to 2.2 rebuilt, clean checkout, release bars
+     - ``aa323e2``
+     - sign-off, SIGNOFF PASS on all eleven configurations; the 2.3 checks of that commit failed, the 2.2 checks ran after
+     -
+     - 0
+     -
+     -
+     - 0
+     - 1.0 to 2.2 views equal to their manifests
      - ``release-2.3.rst``

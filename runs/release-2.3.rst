@@ -236,11 +236,11 @@ and the trunk report's skew, 0.492 ns against 0.5 ns.
 Power by case
 -------------
 
-``make power-table POWER_LEVEL=aligner POWER_RELEASE=2.3`` at commit
-``7616e63`` (on the main checkout's layouts, which equal the release
-run's) reproduced the top's own part within 2.12 % of sign-off (25.545
-against 26.098 mW) and the partition within 0.01 %. Against release 2.2
-(``runs/power-2.2.rst``), in mW:
+In the release run's clone, after the run: ``make power-table
+POWER_LEVEL=aligner POWER_RELEASE=2.3`` (24 minutes 35 seconds) reproduced
+the partition within +0.01 % of its sign-off (12.923 against 12.921 mW) and
+the top's own part within -2.08 % (25.961 against 26.514 mW). Against
+release 2.2 (``runs/power-2.2.rst``), in mW:
 
 .. list-table::
    :header-rows: 1
@@ -251,51 +251,135 @@ against 26.098 mW) and the partition within 0.01 %. Against release 2.2
      - 2.3 top's own part
    * - full span, adapting
      - 90.43
-     - 77.24
-     - 25.55
+     - 77.65
+     - 25.96
    * - adaptation frozen
      - 79.27
-     - 66.82
-     - 11.52
+     - 66.87
+     - 11.56
    * - narrow span, converter clocks stopped
      - 46.84
-     - 38.44
-     - 23.93
+     - 39.01
+     - 24.50
    * - narrow span, converter clocks running
      - 53.42
-     - 42.67
-     - 24.06
+     - 43.24
+     - 24.63
    * - idle, converter clocks running
      - 39.60
-     - 29.83
-     - 23.15
+     - 30.42
+     - 23.74
+
+By group in the full span, the top's own part is 8.48 mW of clock network,
+13.27 mW of registers, 3.23 mW of combinational logic, 0.98 mW of macro
+pins and 0.01 mW of leakage; by region, 10.78 mW of ungated ``clk_smp``
+logic, 9.16 mW behind the history gate, 5.93 mW behind the correlator gate
+and 0.10 mW in the ``clk_bN`` trees and muxes. On the top's workload the
+four bands draw 13.50, 14.06, 14.30 and 13.92 mW, so the block draws
+81.73 mW where sign-off, which counts each band at its bench's 12.92 mW,
+reads 78.19 mW.
 
 Every closed regional gate under the rule leaves at most 10 % of its
-region's full-span dynamic power: the history gate 4.8 % and the correlator
-gate 2.2 % when adaptation is frozen, a stopped band's gate under 0.1 %.
+region's full-span dynamic power: the history gate 4.7 % and the correlator
+gate 2.0 % when adaptation is frozen, a stopped band's gate under 0.1 %.
 With its converter clock running, a switched-off band's gate leaves 0.6 to
 0.7 %, reported apart as the rule asks.
 
-What is open
-------------
+Levers and what each saved
+--------------------------
 
-The trunk report fails two items: the top registers reach 3.037 ns against
-3.0 ns and spread 0.744 ns against 0.5 ns. The flops behind inferred gates
-arrive a gate and a buffer, about 0.6 ns, after the other flops of their
-group, because the trunk step builds each tap's tree and each gate's tree on
-its own and balances only the taps. Two restructured trunks were tried and
-dropped at the tree step without routing: one that gave the inferred gates
-taps of their own (the correlator's 24 inferred gates, behind the regional
-gate, came out at a mean of 3.49 ns) and one that split the correlator
-gate's output into a tap for its own flops and one for the inferred gates
-(the weak regional gate drove both over long wires and the balance aim rose
-to 3.19 ns). The top therefore stays as signed off, with both items in
-``signoff/pending``.
+Sign-off power on the benches' workloads, typical corner, in mW; each step
+is a layout that was routed and measured.
 
-The spare check fails its distance item in the top: eight registers of the
-tap fetch and the tap table lie 650.2 to 676.3 um from a spare of some
-kinds, against 650 um. The partition passes.
+.. list-table::
+   :header-rows: 1
 
-Not run for 2.3: the hand-off views, a sign-off of the older releases in
-the same run, and the kit's extra DRC and density rules (as in every
-release).
+   * - lever
+     - partition
+     - top's own part
+   * - release 2.2
+     - 14.69
+     - 32.42
+   * - inferred register clock gates (first layouts)
+     - 13.31 (-1.38)
+     - 26.05 (-6.37)
+   * - partition: ``clk_smp`` leaves ``buf_4`` to ``buf_2`` and sizing down
+       above 0.45 ns of slack; top: a tree below every gate, ``clk_bN``
+       without its pin buffer, 0.45 ns kept in the routed repair
+     - 12.92 (-0.39)
+     - 26.09 (+0.04)
+   * - top: gates on taps of their own, spare clusters at their centres
+       (release 2.3)
+     -
+     - 26.51 (+0.42)
+
+Memories were left as they are: every read feeds a correlator pass, and the
+breakdown puts the macro pins at 0.98 mW of the top's own part. The clock
+tree lever took the partition's smaller leaves; the top's trunk took no
+saving, and its taps for the gates cost 0.42 mW. The ``scan_in[11]`` input
+still carries four ``sg13g2_dlygate4sd3_1`` ahead of its first flop; that
+lever was not taken.
+
+Releases 1.0 to 2.2 in the same session
+---------------------------------------
+
+In a clean clone of ``aa323e2`` (the commit before this release's top
+changes), with ``build/`` empty, ``make -j 2 signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=4`` ran for 103 minutes 14 seconds and signed off all eleven
+configurations with SIGNOFF PASS (``lock`` not applicable in a clone
+elsewhere). It then stopped with an error on the project's checks of the
+2.3 layout of that commit, the top that this release replaces (its spare
+check failed as recorded above), so make started no further target, and
+the checks of release 2.2 ran afterwards in the same clone with ``make -o
+signoff-aligner-150-eco2 signoff-own-150-eco2`` (17 minutes): reset check,
+scan shift, floorplan targets, spare check 8 of 8 on both levels, trunk
+report 22 of 22, gate enables 20 of 20, SRAM hold 30 of 30, flat timing
+12 of 12 and ``eco2-checks`` all passed. The checks of releases 1.0, 1.1,
+2.0 and 2.1 had passed within the run. The later commits change the
+layout scripts only under switches that the 2.3 configuration alone sets,
+apart from the balance step's loop written as a procedure (the same steps
+in the same order) and the folders that pictures are written to.
+
+The clone was then brought to ``b420fc1`` for the hand-off rules, and:
+
+.. code-block:: text
+
+   make handoff HANDOFF_RELEASE=1.0, 1.1, 2.0, 2.1, 2.2     11, 13, 11, 14, 13 seconds
+   make handoff-compare HANDOFF_RELEASE=1.0, 1.1, 2.0, 2.1, 2.2     6 seconds each
+
+   1.0: 22 of 23 views as in runs/release/MANIFEST, 1 not compared (no copy of 1.0's trunk report was kept)
+   1.1: 23 of 23 views as in runs/release/1.1/MANIFEST
+   2.0: 23 of 23 views as in runs/release/2.0/MANIFEST
+   2.1: 25 of 25 views as in runs/release/2.1/MANIFEST
+   2.2: 25 of 25 views as in runs/release/2.2/MANIFEST
+
+Hand-off of 2.3
+---------------
+
+In the release run's clone, ``make handoff HANDOFF_RELEASE=2.3
+HANDOFF_DROP_IN_2.2=/var/cache/relfull/build/handoff-2.2`` (14 seconds)
+wrote the 25 views of release 2.3, with spare lists of 180 cells for the
+partition and 1,305 for the top (its 585 and the partitions' 720 in its
+coordinates), every spare free. Both abstracts equal release 2.2's but for
+their antenna lines; the 2.2 abstracts it compared with were first checked
+against ``runs/release/2.2/MANIFEST``. The manifest is in
+``runs/release/2.3/MANIFEST``, and ``make handoff-compare
+HANDOFF_RELEASE=2.3`` on the same views passed 25 of 25.
+
+Not done and known weaknesses
+-----------------------------
+
+- The release run of 2.3 and the rebuild of 1.0 to 2.2 are two runs from
+  two commits, not one ``make signoff`` from the release commit.
+- The ``scan_in[11]`` delay cells were not traced or removed.
+- The balance step's clock wire values were measured on the first routed
+  layout of this top; a layout that moves its clock to other layers needs
+  them measured again. The trunk skew is 0.492 ns against 0.5 ns.
+- Banks whose enable synthesis does not take stay ungated: the history read
+  capture, the history write packing and the fetched tap sets.
+- The power analysis preloads the SRAM models with random words, adds macro
+  and partition pin switching from extracted capacitance, and leaves
+  2.08 % of the top's own part unexplained; the activity harness restates
+  the benches' stimulus tasks and was compared with the workload at the
+  ports by hand once.
+- The kit's extra DRC and density rules were not run, as in every release.

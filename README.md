@@ -22,22 +22,22 @@ described in `doc/releases.rst`.
 ## Targets and results of release 2.3
 
 Release 2.3 has the function of release 2.2 from the same RTL, at 12 % less
-power in the partition and 15 % less in the block. Every figure below is
+power in the partition and 14 % less in the block. Every figure below is
 from the release run of its two configurations from a clean checkout of
-`937417a` (record `runs/release-2.3.rst`, verdict lines and reports in
-`runs/release/2.3/`), at the slow corner with 5 % OCV unless stated. Power is at the typical corner on the benches'
-workloads.
+`f315bb7` (record `runs/release-2.3.rst`, verdict lines and reports in
+`runs/release/2.3/`), at the slow corner with 5 % OCV unless stated. Power
+is at the typical corner on the benches' workloads.
 
 | target at 150 MHz | limit or goal | band-150-lp | aligner-150-lp | run |
 |---|---|---|---|---|
-| power | 13.2 mW and 82.0 mW | 12.92 mW (2.2: 14.69) | 77.78 mW (2.2: 91.18) | sign-off |
-| clock | 6.667 ns | setup slack +0.494 ns | setup slack +0.443 ns | sign-off |
-| hold, both modes, slow and fast | 0 ns | +0.121 ns (fast) | +0.112 ns (func, fast) | sign-off |
+| power | 13.2 mW and 82.0 mW | 12.92 mW (2.2: 14.69) | 78.19 mW (2.2: 91.18) | sign-off |
+| clock | 6.667 ns | setup slack +0.494 ns | setup slack +0.380 ns | sign-off |
+| hold, both modes, slow and fast | 0 ns | +0.121 ns | +0.121 ns | sign-off |
 | ports, pins, pin order, outline | those of 2.1 | unchanged | unchanged | sign-off (frozen) |
-| flat timing on the kit's Liberty | above +0.1 ns | | setup +0.218 ns, hold +0.073 ns | flat timing |
-| served registers' slack, tenth percentile | 0.32 ns and 1.28 ns | 0.757 ns | 1.309 ns | `served-slack` |
-| spare check, distance to a spare | 400 um and 650 um | 7 of 7, 351.5 um | 6 of 7, worst 676.3 um | spare check |
-| top registers, `clk_bN` capture registers | 3.0 ns, skew 0.5 ns; 1.0 ns | | 3.037 ns, skew 0.744 ns; 0.953 ns | trunk report (20 of 22) |
+| flat timing on the kit's Liberty | above +0.1 ns | | setup +0.203 ns, hold +0.053 ns | flat timing |
+| served registers' slack, tenth percentile | 0.32 ns and 1.28 ns | 0.757 ns | 1.364 ns | `served-slack` |
+| spare check, distance to a spare | 400 um and 650 um | 7 of 7, 351.5 um | 7 of 7, 606.8 um | spare check |
+| top registers, `clk_bN` capture registers | 3.0 ns, skew 0.5 ns; 1.0 ns | | 2.503 ns, skew 0.492 ns; 0.953 ns | trunk report (22 of 22) |
 | gate enables, SRAM hold | | | 560 of 560; 30 of 30 | project's checks |
 | DRC, LVS, antenna | no violation | clean | clean | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 100 %, 85 % | 86.7 %, 85 % | sign-off |
@@ -47,16 +47,14 @@ The tables of releases 2.2 to 1.0 are in `doc/releases.rst`.
 
 ## Status
 
-Releases 1.0 to 2.2 are signed off, each by a release run from a clean
-checkout. Release 2.3 ended SIGNOFF PASS on `band-150-lp` and
-`aligner-150-lp` under the release bars from a clean checkout of
-`937417a`; that run did not sign off the older releases again. Two of the
-project's own checks are
-open on its top and stand in `signoff/pending`: the trunk report (the flops
-behind inferred gates arrive about 0.6 ns after their neighbours, so the
-top registers reach 3.037 ns with 0.744 ns of skew) and the spare check's
-distance (eight registers up to 676.3 um from a spare). No hand-off views
-were made for 2.3.
+Releases 1.0 to 2.3 are signed off. Release 2.3 (`f315bb7`) ended SIGNOFF
+PASS on `band-150-lp` and `aligner-150-lp` under the release bars from a
+clean checkout, with every project check passing on both levels, and its
+hand-off views were written with new spare lists. In the same session a
+clean checkout of `aa323e2` signed off all eleven configurations again,
+and the views of releases 1.0 to 2.2 equal their manifests. Nothing stands
+in `signoff/pending`. The figures in this README come from those runs
+(`runs/release-2.3.rst`).
 
 Closed are the specification and interface, the reference model, the RTL of
 both levels (frozen at `8f65d4e`, changed for release 1.1 by `eco/rtl.patch`
@@ -65,7 +63,7 @@ both modes, both levels through routing and GDS, the ECO of release 1.1, the
 150 MHz grade, the spare cells of release 2.1 with the spare check, the
 metal-only ECO 2 of release 2.2, the low-power build of release 2.3 with its
 gate tables (`doc/gates-2.3.rst`) and power analysis (`doc/power.rst`), the
-hand-off views of releases 1.0 to 2.2, and the integration notes
+hand-off views of releases 1.0 to 2.3, and the integration notes
 (`doc/integration.rst`).
 
 ## Known limits
@@ -83,8 +81,16 @@ Each limit is given in full, with its record, in `doc/releases.rst`.
   so their figures stand below sign-off's.
 - Sign-off's DRC ran only the kit's main rules in every release. The extra
   rules and the density rules were not run.
-- In release 2.3 the thinnest margin is the SRAM input hold at the fast
-  corner, +0.073 ns (2.2: +0.079 ns).
+- In release 2.3 the thinnest margins are the SRAM input hold at the fast
+  corner, +0.053 ns (2.2: +0.079 ns), and the top registers' skew,
+  0.492 ns against 0.5 ns. The top's clock balance estimates clock wires
+  with values measured on its own first routed layout.
+- The top's power counts each partition at its own bench's power; on the
+  top's workload the 2.3 block draws 81.73 mW by the power analysis
+  against sign-off's 78.19 mW, still under the 82.0 mW goal.
+- The `scan_in[11]` chain input carries four delay cells ahead of its first
+  flop in releases 2.1 to 2.3 (about 1.8 ns in 2.1); their cause was not
+  removed.
 - Release 2.3 gates no register bank whose enable synthesis does not take:
   the history read capture has no load enable in the RTL, and the history
   write packing and the fetched tap sets keep their multiplexers.
