@@ -110,7 +110,9 @@ The same script ran unchanged on the low-power levels. The partition, with
 41 clock gate cells in its netlist, gave 12.923 mW against sign-off's
 12.921 mW (+0.01 %), 11.397 mW of it behind ``u_band_gate``. The top's own
 part gave 25.545 mW against 26.048 mW (-1.93 %), 77.235 mW with the
-partitions against 77.78 mW. The cases of release 2.3 were not run.
+partitions against 77.78 mW. The cases of release 2.3 were not run here.
+That top was later replaced by the released one, whose breakdown and cases
+are in ``release-2.3.rst``.
 
 Not checked
 -----------
