@@ -128,8 +128,12 @@ Limits of release 2.3:
   on the top's workload the power analysis puts the bands at 13.50 to
   14.30 mW, and the block at 81.73 mW against sign-off's 78.19 mW.
 - The ``scan_in[11]`` chain input still carries four
-  ``sg13g2_dlygate4sd3_1`` ahead of its first flop, as in 2.1 and 2.2; the
-  lever that would trace and remove them was not taken in this release.
+  ``sg13g2_dlygate4sd3_1`` ahead of its first flop, as in 2.1 and 2.2. They
+  come from the ``func`` hold repair: the port's minimum input delay is 0 ns
+  against ``clk_smp``, and the flop is clocked about 0.97 ns after the pin
+  at the fast corner. A ``func`` false path into the scan inputs would
+  remove them but changes the constraints that 2.0 to 2.2 share, so it was
+  not made (``runs/release-2.3.rst``).
 - The power cases come from an activity harness that restates the benches'
   stimulus tasks (they are local to the locked bench) and checks nothing.
 

@@ -316,9 +316,24 @@ is a layout that was routed and measured.
 Memories were left as they are: every read feeds a correlator pass, and the
 breakdown puts the macro pins at 0.98 mW of the top's own part. The clock
 tree lever took the partition's smaller leaves; the top's trunk took no
-saving, and its taps for the gates cost 0.42 mW. The ``scan_in[11]`` input
-still carries four ``sg13g2_dlygate4sd3_1`` ahead of its first flop; that
-lever was not taken.
+saving, and its taps for the gates cost 0.42 mW. Clock routing rules for
+the upper layers and a trunk tuned against the hold delay cells at the
+macro inputs and partition pins were not tried.
+
+The ``scan_in[11]`` input still carries four ``sg13g2_dlygate4sd3_1``
+(``input8509``, ``hold12425``, ``hold12426``, ``hold14601``) ahead of its
+first flop, ``u_adapt.u_correlator.product[2][1]``, behind the correlator
+gate. Traced with OpenROAD's timer on the release run's layout and
+parasitics: in ``func`` the port's minimum input delay is 0 ns against
+``clk_smp``, while that flop is clocked about 0.97 ns after the clock pin
+at the fast corner, so the hold repair of ``func`` pads the path into the
+flop's scan input (the cells take 1.17 ns at the fast corner and 2.89 ns at
+the slow one; ``func`` hold slack +0.362 ns fast). In ``shift`` the port's
+2.0 ns input delay needs none of them (+1.82 ns of hold slack). The fix at
+the cause is a ``func`` false path from the ``scan_in`` ports into the scan
+inputs, which ``scan_en`` held at 0 leaves unread, with a structural proof
+as the exception rule asks. It changes the grade's constraints that
+releases 2.0 to 2.2 share, so it was not made in this release.
 
 Releases 1.0 to 2.2 in the same session
 ---------------------------------------

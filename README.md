@@ -89,8 +89,9 @@ Each limit is given in full, with its record, in `doc/releases.rst`.
   top's workload the 2.3 block draws 81.73 mW by the power analysis
   against sign-off's 78.19 mW, still under the 82.0 mW goal.
 - The `scan_in[11]` chain input carries four delay cells ahead of its first
-  flop in releases 2.1 to 2.3 (about 1.8 ns in 2.1); their cause was not
-  removed.
+  flop in releases 2.1 to 2.3, put there by the `func` hold repair against
+  the port's 0 ns minimum input delay; the `func` false path that would
+  remove them changes constraints that 2.0 to 2.2 share and was not made.
 - Release 2.3 gates no register bank whose enable synthesis does not take:
   the history read capture has no load enable in the RTL, and the history
   write packing and the fetched tap sets keep their multiplexers.
