@@ -8,10 +8,11 @@ first such fix, and 2.3 is a low-power build of 2.2. Releases 1.0 to 2.2
 are each a commit from whose clean checkout ``make signoff
 SIGNOFF_FLAGS=--release`` rebuilt the layouts and signed them off under the
 release bars, and ``make handoff`` wrote the integration views. Every such
-release run also rebuilt and signed off the releases before it. The
-release run of 2.3 signed off its own two configurations, and a run of the
-same session from the commit before its top changes rebuilt and signed off
-releases 1.0 to 2.2. The newest release comes first below.
+release run also rebuilt and signed off the releases before it. Release
+2.3 is ``f315bb7``, whose clean checkout signed off its two configurations;
+the full release run came from ``aa1f783``, which adds only records and
+documents to it, and covered all six releases. The newest release comes
+first below.
 The figures are at the slow corner (1.08 V, 125 C) with 5 % OCV unless
 stated.
 
@@ -33,9 +34,11 @@ the centres of their registers. From a clean checkout of the commit,
 ``make -j 2 signoff-150-lp SIGNOFF_FLAGS=--release`` signed off both levels
 with SIGNOFF PASS, and every project check of the target passed.
 ``make handoff HANDOFF_RELEASE=2.3`` wrote its views with new spare lists,
-and both abstracts equal release 2.2's but for their antenna lines. In the
-same session a clean checkout of ``aa323e2`` signed off releases 1.0 to 2.2
-again, and their views equal their manifests (``runs/release-2.3.rst``).
+and both abstracts equal release 2.2's but for their antenna lines. A clean
+checkout of ``aa1f783`` (the release commit with records added) then ran
+``make -j 3 signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS on all eleven
+configurations with every project check passing, and the views of 1.0 to
+2.3 equal to their manifests (``runs/release-2.3.rst``).
 
 .. figure:: ../runs/figures/aligner-150-lp_gates.png
    :width: 90 %

@@ -350,3 +350,13 @@ this table.
      - 0
      - 1.0 to 2.2 views equal to their manifests
      - ``release-2.3.rst``
+   * - release run of 1.0 to 2.3, clean checkout, release bars
+     - ``aa1f783``
+     - sign-off, SIGNOFF PASS on all eleven configurations, every project check passed; hand-off of six releases
+     - +0.494 band-150-lp, +0.380 aligner-150-lp
+     - 0
+     - +0.121 band-150-lp, +0.121 aligner-150-lp
+     -
+     - 0
+     - 1.0 to 2.3 views equal to their manifests; 2.3 abstracts equal to 2.2's but for antenna lines
+     - ``release-2.3.rst``

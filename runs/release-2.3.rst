@@ -335,57 +335,78 @@ inputs, which ``scan_en`` held at 0 leaves unread, with a structural proof
 as the exception rule asks. It changes the grade's constraints that
 releases 2.0 to 2.2 share, so it was not made in this release.
 
-Releases 1.0 to 2.2 in the same session
+Releases 1.0 to 2.3 in one release run
 ---------------------------------------
 
-In a clean clone of ``aa323e2`` (the commit before this release's top
-changes), with ``build/`` empty, ``make -j 2 signoff SIGNOFF_FLAGS=--release
-SIGNOFF_JOBS=4`` ran for 103 minutes 14 seconds and signed off all eleven
-configurations with SIGNOFF PASS (``lock`` not applicable in a clone
-elsewhere). It then stopped with an error on the project's checks of the
-2.3 layout of that commit, the top that this release replaces (its spare
-check failed as recorded above), so make started no further target, and
-the checks of release 2.2 ran afterwards in the same clone with ``make -o
-signoff-aligner-150-eco2 signoff-own-150-eco2`` (17 minutes): reset check,
-scan shift, floorplan targets, spare check 8 of 8 on both levels, trunk
-report 22 of 22, gate enables 20 of 20, SRAM hold 30 of 30, flat timing
-12 of 12 and ``eco2-checks`` all passed. The checks of releases 1.0, 1.1,
-2.0 and 2.1 had passed within the run. The later commits change the
-layout scripts only under switches that the 2.3 configuration alone sets,
-apart from the balance step's loop written as a procedure (the same steps
-in the same order) and the folders that pictures are written to.
+Two earlier runs of this session covered the older releases in part: a
+clean clone of ``aa323e2`` (before this release's top changes) ran ``make
+-j 2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`` for 103 minutes,
+signed off all eleven configurations and stopped on the project's checks of
+the 2.3 top of that commit (its spare check, as recorded above); its views
+of 1.0 to 2.2 equalled their manifests. The run that stands is the
+following one.
 
-The clone was then brought to ``b420fc1`` for the hand-off rules, and:
+In a clean clone of ``aa1f783`` (``f315bb7`` with records and documents
+added), with ``build/`` empty:
 
 .. code-block:: text
 
-   make handoff HANDOFF_RELEASE=1.0, 1.1, 2.0, 2.1, 2.2     11, 13, 11, 14, 13 seconds
-   make handoff-compare HANDOFF_RELEASE=1.0, 1.1, 2.0, 2.1, 2.2     6 seconds each
+   make -j 3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4         77 minutes 16 seconds
+   make handoff HANDOFF_RELEASE=1.0, 1.1, 2.0, 2.1, 2.2, 2.3         12, 12, 11, 14, 14, 13 seconds
+   make handoff-compare HANDOFF_RELEASE=1.0, 1.1, 2.0, 2.1, 2.2, 2.3  5 to 6 seconds each
+
+``make signoff`` rebuilt releases 1.0 to 2.3, signed off all eleven
+configurations under the release bars and ran the project's checks of
+every release, and ended with status 0. The verdict lines
+(``runs/release/2.3/*_signoff.txt``, ``make release-excerpts``):
+
+.. code-block:: text
+
+   SIGNOFF PASS band: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS aligner: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS aligner-eco1: 31 passed; not applicable: lock, rebuilt, faults
+   SIGNOFF PASS band-150: 29 passed; not applicable: lock, macros, rebuilt, levels, faults
+   SIGNOFF PASS aligner-150: 31 passed; not applicable: lock, rebuilt, faults
+   SIGNOFF PASS band-150-spare: 29 passed; not applicable: lock, macros, rebuilt, levels, faults
+   SIGNOFF PASS aligner-150-spare: 31 passed; not applicable: lock, rebuilt, faults
+   SIGNOFF PASS band-150-eco2: 29 passed; not applicable: lock, macros, rebuilt, levels, faults
+   SIGNOFF PASS aligner-150-eco2: 31 passed; not applicable: lock, rebuilt, faults
+   SIGNOFF PASS band-150-lp: 29 passed; not applicable: lock, macros, rebuilt, levels, faults
+   SIGNOFF PASS aligner-150-lp: 31 passed; not applicable: lock, rebuilt, faults
+
+The 2.3 figures equal those of the release run above to the last digit
+(12.921 and 78.194 mW, setup +0.494 and +0.380 ns, hold +0.121 ns), the
+trunk report is the same file, and the 2.3 hand-off's views equal the
+manifest written from the ``f315bb7`` clone (GDS and SPEF but for the dates
+in their headers). The comparisons:
+
+.. code-block:: text
 
    1.0: 22 of 23 views as in runs/release/MANIFEST, 1 not compared (no copy of 1.0's trunk report was kept)
    1.1: 23 of 23 views as in runs/release/1.1/MANIFEST
    2.0: 23 of 23 views as in runs/release/2.0/MANIFEST
    2.1: 25 of 25 views as in runs/release/2.1/MANIFEST
    2.2: 25 of 25 views as in runs/release/2.2/MANIFEST
+   2.3: 25 of 25 views as in runs/release/2.3/MANIFEST
 
 Hand-off of 2.3
 ---------------
 
-In the release run's clone, ``make handoff HANDOFF_RELEASE=2.3
-HANDOFF_DROP_IN_2.2=/var/cache/relfull/build/handoff-2.2`` (14 seconds)
-wrote the 25 views of release 2.3, with spare lists of 180 cells for the
+In the clone of ``f315bb7``, ``make handoff HANDOFF_RELEASE=2.3`` with
+``HANDOFF_DROP_IN_2.2`` naming the 2.2 hand-off of the ``aa323e2`` clone
+(14 seconds) wrote the 25 views of release 2.3, with spare lists of 180 cells for the
 partition and 1,305 for the top (its 585 and the partitions' 720 in its
 coordinates), every spare free. Both abstracts equal release 2.2's but for
 their antenna lines; the 2.2 abstracts it compared with were first checked
 against ``runs/release/2.2/MANIFEST``. The manifest is in
 ``runs/release/2.3/MANIFEST``, and ``make handoff-compare
-HANDOFF_RELEASE=2.3`` on the same views passed 25 of 25.
+HANDOFF_RELEASE=2.3`` on the same views passed 25 of 25. In the clone of
+``aa1f783`` the hand-off compared its abstracts with that clone's own 2.2
+hand-off, with the same result.
 
 Not done and known weaknesses
 -----------------------------
 
-- The release run of 2.3 and the rebuild of 1.0 to 2.2 are two runs from
-  two commits, not one ``make signoff`` from the release commit.
 - The ``scan_in[11]`` delay cells were not traced or removed.
 - The balance step's clock wire values were measured on the first routed
   layout of this top; a layout that moves its clock to other layers needs

@@ -23,8 +23,8 @@ described in `doc/releases.rst`.
 
 Release 2.3 has the function of release 2.2 from the same RTL, at 12 % less
 power in the partition and 14 % less in the block. Every figure below is
-from the release run of its two configurations from a clean checkout of
-`f315bb7` (record `runs/release-2.3.rst`, verdict lines and reports in
+from the release runs of clean checkouts of `f315bb7` and `aa1f783`, which
+gave the same figures (record `runs/release-2.3.rst`, verdict lines and reports in
 `runs/release/2.3/`), at the slow corner with 5 % OCV unless stated. Power
 is at the typical corner on the benches' workloads.
 
@@ -47,14 +47,14 @@ The tables of releases 2.2 to 1.0 are in `doc/releases.rst`.
 
 ## Status
 
-Releases 1.0 to 2.3 are signed off. Release 2.3 (`f315bb7`) ended SIGNOFF
-PASS on `band-150-lp` and `aligner-150-lp` under the release bars from a
-clean checkout, with every project check passing on both levels, and its
-hand-off views were written with new spare lists. In the same session a
-clean checkout of `aa323e2` signed off all eleven configurations again,
-and the views of releases 1.0 to 2.2 equal their manifests. Nothing stands
-in `signoff/pending`. The figures in this README come from those runs
-(`runs/release-2.3.rst`).
+Releases 1.0 to 2.3 are signed off. From a clean checkout of `aa1f783`,
+`make -j 3 signoff SIGNOFF_FLAGS=--release` rebuilt all six releases and
+ended SIGNOFF PASS on all eleven configurations, with every project check
+passing (77 minutes); `make handoff` then wrote the views of every release,
+those of 1.0 to 2.3 equal to their manifests, and both 2.3 abstracts equal
+to 2.2's but for their antenna lines. Release 2.3 is `f315bb7`, whose own
+release run gave the same figures. Nothing stands in `signoff/pending`.
+The figures in this README come from those runs (`runs/release-2.3.rst`).
 
 Closed are the specification and interface, the reference model, the RTL of
 both levels (frozen at `8f65d4e`, changed for release 1.1 by `eco/rtl.patch`
