@@ -126,7 +126,7 @@ coverage with mutants. It ends with a line
 | `make handoff` | the integration views of release 1.0 in `build/handoff/`, with a manifest of checksums |
 | `make -j 3 signoff-150-lp` | builds release 2.3 (`make GRADE=150 LP=1 ...`), signs off `band-150-lp` and `aligner-150-lp` and runs the project's checks on both levels |
 | `make handoff HANDOFF_RELEASE=2.1` | the views of release 2.1 in `build/handoff-2.1/`, with the spare lists, and likewise for 1.1, 2.0, 2.2 and 2.3 (2.3 compares its abstracts with those in `build/handoff-2.2/`, which must be written first) |
-| `make handoff-compare HANDOFF_RELEASE=2.1` | compares the views that `make handoff` wrote for an earlier release (1.0 to 2.2) with that release's manifest in `runs/release/` |
+| `make handoff-compare HANDOFF_RELEASE=2.1` | compares the views that `make handoff` wrote for a release (1.0 to 2.3) with that release's manifest in `runs/release/` |
 | `make GRADE=150 SPARE=1 METAL_EDITS=LIST metal-edits metal-route metal-finish`, then `metal-equivalence` | a metal-only fix on release 2.1 (`doc/integration.rst`) |
 | `make release-excerpts` | copies a sign-off run's verdict lines into `runs/` |
 
