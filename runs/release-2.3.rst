@@ -404,6 +404,13 @@ HANDOFF_RELEASE=2.3`` on the same views passed 25 of 25. In the clone of
 ``aa1f783`` the hand-off compared its abstracts with that clone's own 2.2
 hand-off, with the same result.
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of ``2ead537`` with an empty ``HOME``: 13
+passed, 0 failed (537 seconds). The commits after it change records, the
+README and ``doc/releases.rst`` only.
+
 Not done and known weaknesses
 -----------------------------
 
