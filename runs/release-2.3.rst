@@ -21,8 +21,9 @@ In a clean clone of ``f315bb7``, with ``build/`` empty:
 
 It built releases 1.0 and 2.1 for their pins and frozen starts, built both
 levels of 2.3 and signed them off under the release bars, and ran the
-project's checks on both levels. Verdict lines (``make release-excerpts``),
-the trunk report and the spare check reports are in ``runs/release/2.3/``:
+project's checks on both levels. Its verdicts and figures equal those of
+the full release run below, whose verdict lines (``make release-excerpts``),
+trunk report and spare check reports are in ``runs/release/2.3/``:
 
 .. code-block:: text
 
