@@ -70,6 +70,19 @@ package bsa_model_pkg;
     return (x < 0) ? -x : x;
   endfunction
 
+  // lanes never carry -2048, which reads as -2047; the edges take the value as it is
+  function automatic logic signed [11:0] symmetric12(logic signed [11:0] x);
+    return (x == 12'sh800) ? 12'sh801 : x;
+  endfunction
+
+  function automatic cplx12_t lane_sample(cplx12_t z);
+    cplx12_t y;
+
+    y.i = symmetric12(z.i);
+    y.q = symmetric12(z.q);
+    return y;
+  endfunction
+
   function automatic cplx12_t make_cplx(int i, int q);
     cplx12_t z;
     z.i = sat12(longint'(i));
@@ -354,6 +367,8 @@ package bsa_model_pkg;
     bit fetch;
     logic [3:0] band_en;
     int gain_step;
+    logic [3:1] hold;
+    logic [3:1] lms_hold;
     int delay [4];
     int gain_i [4];
     int gain_q [4];
@@ -362,6 +377,7 @@ package bsa_model_pkg;
     int err_crc;
     int err_overrun;
     int err_taphalf;
+    bit seam_lost;
 
     // set by the testbench from what it observes
     logic [31:0] status;
@@ -387,6 +403,8 @@ package bsa_model_pkg;
       fetch = CTRL_RESET[1];
       band_en = CTRL_RESET[7:4];
       gain_step = int'(CTRL_RESET[11:8]);
+      hold = CTRL_RESET[14:12];
+      lms_hold = hold;
       for (int n = 0; n < 4; n++) begin
         delay[n] = 0;
         gain_i[n] = GAIN_UNIT;
@@ -397,6 +415,7 @@ package bsa_model_pkg;
       err_crc = 0;
       err_overrun = 0;
       err_taphalf = 0;
+      seam_lost = 0;
       status = '0;
       window = '0;
       staged_valid = 0;
@@ -409,7 +428,7 @@ package bsa_model_pkg;
     endfunction
 
     function logic [31:0] ctrl_word();
-      return {20'h0, 4'(gain_step), band_en, 2'b00, fetch, adapt};
+      return {17'h0, hold, 4'(gain_step), band_en, 2'b00, fetch, adapt};
     endfunction
 
     function logic [31:0] gain_word(int band);
@@ -491,7 +510,9 @@ package bsa_model_pkg;
           fetch = data[1];
           band_en = data[7:4];
           gain_step = int'(data[11:8]);
+          hold = data[14:12];
         end
+        ADDR_STATUS: seam_lost = 0;
         ADDR_ERR_PID: err_pid = 0;
         ADDR_ERR_LEN: err_len = 0;
         ADDR_ERR_CRC: err_crc = 0;
@@ -538,7 +559,19 @@ package bsa_model_pkg;
       err_overrun = bumped(err_overrun);
     endfunction
 
+    // an update that skipped a seam with valid history, after any write of the same cycle
+    function void lose_seam();
+      seam_lost = 1;
+    endfunction
+
+    // HOLD as it stands at the start of the LMS update cycle
+    function void start_update();
+      lms_hold = hold;
+    endfunction
+
     function void lms_write(int band, int delay, int gi, int gq);
+      if (lms_hold[band])
+        return;
       this.delay[band] = delay;
       gain_i[band] = gi;
       gain_q[band] = gq;
@@ -582,6 +615,7 @@ package bsa_model_pkg;
         line[k] = '0;
     endfunction
 
+    // the gain output, as the edges take it; the lanes take lane_sample() of it
     function cplx12_t push(cplx12_t x);
       for (int k = 5; k > 0; k--)
         line[k] = line[k-1];

@@ -12,6 +12,7 @@ module aligner_tb;
   localparam int SRC_TONE = 2;
   localparam int SRC_TONE_UP = 3;
   localparam int SRC_EDGES = 4;
+  localparam int SRC_MARKED = 5;
 
   typedef struct {
     logic [7:0] bytes [$];
@@ -177,6 +178,7 @@ module aligner_tb;
   band_model bm [4];
   bit        bm_unknown [4] = '{default: 1'b0};
   cplx12_t   exp_val [4][32];
+  cplx12_t   exp_edge [4][32];
   bit        exp_known [4][32];
   longint    exp_k [4][32];
   longint    exp_t [4][32];
@@ -310,6 +312,7 @@ module aligner_tb;
       SRC_TONE: return tone(int'((k + longint'(src_shift[b])) % 4), 1'b0);
       SRC_TONE_UP: return tone(int'((k + longint'(src_shift[b])) % 4), 1'b1);
       SRC_EDGES: return edge_source(b, k);
+      SRC_MARKED: return marked_source(b, k);
       default: return '0;
     endcase
   endfunction
@@ -588,7 +591,8 @@ module aligner_tb;
       if (!in_reset && cnt_c == 1)
         bm[b].swap_taps();
       y = bm[b].push(x);
-      exp_val[b][slot] = y;
+      exp_val[b][slot] = lane_sample(y);
+      exp_edge[b][slot] = y;
       exp_known[b][slot] = prev_r_ok && !in_reset && !bm_unknown[b];
 
       // edge samples follow the unmasked lanes
@@ -851,6 +855,7 @@ module aligner_tb;
       skew = mag(sums.late_re, sums.late_im) - mag(sums.early_re, sums.early_im);
       if (mag(sums.con_re, sums.con_im) <= (power >>> 3)) begin
         lms_quiet[s]++;
+        rm.lose_seam();
       end else begin
         lms_updates[s]++;
         if (delay != old_delay)
@@ -924,7 +929,7 @@ module aligner_tb;
 
   task automatic status_expect(output logic [31:0] data, output logic [31:0] mask);
     data = '0;
-    mask = 32'h0007_71FF;
+    mask = 32'h000F_71FF;
     for (int b = 0; b < 4; b++) begin
       data[b] = run2[b];
       if (lok_now[b] == MAYBE)
@@ -942,6 +947,7 @@ module aligner_tb;
         mask[16 + s] = 1'b0;
       data[16 + s] = seam_valid_last[s] == YES;
     end
+    data[19] = rm.seam_lost;
   endtask
 
   // responses on rc_side
@@ -2078,6 +2084,7 @@ module aligner_tb;
     reg_write(REG_WINDOW, 32'hFFFFFFFF);
     reg_write(16'h0030, 32'hFFFFFFFF);
     reg_read_spaced(REG_ID);
+    reg_read_spaced(REG_STATUS);
     reg_read_spaced(REG_WINDOW);
     reg_read_spaced(16'h0030);
 
@@ -2535,11 +2542,16 @@ module aligner_tb;
                            upper ? "upper" : "lower", part ? "Q" : "I", edge_full_scale[b][upper][part]));
   endtask
 
+  `include "aligner_tb_hold.svh"
+  `include "aligner_tb_eco2.svh"
+
   // run
 
   initial begin
     real period_ns;
     longint watchdog_cycles;
+    string first_test = "";
+    string second_test = "";
 
     for (int b = 0; b < 4; b++) begin
       bm[b] = new();
@@ -2582,7 +2594,16 @@ module aligner_tb;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    $display("test %s, clk_smp period %0d ps", test_name, period_ps);
+    // the bench is held to twelve runs, so hold and the tests of release 2.2 can follow a 1.0 test (+first) in one
+    // run and start from their own reset
+    if (test_name inside {"hold", "symmetric_lanes", "seam_lost"} && $value$plusargs("first=%s", first_test)) begin
+      second_test = test_name;
+      test_name = first_test;
+    end
+    if (first_test != "")
+      $display("test %s then %s, clk_smp period %0d ps", test_name, second_test, period_ps);
+    else
+      $display("test %s, clk_smp period %0d ps", test_name, period_ps);
 
     watchdog_cycles = 40000;
     case (test_name)
@@ -2594,6 +2615,15 @@ module aligner_tb;
       "saturate": watchdog_cycles = 60000;
       "edges": watchdog_cycles = 60000;
       "reset_smp": watchdog_cycles = 60000;
+      "hold": watchdog_cycles = HOLD_CYCLES;
+      "symmetric_lanes": watchdog_cycles = 90000;
+      "seam_lost": watchdog_cycles = 140000;
+      default: ;
+    endcase
+    case (second_test)
+      "hold": watchdog_cycles += HOLD_CYCLES;
+      "symmetric_lanes": watchdog_cycles += 90000;
+      "seam_lost": watchdog_cycles += 140000;
       default: ;
     endcase
     fork
@@ -2627,8 +2657,20 @@ module aligner_tb;
       "saturate": test_saturate();
       "lms_limits": test_lms_limits();
       "edges": test_edges();
+      "hold": test_hold();
+      "symmetric_lanes": test_symmetric_lanes();
+      "seam_lost": test_seam_lost();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (first_test != "") begin
+      drain();
+      case (second_test)
+        "hold": test_hold();
+        "symmetric_lanes": test_symmetric_lanes();
+        "seam_lost": test_seam_lost();
+        default: ;
+      endcase
+    end
 
     drain();
     wait_cycles(20);

@@ -148,7 +148,7 @@ package aligner_tb_pkg;
       cplx12_t line [6];
       for (int j = 0; j < 6; j++)
         line[j] = sample[(k - longint'(j)) % 64];
-      return apply_gain(fir(line, h), 12'(gi), 12'(gq));
+      return lane_sample(apply_gain(fir(line, h), 12'(gi), 12'(gq)));
     endfunction
 
     // runs of converter samples that give the 24 captured lanes under the set

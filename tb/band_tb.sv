@@ -13,6 +13,8 @@ module band_tb;
   localparam int SRC_LOWER_PEAK = 3;
   localparam int SRC_UPPER_PEAK = 4;
   localparam int SRC_RAILS = 5;
+  localparam int SRC_LOW = 6;
+  localparam int SRC_PATTERN = 7;
 
   // ports
   logic        clk_smp = 1'b0;
@@ -92,6 +94,7 @@ module band_tb;
   bit          reload_on_release = 1'b0;
   bit          run_seen = 1'b0;
   int          edges_seen = 0;
+  cplx12_t     pattern [$];
 
   band_reference model;
 
@@ -150,6 +153,17 @@ module band_tb;
     return int'($urandom_range(2 * amplitude)) - amplitude;
   endfunction
 
+  // -2048 in a third of the samples, and its neighbour -2047 in a tenth
+  function automatic int low_part();
+    int pick = int'($urandom_range(29));
+
+    if (pick < 10)
+      return -2048;
+    if (pick < 13)
+      return -2047;
+    return noise(2047);
+  endfunction
+
   function automatic cplx12_t next_sample();
     real angle;
     int n = int'(source_count) + source_shift;
@@ -163,6 +177,8 @@ module band_tb;
       SRC_LOWER_PEAK: return peak(n, 1'b0);
       SRC_UPPER_PEAK: return peak(n, 1'b1);
       SRC_RAILS: return make_cplx($urandom_range(1) ? 2047 : -2048, $urandom_range(1) ? 2047 : -2048);
+      SRC_LOW: return make_cplx(low_part(), low_part());
+      SRC_PATTERN: return pattern[n % pattern.size()];
       default: return '0;
     endcase
   endfunction
@@ -609,6 +625,98 @@ module band_tb;
     tick(400);
   endtask
 
+  // results at -2048 read -2047 on the lanes, while the edges sum the -2048
+  task automatic test_symmetric_lanes();
+    // gain 1900 + j700 gives exactly -2048 in I, Q or both from these samples, unsaturated; the
+    // neighbours below them saturate, or give -2047 and -2046
+    cplx12_t exact [12] = '{
+      '{-1330, -614}, '{-1225, -329}, '{-914, 515}, '{182, -1171}, '{-1183, -668}, '{-1330, -614},
+      '{-1329, -614}, '{-1330, -613}, '{-1331, -614}, '{-714, 1058}, '{-808, -806}, '{0, 0}
+    };
+
+    source = SRC_LOW;
+    start(1'b0);
+    tick(400);
+
+    // through a gain that is not unity
+    pattern.delete();
+    foreach (exact[k])
+      pattern.push_back(exact[k]);
+    load_set(unit_taps(), 1900, 700);
+    tick();
+    swap = 1'b1;
+    source = SRC_PATTERN;
+    tick(150);
+    source = SRC_LOW;
+    tick(100);
+
+    // through fir taps that give exactly -2048 at unit gain
+    pattern = '{'{-1748, -1748}, '{-1748, 300}, '{-1026, -1748}, '{-1747, -1747}, '{-1026, -1026}, '{500, -1026}};
+    load_set(taps_of(0, 0, 300, 0, 0, 0), GAIN_UNIT, 0);
+    tick();
+    swap = 1'b1;
+    source = SRC_PATTERN;
+    tick(100);
+    load_set(taps_of(0, 0, 511, 0, 0, 0), GAIN_UNIT, 0);
+    tick();
+    swap = 1'b1;
+    tick(100);
+
+    // resets of one to four cycles while every result is -2048, also with the band stopped
+    pattern = '{'{-2048, -2048}};
+    load_set(unit_taps(), GAIN_UNIT, 0);
+    tick();
+    swap = 1'b1;
+    tick(40);
+    for (int width = 1; width <= 4; width++) begin
+      reset_for(width);
+      tick(20 + 3 * width);
+    end
+    band_en = 1'b0;
+    tick(3);
+    reset_for(1);
+    tick(4);
+    band_en = 1'b1;
+    tick(30);
+    source = SRC_LOW;
+    tick(20);
+    reset_for(1);
+    tick(30);
+
+    // stops, loads and swaps with a saturating set
+    for (int k = 0; k < 6; k++) begin
+      load_set(random_taps(300), 2047 - 200 * k, 150 * k - 400);
+      tick();
+      wait_term(TERM_AT_RESET);
+      swap = 1'b1;
+      tick(20 + k);
+      band_en = 1'b0;
+      tick(1 + k);
+      band_en = 1'b1;
+      tick(30);
+    end
+
+    $display("results at -2048 on the lanes: I %0d, Q %0d, both %0d", model.minimum_lanes[0],
+             model.minimum_lanes[1], model.minimum_both);
+    $display("exactly -2048 from the fir: I %0d, Q %0d; from the gain: I %0d, Q %0d; saturated in the gain: I %0d, Q %0d",
+             model.minimum_fir[0], model.minimum_fir[1], model.minimum_exact[0], model.minimum_exact[1],
+             model.minimum_saturated[0], model.minimum_saturated[1]);
+    $display("resets on a -2048 result %0d, first result -2048 after %0d releases, edge samples that take the -2048 %0d",
+             model.minimum_at_reset, model.minimum_after_release, model.edges_on_minimum);
+    for (int part = 0; part < 2; part++) begin
+      if (model.minimum_lanes[part] < 100)
+        fail($sformatf("only %0d results at -2048 in %s", model.minimum_lanes[part], part ? "Q" : "I"));
+      if (model.minimum_fir[part] == 0 || model.minimum_exact[part] == 0 || model.minimum_saturated[part] == 0)
+        fail($sformatf("%s did not reach -2048 exactly in the fir and the gain, and by saturation", part ? "Q" : "I"));
+    end
+    if (model.minimum_both < 20)
+      fail("too few results at -2048 in both parts at once");
+    if (model.minimum_at_reset < 5 || model.minimum_after_release < 5)
+      fail("the resets did not meet -2048 results on both sides");
+    if (model.edges_on_minimum < 10)
+      fail("too few edge samples depend on the -2048 results");
+  endtask
+
   // run
 
   initial begin
@@ -632,6 +740,7 @@ module band_tb;
       "gate": phase_ps = period_ps * 12 / 100;
       "swaps": phase_ps = period_ps * 74 / 100;
       "saturate": phase_ps = period_ps * 49 / 100;
+      "symmetric_lanes": phase_ps = period_ps * 66 / 100;
       "phases": begin
         phase_ps = period_ps * 5 / 100;
         drift_ps = period_ps * 850 / 2900;
@@ -664,6 +773,7 @@ module band_tb;
       "swaps": test_swaps();
       "saturate": test_saturate();
       "phases": test_phases();
+      "symmetric_lanes": test_symmetric_lanes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     tick(2);

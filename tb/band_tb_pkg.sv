@@ -128,6 +128,17 @@ package band_tb_pkg;
     int edges_unknown;
     int clock_edges;
 
+    // results at -2048, and edge samples that would differ if they were taken from the lanes
+    int  minimum_lanes [2];
+    int  minimum_both;
+    int  minimum_fir [2];
+    int  minimum_exact [2];
+    int  minimum_saturated [2];
+    int  minimum_at_reset;
+    int  minimum_after_release;
+    int  edges_on_minimum;
+    bit  released;
+
     function new();
       foreach (entries[e])
         entries[e] = '0;
@@ -143,6 +154,15 @@ package band_tb_pkg;
       edge_saturated = '{'{0, 0}, '{0, 0}};
       edges_unknown = 0;
       clock_edges = 0;
+      minimum_lanes = '{0, 0};
+      minimum_both = 0;
+      minimum_fir = '{0, 0};
+      minimum_exact = '{0, 0};
+      minimum_saturated = '{0, 0};
+      minimum_at_reset = 0;
+      minimum_after_release = 0;
+      edges_on_minimum = 0;
+      released = 1'b0;
       reset_band();
     endfunction
 
@@ -200,6 +220,9 @@ package band_tb_pkg;
     function void sample_edge(bit rst_n, bit band_en, bit swap, bit load, logic [83:0] load_data,
                               logic [2:0] rd_index);
       if (!rst_n) begin
+        if (gain_output.i == 12'sh800 || gain_output.q == 12'sh800)
+          minimum_at_reset++;
+        released = 1'b1;
         gray_stage1 = '0;
         gray_stage2 = '0;
         run_stage1 = 1'b0;
@@ -227,6 +250,8 @@ package band_tb_pkg;
         span_mixed = 1'b0;
         if (!edge_known)
           edges_unknown++;
+        if (edge_known && edges_differ_on_lanes())
+          edges_on_minimum++;
         for (int upper = 0; upper < 2; upper++)
           for (int part = 0; part < 2; part++)
             if (beyond12(edge_raw(span, upper, part)))
@@ -242,19 +267,29 @@ package band_tb_pkg;
       end
 
       // output register and gain
-      lane = gain_output;
-      for (int part = 0; part < 2; part++)
+      lane = lane_sample(gain_output);
+      count_minimum();
+      for (int part = 0; part < 2; part++) begin
         if (beyond12(gain_raw(gain_input, gain_input_gi, gain_input_gq, part)))
           gain_saturated[part]++;
+        if (gain_raw(gain_input, gain_input_gi, gain_input_gq, part) == -2048 &&
+            !(gain_input_gi == GAIN_UNIT && gain_input_gq == 0))
+          minimum_exact[part]++;
+        else if (gain_raw(gain_input, gain_input_gi, gain_input_gq, part) < -2048)
+          minimum_saturated[part]++;
+      end
       gain_output = apply_gain(gain_input, 12'(gain_input_gi), 12'(gain_input_gq));
       gain_input = filtered;
       gain_input_gi = active_gi;
       gain_input_gq = active_gq;
 
       // fir
-      for (int part = 0; part < 2; part++)
+      for (int part = 0; part < 2; part++) begin
         if (beyond12(fir_raw(sum_window, sum_taps, part)))
           fir_saturated[part]++;
+        if (fir_raw(sum_window, sum_taps, part) == -2048 && taps_to_word(sum_taps) != taps_to_word(unit_taps()))
+          minimum_fir[part]++;
+      end
       filtered = fir(sum_window, sum_taps);
       sum_window = product_window;
       sum_taps = product_taps;
@@ -280,6 +315,28 @@ package band_tb_pkg;
         shadow_gi = int'(signed'(load_data[71:60]));
         shadow_gq = int'(signed'(load_data[83:72]));
       end
+    endfunction
+
+    function void count_minimum();
+      if (gain_output.i == 12'sh800)
+        minimum_lanes[0]++;
+      if (gain_output.q == 12'sh800)
+        minimum_lanes[1]++;
+      if (gain_output.i == 12'sh800 && gain_output.q == 12'sh800)
+        minimum_both++;
+      if (released && gain_output != '0) begin
+        released = 1'b0;
+        if (gain_output.i == 12'sh800 || gain_output.q == 12'sh800)
+          minimum_after_release++;
+      end
+    endfunction
+
+    function bit edges_differ_on_lanes();
+      cplx12_t lanes [16];
+
+      foreach (span[k])
+        lanes[k] = lane_sample(span[k]);
+      return edge_sum(lanes, 1'b0) != edge_sum(span, 1'b0) || edge_sum(lanes, 1'b1) != edge_sum(span, 1'b1);
     endfunction
 
     function int wr_ptr_sync();

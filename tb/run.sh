@@ -10,7 +10,7 @@ mkdir -p "$out"
 stdcell=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-tests="workload phases gate gate_adapt reset_smp reset_cv packets reads taptable saturate lms_limits edges"
+tests="workload phases gate gate_adapt reset_smp reset_cv packets reads taptable saturate lms_limits edges hold symmetric_lanes seam_lost"
 if [ $# -gt 0 ]; then
   tests="$*"
 fi
@@ -19,7 +19,7 @@ fi
 # than all runs take without it
 verilator --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -Wno-fatal -Wno-lint -Wno-style \
-  --top-module aligner_tb -DFUNCTIONAL \
+  --top-module aligner_tb -DFUNCTIONAL -Itb \
   --Mdir "$out/obj" -o aligner_tb \
   "$stdcell/sg13g2_udp.v" "$stdcell/sg13g2_stdcell.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \

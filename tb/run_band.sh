@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 stdcell=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-tests="workload reset_hold reset_smp reset_cv gate swaps saturate phases"
+tests="workload reset_hold reset_smp reset_cv gate swaps saturate phases symmetric_lanes"
 if [ $# -gt 0 ]; then
   tests="$*"
 fi

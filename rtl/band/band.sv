@@ -119,13 +119,15 @@ module band #(
   );
 
   // output register
+  // -2048 has no negative in 12 bits and the recombiner negates a flipped band,
+  // so a lane sends -2047 in its place. The edges keep -2048.
   always_ff @(posedge clk_band) begin
     if (!rst_n) begin
       lane_i <= '0;
       lane_q <= '0;
     end else begin
-      lane_i <= result_i;
-      lane_q <= result_q;
+      lane_i <= {result_i[11:1], result_i[0] | (result_i[11] & ~|result_i[10:1])};
+      lane_q <= {result_q[11:1], result_q[0] | (result_q[11] & ~|result_q[10:1])};
     end
   end
 

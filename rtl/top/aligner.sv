@@ -52,6 +52,7 @@ module aligner (
   logic [31:0] lms_delay;
   logic [95:0] lms_gain;
   logic [2:0]  seam_valid;
+  logic        seam_lost_set;
   logic        fetch_active;
   logic [7:0]  fetch_set;
   logic [59:0] fetch_taps;
@@ -167,6 +168,7 @@ module aligner (
     .rc_valid      (rc_valid),
     .rd_index      (rd_index),
     .seam_valid    (seam_valid),
+    .seam_lost_set (seam_lost_set),
     .window_count  (window_count),
     .fetch_active  (fetch_active),
     .fetch_set     (fetch_set),
@@ -191,7 +193,8 @@ module aligner (
     .lms_write     (lms_write),
     .lms_delay     (lms_delay),
     .lms_gain      (lms_gain),
-    .seam_valid    (seam_valid)
+    .seam_valid    (seam_valid),
+    .seam_lost_set (seam_lost_set)
   );
 
   // recombiner port

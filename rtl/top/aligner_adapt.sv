@@ -15,7 +15,8 @@ module aligner_adapt (
   output logic [3:1]  lms_write,
   output logic [31:0] lms_delay,
   output logic [95:0] lms_gain,
-  output logic [2:0]  seam_valid
+  output logic [2:0]  seam_valid,
+  output logic        seam_lost_set
 );
 
   logic                history_run;
@@ -119,7 +120,8 @@ module aligner_adapt (
     .lms_write      (lms_write),
     .lms_delay      (lms_delay),
     .lms_gain       (lms_gain),
-    .seam_valid     (seam_valid)
+    .seam_valid     (seam_valid),
+    .seam_lost_set  (seam_lost_set)
   );
 
 endmodule

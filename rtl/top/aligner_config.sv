@@ -21,6 +21,7 @@ module aligner_config (
   input  logic        rc_valid,
   input  logic [2:0]  rd_index,
   input  logic [2:0]  seam_valid,
+  input  logic        seam_lost_set,
   input  logic [31:0] window_count,
   input  logic        fetch_active,
   input  logic [7:0]  fetch_set,
@@ -85,6 +86,7 @@ module aligner_config (
     .rc_valid      (rc_valid),
     .rd_index      (rd_index),
     .seam_valid    (seam_valid),
+    .seam_lost_set (seam_lost_set),
     .window_count  (window_count)
   );
 

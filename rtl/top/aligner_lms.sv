@@ -15,7 +15,8 @@ module aligner_lms (
   output logic [3:1]         lms_write,
   output logic [31:0]        lms_delay,
   output logic [95:0]        lms_gain,
-  output logic [2:0]         seam_valid
+  output logic [2:0]         seam_valid,
+  output logic               seam_lost_set
 );
 
   localparam logic [1:0] POWER  = 2'd0;
@@ -145,6 +146,9 @@ module aligner_lms (
   end
 
   assign lms_write = {3{lms_cycle & adapt}} & seam_ready;
+
+  // a seam skipped with valid history, for too little signal
+  assign seam_lost_set = lms_cycle & adapt & |(seam_ready & ~seam_gain);
 
   // band 0 is set by configuration only, so its fields just pass through
   assign lms_delay[7:0] = delay[7:0];
