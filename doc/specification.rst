@@ -208,20 +208,27 @@ against ``c = 8`` for the taps).
 Edge extraction
 ~~~~~~~~~~~~~~~
 
-The partition rotates each gain output by ``j^n`` for the lower edge and by
-``(-j)^n`` for the upper edge, where ``n`` counts gain outputs from the phase
-restart. ``j^n`` maps (I, Q) to (I, Q), (-Q, I), (-I, -Q) and (Q, -I) for
-``n mod 4`` = 0 to 3, and ``(-j)^n`` to (I, Q), (Q, -I), (-I, -Q) and
-(-Q, I). Each edge is summed over 16 consecutive outputs with 13-bit rotated
-terms and a 17-bit sum, and gives one edge sample
-``sat12((sum + 8) >>> 4)`` per component every 16 cycles. The sum phase
-restarts on ``swap``, so that edge sample 0 of every window starts with the
-first sample filtered by the new taps. Reset sets the phase that window cycle
-0 has (term ``(c - 6) mod 16``, that is 10), so a partition that sees no swap
-after reset keeps the window's phase. A swap that falls off that phase
-restarts the sum, and the edge sample whose span it cuts has no defined
-value; ``edge_valid`` keeps its schedule. Between ``edge_valid`` cycles the
-edge outputs hold the last edge sample.
+The partition rotates each FIR output by ``j^n`` for the lower edge and each
+gain output by ``(-j)^n`` for the upper edge. ``n`` counts gain outputs from
+the phase restart, and a FIR output takes the ``n`` of the gain output that it
+becomes two cycles later, so both edges of an edge sample span the same
+samples: the lower edge before the band's gain, the upper edge after it. The
+LMS compares band N's lower edge, before band N's gain, with band N-1's upper
+edge, after band N-1's gain (see `LMS`_). ``j^n`` maps (I, Q) to (I, Q),
+(-Q, I), (-I, -Q) and (Q, -I) for ``n mod 4`` = 0 to 3, and ``(-j)^n`` to
+(I, Q), (Q, -I), (-I, -Q) and (-Q, I). Each edge is summed over 16
+consecutive samples with 13-bit rotated terms and a 17-bit sum, and gives one
+edge sample ``sat12((sum + 8) >>> 4)`` per component every 16 cycles. The sum
+phase restarts on ``swap``, so that edge sample 0 of every window starts with
+the first sample filtered by the new taps. Reset sets the phase that window
+cycle 0 has (term ``(c - 6) mod 16`` of the upper edge, that is 10, and two
+terms further on the lower edge), so a partition that sees no swap after
+reset keeps the window's phase. A swap that falls off that phase restarts
+the sum, and the edge sample whose span it cuts has no defined value;
+``edge_valid`` keeps its schedule. The lower edge's sum runs two cycles ahead
+of the upper edge's, so the lower edge outputs take a new edge sample two
+cycles before the upper edge outputs; both hold edge sample ``m`` from the
+cycle in which ``edge_valid`` is high until two cycles before the next one.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -306,10 +313,11 @@ cycles after reset, while the partitions' synchronizers refill.
 The partition presents edge sample ``m`` on its ``edge_*`` outputs with
 ``edge_valid`` high in cycle ``c = 16m + 22`` (modulo 8192), so the pair of edge
 samples 510 and 511 of window w is complete at ``c = 6`` of window w+1. Edge sample ``m``
-of window w for band N is the sum of the rotated band
-outputs that appear on band N's ``rc_data`` lanes (before the lane mask) at
-``c = 8 + 16m`` to ``8 + 16m + 15``, with rotation index ``n = c - 8``
-modulo 4.
+of window w for band N covers the samples that appear on band N's
+``rc_data`` lanes (before the lane mask) at ``c = 8 + 16m`` to
+``8 + 16m + 15``, with rotation index ``n = c - 8`` modulo 4: the upper edge
+sums those rotated gain outputs, and the lower edge sums the same samples'
+rotated FIR outputs, before the gain.
 
 The correlator, the LMS and the history write run only while ``ADAPT`` is
 set. The tap fetch and the shadow loads run only while ``FETCH`` is set. The
@@ -378,22 +386,34 @@ LMS
 ~~~
 
 ``mag(z) = max(|Re z|, |Im z|) + (min(|Re z|, |Im z|) >> 1)``. For seam s and
-adapting band k = s + 1, with ``Tg = (Pa + Pb) >> 3`` and
-``Td = (Pa + Pb) >> 6``:
+adapting band k = s + 1, stream b is band k's lower edge before its gain, and
+stream a is band k-1's upper edge after band k-1's gain. With
+``Tg = (Pa + Pb) >> 3`` and ``Td = (Pa + Pb) >> 6``:
 
 * gain: only if ``mag(Con) > Tg``,
-  ``gI = sat12(gI + STEP sgn(Re Con - Pb))`` and
-  ``gQ = sat12(gQ + STEP sgn(Im Con))``;
+  ``gI = sat12(gI + STEP sgn(1024 Re Con - gI Pb))`` and
+  ``gQ = sat12(gQ + STEP sgn(1024 Im Con - gQ Pb))``, where the ``gI`` and
+  ``gQ`` inside ``sgn`` are band k's gain register as it stands in cycle
+  ``c = 1159 + 2304 s``, the second result cycle of the seam's on-time pass;
 * delay: only if ``mag(Con) > Tg`` and
   ``|mag(Clate) - mag(Cearly)| > Td``, the delay index moves by one toward
   ``-sgn(mag(Clate) - mag(Cearly))`` and stays within 0 to 255.
 
-``sgn`` is -1, 0 or +1, and ``STEP`` is the ``GAIN_STEP`` field of ``CTRL``.
-A seam without usable signal (the on-time correlation below an eighth of the
-summed edge powers) makes no update, so a seam that holds only independent
-noise keeps the last good delay and gain. A stronger late correlation means
-that band k lags its neighbour, so its delay index falls. Band 0 is the
-reference and is set only by configuration.
+``sgn`` is -1, 0 or +1 of the exact value, and ``STEP`` is the ``GAIN_STEP``
+field of ``CTRL``. The gain update descends ``sum |a - g b / 1024|^2`` in
+``g = gI + j gQ``. Its gradient is ``-(Con - g Pb / 1024)``, which is
+``Pb (g* - g) / 1024`` with ``g* = 1024 Con / Pb``, the gain that matches the
+seam, so each part of the gain steps toward that part of ``g*`` whatever the
+seam's phase, from the reset gain to any ratio that the register holds.
+Because b is taken before band k's gain, neither the update's direction nor
+the usable-signal decision depends on that gain. A seam without usable
+signal (the on-time correlation at most an eighth of the summed edge powers)
+makes no update, so a seam that holds only independent noise keeps the last
+good delay and gain. The decision does depend on band k-1's gain, which
+scales stream a: while that gain is near zero, seam s waits, and it goes on
+as that gain moves away. A stronger late correlation means that band k lags its neighbour, so
+its delay index falls. Band 0 is the reference and is set only by
+configuration.
 
 Release 1.1 adds ``HOLD`` (bits 14:12 of ``CTRL``), which lets software keep
 a calibrated delay and gain for one band while the others track. While band
@@ -938,10 +958,9 @@ component of the complex gain output, and bits 11:1 are loaded as before.
 No other value changes, and the register keeps its synchronous reset to
 zero.
 
-The edge extraction still takes the gain outputs, so the edge samples and
-everything that the top computes from them see -2048 as before. Edge sample
-``m`` (see `Window schedule`_) is the sum of the rotated gain outputs, which
-equal the band's lanes except where a lane carries -2047 for -2048.
+The edge extraction takes the gain outputs for the upper edge and the FIR
+outputs for the lower edge (see `Edge extraction`_), so the edge samples and
+everything that the top computes from them see -2048 as before.
 
 Seam-lost flag
 ~~~~~~~~~~~~~~
