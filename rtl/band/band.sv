@@ -136,6 +136,8 @@ module band #(
     .clk        (clk_band),
     .rst_n      (rst_n),
     .swap       (swap),
+    .filtered_i (filtered_i),
+    .filtered_q (filtered_q),
     .sample_i   (result_i),
     .sample_q   (result_q),
     .edge_lo_i  (edge_lo_i),

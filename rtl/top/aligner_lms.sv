@@ -32,7 +32,14 @@ module aligner_lms (
   logic [34:0]        magnitude_early;
   logic signed [35:0] spread;
   logic [35:0]        spread_abs;
-  logic signed [35:0] gain_error;
+  logic signed [11:0] seam_gain_i;
+  logic signed [11:0] seam_gain_q;
+  logic signed [11:0] gain_q_held;
+  logic signed [11:0] factor;
+  logic signed [33:0] power_factor;
+  logic signed [45:0] product;
+  logic signed [46:0] error_i;
+  logic signed [46:0] error_q;
   logic [34:0]        gain_threshold;
   logic [35:0]        delay_threshold;
   logic               gain_ok;
@@ -50,7 +57,6 @@ module aligner_lms (
   // sgn values are kept as 2-bit two's complement: 01, 00 or 11
   assign gain_threshold  = 35'(power_sum[33:3]);
   assign delay_threshold = 36'(power_sum[33:6]);
-  assign gain_error      = 36'(sum_re) - 36'(power_b);
   assign spread_abs      = spread[35] ? 36'(-spread) : 36'(spread);
 
   // step 0: powers, or the magnitudes of both parts
@@ -83,7 +89,48 @@ module aligner_lms (
     end
   end
 
-  // step 2: gain signs on Con, keep mag(Cearly), compare with mag(Clate)
+  // gain of the seam's adapting band, times Pb
+  // one multiplier takes gI in step 1 and gQ in step 2 of the on-time pass
+  always_comb begin
+    case (pass[3:2])
+      2'd0: begin
+        seam_gain_i = gain[35:24];
+        seam_gain_q = gain[47:36];
+      end
+      2'd1: begin
+        seam_gain_i = gain[59:48];
+        seam_gain_q = gain[71:60];
+      end
+      default: begin
+        seam_gain_i = gain[83:72];
+        seam_gain_q = gain[95:84];
+      end
+    endcase
+  end
+
+  assign factor       = result_step[1] ? seam_gain_i : gain_q_held;
+  assign power_factor = {1'b0, power_b};
+
+  always_ff @(posedge correlator_clk) begin
+    if (!rst_n) begin
+      gain_q_held <= '0;
+      product     <= '0;
+    end else if (pass[1:0] == ONTIME) begin
+      if (result_step[1]) begin
+        gain_q_held <= seam_gain_q;
+      end
+      if (result_step[1] || result_step[2]) begin
+        product <= factor * power_factor;
+      end
+    end
+  end
+
+  // 1024 Con - g Pb, each part
+  assign error_i = (47'(sum_re) <<< 10) - 47'(product);
+  assign error_q = (47'(sum_im) <<< 10) - 47'(product);
+
+  // step 2: gain decision and I sign, keep mag(Cearly), compare with mag(Clate)
+  // step 3: Q sign
   always_ff @(posedge correlator_clk) begin
     if (!rst_n) begin
       gain_ok         <= 1'b0;
@@ -95,8 +142,7 @@ module aligner_lms (
       case (pass[1:0])
         ONTIME: begin
           gain_ok <= magnitude > gain_threshold;
-          sign_i  <= gain_error[35] ? 2'b11 : {1'b0, gain_error != 36'sd0};
-          sign_q  <= sum_im[33] ? 2'b11 : {1'b0, sum_im != 34'sd0};
+          sign_i  <= error_i[46] ? 2'b11 : {1'b0, error_i != 47'sd0};
         end
         EARLY: begin
           magnitude_early <= magnitude;
@@ -107,6 +153,8 @@ module aligner_lms (
         default: begin
         end
       endcase
+    end else if (result_step[3] && pass[1:0] == ONTIME) begin
+      sign_q <= error_q[46] ? 2'b11 : {1'b0, error_q != 47'sd0};
     end
   end
 
