@@ -37,9 +37,7 @@ CONFIG_SUFFIX = $(SDC_SUFFIX)$(if $(LP),_lp,$(if $(SPARE),_spare))
 SPARE_SCRIPTS = $(if $(SPARE),$(addprefix flow/spare/,first_place.tcl spares.tcl plan_dict.py))
 
 COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
-# the low-power build reads the patched copy of release 2.2
-LP_SRC = $(if $(LP),build/src-150-lp/)
-BAND_RTL = $(addprefix $(LP_SRC),$(COMMON_RTL) $(sort $(wildcard rtl/band/*.sv)))
+BAND_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/band/*.sv))
 
 .PHONY: all help
 all: band-place
@@ -102,7 +100,7 @@ $(BAND_DIR)/outline.mk: $(BAND_SYNTH)/band.v flow/common/outline.tcl flow/common
 band-floorplan: $(BAND_DIR)/band_floorplan.def
 
 # the grade takes its pins from the routed partition of release 1.0
-$(BAND_DIR)/band_floorplan.def: $(if $(GRADE),build/band/band_final.def flow/common/copy_pins.tcl)
+$(BAND_DIR)/band_floorplan.def: $(if $(GRADE),flow/footprint/band.def flow/common/copy_pins.tcl)
 $(BAND_DIR)/band_floorplan.def: $(BAND_SYNTH)/band.v $(BAND_OUTLINE) $(BAND_SCRIPTS) $(BAND_FUNC_SDC)
 	rm -rf $(BAND_WORK)/results $(BAND_WORK)/logs $(BAND_WORK)/reports $(BAND_WORK)/objects
 	$(BAND_FLOW) do-yosys
@@ -243,11 +241,8 @@ band-clean:
 
 # aligner targets are filled in by the top's own include
 -include flow/aligner/aligner.mk
--include flow/eco/eco.mk
 include flow/grade.mk
 include flow/spare/check.mk
-include flow/eco/metal.mk
-include flow/eco/eco2.mk
 include flow/common/gate_table.mk
 include flow/power/activity.mk
 include flow/power/power.mk

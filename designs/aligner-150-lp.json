@@ -1,36 +1,36 @@
 {
   "top": "aligner",
   "files": [
-    "build/src-150-lp/rtl/common/bsa_clock_gate.sv",
-    "build/src-150-lp/rtl/common/bsa_clock_mux.sv",
-    "build/src-150-lp/rtl/common/bsa_sram_256x48.sv",
-    "build/src-150-lp/rtl/common/bsa_sram_256x64.sv",
-    "build/src-150-lp/rtl/common/bsa_sync2.sv",
-    "build/src-150-lp/rtl/band/band.sv",
-    "build/src-150-lp/rtl/band/band_capture_fifo.sv",
-    "build/src-150-lp/rtl/band/band_edge_sum.sv",
-    "build/src-150-lp/rtl/band/band_edges.sv",
-    "build/src-150-lp/rtl/band/band_fir.sv",
-    "build/src-150-lp/rtl/band/band_gain.sv",
-    "build/src-150-lp/rtl/band/band_saturate.sv",
-    "build/src-150-lp/rtl/band/band_taps.sv",
-    "build/src-150-lp/rtl/top/aligner.sv",
-    "build/src-150-lp/rtl/top/aligner_adapt.sv",
-    "build/src-150-lp/rtl/top/aligner_clocking.sv",
-    "build/src-150-lp/rtl/top/aligner_config.sv",
-    "build/src-150-lp/rtl/top/aligner_correlator.sv",
-    "build/src-150-lp/rtl/top/aligner_crc16.sv",
-    "build/src-150-lp/rtl/top/aligner_history.sv",
-    "build/src-150-lp/rtl/top/aligner_lms.sv",
-    "build/src-150-lp/rtl/top/aligner_pkt_rx.sv",
-    "build/src-150-lp/rtl/top/aligner_rc_out.sv",
-    "build/src-150-lp/rtl/top/aligner_rc_port.sv",
-    "build/src-150-lp/rtl/top/aligner_read_index.sv",
-    "build/src-150-lp/rtl/top/aligner_regs.sv",
-    "build/src-150-lp/rtl/top/aligner_resp_tx.sv",
-    "build/src-150-lp/rtl/top/aligner_tap_fetch.sv",
-    "build/src-150-lp/rtl/top/aligner_tap_table.sv",
-    "build/src-150-lp/rtl/top/aligner_window.sv"
+    "rtl/common/bsa_clock_gate.sv",
+    "rtl/common/bsa_clock_mux.sv",
+    "rtl/common/bsa_sram_256x48.sv",
+    "rtl/common/bsa_sram_256x64.sv",
+    "rtl/common/bsa_sync2.sv",
+    "rtl/band/band.sv",
+    "rtl/band/band_capture_fifo.sv",
+    "rtl/band/band_edge_sum.sv",
+    "rtl/band/band_edges.sv",
+    "rtl/band/band_fir.sv",
+    "rtl/band/band_gain.sv",
+    "rtl/band/band_saturate.sv",
+    "rtl/band/band_taps.sv",
+    "rtl/top/aligner.sv",
+    "rtl/top/aligner_adapt.sv",
+    "rtl/top/aligner_clocking.sv",
+    "rtl/top/aligner_config.sv",
+    "rtl/top/aligner_correlator.sv",
+    "rtl/top/aligner_crc16.sv",
+    "rtl/top/aligner_history.sv",
+    "rtl/top/aligner_lms.sv",
+    "rtl/top/aligner_pkt_rx.sv",
+    "rtl/top/aligner_rc_out.sv",
+    "rtl/top/aligner_rc_port.sv",
+    "rtl/top/aligner_read_index.sv",
+    "rtl/top/aligner_regs.sv",
+    "rtl/top/aligner_resp_tx.sv",
+    "rtl/top/aligner_tap_fetch.sv",
+    "rtl/top/aligner_tap_table.sv",
+    "rtl/top/aligner_window.sv"
   ],
   "inc": [],
   "clocks": [
@@ -95,12 +95,12 @@
   "bench": {
     "top": "aligner_tb",
     "files": [
-      "build/src-150-lp/model/bsa_model_pkg.sv",
-      "build/src-150-lp/tb/aligner_tb_pkg.sv",
-      "build/src-150-lp/tb/aligner_tb.sv"
+      "model/bsa_model_pkg.sv",
+      "tb/aligner_tb_pkg.sv",
+      "tb/aligner_tb.sv"
     ],
     "inc": [
-      "build/src-150-lp/tb"
+      "tb"
     ],
     "data": [],
     "seconds": 40,
@@ -121,7 +121,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "build/src-150-lp/model/bsa_model_pkg.sv",
+  "model": "model/bsa_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",

@@ -1,19 +1,19 @@
 {
   "top": "band",
   "files": [
-    "build/src-150-lp/rtl/common/bsa_clock_gate.sv",
-    "build/src-150-lp/rtl/common/bsa_clock_mux.sv",
-    "build/src-150-lp/rtl/common/bsa_sram_256x48.sv",
-    "build/src-150-lp/rtl/common/bsa_sram_256x64.sv",
-    "build/src-150-lp/rtl/common/bsa_sync2.sv",
-    "build/src-150-lp/rtl/band/band.sv",
-    "build/src-150-lp/rtl/band/band_capture_fifo.sv",
-    "build/src-150-lp/rtl/band/band_edge_sum.sv",
-    "build/src-150-lp/rtl/band/band_edges.sv",
-    "build/src-150-lp/rtl/band/band_fir.sv",
-    "build/src-150-lp/rtl/band/band_gain.sv",
-    "build/src-150-lp/rtl/band/band_saturate.sv",
-    "build/src-150-lp/rtl/band/band_taps.sv"
+    "rtl/common/bsa_clock_gate.sv",
+    "rtl/common/bsa_clock_mux.sv",
+    "rtl/common/bsa_sram_256x48.sv",
+    "rtl/common/bsa_sram_256x64.sv",
+    "rtl/common/bsa_sync2.sv",
+    "rtl/band/band.sv",
+    "rtl/band/band_capture_fifo.sv",
+    "rtl/band/band_edge_sum.sv",
+    "rtl/band/band_edges.sv",
+    "rtl/band/band_fir.sv",
+    "rtl/band/band_gain.sv",
+    "rtl/band/band_saturate.sv",
+    "rtl/band/band_taps.sv"
   ],
   "inc": [],
   "clocks": [
@@ -43,9 +43,9 @@
   "bench": {
     "top": "band_tb",
     "files": [
-      "build/src-150-lp/model/bsa_model_pkg.sv",
-      "build/src-150-lp/tb/band_tb_pkg.sv",
-      "build/src-150-lp/tb/band_tb.sv"
+      "model/bsa_model_pkg.sv",
+      "tb/band_tb_pkg.sv",
+      "tb/band_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -64,7 +64,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "build/src-150-lp/model/bsa_model_pkg.sv",
+  "model": "model/bsa_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist"

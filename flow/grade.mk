@@ -1,23 +1,6 @@
-# sources of the 150 MHz grade: the RTL, bench and model of release 1.1,
-# which are those of release 1.0 with the patches of eco/; the grade needs no
-# RTL change of its own. The low-power build takes those of release 2.2,
-# with the patches of eco/eco2/ as well.
 ifneq ($(GRADE),)
-GRADE_PATCHES = eco/rtl.patch eco/bench.patch $(if $(LP),eco/eco2/bench.patch eco/eco2/rtl.patch)
-
-$(GRADE_SRC)patched: $(GRADE_PATCHES) $(shell find rtl tb model -type f -not -path 'tb/activity/*')
-	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
-	cp -r rtl tb model $(GRADE_SRC)
-	for patch in $(GRADE_PATCHES); do \
-		(cd $(GRADE_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch) || exit 1; \
-	done
-	touch $@
-
-$(ALIGNER_RTL): $(GRADE_SRC)patched ;
-$(if $(LP),$(filter-out $(ALIGNER_RTL),$(BAND_RTL))): $(GRADE_SRC)patched ;
-
-# the top takes its pins from the routed top of release 1.0
-$(ALIGNER_DIR)/aligner_floorplan.def: build/aligner/aligner_final.def flow/common/copy_pins.tcl
+# the top takes its pins from the footprint of the released top
+$(ALIGNER_DIR)/aligner_floorplan.def: flow/footprint/aligner.def flow/common/copy_pins.tcl
 $(ALIGNER_DIR)/aligner_place.def: flow/aligner/capture_places.tcl
 
 # timing repair on the routed top, a stage of its own on the route's

@@ -1,47 +1,20 @@
 # views for chip integration, from the databases of the sign-off runs
 # each source has a variable of its own, and HANDOFF is the output folder
 
-# release 1.0 is the released top; release 1.1 takes the top from the ECO
-# layout and keeps the partition's views of 1.0, which must be equal to the
-# released ones; release 2.0 is the 150 MHz grade, a drop-in for 1.0 whose
-# abstracts must equal 1.0's but for antenna areas; release 2.1 is the grade
-# laid out again with spare cells, a drop-in for 1.0 in the same way, and
-# adds a list of the spare cells of each level; release 2.2 is the metal-only
-# ECO 2 on the layouts of 2.1, whose abstracts must equal 2.1's but for
-# antenna areas, and its spare lists mark the spares that the fix used;
-# release 2.3 is the low-power layout of the grade, a drop-in for 2.2 whose
-# abstracts must equal 2.2's but for antenna areas, with the spare lists of
-# its new placement
-HANDOFF_RELEASE ?= 1.0
-ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF ?= build/handoff-1.1
-HANDOFF_ALIGNER_RUN ?= build/signoff/aligner-eco1
-HANDOFF_ALIGNER_DEF ?= $(ECO_RESULTS)/6_final.def
-HANDOFF_ALIGNER_GDS ?= $(ECO_RESULTS)/6_final.gds
-HANDOFF_ALIGNER_NETLIST ?= $(ECO_RESULTS)/6_final.v
-HANDOFF_ALIGNER_SPEF_DIR ?= build/aligner/stages/$(ECO)_final_spef
-HANDOFF_TRUNK_REPORT ?= $(MEASURES)/$(ECO)/trunk_report.txt
-HANDOFF_SAME = --same band/
-else ifeq ($(HANDOFF_RELEASE),1.0)
-HANDOFF_SAME = --same band/band.v --same aligner/aligner.v
-else ifeq ($(HANDOFF_RELEASE),2.0)
-HANDOFF ?= build/handoff-2.0
-HANDOFF_BUILD_SUFFIX = -150
+# release 2.4 is the only release that the tree builds; the hand-offs of
+# releases 1.0 to 2.3 are made at commit 164b13a, and their manifests stay in
+# runs/release/
+HANDOFF_RELEASE ?= 2.4
+ifneq ($(HANDOFF_RELEASE),2.4)
+$(error the tree builds release 2.4 alone; releases 1.0 to 2.3 are built and handed off at commit 164b13a)
+endif
+HANDOFF ?= build/handoff-2.4
+HANDOFF_BUILD_SUFFIX = -150-lp
 HANDOFF_SDC_SUFFIX = _150
-HANDOFF_BAND_RESULTS ?= $(GRADE_BAND_FINAL)
-HANDOFF_ALIGNER_RESULTS ?= $(GRADE_ALIGNER_FINAL)
-HANDOFF_TRUNK_REPORT ?= $(GRADE_MEASURES)/trunk_report.txt
-HANDOFF_SAME = --same-footprint band/band.lef=$(HANDOFF_DROP_IN)/band/band.lef \
-	--same-footprint aligner/aligner.lef=$(HANDOFF_DROP_IN)/aligner/aligner.lef
-else ifeq ($(HANDOFF_RELEASE),2.1)
-HANDOFF ?= build/handoff-2.1
-HANDOFF_BUILD_SUFFIX = -150-spare
-HANDOFF_SDC_SUFFIX = _150
-HANDOFF_BAND_RESULTS ?= $(SPARE_BAND_FINAL)
-HANDOFF_ALIGNER_RESULTS ?= $(SPARE_ALIGNER_FINAL)
-HANDOFF_TRUNK_REPORT ?= $(SPARE_MEASURES)/trunk_report.txt
-HANDOFF_SAME = --same-footprint band/band.lef=$(HANDOFF_DROP_IN)/band/band.lef \
-	--same-footprint aligner/aligner.lef=$(HANDOFF_DROP_IN)/aligner/aligner.lef
+HANDOFF_BAND_RESULTS ?= $(LP_BAND_FINAL)
+HANDOFF_ALIGNER_RESULTS ?= $(LP_ALIGNER_FINAL)
+HANDOFF_TRUNK_REPORT ?= $(LP_MEASURES)/trunk_report.txt
+HANDOFF_EARLIER ?=
 # spare cells of each level, the top's list with the partitions' spares in
 # the top's coordinates
 HANDOFF_SPARE_VIEWS = --written band/band_spares.csv=$(HANDOFF_BAND_DEF) \
@@ -52,64 +25,10 @@ HANDOFF_SPARE_LISTS = python3 flow/spare/spare_list.py --def $(HANDOFF_BAND_DEF)
 		$(foreach lef,$(HANDOFF_ALIGNER_LEFS),--lef $(lef)) --partition-def $(HANDOFF_BAND_DEF) \
 		--partition-plan flow/spare/band.json $(foreach band,0 1 2 3,--instance u_band$(band)) \
 		--out $(HANDOFF)/aligner/aligner_spares.csv
-else ifeq ($(HANDOFF_RELEASE),2.2)
-HANDOFF ?= build/handoff-2.2
-HANDOFF_SDC_SUFFIX = _150
-HANDOFF_BAND_RUN ?= build/signoff/band-150-eco2
-HANDOFF_ALIGNER_RUN ?= build/signoff/aligner-150-eco2
-HANDOFF_BAND_VIEWS ?= build/eco2/band/views
-HANDOFF_BAND_RESULTS ?= $(ECO2_BAND_FINAL)
-HANDOFF_ALIGNER_RESULTS ?= $(ECO2_ALIGNER_FINAL)
-HANDOFF_BAND_SPEF_DIR ?= build/eco2/band/stages/eco2_spef
-HANDOFF_ALIGNER_SPEF_DIR ?= build/eco2/aligner/stages/eco2_spef
-HANDOFF_TRUNK_REPORT ?= $(ECO2_MEASURES)/trunk_report.txt
-HANDOFF_DROP_IN_2.1 ?= build/handoff-2.1
-HANDOFF_EARLIER ?= --earlier runs/release/2.1/MANIFEST --earlier-dateless runs/release/2.1/MANIFEST
-HANDOFF_SAME = --same-footprint band/band.lef=$(HANDOFF_DROP_IN_2.1)/band/band.lef \
-	--same-footprint aligner/aligner.lef=$(HANDOFF_DROP_IN_2.1)/aligner/aligner.lef
-HANDOFF_SPARE_VIEWS = --written band/band_spares.csv=$(HANDOFF_BAND_DEF) \
-	--written aligner/aligner_spares.csv=$(HANDOFF_ALIGNER_DEF)
-HANDOFF_ECO2_BAND_USED = --edits build/eco2/band/edits.tcl --wiring build/eco2/band/stages/wiring.txt
-HANDOFF_SPARE_LISTS = python3 flow/spare/spare_list.py --def $(HANDOFF_BAND_DEF) --plan flow/spare/band.json \
-		$(foreach lef,$(HANDOFF_BAND_LEFS),--lef $(lef)) $(HANDOFF_ECO2_BAND_USED) --used-label eco2 \
-		--out $(HANDOFF)/band/band_spares.csv \
-	&& python3 flow/spare/spare_list.py --def $(HANDOFF_ALIGNER_DEF) --plan flow/spare/aligner.json \
-		$(foreach lef,$(HANDOFF_ALIGNER_LEFS),--lef $(lef)) --partition-def $(HANDOFF_BAND_DEF) \
-		--partition-plan flow/spare/band.json $(foreach band,0 1 2 3,--instance u_band$(band)) \
-		--edits build/eco2/aligner/edits.tcl --wiring build/eco2/aligner/stages/wiring.txt \
-		--partition-edits build/eco2/band/edits.tcl --partition-wiring build/eco2/band/stages/wiring.txt \
-		--used-label eco2 --out $(HANDOFF)/aligner/aligner_spares.csv
-else ifeq ($(HANDOFF_RELEASE),2.3)
-HANDOFF ?= build/handoff-2.3
-HANDOFF_BUILD_SUFFIX = -150-lp
-HANDOFF_SDC_SUFFIX = _150
-HANDOFF_BAND_RESULTS ?= $(LP_BAND_FINAL)
-HANDOFF_ALIGNER_RESULTS ?= $(LP_ALIGNER_FINAL)
-HANDOFF_TRUNK_REPORT ?= $(LP_MEASURES)/trunk_report.txt
-HANDOFF_DROP_IN_2.2 ?= build/handoff-2.2
-HANDOFF_EARLIER ?= --earlier runs/release/2.2/MANIFEST --earlier-dateless runs/release/2.2/MANIFEST
-HANDOFF_SAME = --same-footprint band/band.lef=$(HANDOFF_DROP_IN_2.2)/band/band.lef \
-	--same-footprint aligner/aligner.lef=$(HANDOFF_DROP_IN_2.2)/aligner/aligner.lef
-HANDOFF_SPARE_VIEWS = --written band/band_spares.csv=$(HANDOFF_BAND_DEF) \
-	--written aligner/aligner_spares.csv=$(HANDOFF_ALIGNER_DEF)
-HANDOFF_SPARE_LISTS = python3 flow/spare/spare_list.py --def $(HANDOFF_BAND_DEF) --plan flow/spare/band.json \
-		$(foreach lef,$(HANDOFF_BAND_LEFS),--lef $(lef)) --out $(HANDOFF)/band/band_spares.csv \
-	&& python3 flow/spare/spare_list.py --def $(HANDOFF_ALIGNER_DEF) --plan flow/spare/aligner.json \
-		$(foreach lef,$(HANDOFF_ALIGNER_LEFS),--lef $(lef)) --partition-def $(HANDOFF_BAND_DEF) \
-		--partition-plan flow/spare/band.json $(foreach band,0 1 2 3,--instance u_band$(band)) \
-		--out $(HANDOFF)/aligner/aligner_spares.csv
-else
-$(error HANDOFF_RELEASE is 1.0, 1.1, 2.0, 2.1, 2.2 or 2.3)
-endif
-HANDOFF ?= build/handoff
-HANDOFF_EARLIER ?= --earlier runs/release/MANIFEST --earlier-dateless runs/release/DATELESS
-# release 1.0 views that a drop-in is compared with
-HANDOFF_DROP_IN ?= build/handoff
 HANDOFF_BAND_RUN ?= build/signoff/band$(HANDOFF_BUILD_SUFFIX)
 HANDOFF_ALIGNER_RUN ?= build/signoff/aligner$(HANDOFF_BUILD_SUFFIX)
 HANDOFF_BAND_VIEWS ?= build/band$(HANDOFF_BUILD_SUFFIX)/views
 
-HANDOFF_BAND_RESULTS ?= $(BAND_FINAL)
 HANDOFF_BAND_DEF ?= $(HANDOFF_BAND_RESULTS)/6_final.def
 HANDOFF_BAND_GDS ?= $(HANDOFF_BAND_RESULTS)/6_final.gds
 HANDOFF_BAND_NETLIST ?= $(HANDOFF_BAND_RESULTS)/6_final.v
@@ -120,12 +39,10 @@ HANDOFF_BAND_LIB_slow ?= $(HANDOFF_BAND_VIEWS)/band_slow.lib
 HANDOFF_BAND_LIB_typ ?= $(HANDOFF_BAND_VIEWS)/band_typ.lib
 HANDOFF_BAND_LIB_fast ?= $(HANDOFF_BAND_VIEWS)/band_fast.lib
 
-HANDOFF_ALIGNER_RESULTS ?= $(ALIGNER_FINAL)
 HANDOFF_ALIGNER_DEF ?= $(HANDOFF_ALIGNER_RESULTS)/6_final.def
 HANDOFF_ALIGNER_GDS ?= $(HANDOFF_ALIGNER_RESULTS)/6_final.gds
 HANDOFF_ALIGNER_NETLIST ?= $(HANDOFF_ALIGNER_RESULTS)/6_final.v
 HANDOFF_ALIGNER_SPEF_DIR ?= build/aligner$(HANDOFF_BUILD_SUFFIX)/stages/final_spef
-HANDOFF_TRUNK_REPORT ?= $(MEASURES)/trunk_report.txt
 
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
@@ -157,7 +74,7 @@ HANDOFF_VIEWS = --run band=$(HANDOFF_BAND_RUN) --run aligner=$(HANDOFF_ALIGNER_R
 	$(foreach corner,$(HANDOFF_CORNERS),--written aligner/aligner_$(corner).lib=$(HANDOFF_ALIGNER_DEF)) \
 	$(HANDOFF_SPARE_VIEWS)
 
-.PHONY: handoff handoff-empty-view handoff-earlier-differs handoff-footprint-differs
+.PHONY: handoff handoff-empty-view
 .PHONY: release-excerpts release-excerpts-missing
 
 handoff:
@@ -190,20 +107,9 @@ handoff:
 		$(HANDOFF_EARLIER) $(HANDOFF_SAME)
 	cat $(HANDOFF)/MANIFEST
 
-# the views of an earlier release written again, against its manifest; no
-# copy of release 1.0's trunk report was kept, so that view is not compared
-HANDOFF_COMPARE_1.0 = --earlier runs/release/MANIFEST --earlier-dateless runs/release/DATELESS \
-	--not-compared "aligner/trunk_report.txt=no copy of release 1.0's report was kept"
-HANDOFF_COMPARE_1.1 = --earlier runs/release/1.1/MANIFEST --earlier-dateless runs/release/1.1/MANIFEST \
-	--recorded aligner/trunk_report.txt=runs/release/1.1/trunk_report-eco1.txt
-HANDOFF_COMPARE_2.0 = --earlier runs/release/2.0/MANIFEST --earlier-dateless runs/release/2.0/MANIFEST \
-	--recorded aligner/trunk_report.txt=runs/release/2.0/trunk_report-150.txt
-HANDOFF_COMPARE_2.1 = --earlier runs/release/2.1/MANIFEST --earlier-dateless runs/release/2.1/MANIFEST \
-	--recorded aligner/trunk_report.txt=runs/release/2.1/trunk_report-150-spare.txt
-HANDOFF_COMPARE_2.2 = --earlier runs/release/2.2/MANIFEST --earlier-dateless runs/release/2.2/MANIFEST \
-	--recorded aligner/trunk_report.txt=runs/release/2.2/trunk_report-150-eco2.txt
-HANDOFF_COMPARE_2.3 = --earlier runs/release/2.3/MANIFEST --earlier-dateless runs/release/2.3/MANIFEST \
-	--recorded aligner/trunk_report.txt=runs/release/2.3/trunk_report-150-lp.txt
+# the views written again, against the release's manifest
+HANDOFF_COMPARE_2.4 = --earlier runs/release/2.4/MANIFEST --earlier-dateless runs/release/2.4/MANIFEST \
+	--recorded aligner/trunk_report.txt=runs/release/2.4/trunk_report-150-lp.txt
 .PHONY: handoff-compare
 handoff-compare:
 	$(if $(HANDOFF_COMPARE_$(HANDOFF_RELEASE)),,$(error release $(HANDOFF_RELEASE) has no manifest to compare with))
@@ -217,31 +123,6 @@ handoff-empty-view:
 		echo "handoff-empty-view: the hand-off took an empty view"; exit 1; \
 	fi
 	grep -x 'FAIL handoff: tests/cases/handoff/empty.lef is empty' $(HANDOFF_TEST).log
-
-# and on a partition view that differs from the earlier release's
-handoff-earlier-differs:
-	mkdir -p $(HANDOFF_TEST)
-	sed 's/^\(band\/band.lef\) [0-9a-f]\{64\}/\1 0000000000000000000000000000000000000000000000000000000000000000/' \
-		runs/release/MANIFEST > $(HANDOFF_TEST)/earlier_changed.MANIFEST
-	if $(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.1 HANDOFF=$(HANDOFF_TEST)/views \
-			HANDOFF_EARLIER="--earlier $(HANDOFF_TEST)/earlier_changed.MANIFEST --earlier-dateless runs/release/DATELESS" > $(HANDOFF_TEST)/earlier.log 2>&1; then \
-		echo "handoff-earlier-differs: the hand-off took a partition view that differs from 1.0's"; exit 1; \
-	fi
-	grep -x 'FAIL handoff: band/band.lef differs from $(HANDOFF_TEST)/earlier_changed.MANIFEST' $(HANDOFF_TEST)/earlier.log
-
-# and on a drop-in abstract with a pin moved from where release 1.0 has it
-HANDOFF_MOVED = $(HANDOFF_TEST)/moved_pin
-HANDOFF_MOVED_FAIL = FAIL handoff: band/band.lef differs from $(HANDOFF_DROP_IN)/band/band.lef beyond its antenna lines, \
-	first at line 26 '        RECT  9.5 736.38 9.7 737.1 ;' against line 26 '        RECT  9.02 736.38 9.22 737.1 ;'
-handoff-footprint-differs:
-	rm -rf $(HANDOFF_MOVED) && mkdir -p $(HANDOFF_MOVED)/band
-	sed 's/^\(        RECT  \)9\.02 736\.38 9\.22 737\.1 ;$$/\19.5 736.38 9.7 737.1 ;/' \
-		$(HANDOFF_DROP_IN)/band/band.lef > $(HANDOFF_MOVED)/band/band.lef
-	if python3 flow/handoff.py footprint --out $(HANDOFF_MOVED) $(HANDOFF_EARLIER) \
-			--same-footprint band/band.lef=$(HANDOFF_DROP_IN)/band/band.lef > $(HANDOFF_MOVED).log 2>&1; then \
-		echo "handoff-footprint-differs: the hand-off took a partition with a pin moved"; exit 1; \
-	fi
-	grep -Fx "$(HANDOFF_MOVED_FAIL)" $(HANDOFF_MOVED).log
 
 # spare lists of a small partition and of a top with it placed three times,
 # turned N, FN and W, against their expected rows; the list must stop on a
@@ -274,7 +155,7 @@ spare-list-cases:
 # verdict lines of the sign-off runs for a release record, written from each
 # run's report.json with paths from the repository root. Runs made in another
 # clone, or whose build/ has moved since, name that clone and its real build/.
-RELEASE_CONFIGS ?= band aligner aligner-$(ECO) band-150 aligner-150 band-150-spare aligner-150-spare
+RELEASE_CONFIGS ?= band-150-lp aligner-150-lp
 RELEASE_SIGNOFF_DIR ?= build/signoff
 RELEASE_CLONE ?=
 RELEASE_CLONE_BUILD ?=
@@ -288,7 +169,7 @@ release-excerpts:
 release-excerpts-missing:
 	rm -rf $(HANDOFF_TEST)/excerpts && mkdir -p $(HANDOFF_TEST)
 	if $(MAKE) --no-print-directory release-excerpts RELEASE_RECORD_DIR=$(HANDOFF_TEST)/excerpts \
-			RELEASE_CONFIGS="band no-such-run" > $(HANDOFF_TEST)/excerpts.log 2>&1; then \
+			RELEASE_CONFIGS="band-150-lp no-such-run" > $(HANDOFF_TEST)/excerpts.log 2>&1; then \
 		echo "release-excerpts-missing: the excerpts took a run without a report"; exit 1; \
 	fi
 	grep -x 'FAIL handoff: no sign-off report $(RELEASE_SIGNOFF_DIR)/no-such-run/report.json' $(HANDOFF_TEST)/excerpts.log

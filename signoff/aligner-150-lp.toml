@@ -2,9 +2,8 @@ include = "signoff/aligner-150-lp.limits.toml"
 design = "designs/aligner-150-lp.json"
 patience = 4
 
-# release 2.3, the low-power build of the grade on the sources of release
-# 2.2, on the low-power partition; layout, band and band_views name the build
-# folders
+# release 2.4, the low-power 150 MHz build of the sources in rtl/; layout,
+# band and band_views name the build folders
 [vars]
 layout = "aligner-150-lp"
 band = "band-150-lp"
@@ -15,12 +14,13 @@ synth = "build/$layout/results/ihp-sg13g2/aligner/base/1_2_yosys.v"
 def = "build/$layout/results/ihp-sg13g2/aligner/base/6_final.def"
 gds = "build/$layout/results/ihp-sg13g2/aligner/base/6_final.gds"
 
-# a drop-in for release 2.2, whose cells and pins are those of the routed 2.1
-# top
+# a drop-in for release 2.3: the floorplan copies every pin from the
+# footprint of the released top (flow/footprint/aligner.def), and make signoff
+# compares the routed die area and pins with that footprint
 [frozen]
-start = "build/aligner-150-spare/results/ihp-sg13g2/aligner/base/6_final.def"
+start = "build/$layout/aligner_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.3 replaces release 2.2 in the same chip floorplan, so its footprint and pins stay as they are while synthesis, macro placement, placement, trees and routing are done anew for lower power"
+reason = "release 2.4 replaces release 2.3 in the same chip floorplan, so the pins that the floorplan takes from the released footprint must stay as they are through placement, trees and routing"
 
 
 [[macro]]

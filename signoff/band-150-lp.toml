@@ -1,8 +1,7 @@
 include = "signoff/band-150-lp.limits.toml"
 design = "designs/band-150-lp.json"
 
-# release 2.3, the low-power build of the grade on the sources of release
-# 2.2; layout names the build folder
+# release 2.4, the low-power 150 MHz build of the sources in rtl/; layout names the build folder
 [vars]
 layout = "band-150-lp"
 
@@ -11,12 +10,13 @@ synth = "build/$layout/results/ihp-sg13g2/band/base/1_2_yosys.v"
 def = "build/$layout/results/ihp-sg13g2/band/base/6_final.def"
 gds = "build/$layout/results/ihp-sg13g2/band/base/6_final.gds"
 
-# a drop-in for release 2.2, whose cells and pins are those of the routed 2.1
-# partition
+# a drop-in for release 2.3: the floorplan copies every pin from the
+# footprint of the released partition (flow/footprint/band.def), and make signoff
+# compares the routed die area and pins with that footprint
 [frozen]
-start = "build/band-150-spare/results/ihp-sg13g2/band/base/6_final.def"
+start = "build/$layout/band_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.3 replaces release 2.2 in the same chip floorplan, so its footprint and pins stay as they are while synthesis, placement, clock tree and routing are done anew for lower power"
+reason = "release 2.4 replaces release 2.3 in the same chip floorplan, so the pins that the floorplan takes from the released footprint must stay as they are through placement, trees and routing"
 
 [[mode]]
 name = "func"

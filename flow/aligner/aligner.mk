@@ -5,9 +5,7 @@ ALIGNER_DIR = build/aligner$(GRADE_SUFFIX)
 ALIGNER_WORK = $(CURDIR)/$(ALIGNER_DIR)
 ALIGNER_RESULTS = $(ALIGNER_WORK)/results/ihp-sg13g2/aligner/base
 ALIGNER_CONFIG = flow/aligner/config$(CONFIG_SUFFIX).mk
-# the grade starts from the patched copy of release 1.1
-GRADE_SRC = $(if $(GRADE),build/src-$(GRADE)$(if $(LP),-lp)/)
-ALIGNER_RTL = $(addprefix $(GRADE_SRC),$(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)))
+ALIGNER_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 ALIGNER_SDC ?= $(CURDIR)/flow/constraints/aligner_func$(SDC_SUFFIX).sdc
 # scripts of the floorplan and placement; the later stages name their own
 ALIGNER_SCRIPTS = $(ALIGNER_CONFIG) $(addprefix flow/aligner/,die_area.tcl geometry.tcl pins.tcl \

@@ -9,7 +9,7 @@ export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/aligner-150/aligner.v
 # pins stay as they were, and the pins are taken from its routed layout
 export ALIGNER_CORE_HEIGHT = 2188.62
 export FOOTPRINT_TCL = $(FLOW_DIR)/common/copy_pins.tcl
-export PIN_SOURCE_DEF = $(PROJECT_ROOT)/build/aligner/aligner_final.def
+export PIN_SOURCE_DEF = $(FLOW_DIR)/footprint/aligner.def
 
 # placement
 # the history capture registers stand beside their memory outputs

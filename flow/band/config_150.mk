@@ -16,7 +16,7 @@ export CORNERS = slow fast
 # place, so the stock pin placement is skipped
 include $(FLOW_DIR)/band/outline_150.mk
 export FOOTPRINT_TCL = $(FLOW_DIR)/common/copy_pins.tcl
-export PIN_SOURCE_DEF = $(PROJECT_ROOT)/build/band/band_final.def
+export PIN_SOURCE_DEF = $(FLOW_DIR)/footprint/band.def
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl

@@ -2,7 +2,7 @@
 
 GATE_TABLE_PARTITION ?= build/synth/band-150-lp/clock_gates.tsv
 GATE_TABLE_TOP ?= build/synth/aligner-150-lp/clock_gates.tsv
-GATE_TABLE_SOURCE ?= build/src-150-lp
+GATE_TABLE_SOURCE ?= .
 GATE_TABLE_DOC ?= doc/gates-2.3.rst
 GATE_TABLE_OUT ?= build/gate_table
 GATE_TABLE = python3 flow/common/gate_table.py --partition $(GATE_TABLE_PARTITION) --top $(GATE_TABLE_TOP) \

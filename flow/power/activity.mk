@@ -1,10 +1,7 @@
 # simulation activity of the power cases that the benches do not run, from the
-# harness in tb/activity on the sources of release 2.2 and on its routed
-# netlists
+# harness in tb/activity on the sources and on the routed netlists
 
 ACTIVITY_DIR = build/activity
-ACTIVITY_SRC = $(ACTIVITY_DIR)/src
-ACTIVITY_PATCHES = eco/rtl.patch eco/bench.patch eco/eco2/bench.patch eco/eco2/rtl.patch
 ACTIVITY_CASES = frozen narrow_stopped narrow_running idle
 ACTIVITY_PERIOD_NS = 6.667
 ACTIVITY_HARNESS = $(sort $(wildcard tb/activity/*.sv))
@@ -15,26 +12,14 @@ ACTIVITY_MODELS = $(ACTIVITY_CELLS)/sg13g2_udp.v $(ACTIVITY_CELLS)/sg13g2_stdcel
 	$(ACTIVITY_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(ACTIVITY_SRAMS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
 	$(ACTIVITY_SRAMS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-ACTIVITY_BENCH = $(ACTIVITY_SRC)/model/bsa_model_pkg.sv $(ACTIVITY_SRC)/tb/aligner_tb_pkg.sv $(ACTIVITY_HARNESS)
+ACTIVITY_BENCH = model/bsa_model_pkg.sv tb/aligner_tb_pkg.sv $(ACTIVITY_HARNESS)
 
 # zero delay, through the simulation script of the power breakdown, which
 # also writes the nets' toggle counts under dut
 ACTIVITY_TIMEOUT ?= 1800
 export ACTIVITY_TIMEOUT
 
-.PHONY: activity-src activity-rtl activity-netlist
-
-# patched copy of release 2.2
-activity-src: $(ACTIVITY_SRC)/patched
-
-$(ACTIVITY_SRC)/patched: $(ACTIVITY_PATCHES) $(shell find rtl model -type f) $(wildcard tb/*.sv tb/*.sh)
-	rm -rf $(ACTIVITY_SRC) && mkdir -p $(ACTIVITY_SRC)/tb
-	cp -r rtl model $(ACTIVITY_SRC)/
-	cp tb/*.sv tb/*.sh $(ACTIVITY_SRC)/tb/
-	for patch in $(ACTIVITY_PATCHES); do \
-		(cd $(ACTIVITY_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch) || exit 1; \
-	done
-	touch $@
+.PHONY: activity-rtl activity-netlist
 
 # one run of a case: arguments case, folder, sources
 define activity-run
@@ -49,18 +34,18 @@ define activity-run
 endef
 
 # every case on the RTL
-ACTIVITY_RTL = $(addprefix $(ACTIVITY_SRC)/rtl/,common/*.sv band/*.sv top/*.sv)
+ACTIVITY_RTL = $(wildcard rtl/common/*.sv rtl/band/*.sv rtl/top/*.sv)
 
 activity-rtl: $(addprefix $(ACTIVITY_DIR)/rtl/,$(addsuffix .done,$(ACTIVITY_CASES)))
 
-$(ACTIVITY_DIR)/rtl/%.done: $(ACTIVITY_SRC)/patched $(ACTIVITY_HARNESS)
+$(ACTIVITY_DIR)/rtl/%.done: $(ACTIVITY_HARNESS) $(ACTIVITY_RTL) $(ACTIVITY_BENCH)
 	$(call activity-run,$*,$(ACTIVITY_DIR)/rtl,$(ACTIVITY_MODELS) $(ACTIVITY_RTL) $(ACTIVITY_BENCH))
 	touch $@
 
 # one case on the routed netlists, with the toggle counts of the whole run
 CASE ?= idle
-NETLIST_TOP ?= build/eco2/aligner/work/results/ihp-sg13g2/aligner/eco2/6_final.v
-NETLIST_BAND ?= build/eco2/band/work/results/ihp-sg13g2/band/eco2/6_final.v
+NETLIST_TOP ?= build/aligner-150-lp/results/ihp-sg13g2/aligner/base/6_final.v
+NETLIST_BAND ?= build/band-150-lp/results/ihp-sg13g2/band/base/6_final.v
 
-activity-netlist: $(ACTIVITY_SRC)/patched
+activity-netlist:
 	$(call activity-run,$(CASE),$(ACTIVITY_DIR)/netlist,$(ACTIVITY_MODELS) $(NETLIST_BAND) $(NETLIST_TOP) $(ACTIVITY_BENCH))

@@ -1,6 +1,6 @@
 # power breakdown of a routed level on a run's activity
 POWER_LEVEL ?= band
-POWER_RELEASE ?= 2.2
+POWER_RELEASE ?= 2.4
 POWER_CASE ?= full
 # the other cases run on the top's activity harness, which also gives the
 # partitions' activity inside the top
@@ -9,18 +9,7 @@ POWER_CASES_aligner = full frozen narrow_stopped narrow_running idle
 POWER_CASES = $(POWER_CASES_$(POWER_LEVEL))
 POWER_PERIOD_NS ?= 6.667
 
-# layouts of each release
-ifeq ($(POWER_RELEASE),2.2)
-POWER_BAND_DIR ?= build/eco2/band
-POWER_ALIGNER_DIR ?= build/eco2/aligner
-POWER_BAND_RESULTS ?= $(POWER_BAND_DIR)/work/results/ihp-sg13g2/band/eco2
-POWER_ALIGNER_RESULTS ?= $(POWER_ALIGNER_DIR)/work/results/ihp-sg13g2/aligner/eco2
-POWER_BAND_SPEF ?= $(POWER_BAND_DIR)/stages/eco2_spef/typ.spef
-POWER_ALIGNER_SPEF ?= $(POWER_ALIGNER_DIR)/stages/eco2_spef/typ.spef
-POWER_SIGNOFF_band ?= build/signoff/band-150-eco2/report.json
-POWER_SIGNOFF_aligner ?= build/signoff/aligner-150-eco2/report.json
-POWER_SOURCES ?= build/eco2/aligner/src
-else ifeq ($(POWER_RELEASE),2.3)
+# layouts of release 2.4
 POWER_BAND_DIR ?= build/band-150-lp
 POWER_ALIGNER_DIR ?= build/aligner-150-lp
 POWER_BAND_RESULTS ?= $(POWER_BAND_DIR)/results/ihp-sg13g2/band/base
@@ -29,10 +18,7 @@ POWER_BAND_SPEF ?= $(POWER_BAND_DIR)/stages/final_spef/typ.spef
 POWER_ALIGNER_SPEF ?= $(POWER_ALIGNER_DIR)/stages/final_spef/typ.spef
 POWER_SIGNOFF_band ?= build/signoff/band-150-lp/report.json
 POWER_SIGNOFF_aligner ?= build/signoff/aligner-150-lp/report.json
-POWER_SOURCES ?= build/src-150-lp
-else
-$(error POWER_RELEASE is 2.2 or 2.3)
-endif
+POWER_SOURCES ?= .
 
 POWER_BAND_NETLIST ?= $(POWER_BAND_RESULTS)/6_final.v
 POWER_ALIGNER_NETLIST ?= $(POWER_ALIGNER_RESULTS)/6_final.v

@@ -1,147 +1,0 @@
-{
-  "top": "aligner",
-  "files": [
-    "build/eco1/src/rtl/common/bsa_clock_gate.sv",
-    "build/eco1/src/rtl/common/bsa_clock_mux.sv",
-    "build/eco1/src/rtl/common/bsa_sram_256x48.sv",
-    "build/eco1/src/rtl/common/bsa_sram_256x64.sv",
-    "build/eco1/src/rtl/common/bsa_sync2.sv",
-    "build/eco1/src/rtl/band/band.sv",
-    "build/eco1/src/rtl/band/band_capture_fifo.sv",
-    "build/eco1/src/rtl/band/band_edge_sum.sv",
-    "build/eco1/src/rtl/band/band_edges.sv",
-    "build/eco1/src/rtl/band/band_fir.sv",
-    "build/eco1/src/rtl/band/band_gain.sv",
-    "build/eco1/src/rtl/band/band_saturate.sv",
-    "build/eco1/src/rtl/band/band_taps.sv",
-    "build/eco1/src/rtl/top/aligner.sv",
-    "build/eco1/src/rtl/top/aligner_adapt.sv",
-    "build/eco1/src/rtl/top/aligner_clocking.sv",
-    "build/eco1/src/rtl/top/aligner_config.sv",
-    "build/eco1/src/rtl/top/aligner_correlator.sv",
-    "build/eco1/src/rtl/top/aligner_crc16.sv",
-    "build/eco1/src/rtl/top/aligner_history.sv",
-    "build/eco1/src/rtl/top/aligner_lms.sv",
-    "build/eco1/src/rtl/top/aligner_pkt_rx.sv",
-    "build/eco1/src/rtl/top/aligner_rc_out.sv",
-    "build/eco1/src/rtl/top/aligner_rc_port.sv",
-    "build/eco1/src/rtl/top/aligner_read_index.sv",
-    "build/eco1/src/rtl/top/aligner_regs.sv",
-    "build/eco1/src/rtl/top/aligner_resp_tx.sv",
-    "build/eco1/src/rtl/top/aligner_tap_fetch.sv",
-    "build/eco1/src/rtl/top/aligner_tap_table.sv",
-    "build/eco1/src/rtl/top/aligner_window.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_smp",
-      "period_ns": 7.518,
-      "target_ns": 7.518
-    },
-    {
-      "port": "clk_b0",
-      "period_ns": 7.518,
-      "target_ns": 7.518
-    },
-    {
-      "port": "clk_b1",
-      "period_ns": 7.518,
-      "target_ns": 7.518
-    },
-    {
-      "port": "clk_b2",
-      "period_ns": 7.518,
-      "target_ns": 7.518
-    },
-    {
-      "port": "clk_b3",
-      "period_ns": 7.518,
-      "target_ns": 7.518
-    },
-    {
-      "port": "clk_scan",
-      "period_ns": null,
-      "target_ns": 40.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "cv0_rst_n",
-      "active": "low",
-      "sync": true
-    },
-    {
-      "port": "cv1_rst_n",
-      "active": "low",
-      "sync": true
-    },
-    {
-      "port": "cv2_rst_n",
-      "active": "low",
-      "sync": true
-    },
-    {
-      "port": "cv3_rst_n",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "aligner_tb",
-    "files": [
-      "build/eco1/src/model/bsa_model_pkg.sv",
-      "build/eco1/src/tb/aligner_tb_pkg.sv",
-      "build/eco1/src/tb/aligner_tb.sv"
-    ],
-    "inc": [
-      "build/eco1/src/tb"
-    ],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=phases",
-      "+test=gate",
-      "+test=gate_adapt",
-      "+test=reset_smp",
-      "+test=reset_cv",
-      "+test=packets",
-      "+test=hold +first=reads",
-      "+test=taptable",
-      "+test=saturate",
-      "+test=lms_limits",
-      "+test=edges"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco1/src/model/bsa_model_pkg.sv",
-  "macros": [
-    "RM_IHPSG13_1P_256x48_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "band"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/aligner/config.mk",
-    "sdc": [
-      "flow/constraints/aligner_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "area",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": [
-      "Fault-Tolerant Design and Testing of USB2.0 Peripheral Devices IP Core System, Tsinghua Science and Technology 12(S1), 2007, sections 1.3, 1.4 and 2.3"
-    ]
-  }
-}
