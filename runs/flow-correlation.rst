@@ -42,6 +42,18 @@ SPEF, one mode and corner a session. The partition's timing views are now
 written each on its own corner's SPEF, where before all three read the
 flow's nominal extraction.
 
+Wire estimates of placement and repair
+--------------------------------------
+
+Placement, the tree step and every repair before the route estimate wires
+with the platform's values (``setRC.tcl``), at both levels and in every
+release. The top's configuration exported a setting that named
+``flow/common/set_rc.tcl`` (the technology's via resistance and each
+corner's capacitance scale) for the placer and the repairs, but no script of
+the flow reads that setting, so it had no effect and was removed. Only the
+ECO stage of release 1.1 reads ``set_rc.tcl``. Every routed figure comes
+from sign-off's extraction as described above.
+
 Figures
 -------
 

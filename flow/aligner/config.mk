@@ -56,8 +56,6 @@ export MACRO_PLACE_HALO = 0 0
 # the top's chains (scan_in 8 to 15) are stitched after a first placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/aligner/scan_chains.tcl
 export PLACE_DENSITY = 0.60
-# wire estimates as sign-off extracts them, for the placer and every repair
-export SET_RC_TCL = $(FLOW_DIR)/common/set_rc.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
