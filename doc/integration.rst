@@ -103,7 +103,10 @@ release the four converter resets on samples whose indices are equal modulo 8.
 It may release them at once (a common release, after which the aligner
 reloads its read index) or one at a time, in which case the aligner keeps the
 band's lanes at zero if its lag leaves the FIFO's safe range. ``rst_n`` may be
-released before or after the converter resets.
+released before or after the converter resets. It must be released
+synchronously to ``clk_smp`` if the recombiner shifts band N by
+``(-1)^(N c)``, because the window cycle ``c`` is counted from the end of
+reset and is not seen at the ports (see :doc:`interface`, "Recombiner lanes").
 
 Supply
 ------

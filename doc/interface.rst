@@ -138,6 +138,13 @@ it is high, ``rc_data`` carries one sample of every band per cycle, and
 sample n of every band is on the same cycle. A band's lanes read zero while it
 is not good or in the 16 cycles after it becomes good again.
 
+Seams are matched in the frame of the window counter ``c`` (see
+:doc:`specification`, "Window schedule"). On an ``rc_data`` cycle of window
+cycle ``c``, band N's lower overlap equals band N-1's upper overlap times
+``(-1)^c``. A recombiner must shift band N by ``(-1)^(N c)``, with ``c``
+counted from the end of reset as the specification defines it, which it can
+do only if ``rst_n`` is released synchronously to ``clk_smp``.
+
 Configuration packets
 ---------------------
 
@@ -235,13 +242,13 @@ Responses
 Responses leave in the order of their requests, as 9 consecutive bytes with
 ``rc_side_valid`` high, with one idle cycle between responses, and
 ``rc_side`` reads zero when idle. A register read's first byte is on
-``rc_side`` in cycle T+5, and a tap-table read's in T+7, or later if T+2
-falls in cycles 8000 to 8003 of the window, when the access waits for the tap
-fetch. The queue's 4 slots include the response
-being sent. The
-response queue holds 4 responses. A response takes 10 cycles, so the
-recombiner must start read requests at least 10 cycles apart. At that spacing
-no read is lost. A read that breaks the spacing and finds the queue full is
+``rc_side`` in cycle T+5, and a tap-table read's in T+7. If T+2 falls in
+cycles 8000 to 8003 while the tap fetch reads the table, the access waits and
+its first byte leaves in cycle 8009 at the earliest. The queue holds 4
+responses, including the one being sent. A response frees its slot for a read
+that samples its register in the cycle of the response's last byte or later.
+A response takes 10 cycles, so the recombiner must start read requests at
+least 10 cycles apart. At that spacing no read is lost. A read that breaks the spacing and finds the queue full is
 dropped and counted in ``ERR_OVERRUN``. Reset empties the queue and cuts off a
 response in progress.
 
@@ -373,15 +380,15 @@ Requests that meet
      - outcome
    * - tap-table write or read against the tap fetch (cycles 8000 to 8003)
      - the fetch goes first and reads the table as it was; the access waits
-       in the one-entry buffer and is made after cycle 8003
+       in the one-entry buffer and is made in cycle 8004
    * - configuration write of ``DELAY_N`` or ``GAIN_N`` in the LMS update
        cycle (7040)
      - the configuration write wins and the LMS update of that register is
        lost
    * - ``CTRL`` write in the LMS update cycle (7040)
-     - the update of that cycle uses ``ADAPT`` and ``HOLD`` as they were
-       before the write; a new ``ADAPT`` applies from the next cycle and a
-       new ``HOLD`` from the next update cycle
+     - the update of that cycle uses ``ADAPT``, ``GAIN_STEP`` and ``HOLD`` as
+       they were before the write; a new ``ADAPT`` applies from the next
+       cycle, a new ``GAIN_STEP`` and ``HOLD`` from the next update cycle
    * - ``HOLD`` set and a write of ``DELAY_N`` or ``GAIN_N`` of a held band,
        in any order or in the update cycle
      - the configuration write applies and the register keeps the written

@@ -124,6 +124,8 @@ a release goes to entry 0. The write pointer (``w`` after the increment) is kept
 the ``clk_b`` domain and passes a two-flop synchronizer into the partition's
 ungated ``clk_smp`` logic. A second two-flop synchronizer carries the
 converter-running flag (``cv_rst_n`` registered in the ``clk_b`` domain).
+The top uses each partition's ``cv_run`` and ``wr_ptr_sync`` as the second
+synchronizer stage gives them, with no further register.
 
 All four partitions are read at one common read index ``r``, which is kept in
 the top's ungated ``clk_smp`` logic and advances by one every cycle. The
@@ -140,14 +142,16 @@ written. A load happens:
   which all four converter-running flags are high after a cycle in which all
   four were low.
 
-After a load, the measured lag of band N is ``L_N = (ws_N - r) mod 8``. The
-reference band has ``L = 1`` at the load. A band released in step with the
-reference has ``L_N`` of 0, 1 or 2, depending on its clock phase. Band N's
-lanes are enabled (``lane_ok_N``) when ``L_N`` is 0 to 3, evaluated one cycle
-after each load and 4 cycles after each release of band N alone. Outside that
-range a read could meet a write of the same entry, so the lanes stay at zero
-until the next load. ``lane_ok_N`` is cleared when the converter-running flag
-of band N falls.
+The measured lag of band N is ``L_N = (ws_N - r) mod 8``, with ``ws_N`` of
+the evaluating cycle and ``r`` the index used in the next cycle, at a load and
+at a lone release alike. The reference band has ``L = 1`` at the load. A band
+released in step with the reference has ``L_N`` of 0, 1 or 2, depending on its
+clock phase. Band N's lanes are enabled (``lane_ok_N``) when ``L_N`` is 0 to
+3, evaluated in each load cycle and 4 cycles after each release of band N
+alone. Outside that range a read could meet a write of the same entry, so the
+lanes stay at zero until the next load. ``lane_ok_N`` is low from the cycle
+after the converter-running flag of band N falls, for as long as that flag is
+low.
 
 Derivation of the lag. The sample written into entry ``e`` at time ``t`` is
 seen by the synchronizer at the first ``clk_smp`` edge after ``t`` (after
@@ -260,9 +264,10 @@ Pipeline and latency
 
 Latency is the time from the ``clk_bN`` edge that writes a sample to the
 ``clk_smp`` edge that launches it onto ``rc_data``, rounded up to whole
-``clk_smp`` cycles. It is 10 + δ/T cycles for the reference band, so it
-rounds to 11, or to 12 when the synchronizer takes its later decision at the
-load. Over all converter phases it is at most 12. Because every band is read
+``clk_smp`` cycles. Latency is counted on the newest sample's path, through
+tap ``h0``. The tap set's own delay comes on top of it. It is 10 + δ/T cycles
+for the reference band, so it rounds to 11, or to 12 when the synchronizer
+takes its later decision at the load. Over all converter phases it is at most 12. Because every band is read
 at the common index, sample n of every band leaves on the same ``rc_data``
 cycle whatever the ``clk_b`` phases, and the alignment of the bands holds
 however their clocks drift within the FIFO's margin.
@@ -320,9 +325,9 @@ sums those rotated gain outputs, and the lower edge sums the same samples'
 rotated FIR outputs, before the gain.
 
 The correlator, the LMS and the history write run only while ``ADAPT`` is
-set. The tap fetch and the shadow loads run only while ``FETCH`` is set. The
-``swap`` pulse comes in every window, so with ``FETCH`` clear the active set
-is reloaded with an unchanged shadow set.
+set. ``FETCH`` controls the tap fetch and the shadow loads as given under
+`Tap fetch and swap`_. The ``swap`` pulse comes in every window, so with
+``FETCH`` clear the active set is reloaded with an unchanged shadow set.
 
 Seams and streams
 ~~~~~~~~~~~~~~~~~
@@ -431,8 +436,11 @@ The tap table (``RM_IHPSG13_1P_256x64_c2_bm_bist``) holds 256 sets of six
 10-bit taps, tap ``hi`` in bits ``10i+9:10i``. At ``c = 8000`` the tap fetch
 reads the set at each band's delay index as it stands in that cycle, and
 then loads each partition's shadow set with that set and the band's gain
-register. The fetch has priority over the configuration port, whose waiting
-access is held in a one-entry buffer and made after cycle 8003. The swap at
+register, both as they stand in cycle 8000. A fetch starts only if ``FETCH``
+is set in cycle 8000, and it stops for the rest of the window in the first
+cycle in which ``FETCH`` is clear. Band N's shadow set is loaded in cycle
+8005 + 2N. The fetch has priority over the configuration port, whose waiting
+access is held in a one-entry buffer and made in cycle 8004. The swap at
 the next window boundary then applies the new sets to all four bands on the
 same sample.
 
@@ -455,10 +463,11 @@ Gating, freeze and restart
 
 In ``shift`` mode every gate passes its clock.
 
-Lane mask. The top keeps a flag ``index_ok``, which is low in reset and
-between a common converter release and the load that follows it, and rises
-in the cycle in which the loaded index is first used. ``lane_ok_N`` takes its
-value in that same cycle. Band N is good in a cycle when ``BAND_EN[N]``,
+Lane mask. The top keeps a flag ``index_ok``, which is low in reset and from
+the cycle after a common converter release to the load 4 cycles after it,
+even where the post-reset load falls in between, and rises in the cycle in
+which the loaded index is first used. ``lane_ok_N`` takes its value in that
+same cycle. Band N is good in a cycle when ``BAND_EN[N]``,
 its converter-running flag, ``lane_ok_N`` and ``index_ok`` are all high. On
 an ``rc_data`` cycle the lanes of band N carry its output only if band N was
 good in each of the previous 16 cycles, and read zero otherwise.
