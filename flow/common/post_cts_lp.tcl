@@ -1,13 +1,19 @@
 set block [ord::get_db_block]
 
 # clock port at the root of a net
+# a driver without an A or CLK input (a logic cell) ends the walk
 proc tree_root {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set input "NULL"
     foreach iterm [[$driver getInst] getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
-        set net [$iterm getNet]
+        set input [$iterm getNet]
       }
     }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net $input
   }
   return [$net getName]
 }
@@ -22,7 +28,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL" || [tree_root $net] ne "clk_smp"} {
+  if {$net eq "NULL"} {
     continue
   }
   set leaf 1
@@ -31,7 +37,7 @@ foreach inst [$block getInsts] {
       set leaf 0
     }
   }
-  if {$leaf} {
+  if {$leaf && [tree_root $net] eq "clk_smp"} {
     $inst swapMaster [[ord::get_db] findMaster $::env(LP_LEAF_TO)]
     incr leaves
   }
