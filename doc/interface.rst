@@ -385,6 +385,11 @@ Requests that meet
        cycle (7040)
      - the configuration write wins and the LMS update of that register is
        lost
+   * - configuration write of ``GAIN_N`` (N = 1 to 3) in cycles
+       ``1160 + 2304 (N - 1)`` to 7039 of a window in which the LMS updates
+     - the update of cycle 7040 steps the written value by the signs taken
+       from the value before the write; a write in cycle
+       ``1159 + 2304 (N - 1)`` itself is likewise taken after the signs
    * - ``CTRL`` write in the LMS update cycle (7040)
      - the update of that cycle uses ``ADAPT``, ``GAIN_STEP`` and ``HOLD`` as
        they were before the write; a new ``ADAPT`` applies from the next
@@ -542,7 +547,11 @@ updates after adaptation starts, until a whole window has been written with
 history was valid but whose signal was too small for an update. It is set in
 an update cycle in which ``ADAPT`` is set and some seam has valid history
 (the value that its seam-valid bit takes in that update) and an on-time
-correlation of at most an eighth of the summed edge powers. A seam without
+correlation of at most an eighth of the summed edge powers, or at most 64
+(``Tg`` in the specification).
+It also sets while a gain passes near zero on its way to the other sign,
+since the seam after that band then sees too little signal for a few
+windows, so software reads it once the gains have settled. A seam without
 valid history never sets it, and ``HOLD`` has no effect on it.
 
 A write of any value to ``STATUS`` clears ``SEAM_LOST``, and the other bits

@@ -393,7 +393,7 @@ LMS
 ``mag(z) = max(|Re z|, |Im z|) + (min(|Re z|, |Im z|) >> 1)``. For seam s and
 adapting band k = s + 1, stream b is band k's lower edge before its gain, and
 stream a is band k-1's upper edge after band k-1's gain. With
-``Tg = (Pa + Pb) >> 3`` and ``Td = (Pa + Pb) >> 6``:
+``Tg = max((Pa + Pb) >> 3, 64)`` and ``Td = (Pa + Pb) >> 6``:
 
 * gain: only if ``mag(Con) > Tg``,
   ``gI = sat12(gI + STEP sgn(1024 Re Con - gI Pb))`` and
@@ -406,17 +406,21 @@ stream a is band k-1's upper edge after band k-1's gain. With
 
 ``sgn`` is -1, 0 or +1 of the exact value, and ``STEP`` is the ``GAIN_STEP``
 field of ``CTRL``. The gain update descends ``sum |a - g b / 1024|^2`` in
-``g = gI + j gQ``. Its gradient is ``-(Con - g Pb / 1024)``, which is
+``g = gI + j gQ``. Its descent direction is ``Con - g Pb / 1024``, which is
 ``Pb (g* - g) / 1024`` with ``g* = 1024 Con / Pb``, the gain that matches the
 seam, so each part of the gain steps toward that part of ``g*`` whatever the
-seam's phase, from the reset gain to any ratio that the register holds.
+seam's phase, from the reset gain to any ``g*`` that the register holds and
+that passes the usable-signal decision. With full correlation that decision
+needs ``|g*|`` above about 130, so band k's lower edge, before its gain,
+must be within about 18 dB of band k-1's upper edge.
 Because b is taken before band k's gain, neither the update's direction nor
 the usable-signal decision depends on that gain. A seam without usable
-signal (the on-time correlation at most an eighth of the summed edge powers)
-makes no update, so a seam that holds only independent noise keeps the last
+signal (the on-time correlation at most ``Tg``, an eighth of the summed edge
+powers and never below 64) makes no update, so a seam that holds only independent noise keeps the last
 good delay and gain. The decision does depend on band k-1's gain, which
 scales stream a: while that gain is near zero, seam s waits, and it goes on
-as that gain moves away. A stronger late correlation means that band k lags its neighbour, so
+as that gain moves away (a band that passes from one sign of its gain to the
+other does so). A stronger late correlation means that band k lags its neighbour, so
 its delay index falls. Band 0 is the reference and is set only by
 configuration.
 

@@ -35,11 +35,14 @@ module aligner_lms (
   logic signed [11:0] seam_gain_i;
   logic signed [11:0] seam_gain_q;
   logic signed [11:0] gain_q_held;
-  logic signed [11:0] factor;
+  logic [4:0]         bit_count;
+  logic signed [11:0] multiplier;
   logic signed [33:0] power_factor;
-  logic signed [45:0] product;
-  logic signed [46:0] error_i;
-  logic signed [46:0] error_q;
+  logic signed [34:0] addend;
+  logic signed [34:0] partial;
+  logic signed [46:0] product;
+  logic signed [47:0] error_i;
+  logic signed [47:0] error_q;
   logic [34:0]        gain_threshold;
   logic [35:0]        delay_threshold;
   logic               gain_ok;
@@ -55,7 +58,8 @@ module aligner_lms (
   logic [2:0]         seam_delay_down;
 
   // sgn values are kept as 2-bit two's complement: 01, 00 or 11
-  assign gain_threshold  = 35'(power_sum[33:3]);
+  // the floor keeps a seam of a few quiet noise samples from updating
+  assign gain_threshold  = (power_sum[33:9] == '0) ? 35'd64 : 35'(power_sum[33:3]);
   assign delay_threshold = 36'(power_sum[33:6]);
   assign spread_abs      = spread[35] ? 36'(-spread) : 36'(spread);
 
@@ -89,8 +93,7 @@ module aligner_lms (
     end
   end
 
-  // gain of the seam's adapting band, times Pb
-  // one multiplier takes gI in step 1 and gQ in step 2 of the on-time pass
+  // gain of the seam's adapting band
   always_comb begin
     case (pass[3:2])
       2'd0: begin
@@ -108,41 +111,55 @@ module aligner_lms (
     endcase
   end
 
-  assign factor       = result_step[1] ? seam_gain_i : gain_q_held;
+  // gI Pb and then gQ Pb, one multiplier bit a cycle from the on-time pass's
+  // second result step, with the sign bit's weight negative
+  // count 1 to 12 and 14 to 25 add, 13 and 26 take the signs
   assign power_factor = {1'b0, power_b};
+  assign addend       = multiplier[0] ? ((bit_count == 5'd12 || bit_count == 5'd25) ? -35'(power_factor)
+                                                                                     : 35'(power_factor))
+                                      : 35'sd0;
+  assign partial      = product[46:12] + addend;
+  assign error_i      = (48'(sum_re) <<< 10) - 48'(product);
+  assign error_q      = (48'(sum_im) <<< 10) - 48'(product);
 
   always_ff @(posedge correlator_clk) begin
     if (!rst_n) begin
+      bit_count   <= '0;
+      multiplier  <= '0;
       gain_q_held <= '0;
       product     <= '0;
-    end else if (pass[1:0] == ONTIME) begin
-      if (result_step[1]) begin
-        gain_q_held <= seam_gain_q;
-      end
-      if (result_step[1] || result_step[2]) begin
-        product <= factor * power_factor;
-      end
+      sign_i      <= '0;
+      sign_q      <= '0;
+    end else if (result_step[1] && pass[1:0] == ONTIME) begin
+      bit_count   <= 5'd1;
+      multiplier  <= seam_gain_i;
+      gain_q_held <= seam_gain_q;
+      product     <= '0;
+    end else if (bit_count == 5'd13) begin
+      bit_count  <= bit_count + 5'd1;
+      sign_i     <= error_i[47] ? 2'b11 : {1'b0, error_i != 48'sd0};
+      multiplier <= gain_q_held;
+      product    <= '0;
+    end else if (bit_count == 5'd26) begin
+      bit_count <= '0;
+      sign_q    <= error_q[47] ? 2'b11 : {1'b0, error_q != 48'sd0};
+    end else if (bit_count != 5'd0) begin
+      bit_count  <= bit_count + 5'd1;
+      multiplier <= multiplier >>> 1;
+      product    <= {partial[34], partial, product[11:1]};
     end
   end
 
-  // 1024 Con - g Pb, each part
-  assign error_i = (47'(sum_re) <<< 10) - 47'(product);
-  assign error_q = (47'(sum_im) <<< 10) - 47'(product);
-
-  // step 2: gain decision and I sign, keep mag(Cearly), compare with mag(Clate)
-  // step 3: Q sign
+  // step 2: gain decision, keep mag(Cearly), compare with mag(Clate)
   always_ff @(posedge correlator_clk) begin
     if (!rst_n) begin
       gain_ok         <= 1'b0;
-      sign_i          <= '0;
-      sign_q          <= '0;
       magnitude_early <= '0;
       spread          <= '0;
     end else if (result_step[2]) begin
       case (pass[1:0])
         ONTIME: begin
           gain_ok <= magnitude > gain_threshold;
-          sign_i  <= error_i[46] ? 2'b11 : {1'b0, error_i != 47'sd0};
         end
         EARLY: begin
           magnitude_early <= magnitude;
@@ -153,8 +170,6 @@ module aligner_lms (
         default: begin
         end
       endcase
-    end else if (result_step[3] && pass[1:0] == ONTIME) begin
-      sign_q <= error_q[46] ? 2'b11 : {1'b0, error_q != 47'sd0};
     end
   end
 
