@@ -2,7 +2,7 @@
 # every step works on the low-power 150 MHz build that the tree releases
 
 CI_OUT = build/signoff/ci
-CI_STEPS = ci-tools ci-function ci-bench ci-band ci-early ci-floorplan ci-reset ci-scan ci-gds ci-spare \
+CI_STEPS = ci-tools ci-function ci-bench ci-partition ci-early ci-floorplan ci-reset ci-scan ci-gds ci-spare \
 	ci-footprint ci-gates ci-power ci-mutants
 CI_BUILD = GRADE=150 LP=1
 CI_BAND_DIR = build/band-150-lp
@@ -41,19 +41,21 @@ ci-bench:
 	TB_OUT=build/tb-band tb/run_band.sh
 
 # the partition through global placement with its equivalence proof
-ci-band:
+ci-partition:
 	$(MAKE) --no-print-directory $(CI_BUILD) ci-band
 
 # constraints of each level before routing, the top's on the partition's
 # stand-in
-ci-early: ci-band
+ci-early:
+	$(MAKE) --no-print-directory $(CI_BUILD) band-place
 	$(MAKE) --no-print-directory $(CI_BUILD) aligner-synth BAND_VIEWS=$(CI_BAND_VIEWS)
 	signoff run signoff/band-150-lp.toml --early $(CI_BAND_DIR)/band_place.def --out $(CI_OUT)/band-early -j 4
 	signoff run signoff/aligner-150-lp.toml --early build/synth/aligner-150-lp/aligner.v -D band_views=$(CI_BAND_VIEWS) \
 		--out $(CI_OUT)/aligner-early -j 4
 
 # outlines, pins, macros, channels, layers and chains of both placed levels
-ci-floorplan: ci-band
+ci-floorplan:
+	$(MAKE) --no-print-directory $(CI_BUILD) band-place
 	$(MAKE) --no-print-directory $(CI_BUILD) aligner-place BAND_VIEWS=$(CI_BAND_VIEWS)
 	MEASURES_DIR=build/measures/ci flow/checks/run_floorplan_check.sh band $(CI_BAND_DIR)/band_place.def \
 		flow/band/config_150_lp.mk
@@ -63,7 +65,8 @@ ci-floorplan: ci-band
 ci-reset:
 	tools/reset_check.sh
 
-ci-scan: ci-band
+ci-scan:
+	$(MAKE) --no-print-directory $(CI_BUILD) band-place
 	SCAN_SHIFT_OUT=build/scan_shift/band tools/scan_shift.sh band $(CI_BAND_DIR)/band_place.v
 	! SCAN_SHIFT_PLUSARGS=+drop_scan_en=40 SCAN_SHIFT_OUT=build/scan_shift/band_bad \
 		tools/scan_shift.sh band $(CI_BAND_DIR)/band_place.v > build/scan_shift/band_bad.txt 2>&1
