@@ -6,7 +6,10 @@ second reading of the plan added cases S1 to S5. Each row gives the failing
 case, its severity, the fix now in the specification (or the reason for none)
 and the bench run or flow run that covers it. Bench runs are named by their
 plusargs (``+test=NAME``) in ``tb/aligner_tb.sv``. A row whose cover is not
-yet run says so.
+yet run says so. The change of release 2.4 to the LMS was reviewed in the
+same way, against the requirements, the plan and the changed specification,
+with the loop iterated on ideal streams from 0 to 180 degrees of seam phase
+and ratios of 0.5 to 1.9; it added cases M1 to M7.
 
 .. list-table::
    :header-rows: 1
@@ -376,3 +379,68 @@ the run that covers it; the release run of 2.3 is recorded in
        are reported by themselves.
      - the power script's case tables on 2.2 (``runs/power-2.2.rst``) and
        2.3 (``runs/release-2.3.rst``, ``doc/power.rst``)
+   * - M1
+     - serious
+     - The gain update ``gI += STEP sgn(Re Con - Pb)``,
+       ``gQ += STEP sgn(Im Con)``, with b taken after the adapting band's
+       gain g, steps along ``conj(g)`` times the descent direction, so it
+       converges only while the seam's phase is within 90 degrees. Every
+       seam at 180 degrees and a ratio of 0.9 (expected gains about -1138,
+       +1264, -1405) ran all three gains into the rails in 300 windows, and
+       matched converters released on the odd parity drove them to
+       ``|g| = 2.8``. The usable-signal decision scaled with g, so a gain
+       passing near zero stopped its seam for good.
+     - The lower edge is taken before the band's gain, and each part of the
+       gain steps by ``sgn(1024 Con - g Pb)``, toward ``1024 Con / Pb``, so
+       neither the direction nor the decision depends on the band's own
+       gain. The iteration converges at every phase and ratio in range.
+     - ``seam_phase`` and ``seam_matched`` (``tb/run.sh``, 300 windows from
+       the reset gain, each seam checked in the window counter's frame),
+       which fail on the RTL of release 2.3
+   * - M2
+     - serious
+     - ``Tg = (Pa + Pb) >> 3`` is 0 when the summed powers are below 8: a
+       seam whose edges hold a single pair of opposite samples of 1 has
+       ``mag(Con) = 1 > 0`` and updates. Edge noise of 0.6 LSB gave 774
+       such updates in 100,000 windows, enough to walk a settled gain to
+       zero in seconds.
+     - ``Tg`` never falls below 64; the iteration then made no update in
+       100,000 windows at any noise from 0.3 to 64 LSB.
+     - reasoned and iterated only; no bench run drives a quiet seam
+   * - M3
+     - moderate
+     - The usable-signal decision needs ``|1024 Con / Pb|`` above about
+       130 with full correlation, so a band whose lower edge stands more
+       than about 18 dB above its neighbour's upper edge never adapts.
+     - None in the logic; the specification states the range.
+     - not run
+   * - M4
+     - moderate
+     - A 12 x 34 multiply of the gain by ``Pb`` in one 6.667 ns cycle
+       missed the slow corner by about 0.37 ns in synthesis, with no room
+       for the compare.
+     - One multiplier bit a cycle, 26 cycles for both parts, well inside
+       the 62 cycles before the sums clear.
+     - ``seam_phase``, ``seam_matched`` and the model comparison of every
+       bench run; sign-off ``slack`` on ``aligner-150-lp``
+   * - M5
+     - minor
+     - ``SEAM_LOST`` also sets while a gain passes near zero on its way to
+       the other sign, since the next seam sees too little signal for a few
+       windows (16 to 19 windows at STEP 15 in the 180-degree case).
+     - The interface says so, and that software reads it once the gains
+       have settled.
+     - not run
+   * - M6
+     - minor
+     - The specification gave the gradient with the wrong sign
+       (``-(Con - g Pb / 1024)`` for the descent direction).
+     - Corrected; the rule itself was right.
+     - not applicable
+   * - M7
+     - minor
+     - A ``GAIN_N`` write between the cycle in which the LMS takes the
+       gain for its products and the update at 7040 had no stated outcome.
+     - The interface states that the update steps the written value by
+       the signs taken from the value before the write.
+     - not run

@@ -595,3 +595,27 @@ top's with the partitions' spares in its own coordinates), with every spare
 free. The edit lists of release 2.2 are not part of release 2.3: its RTL
 already carries that fix.
 
+
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3 with the LMS gain update that converges at any
+seam phase (the specification's section "Release 2.4"). Releases 1.0 to 2.3
+step the gain along a direction turned by the band's own gain, so a seam
+whose relative phase is beyond 90 degrees runs its band's gain into the
+rails, and a chip that takes one of them must keep every seam within 90
+degrees (the converters' relative phase and the reset parity together).
+Release 2.4 has the ports, registers and packets of release 2.3; the values
+that ``GAIN_1`` to ``GAIN_3`` reach and the windows in which ``SEAM_LOST``
+sets differ, as the specification and the interface describe.
+
+Release 2.4 drops into the place of release 2.3. Both levels take their die,
+pins, pin order and supply pins from the footprints in ``flow/footprint/``,
+which equal those of the routed 2.3 levels, and ``make signoff`` compares
+each routed level with its footprint. Every cell, tree and wire is new, so a
+chip that takes release 2.4 takes all of its masks, its chains from its own
+netlists and its spare lists from its own hand-off (``make handoff``). The
+metal-only ECO stage of releases 2.1 and 2.2 (``flow/eco/``) runs at commit
+``164b13a`` on the layouts of release 2.1 and has not been carried to
+release 2.4's build, so a metal-only fix of 2.4 needs that stage ported
+first.

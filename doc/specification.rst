@@ -956,8 +956,8 @@ Release 2.2
 Release 2.2 is release 2.1 with two changes of function, both made in the
 metal and via layers alone through the spare cells of release 2.1. Every
 cell, tap and fill cell, the base layers, the outline, the pins, the pin
-order and the supply pins of release 2.1 are kept. The RTL is that of
-release 1.1 with the patches in ``eco/eco2/``.
+order and the supply pins of release 2.1 are kept. The change is kept as
+patches in ``eco/eco2/`` over release 1.1's sources, and ``rtl/`` holds it.
 
 Symmetric lanes
 ~~~~~~~~~~~~~~~
@@ -1055,8 +1055,7 @@ Release 2.3
 -----------
 
 Release 2.3 is a low-power build of the 150 MHz grade. Its function is that
-of release 2.2, from the same RTL, benches and model (release 1.1 with the
-patches in ``eco/eco2/``), so it is a drop-in for release 2.2 with the
+of release 2.2, from the same RTL, benches and model, so it is a drop-in for release 2.2 with the
 outline, pins, pin order and supply pins of release 1.0. Synthesis, the
 floorplan's contents, placement, clock trees and routing are made anew. The
 spares are placed by the plans of release 2.1 and keep the bounds of the
@@ -1140,3 +1139,21 @@ they are.
 .. _Clock gates of release 2.3:
 
 .. include:: gates-2.3.rst
+
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3 with the lower edge taken before the band's gain
+(see `Edge extraction`_) and the gain update and usable-signal threshold of
+`LMS`_. Releases 1.0 to 2.3 take the lower edge after the gain and step the
+gain by ``sgn(Re Con - Pb)`` and ``sgn(Im Con)``, which converges only while
+a seam's phase is within 90 degrees. The sources are those in ``rtl/``,
+``tb/`` and ``model/``, and the layout is built anew by the flow of release
+2.3 with its settings. Both levels keep the outline, pins, pin order and
+supply pins of release 2.3, which the floorplans copy from the footprints
+in ``flow/footprint/``. The spares are placed by the plans of release 2.1.
+
+The products ``gI Pb`` and ``gQ Pb`` are formed by one multiplier bit a
+cycle in the LMS, from the second result cycle of the seam's on-time pass,
+so both signs stand 26 cycles later, well before the sums clear for the
+next pass.
