@@ -13,6 +13,7 @@ module aligner_tb;
   localparam int SRC_TONE_UP = 3;
   localparam int SRC_EDGES = 4;
   localparam int SRC_MARKED = 5;
+  localparam int SRC_SEAMS = 6;
 
   typedef struct {
     logic [7:0] bytes [$];
@@ -233,6 +234,7 @@ module aligner_tb;
   bit        check_align = 1'b1;
   longint    updates_seen [$];
   logic [31:0] gain_before = '0;
+  logic [31:0] read_seen [logic [15:0]];
 
   // sets active before a stop
   taps_t     kept_taps [4];
@@ -313,6 +315,7 @@ module aligner_tb;
       SRC_TONE_UP: return tone(int'((k + longint'(src_shift[b])) % 4), 1'b1);
       SRC_EDGES: return edge_source(b, k);
       SRC_MARKED: return marked_source(b, k);
+      SRC_SEAMS: return seam_source(b, k);
       default: return '0;
     endcase
   endfunction
@@ -998,6 +1001,7 @@ module aligner_tb;
       e = rsp_expected.pop_front();
     end
     answered_reads++;
+    read_seen[addr] = data;
     if (addr == reg_gain(1) && addr == e.addr && data == e.data) begin
       if (e.sample_c == LMS_CYCLE)
         gain_before = data;
@@ -1323,13 +1327,14 @@ module aligner_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic bring_up();
+  // rst_n rises in the middle of cycle release_cycle
+  task automatic bring_up(longint release_cycle = 14);
     for (int b = 0; b < 4; b++) begin
       cv_low_from[b] = 0;
       cv_low_to[b] = 6;
     end
     rst_n = 1'b0;
-    wait_until(14);
+    wait_until(release_cycle);
     rst_n = 1'b1;
     wait_cycles(40);
     if (valid_now != YES || rc_valid !== 1'b1)
@@ -2544,6 +2549,7 @@ module aligner_tb;
 
   `include "aligner_tb_hold.svh"
   `include "aligner_tb_eco2.svh"
+  `include "aligner_tb_seams.svh"
 
   // run
 
@@ -2618,6 +2624,7 @@ module aligner_tb;
       "hold": watchdog_cycles = HOLD_CYCLES;
       "symmetric_lanes": watchdog_cycles = 90000;
       "seam_lost": watchdog_cycles = 140000;
+      "seam_phase", "seam_matched": watchdog_cycles = SEAM_CYCLES;
       default: ;
     endcase
     case (second_test)
@@ -2660,6 +2667,8 @@ module aligner_tb;
       "hold": test_hold();
       "symmetric_lanes": test_symmetric_lanes();
       "seam_lost": test_seam_lost();
+      "seam_phase": test_seam_phase();
+      "seam_matched": test_seam_matched();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (first_test != "") begin

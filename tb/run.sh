@@ -10,7 +10,7 @@ mkdir -p "$out"
 stdcell=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-tests="workload phases gate gate_adapt reset_smp reset_cv packets reads taptable saturate lms_limits edges hold symmetric_lanes seam_lost"
+tests="workload phases gate gate_adapt reset_smp reset_cv packets reads taptable saturate lms_limits edges hold symmetric_lanes seam_lost seam_phase seam_matched"
 if [ $# -gt 0 ]; then
   tests="$*"
 fi
@@ -39,7 +39,12 @@ failed=0
 for test in $tests; do
   log="$out/$test.log"
   start=$(date +%s.%N)
-  timeout 120 "$out/obj/aligner_tb" "+test=$test" "+period_ns=7.518" > "$log" 2>&1
+  # the seam cases run 300 windows, about 270 s each
+  limit=120
+  case $test in
+    seam_phase|seam_matched) limit=600 ;;
+  esac
+  timeout $limit "$out/obj/aligner_tb" "+test=$test" "+period_ns=7.518" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v "^- " "$log" | tail -n 1)
