@@ -220,7 +220,14 @@ package bsa_model_pkg;
     return y + (x >> 1);
   endfunction
 
-  function automatic void lms_update(input seam_sums_t s, input int step, inout int delay, inout int gi, inout int gq);
+  // window cycle whose gain register sets the direction of seam s's gain update
+  function automatic int gain_seen_cycle(int seam);
+    return 1159 + 2304 * seam;
+  endfunction
+
+  // gi_seen and gq_seen are the band's gain register in cycle gain_seen_cycle of the seam
+  function automatic void lms_update(input seam_sums_t s, input int step, input int gi_seen, input int gq_seen,
+                                     inout int delay, inout int gi, inout int gq);
     longint power = s.pa + s.pb;
     longint gain_threshold = power >>> 3;
     longint delay_threshold = power >>> 6;
@@ -229,8 +236,8 @@ package bsa_model_pkg;
     if (mag(s.con_re, s.con_im) <= gain_threshold)
       return;
 
-    gi = int'(sat12(longint'(gi) + longint'(step) * sgn(s.con_re - s.pb)));
-    gq = int'(sat12(longint'(gq) + longint'(step) * sgn(s.con_im)));
+    gi = int'(sat12(longint'(gi) + longint'(step) * sgn(GAIN_UNIT * s.con_re - longint'(gi_seen) * s.pb)));
+    gq = int'(sat12(longint'(gq) + longint'(step) * sgn(GAIN_UNIT * s.con_im - longint'(gq_seen) * s.pb)));
 
     if (magnitude(skew) > delay_threshold) begin
       delay = delay - sgn(skew);
@@ -595,12 +602,14 @@ package bsa_model_pkg;
     int shadow_gi;
     int shadow_gq;
     cplx12_t line [6];
+    cplx12_t filtered;
 
     function new();
       reset();
     endfunction
 
     function void reset();
+      filtered = '0;
       active_taps = unit_taps();
       shadow_taps = unit_taps();
       active_gi = GAIN_UNIT;
@@ -615,12 +624,14 @@ package bsa_model_pkg;
         line[k] = '0;
     endfunction
 
-    // the gain output, as the edges take it; the lanes take lane_sample() of it
+    // the gain output, as the upper edge takes it; the lanes take lane_sample() of it, and the lower edge
+    // takes filtered, the same sample before the gain
     function cplx12_t push(cplx12_t x);
       for (int k = 5; k > 0; k--)
         line[k] = line[k-1];
       line[0] = x;
-      return apply_gain(fir(line, active_taps), 12'(active_gi), 12'(active_gq));
+      filtered = fir(line, active_taps);
+      return apply_gain(filtered, 12'(active_gi), 12'(active_gq));
     endfunction
 
     function void load_shadow(taps_t h, int gi, int gq);
@@ -644,9 +655,11 @@ package bsa_model_pkg;
     endfunction
   endclass
 
-  // both edges of one band, restarted by the swap
+  // both edges of one band, restarted by the swap: the lower edge of the fir outputs, the upper edge of the
+  // gain outputs of the same samples
   class edge_model;
-    cplx12_t span [16];
+    cplx12_t span_fir [16];
+    cplx12_t span_gain [16];
     int count;
 
     function new();
@@ -657,16 +670,17 @@ package bsa_model_pkg;
       count = 0;
     endfunction
 
-    function bit push(input cplx12_t z, output cplx12_t lower, output cplx12_t upper);
-      span[count] = z;
+    function bit push(input cplx12_t y, input cplx12_t z, output cplx12_t lower, output cplx12_t upper);
+      span_fir[count] = y;
+      span_gain[count] = z;
       count++;
       lower = '0;
       upper = '0;
       if (count < 16)
         return 0;
 
-      lower = edge_sum(span, 0);
-      upper = edge_sum(span, 1);
+      lower = edge_sum(span_fir, 0);
+      upper = edge_sum(span_gain, 1);
       count = 0;
       return 1;
     endfunction

@@ -188,6 +188,7 @@ module aligner_tb;
   // adaptation mirror
   reg_model  rm;
   cplx12_t   zacc [4][16];
+  cplx12_t   zacc_fir [4][16];
   cplx12_t   edge_lo [4][2][512];
   cplx12_t   edge_hi [4][2][512];
   int        span_acc [4][2];
@@ -204,6 +205,8 @@ module aligner_tb;
   int        edge_saturated [4][2] = '{default: '{default: 0}};
   int        edge_full_scale [4][2][2] = '{default: '{default: '{default: 0}}};
   seam_sums_t lms_sums [3];
+  int        lms_seen_gi [3] = '{default: GAIN_UNIT};
+  int        lms_seen_gq [3] = '{default: 0};
   int        lms_steps = 0;
 
   // packets
@@ -598,14 +601,15 @@ module aligner_tb;
       exp_edge[b][slot] = y;
       exp_known[b][slot] = prev_r_ok && !in_reset && !bm_unknown[b];
 
-      // edge samples follow the unmasked lanes
+      // edge samples follow the unmasked lanes, the lower edge before the gain
       if (!in_reset && absc + 7 >= 8) begin
         rem = absc + 7 - 8;
         w_index = int'((rem / WINDOW_CYCLES) % 2);
         n_index = int'(rem % WINDOW_CYCLES);
         zacc[b][n_index % 16] = y;
+        zacc_fir[b][n_index % 16] = bm[b].filtered;
         if (n_index % 16 == 15) begin
-          edge_lo[b][w_index][n_index / 16] = edge_sum(zacc[b], 1'b0);
+          edge_lo[b][w_index][n_index / 16] = edge_sum(zacc_fir[b], 1'b0);
           edge_hi[b][w_index][n_index / 16] = edge_sum(zacc[b], 1'b1);
           count_saturated(b);
         end
@@ -767,6 +771,13 @@ module aligner_tb;
       end
     end
 
+    // gain registers that set the direction of each seam's next update, before this cycle's writes
+    for (int s = 0; s < 3; s++)
+      if (!in_reset && cnt_c == gain_seen_cycle(s)) begin
+        lms_seen_gi[s] = rm.gain_i[s + 1];
+        lms_seen_gq[s] = rm.gain_q[s + 1];
+      end
+
     // shadow loads from the fetch, ahead of any table access that waited for it
     if (!in_reset && cnt_c == FETCH_CYCLE + 4 && fetch_on)
       load_shadows();
@@ -801,7 +812,7 @@ module aligner_tb;
       int sum_i = 0;
       int sum_q = 0;
       for (int k = 0; k < 16; k++) begin
-        rotate13(zacc[b][k], k, upper[0], ri, rq);
+        rotate13(upper ? zacc[b][k] : zacc_fir[b][k], k, upper[0], ri, rq);
         sum_i += ri;
         sum_q += rq;
       end
@@ -853,7 +864,7 @@ module aligner_tb;
       gi = rm.gain_i[band];
       gq = rm.gain_q[band];
       old_delay = delay;
-      lms_update(sums, rm.gain_step, delay, gi, gq);
+      lms_update(sums, rm.gain_step, lms_seen_gi[s], lms_seen_gq[s], delay, gi, gq);
       power = sums.pa + sums.pb;
       skew = mag(sums.late_re, sums.late_im) - mag(sums.early_re, sums.early_im);
       if (mag(sums.con_re, sums.con_im) <= (power >>> 3)) begin
@@ -2499,7 +2510,7 @@ module aligner_tb;
   endtask
 
   // in windows 1 and 2 both streams of a seam carry the same samples. Re Con - Pb, Im Con and the
-  // early-late spread are then exactly zero, so one wrong LSB in any stored edge sample moves a gain.
+  // early-late spread are then exactly zero, so one wrong LSB in any stored edge sample shows in the sums.
   task automatic test_edges();
     int delay_before [3];
     longint skew;
@@ -2548,8 +2559,9 @@ module aligner_tb;
   endtask
 
   `include "aligner_tb_hold.svh"
-  `include "aligner_tb_eco2.svh"
-  `include "aligner_tb_seams.svh"
+  `include "aligner_tb_lanes.svh"
+  `include "aligner_tb_seam_lost.svh"
+  `include "aligner_tb_seam_phase.svh"
 
   // run
 
@@ -2576,6 +2588,7 @@ module aligner_tb;
       for (int k = 0; k < 16; k++) begin
         good_hist[b][k] = NO;
         zacc[b][k] = '0;
+        zacc_fir[b][k] = '0;
       end
       for (int p = 0; p < 2; p++) begin
         span_acc[b][p] = NO;

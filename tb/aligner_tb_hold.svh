@@ -101,7 +101,7 @@
       delay = delay_was[b];
       gi = gi_was[b];
       gq = gq_was[b];
-      lms_update(lms_sums[b - 1], HOLD_STEP, delay, gi, gq);
+      lms_update(lms_sums[b - 1], HOLD_STEP, lms_seen_gi[b - 1], lms_seen_gq[b - 1], delay, gi, gq);
       if (held[b] && delay != delay_was[b])
         hold_would_move[b]++;
 

@@ -215,15 +215,17 @@ module band_tb;
       expect_value("lane_i", lane_i, model.lane.i);
       expect_value("lane_q", lane_q, model.lane.q);
       expect_value("edge_valid", 12'(edge_valid), 12'(model.edge_valid));
-      if (model.edge_known) begin
+      if (model.edge_lo_known && !model.lower_cut_by(swap && rst_n)) begin
         expect_value("edge_lo_i", edge_lo_i, model.edge_lo.i);
         expect_value("edge_lo_q", edge_lo_q, model.edge_lo.q);
+      end
+      if (model.edge_hi_known) begin
         expect_value("edge_hi_i", edge_hi_i, model.edge_hi.i);
         expect_value("edge_hi_q", edge_hi_q, model.edge_hi.q);
       end
       expect_value("wr_ptr_sync", 12'(wr_ptr_sync), 12'(model.wr_ptr_sync()));
       expect_value("cv_run", 12'(cv_run), 12'(model.run_stage2));
-      if (model.edge_valid && model.edge_known)
+      if (model.edge_valid && model.edge_lo_known && model.edge_hi_known)
         edges_seen++;
     end
   end

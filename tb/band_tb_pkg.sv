@@ -6,9 +6,11 @@ package band_tb_pkg;
   localparam int LOAD_CYCLE = 8004;
 
   // edge term index of the gain output in window cycle c is (c - 6) mod 16,
-  // because edge sample m closes on the lanes at c = 16m + 22
+  // because edge sample m closes on the lanes at c = 16m + 22. The fir output
+  // takes the term of the gain output that it becomes two cycles later.
   localparam int TERM_AT_RESET = 10;
   localparam int TERM_AFTER_SWAP = 11;
+  localparam int TERM_FIR_AHEAD = 2;
 
   function automatic logic [2:0] gray_of(int value);
     logic [2:0] b = 3'(value);
@@ -104,13 +106,17 @@ package band_tb_pkg;
     cplx12_t gain_output;
     cplx12_t lane;
 
-    // edge extraction
+    // edge extraction, the upper edge on the gain outputs and the lower edge on
+    // the fir outputs, with term the upper edge's index
     int      term;
     cplx12_t span [16];
     bit      span_mixed;
+    cplx12_t span_fir [16];
+    bit      span_fir_mixed;
     cplx12_t edge_lo;
     cplx12_t edge_hi;
-    bit      edge_known;
+    bit      edge_lo_known;
+    bit      edge_hi_known;
     bit      edge_valid;
 
     // tap and gain registers
@@ -183,12 +189,16 @@ package band_tb_pkg;
       gain_output = '0;
       lane = '0;
       term = TERM_AT_RESET;
-      foreach (span[k])
+      foreach (span[k]) begin
         span[k] = '0;
+        span_fir[k] = '0;
+      end
       span_mixed = 1'b0;
+      span_fir_mixed = 1'b0;
       edge_lo = '0;
       edge_hi = '0;
-      edge_known = 1'b1;
+      edge_lo_known = 1'b1;
+      edge_hi_known = 1'b1;
       edge_valid = 1'b0;
       shadow_taps = unit_taps();
       shadow_gi = GAIN_UNIT;
@@ -240,27 +250,44 @@ package band_tb_pkg;
         return;
       clock_edges++;
 
-      // edges take the gain output of this cycle
+      // edges take the gain output and the fir output of this cycle
       span[term] = gain_output;
+      span_fir[fir_term()] = filtered;
       edge_valid = term == 15;
-      if (term == 15) begin
-        edge_lo = edge_sum(span, 1'b0);
-        edge_hi = edge_sum(span, 1'b1);
-        edge_known = !span_mixed;
-        span_mixed = 1'b0;
-        if (!edge_known)
+      if (fir_term() == 15) begin
+        edge_lo = edge_sum(span_fir, 1'b0);
+        edge_lo_known = !span_fir_mixed;
+        span_fir_mixed = 1'b0;
+        if (!edge_lo_known)
           edges_unknown++;
-        if (edge_known && edges_differ_on_lanes())
+        for (int part = 0; part < 2; part++)
+          if (beyond12(edge_raw(span_fir, 1'b0, part)))
+            edge_saturated[0][part]++;
+      end
+      if (term == 15) begin
+        edge_hi = edge_sum(span, 1'b1);
+        edge_hi_known = !span_mixed;
+        span_mixed = 1'b0;
+        if (!edge_hi_known)
+          edges_unknown++;
+        if (edge_hi_known && edges_differ_on_lanes())
           edges_on_minimum++;
-        for (int upper = 0; upper < 2; upper++)
-          for (int part = 0; part < 2; part++)
-            if (beyond12(edge_raw(span, upper, part)))
-              edge_saturated[upper][part]++;
+        for (int part = 0; part < 2; part++)
+          if (beyond12(edge_raw(span, 1'b1, part)))
+            edge_saturated[1][part]++;
       end
       if (swap) begin
-        // a swap off the running phase leaves the span open across the jump
-        if (term != TERM_AT_RESET)
+        // A swap off the running phase leaves both spans open across the jump. The fir outputs
+        // of this cycle and the one before take terms of the new phase, so a lower edge sample
+        // that closed in either cycle is cut too.
+        if (term != TERM_AT_RESET) begin
           span_mixed = 1'b1;
+          span_fir_mixed = 1'b1;
+          if (edge_lo_known && (lower_cut_by(1'b1) || fir_term() == 15)) begin
+            edge_lo_known = 1'b0;
+            edges_unknown++;
+          end
+        end
         term = TERM_AFTER_SWAP;
       end else begin
         term = (term + 1) % 16;
@@ -331,12 +358,22 @@ package band_tb_pkg;
       end
     endfunction
 
+    function int fir_term();
+      return (term + TERM_FIR_AHEAD) % 16;
+    endfunction
+
+    // a swap in this cycle, off the running phase, cuts the lower edge sample that closed in the cycle before
+    function bit lower_cut_by(bit swap_now);
+      return swap_now && term != TERM_AT_RESET && fir_term() == 0;
+    endfunction
+
+    // the upper edge sample would differ if it were taken from the lanes
     function bit edges_differ_on_lanes();
       cplx12_t lanes [16];
 
       foreach (span[k])
         lanes[k] = lane_sample(span[k]);
-      return edge_sum(lanes, 1'b0) != edge_sum(span, 1'b0) || edge_sum(lanes, 1'b1) != edge_sum(span, 1'b1);
+      return edge_sum(lanes, 1'b1) != edge_sum(span, 1'b1);
     endfunction
 
     function int wr_ptr_sync();
