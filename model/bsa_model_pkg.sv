@@ -220,6 +220,19 @@ package bsa_model_pkg;
     return y + (x >> 1);
   endfunction
 
+  localparam longint GAIN_THRESHOLD_FLOOR = 64;
+
+  // the usable-signal decision passes a seam whose on-time correlation exceeds this
+  function automatic longint gain_threshold(seam_sums_t s);
+    longint power_part = (s.pa + s.pb) >>> 3;
+
+    return (power_part > GAIN_THRESHOLD_FLOOR) ? power_part : GAIN_THRESHOLD_FLOOR;
+  endfunction
+
+  function automatic bit seam_usable(seam_sums_t s);
+    return mag(s.con_re, s.con_im) > gain_threshold(s);
+  endfunction
+
   // window cycle whose gain register sets the direction of seam s's gain update
   function automatic int gain_seen_cycle(int seam);
     return 1159 + 2304 * seam;
@@ -229,11 +242,10 @@ package bsa_model_pkg;
   function automatic void lms_update(input seam_sums_t s, input int step, input int gi_seen, input int gq_seen,
                                      inout int delay, inout int gi, inout int gq);
     longint power = s.pa + s.pb;
-    longint gain_threshold = power >>> 3;
     longint delay_threshold = power >>> 6;
     longint skew = mag(s.late_re, s.late_im) - mag(s.early_re, s.early_im);
 
-    if (mag(s.con_re, s.con_im) <= gain_threshold)
+    if (!seam_usable(s))
       return;
 
     gi = int'(sat12(longint'(gi) + longint'(step) * sgn(GAIN_UNIT * s.con_re - longint'(gi_seen) * s.pb)));

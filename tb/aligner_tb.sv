@@ -867,7 +867,7 @@ module aligner_tb;
       lms_update(sums, rm.gain_step, lms_seen_gi[s], lms_seen_gq[s], delay, gi, gq);
       power = sums.pa + sums.pb;
       skew = mag(sums.late_re, sums.late_im) - mag(sums.early_re, sums.early_im);
-      if (mag(sums.con_re, sums.con_im) <= (power >>> 3)) begin
+      if (!seam_usable(sums)) begin
         lms_quiet[s]++;
         rm.lose_seam();
       end else begin

@@ -180,13 +180,12 @@
       data = read_seen[reg_gain(b)];
       gi = int'(signed'(data[11:0]));
       gq = int'(signed'(data[27:16]));
+      // shown even past the error limit, so that a run that floods the lane checks still gives its gains
+      $display("GAIN_%0d reads %08h (%s), expected %0.0f+0j within %0d", b, data, gain_text(gi, gq), target,
+               SEAM_GAIN_TOLERANCE);
       if (gi - target > SEAM_GAIN_TOLERANCE || target - gi > SEAM_GAIN_TOLERANCE || gq > SEAM_GAIN_TOLERANCE ||
           -gq > SEAM_GAIN_TOLERANCE)
-        fail($sformatf("GAIN_%0d reads %08h (%s), expected %0.0f+0j within %0d", b, data, gain_text(gi, gq),
-                       target, SEAM_GAIN_TOLERANCE));
-      else
-        $display("GAIN_%0d reads %08h (%s), expected %0.0f+0j within %0d", b, data, gain_text(gi, gq), target,
-                 SEAM_GAIN_TOLERANCE);
+        fail($sformatf("GAIN_%0d is off its target", b));
     end
 
     // seams on rc_data
@@ -200,12 +199,10 @@
       re = real'(seam_cross_re[s]) / real'(seam_power[s]);
       im = real'(seam_cross_im[s]) / real'(seam_power[s]);
       off = $sqrt((re - 1.0) * (re - 1.0) + im * im);
+      $display("seam %0d: band %0d lower over band %0d upper on rc_data is %s, %0.1f %% off 1", s, s + 1, s,
+               ratio_text(re, im), 100.0 * off);
       if (off > SEAM_RATIO_BOUND)
-        fail($sformatf("seam %0d: band %0d lower over band %0d upper on rc_data is %s, %0.1f %% off 1", s, s + 1,
-                       s, ratio_text(re, im), 100.0 * off));
-      else
-        $display("seam %0d: band %0d lower over band %0d upper on rc_data is %s, %0.1f %% off 1", s, s + 1, s,
-                 ratio_text(re, im), 100.0 * off);
+        fail($sformatf("seam %0d is more than %0.0f %% off 1", s, 100.0 * SEAM_RATIO_BOUND));
     end
   endtask
 

@@ -134,7 +134,7 @@ package band_tb_pkg;
     int edges_unknown;
     int clock_edges;
 
-    // results at -2048, and edge samples that would differ if they were taken from the lanes
+    // results at -2048, and edge samples that would differ if their -2048 terms read -2047 as on the lanes
     int  minimum_lanes [2];
     int  minimum_both;
     int  minimum_fir [2];
@@ -260,6 +260,8 @@ package band_tb_pkg;
         span_fir_mixed = 1'b0;
         if (!edge_lo_known)
           edges_unknown++;
+        if (edge_lo_known && differs_at_minimum(span_fir, 1'b0))
+          edges_on_minimum++;
         for (int part = 0; part < 2; part++)
           if (beyond12(edge_raw(span_fir, 1'b0, part)))
             edge_saturated[0][part]++;
@@ -270,7 +272,7 @@ package band_tb_pkg;
         span_mixed = 1'b0;
         if (!edge_hi_known)
           edges_unknown++;
-        if (edge_hi_known && edges_differ_on_lanes())
+        if (edge_hi_known && differs_at_minimum(span, 1'b1))
           edges_on_minimum++;
         for (int part = 0; part < 2; part++)
           if (beyond12(edge_raw(span, 1'b1, part)))
@@ -367,13 +369,13 @@ package band_tb_pkg;
       return swap_now && term != TERM_AT_RESET && fir_term() == 0;
     endfunction
 
-    // the upper edge sample would differ if it were taken from the lanes
-    function bit edges_differ_on_lanes();
+    // the edge sample would differ if its -2048 terms were taken as -2047, as the lanes carry them
+    function bit differs_at_minimum(cplx12_t terms [16], bit upper);
       cplx12_t lanes [16];
 
-      foreach (span[k])
-        lanes[k] = lane_sample(span[k]);
-      return edge_sum(lanes, 1'b1) != edge_sum(span, 1'b1);
+      foreach (terms[k])
+        lanes[k] = lane_sample(terms[k]);
+      return edge_sum(lanes, upper) != edge_sum(terms, upper);
     endfunction
 
     function int wr_ptr_sync();
