@@ -1,10 +1,12 @@
 Releases
 ========
 
-The aligner has six releases. Releases 1.0 and 1.1 run at 133.0 MHz.
-Releases 2.0 to 2.3 form the 150.0 MHz grade, which drops into the place
-of release 1.0; 2.1 adds spare cells for metal-only fixes, 2.2 is the
-first such fix, and 2.3 is a low-power build of 2.2. Releases 1.0 to 2.2
+The aligner has six releases and a seventh in progress. Releases 1.0 and
+1.1 run at 133.0 MHz. Releases 2.0 to 2.4 form the 150.0 MHz grade, which
+drops into the place of release 1.0; 2.1 adds spare cells for metal-only
+fixes, 2.2 is the first such fix, 2.3 is a low-power build of 2.2, and 2.4
+is 2.3 with the mended LMS gain update. Releases 1.0 to 2.3 are built and
+signed off at commit ``164b13a``, and this tree builds release 2.4 alone. Releases 1.0 to 2.2
 are each a commit from whose clean checkout ``make signoff
 SIGNOFF_FLAGS=--release`` rebuilt the layouts and signed them off under the
 release bars, and ``make handoff`` wrote the integration views. Every such
@@ -15,6 +17,97 @@ documents to it, and covered all six releases. The newest release comes
 first below.
 The figures are at the slow corner (1.08 V, 125 C) with 5 % OCV unless
 stated.
+
+Release 2.4
+-----------
+
+:Commit: not yet released (figures from the runs in ``runs/release-2.4.rst``)
+:Configurations: ``band-150-lp`` and ``aligner-150-lp``
+:Run records: ``runs/release-2.4.rst``
+
+Release 2.4 is release 2.3 with the LMS gain update that reaches any seam
+phase: the partition's lower edge is taken before the band's gain, and each
+part of the gain steps toward ``1024 Con / Pb`` (the specification's
+section "Release 2.4"). Releases 1.0 to 2.3 carry the earlier update, which
+converges only while a seam's phase is within 90 degrees and otherwise runs
+the gains into the rails; they are built and handed off at commit
+``164b13a``. Release 2.4 is built from the tree's sources by the flow of
+release 2.3 on the footprints of the released levels, and drops into the
+place of release 2.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target at 150 MHz
+     - limit or goal
+     - band-150-lp
+     - aligner-150-lp
+     - source
+   * - power on the bench workload
+     - 13.2 mW and 82.0 mW
+     - 13.14 mW (2.3: 12.92)
+     - 78.83 mW (2.3: 78.19)
+     - sign-off
+   * - clock
+     - 6.667 ns
+     - setup slack +0.440 ns
+     - setup slack +0.447 ns
+     - sign-off
+   * - hold, both modes, slow and fast
+     - 0 ns
+     - +0.122 ns
+     - +0.120 ns
+     - sign-off
+   * - ports, pins, pin order, outline
+     - those of 2.3
+     - equal to the footprint
+     - equal to the footprint
+     - footprint comparison, sign-off (frozen)
+   * - seam cases from the reset gain, 300 windows
+     - every seam within a few percent of 1
+     - 
+     - ``seam_phase`` 0.8, 0.7, 1.5 %; ``seam_matched`` 0.7, 2.2, 1.2 %
+     - ``tb/run.sh``
+   * - spare check, distance to a spare
+     - 400 um and 650 um
+     - 6 of 7, 422.6 um (open)
+     - 6 of 7, 691.0 um (open)
+     - spare check
+   * - top registers from ``clk_smp``
+     - 3.0 ns and 0.5 ns skew
+     - 
+     - 2.072 to 2.702 ns, skew 0.630 ns (open)
+     - trunk report (21 of 22)
+   * - gate enables
+     - 
+     - 
+     - 584 of 584
+     - project's checks
+   * - DRC, LVS, antenna
+     - no violation
+     - clean
+     - clean
+     - sign-off
+   * - mutants
+     - 85 %, 70 % in control
+     - 100 %, 85 %
+     - 86.7 %, 85 %
+     - sign-off
+   * - coverage
+     - 90 % lines and branches
+     - 100 %, 100 %
+     - 99.0 %, 98.7 %
+     - sign-off
+
+Limits of release 2.4:
+
+- Three of the project's checks miss and stand in ``signoff/pending``: the
+  top registers' skew in the trunk report, and the spare distance in both
+  levels (``runs/release-2.4.rst``).
+- The seam cases cover seams at 180 degrees with real ratios; no bench run
+  drives a 90 or 135 degree seam, a complex target, a quiet seam or a
+  ``GAIN_N`` write between the LMS's gain sample and its update.
+- The hand-off views of release 2.4 were not written.
 
 Release 2.3
 -----------
