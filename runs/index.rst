@@ -360,3 +360,13 @@ this table.
      - 0
      - 1.0 to 2.3 views equal to their manifests; 2.3 abstracts equal to 2.2's but for antenna lines
      - ``release-2.3.rst``
+   * - release 2.4, both levels, main checkout
+     - ``64877e2``
+     - sign-off of ``band-150-lp`` and ``aligner-150-lp``; project checks with four misses
+     - +0.440 band-150-lp, +0.447 aligner-150-lp
+     - 0
+     - +0.122 band-150-lp, +0.120 aligner-150-lp
+     - 0
+     - 0
+     - power 13.14 and 78.83 mW; trunk skew 0.630 ns; spare distance 422.6 and 691.0 um; served slack 1.247 ns at p10 in the top
+     - ``release-2.4.rst``

@@ -23,22 +23,40 @@ described in `doc/releases.rst`.
 
 ## Targets and results of release 2.4
 
-Every figure below is from the runs of commit `@FIGCOMMIT@` recorded in
-`runs/release-2.4.rst` (verdict lines and reports in `runs/release/2.4/`),
+Every figure below is from the runs in the main checkout on the layouts
+built at `ad08c7c` with the flow of `64877e2`, recorded in
+`runs/release-2.4.rst` (verdict lines in `runs/release/2.4/`),
 at the slow corner with 5 % OCV unless stated. Power is at the typical
 corner on the benches' workloads.
 
-@TABLE@
+| target at 150 MHz | limit or goal | band-150-lp | aligner-150-lp | run |
+|---|---|---|---|---|
+| seams from the reset gain, 300 windows | within a few percent of 1 | | `seam_phase` 0.8, 0.7, 1.5 %; `seam_matched` 0.7, 2.2, 1.2 % (both fail on 2.3's RTL) | `tb/run.sh` |
+| power | 13.2 mW and 82.0 mW | 13.14 mW (2.3: 12.92) | 78.83 mW (2.3: 78.19) | sign-off |
+| clock | 6.667 ns | setup slack +0.440 ns | setup slack +0.447 ns | sign-off |
+| hold, both modes, slow and fast | 0 ns | +0.122 ns | +0.120 ns | sign-off |
+| ports, pins, pin order, outline | those of 2.3 | equal | equal | footprint comparison, sign-off (frozen) |
+| flat timing on the kit's Liberty | above +0.1 ns | | setup +0.177 ns, hold +0.085 ns | flat timing |
+| served registers' slack, tenth percentile | 0.32 ns and 1.28 ns | 0.718 ns | 1.247 ns (open) | `served-slack` |
+| spare check, distance to a spare | 400 um and 650 um | 6 of 7, 422.6 um (open) | 6 of 7, 691.0 um (open) | spare check |
+| top registers | 3.0 ns, skew 0.5 ns | | 2.702 ns, skew 0.630 ns (open) | trunk report (21 of 22) |
+| gate enables, SRAM hold | | | 584 of 584; 30 of 30 | project's checks |
+| DRC, LVS, antenna | no violation | clean | clean | sign-off |
+| mutants | 85 %, 70 % in control | 100 %, 85 % | 86.7 %, 85 % | sign-off |
+| coverage | 90 % lines and branches | 100 %, 100 % | 99.0 %, 98.7 % | sign-off |
 
 ## Status
 
 Release 2.4 is not yet a release: sign-off gives SIGNOFF PASS on
-`band-150-lp` and `aligner-150-lp`, but two of the project's own checks
-miss, and both stand in `signoff/pending`:
+`band-150-lp` and `aligner-150-lp`, but four of the project's own checks
+miss, and each stands in `signoff/pending` with its cause:
 
 - the trunk report: the top registers' skew is 0.630 ns against 0.5 ns;
-- the spare check of the partition: six tap registers lie 400.1 to
-  422.6 um from a spare of some kinds against 400 um.
+- the spare check: six partition tap registers lie 400.1 to 422.6 um from
+  a spare of some kinds against 400 um, and one top register 691.0 um
+  against 650 um;
+- served slack: the top's served registers have 1.247 ns at the tenth
+  percentile against 1.28 ns.
 
 Closed are the specification and interface, the reference model, the RTL
 of both levels with the mended LMS, the benches with the two seam cases
