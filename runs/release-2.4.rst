@@ -7,8 +7,10 @@ before the band's gain, and each gain part steps by
 and "Release 2.4"). The runs below were made in the main checkout on the
 layouts that ``make GRADE=150 LP=1`` built from the sources of ``d524874``
 (partition) and ``ad08c7c`` (top), with the flow of ``64877e2``. The
-partition was built a second time at ``64877e2`` and came out byte for
-byte the same (``6_final.def`` sha256 ``8e22020f...``).
+partition was built a second time at ``64877e2``, after an equivalence run
+had placed it again on a configuration edit that was then dropped; its
+routed DEF came out byte for byte the same (sha256 ``8e22020f...``), and
+both levels were signed off again on it.
 
 Cause
 -----
@@ -111,4 +113,4 @@ was not written.
 
 The CI of ``fce6a4d`` in a clean clone with an empty HOME passed 13 of 14
 steps; ``ci-gates`` failed because the gate tables' map still held the LMS
-lines of 2.3, which ``5a3c438`` mends; the CI run of ``64877e2`` is given in the README.
+lines of 2.3, which ``5a3c438`` mends; the CI of ``64877e2`` in a clean clone with an empty HOME then passed 14 of 14 steps in about 28 minutes.

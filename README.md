@@ -66,6 +66,10 @@ footprint comparison with release 2.3, and the integration notes
 (`doc/integration.rst`). The hand-off views of release 2.4 (`make handoff`)
 were not written in these runs.
 
+CI (`.ci/run`) passed in a clean clone of `64877e2` with an empty HOME:
+14 passed, 0 failed, in about 28 minutes; later commits touch records and
+documents only.
+
 Releases 1.0 to 2.3 were signed off at `164b13a` and `aa1f783`
 (`runs/release-2.3.rst`). Their sources are the tree's sources before the
 change, with the patches in `eco/` and `eco/eco2/`; their configurations,
