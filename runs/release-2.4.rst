@@ -71,7 +71,8 @@ Results
      - power 78.83 mW, setup +0.447, hold +0.120 ns; mutants 86.7 %,
        85 % control; coverage 99.0 %, 98.7 %; its first run failed only
        ``record`` (figures against the 2.3 rows of ``runs/signoff.csv``),
-       and the run after the rows were written is in ``runs/release/2.4/``
+       and the run after the rows were written and the partition was signed
+       off again gave SIGNOFF PASS (``runs/release/2.4/``)
    * - footprint against 2.3
      - equal
      - equal
