@@ -117,12 +117,27 @@ aligner-cts: $(ALIGNER_DIR)/aligner_cts.def
 $(ALIGNER_DIR)/aligner_cts.def: $(ALIGNER_DIR)/aligner_place.def flow/aligner/backend.mk \
 		flow/aligner/clock_trunk.tcl flow/aligner/clock_balance.tcl flow/aligner/post_cts.tcl \
 		flow/aligner/stage_report.tcl flow/aligner/clock_regions.tcl flow/common/repair_modes.tcl \
-		flow/common/stage_report.tcl $(ALIGNER_SDC) flow/constraints/aligner_shift$(SDC_SUFFIX).sdc
+		flow/common/stage_report.tcl $(ALIGNER_SDC) flow/constraints/aligner_shift$(SDC_SUFFIX).sdc \
+		$(wildcard $(ALIGNER_BALANCE_OFFSETS))
 	rm -f $(ALIGNER_RESULTS)/4_* $(ALIGNER_LOGS)/4_* $(ALIGNER_RESULTS)/5_* $(ALIGNER_RESULTS)/6_*
 	$(ALIGNER_BACKEND) do-cts
 	$(call ALIGNER_DEF,4_cts,cts)
 	grep -h '^clock \(trunk\|balance\)' $(ALIGNER_LOGS)/4_1_cts.log
 	$(call aligner-stage-report,cts,$(ALIGNER_RESULTS)/4_cts.odb,placement)
+
+# offsets of the routed top's clock arrivals from the balance step's
+# estimates, by set of registers, written from this build's routed top into
+# the file that the configuration names; run by hand, and the next build of
+# the same placement reads them (flow/aligner/balance_offsets.tcl)
+ALIGNER_BALANCE_OFFSETS = flow/aligner/balance_offsets$(CONFIG_SUFFIX).txt
+.PHONY: aligner-balance-offsets
+aligner-balance-offsets: $(ALIGNER_DIR)/aligner_final.def
+	LEF_FILES="$(ALIGNER_LEFS)" LIB_FILES="$(ALIGNER_LIBS_slow)" DEF_FILE=$(CURDIR)/$< \
+		SPEF_FILE=$(ALIGNER_STAGES)/final_spef/slow.spef SDC_FILE=$(ALIGNER_SDC) CTS_LOG=$(ALIGNER_LOGS)/4_1_cts.log \
+		SOURCE="from $(ALIGNER_DIR) built at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow rtl || echo ' with uncommitted changes'), slow corner, the flow's own extraction" \
+		OFFSETS_FILE=$(ALIGNER_BALANCE_OFFSETS) timeout 1200 $(TIMER) flow/aligner/balance_offsets.tcl \
+		> $(ALIGNER_STAGES)/balance_offsets.log 2>&1 || { tail -20 $(ALIGNER_STAGES)/balance_offsets.log; exit 1; }
+	grep '^balance offsets:' $(ALIGNER_STAGES)/balance_offsets.log
 
 # global route, whose channels the overflow report reads
 aligner-grt: $(ALIGNER_DIR)/aligner_global_route.def

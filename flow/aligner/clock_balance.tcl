@@ -72,15 +72,49 @@ if {[info exists ::env(ALIGNER_BALANCE_CLOCK_RC)]} {
 }
 estimate_parasitics -placement
 
-# buffers ahead of a head cell until the pins' mean arrival comes within
-# half a step of the target
-proc balance_to {group head pins target} {
+# offsets of the routed arrivals from these estimates, by set of registers
+# a build may give a file of 'SET OFFSET' lines, each the routed midrange of
+# the set's clock pins (memories included) less the mean that this step
+# estimated for it, measured on an earlier routed top of the same placement
+# (make aligner-balance-offsets); the step then lines up the sets' expected
+# routed midranges rather than their estimated means
+set ::balance_offsets [dict create]
+if {[info exists ::env(ALIGNER_BALANCE_OFFSETS)] && $::env(ALIGNER_BALANCE_OFFSETS) ne ""} {
+  set stream [open $::env(ALIGNER_BALANCE_OFFSETS)]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)$} $line -> set offset]} {
+      utl::error FLW 936 "clock balance: cannot read '$line' in $::env(ALIGNER_BALANCE_OFFSETS)"
+    }
+    dict set ::balance_offsets $set $offset
+  }
+  close $stream
+}
+proc balance_offset {set} {
+  if {![dict size $::balance_offsets]} {
+    return 0.0
+  }
+  if {![dict exists $::balance_offsets $set]} {
+    utl::error FLW 937 "clock balance: no offset for $set in $::env(ALIGNER_BALANCE_OFFSETS)"
+  }
+  dict get $::balance_offsets $set
+}
+
+# buffers ahead of a head cell until the pins' expected arrival comes within
+# half a step of the target; set names the offset that applies
+proc balance_to {group head pins target {set ""}} {
+  if {$set eq ""} {
+    set set $group
+  }
+  set shift [expr {$group eq "partitions" ? 0.0 : [balance_offset $set]}]
   set before [group_mean $pins]
   set mean $before
   set added 0
   set step 0.0
   while {$added < 40} {
-    if {$mean + $step / 2.0 >= $target} {
+    if {$mean + $shift + $step / 2.0 >= $target} {
       break
     }
     set head [delay_ahead $head $::delay_cell]
@@ -89,22 +123,26 @@ proc balance_to {group head pins target} {
     set step [expr {$now - $mean}]
     set mean $now
   }
-  puts [format "clock balance: %-11s %2d buffers, mean arrival %.3f to %.3f ns (aim %.3f)" $group $added $before $mean $target]
+  puts [format "clock balance: %-11s %2d buffers, mean arrival %.3f to %.3f ns (aim %.3f, set %s, offset %+.3f)" \
+    $group $added $before $mean $target $set $shift]
 }
 
 # a regional gate whose inferred gates have a buffer of their own counts the
 # later of its two sets of registers, and the earlier set is then delayed
 # below the regional gate to the same aim
+set ::balance_set [dict create]
 foreach group $::trunk_split {
   set direct [group_mean [dict get $::trunk_sinks ${group}_direct]]
   set gated [group_mean [dict get $::trunk_sinks ${group}_gates]]
   puts [format "clock balance: %s registers %.3f ns, behind its inferred gates %.3f ns" $group $direct $gated]
-  if {$gated > $direct} {
+  if {$gated + [balance_offset ${group}_gates] > $direct + [balance_offset ${group}_direct]} {
     dict set ::trunk_sinks $group [dict get $::trunk_sinks ${group}_gates]
     dict set ::trunk_early $group direct
+    dict set ::balance_set $group ${group}_gates
   } else {
     dict set ::trunk_sinks $group [dict get $::trunk_sinks ${group}_direct]
     dict set ::trunk_early $group gates
+    dict set ::balance_set $group ${group}_direct
   }
 }
 
@@ -114,16 +152,22 @@ foreach group {north middle seam history correlator gates} {
     lappend top_groups $group
   }
 }
+proc balance_set {group} {
+  if {[dict exists $::balance_set $group]} {
+    return [dict get $::balance_set $group]
+  }
+  return $group
+}
 set latest 0.0
 foreach group $top_groups {
-  set latest [expr {max($latest, [group_mean [dict get $::trunk_sinks $group]])}]
+  set latest [expr {max($latest, [group_mean [dict get $::trunk_sinks $group]] + [balance_offset [balance_set $group]])}]
 }
 set targets [dict create partitions [plan_env ALIGNER_PARTITION_PIN_ARRIVAL 2.2]]
 foreach group $top_groups {
   dict set targets $group [expr {max($latest, [plan_env ALIGNER_TOP_ARRIVAL 2.2])}]
 }
 dict for {group target} $targets {
-  balance_to $group [dict get $::trunk_taps $group] [dict get $::trunk_sinks $group] $target
+  balance_to $group [dict get $::trunk_taps $group] [dict get $::trunk_sinks $group] $target [balance_set $group]
 }
 foreach group $::trunk_split {
   set early ${group}_[dict get $::trunk_early $group]

@@ -199,6 +199,78 @@ set scan_corners [list [port_point clk_scan] [list $west_x [expr {$seam_y - 15}]
 buffer_line $scan_corners $trunk_step [get_pins u_clocking.u_b3_mux.u_mux/A1] \
   [lmap band {0 1 2} {string cat u_clocking.u_b${band}_mux.u_mux/A1}] clk_scan_south
 
+# inferred gates over a leaf's registers
+# the tree step gives a gate with more registers than a leaf takes two more
+# levels than a gate with a leaf's worth, which on the routed 2.4 top put
+# those registers up to 0.3 ns after their neighbours on the same tap. Each
+# such gate gets copies, on the same clock, enable and test enable, until
+# no copy drives more than ALIGNER_GATE_SPLIT registers, taken west to east;
+# a copy is a gate like any other that synthesis inferred (clockgate$_N)
+if {[info exists ::env(ALIGNER_GATE_SPLIT)]} {
+  set split_limit $::env(ALIGNER_GATE_SPLIT)
+  set next_gate 0
+  set inferred {}
+  foreach inst [$::trunk_block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [regexp {^clockgate\$_(\d+)$} [$inst getName] -> number]} {
+      set next_gate [expr {max($next_gate, $number + 1)}]
+      lappend inferred $inst
+    }
+  }
+  set split_gates 0
+  set copies 0
+  foreach inst $inferred {
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= $split_limit} {
+      continue
+    }
+    set parts [expr {int(ceil([llength $loads] / double($split_limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($parts)))}]
+    set loads [lsort -integer -index 0 $loads]
+    # the gate keeps the westmost slice, and each gate stands at the middle
+    # of its slice
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set slice [lrange $loads $first [expr {$first + $size - 1}]]
+      if {$first == 0} {
+        set copy $inst
+      } else {
+        set name "clockgate\$_$next_gate"
+        incr next_gate
+        set copy [odb::dbInst_create $::trunk_block [$inst getMaster] $name]
+        foreach pin {CLK GATE SCE} {
+          set net [[$inst findITerm $pin] getNet]
+          if {$net eq "NULL"} {
+            utl::error FLW 935 "clock trunk: [$inst getName]/$pin is not connected"
+          }
+          [$copy findITerm $pin] connect $net
+        }
+        set net [odb::dbNet_create $::trunk_block "${name}_gclk"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach load $slice {
+          set iterm [lindex $load 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr copies
+      }
+      set xs [lmap load $slice {lindex $load 0}]
+      set ys [lmap load $slice {lindex $load 1}]
+      $copy setLocation [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}] \
+        [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+      $copy setPlacementStatus PLACED
+    }
+    incr split_gates
+  }
+  global_connect
+  puts "clock trunk: $split_gates inferred gates over $split_limit registers, $copies copies"
+}
+
 # sinks of clk_smp by region
 set recombiner_outputs [get_ports {rc_data* rc_valid rc_side*}]
 set recombiner_inputs [get_ports {rc_pkt*}]
