@@ -34,7 +34,7 @@ override SPARE = 1
 endif
 GRADE_SUFFIX = $(if $(GRADE),-$(GRADE))$(if $(LP),-lp,$(if $(SPARE),-spare))
 CONFIG_SUFFIX = $(SDC_SUFFIX)$(if $(LP),_lp,$(if $(SPARE),_spare))
-SPARE_SCRIPTS = $(if $(SPARE),$(addprefix flow/spare/,first_place.tcl spares.tcl plan_dict.py))
+SPARE_SCRIPTS = $(if $(SPARE),$(addprefix flow/spare/,first_place.tcl spares.tcl plan_dict.py joint_targets.tcl joint_targets.py))
 
 COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
 BAND_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/band/*.sv))

@@ -256,10 +256,10 @@ proc clock_net {clock} {
   return $net
 }
 
-set created 0
-set split_points {}
+# targets: a pin channel's middle, the median of the served registers, or
+# the centre of their smallest Manhattan ball
+set targets [dict create]
 foreach cluster [dict get $plan clusters] {
-  set prefix [dict get $cluster prefix]
   set points [served $cluster]
   if {![llength $points]} {
     utl::error FLW 966 "spares: cluster [dict get $cluster name] serves no register"
@@ -274,6 +274,17 @@ foreach cluster [dict get $plan clusters] {
   } else {
     set target [median_point $points]
   }
+  dict set targets [dict get $cluster name] $target
+}
+if {[info exists ::env(SPARE_JOINT_CLUSTERS)] && [llength $::env(SPARE_JOINT_CLUSTERS)]} {
+  source [file join [file dirname [info script]] joint_targets.tcl]
+}
+
+set created 0
+foreach cluster [dict get $plan clusters] {
+  set prefix [dict get $cluster prefix]
+  set points [served $cluster]
+  set target [dict get $targets [dict get $cluster name]]
 
   # cells in order, flops first
   set cells {}
