@@ -114,6 +114,10 @@ endef
 
 aligner-cts: $(ALIGNER_DIR)/aligner_cts.def
 
+# offsets of the routed arrivals from the balance step's estimates, which a
+# configuration may name (see aligner-balance-offsets below)
+ALIGNER_BALANCE_OFFSETS = flow/aligner/balance_offsets$(CONFIG_SUFFIX).txt
+
 $(ALIGNER_DIR)/aligner_cts.def: $(ALIGNER_DIR)/aligner_place.def flow/aligner/backend.mk \
 		flow/aligner/clock_trunk.tcl flow/aligner/clock_balance.tcl flow/aligner/post_cts.tcl \
 		flow/aligner/stage_report.tcl flow/aligner/clock_regions.tcl flow/common/repair_modes.tcl \
@@ -129,7 +133,6 @@ $(ALIGNER_DIR)/aligner_cts.def: $(ALIGNER_DIR)/aligner_place.def flow/aligner/ba
 # estimates, by set of registers, written from this build's routed top into
 # the file that the configuration names; run by hand, and the next build of
 # the same placement reads them (flow/aligner/balance_offsets.tcl)
-ALIGNER_BALANCE_OFFSETS = flow/aligner/balance_offsets$(CONFIG_SUFFIX).txt
 .PHONY: aligner-balance-offsets
 aligner-balance-offsets: $(ALIGNER_DIR)/aligner_final.def
 	LEF_FILES="$(ALIGNER_LEFS)" LIB_FILES="$(ALIGNER_LIBS_slow)" DEF_FILE=$(CURDIR)/$< \
