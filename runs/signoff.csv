@@ -50,19 +50,19 @@ aligner-150-eco2,wire_length_um,1.98113e+06
 aligner-150-lp,bench_latency_cycles,12
 aligner-150-lp,bench_samples_per_clock,1
 aligner-150-lp,bench_update_cycles,8192
-aligner-150-lp,cell_area_um2,391118
+aligner-150-lp,cell_area_um2,390887
 aligner-150-lp,core_area_um2,5.01211e+06
 aligner-150-lp,die_area_um2,5.17562e+06
-aligner-150-lp,excepted_endpoints,4
+aligner-150-lp,excepted_endpoints,8
 aligner-150-lp,exceptions,8
-aligner-150-lp,hold_slack_ns,0.120462
+aligner-150-lp,hold_slack_ns,0.119597
 aligner-150-lp,max_delays_ns,5
 aligner-150-lp,period_ns,6.667
-aligner-150-lp,power_mw,78.8277
-aligner-150-lp,setup_slack_ns,0.446787
-aligner-150-lp,synth_cells,15617
-aligner-150-lp,timed_endpoints,14173
-aligner-150-lp,wire_length_um,1.99213e+06
+aligner-150-lp,power_mw,79.2452
+aligner-150-lp,setup_slack_ns,0.460679
+aligner-150-lp,synth_cells,15629
+aligner-150-lp,timed_endpoints,14221
+aligner-150-lp,wire_length_um,1.99669e+06
 aligner-150-spare,bench_latency_cycles,12
 aligner-150-spare,bench_samples_per_clock,1
 aligner-150-spare,bench_update_cycles,8192
@@ -138,19 +138,19 @@ band-150-eco2,synth_cells,12939
 band-150-eco2,timed_endpoints,4624
 band-150-eco2,wire_length_um,478837
 band-150-lp,bench_cycles,16455
-band-150-lp,cell_area_um2,193408
+band-150-lp,cell_area_um2,193558
 band-150-lp,core_area_um2,325064
 band-150-lp,die_area_um2,338948
 band-150-lp,excepted_endpoints,86
 band-150-lp,exceptions,7
-band-150-lp,hold_slack_ns,0.122398
+band-150-lp,hold_slack_ns,0.124958
 band-150-lp,max_delays_ns,6.4
 band-150-lp,period_ns,6.667
-band-150-lp,power_mw,13.1421
-band-150-lp,setup_slack_ns,0.440193
+band-150-lp,power_mw,13.1716
+band-150-lp,setup_slack_ns,0.504003
 band-150-lp,synth_cells,12454
 band-150-lp,timed_endpoints,4702
-band-150-lp,wire_length_um,465701
+band-150-lp,wire_length_um,475110
 band-150-spare,bench_cycles,16455
 band-150-spare,cell_area_um2,197296
 band-150-spare,core_area_um2,325064
