@@ -619,3 +619,12 @@ metal-only ECO stage of releases 2.1 and 2.2 (``flow/eco/``) runs at commit
 ``164b13a`` on the layouts of release 2.1 and has not been carried to
 release 2.4's build, so a metal-only fix of 2.4 needs that stage ported
 first.
+
+In release 2.4 the spare clusters stand where the levels' joint spare
+placement put them, which is not always beside the registers whose names
+they carry; ``band_spares.csv`` and ``aligner_spares.csv`` of the hand-off
+give each spare's place. The routed top has 23 inferred clock gates more
+than its synthesized netlist: each gate over eight registers is copied in
+the layout, on the same clock, enable and test enable, and the copies are
+named ``clockgate$_N`` like the others. Test and equivalence flows of the
+chip take the routed netlist of the hand-off.

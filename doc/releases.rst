@@ -45,17 +45,17 @@ place of release 2.3.
      - source
    * - power on the bench workload
      - 13.2 mW and 82.0 mW
-     - 13.14 mW (2.3: 12.92)
-     - 78.83 mW (2.3: 78.19)
+     - 13.17 mW (2.3: 12.92)
+     - 79.25 mW (2.3: 78.19)
      - sign-off
    * - clock
      - 6.667 ns
-     - setup slack +0.440 ns
-     - setup slack +0.447 ns
+     - setup slack +0.504 ns
+     - setup slack +0.461 ns
      - sign-off
    * - hold, both modes, slow and fast
      - 0 ns
-     - +0.122 ns
+     - +0.125 ns
      - +0.120 ns
      - sign-off
    * - ports, pins, pin order, outline
@@ -70,18 +70,23 @@ place of release 2.3.
      - ``tb/run.sh``
    * - spare check, distance to a spare
      - 400 um and 650 um
-     - 6 of 7, 422.6 um (open)
-     - 6 of 7, 691.0 um (open)
+     - 7 of 7, 373.1 um
+     - 7 of 7, 588.7 um
      - spare check
    * - top registers from ``clk_smp``
      - 3.0 ns and 0.5 ns skew
      - 
-     - 2.072 to 2.702 ns, skew 0.630 ns (open)
-     - trunk report (21 of 22)
+     - 2.079 to 2.431 ns, skew 0.353 ns
+     - trunk report (22 of 22)
+   * - served registers' setup slack, tenth percentile
+     - 0.32 ns and 1.28 ns
+     - 0.731 ns
+     - 1.373 ns
+     - ``served-slack``
    * - gate enables
      - 
      - 
-     - 584 of 584
+     - 676 of 676
      - project's checks
    * - DRC, LVS, antenna
      - no violation
@@ -101,13 +106,21 @@ place of release 2.3.
 
 Limits of release 2.4:
 
-- Three of the project's checks miss and stand in ``signoff/pending``: the
-  top registers' skew in the trunk report, and the spare distance in both
-  levels (``runs/release-2.4.rst``).
+- The figures are those of runs in the main checkout on the layouts of
+  ``e38e961``; no release run from a clean checkout was made, and release
+  2.4 has no release commit yet.
+- The top's balance step reads offsets measured on a routed top of its own
+  placement (``flow/aligner/balance_offsets_150_lp.txt``). A change ahead of
+  the tree step (sources, partition views, placement settings) needs
+  ``make aligner-balance-offsets`` and a build from the tree stage again:
+  with offsets of another placement the sets stood 0.529 ns apart.
+- Thin margins: the partition's power is 13.172 mW against 13.2 mW, and the
+  flat check's fast-corner hold and the least SRAM input hold are +0.058 ns.
 - The seam cases cover seams at 180 degrees with real ratios; no bench run
   drives a 90 or 135 degree seam, a complex target, a quiet seam or a
   ``GAIN_N`` write between the LMS's gain sample and its update.
-- The hand-off views of release 2.4 were not written.
+- The top's netlist has 23 inferred gates more than its synthesized
+  netlist (copies of gates over eight registers, ``clockgate$_N``).
 
 Release 2.3
 -----------

@@ -856,6 +856,24 @@ cluster keeps its median, so that its flops stay on the port registers'
 local tree at the top edge. The plan (cells, mix, clocks and the registers
 each cluster serves) is that of release 2.1.
 
+In release 2.4 the clusters of both levels, but for the pin channels' and
+the recombiner's, are placed together. Since a register counts the spares
+of every cluster of its level, a corner that lies between clusters can stay
+far from all of them when each cluster looks only at its own registers: at
+those points the 2.4 placement left six partition tap registers 400.1 to
+422.6 um and one top register 691.0 um from a spare. Starting from the
+points above, each cluster in turn moves, on a grid over the served
+registers, to where the farthest served register (at the first placement)
+lies nearest to a spare of every kind and to a spare flop on its own clock,
+until no move helps; the recombiner's flops count only for its port
+registers (``flow/spare/joint_targets.py``). A cluster may therefore stand
+away from the registers whose name it carries. A moved cluster lengthens
+its spare flops' clock wires, so the partition's clusters move only as far
+as a worst distance of 340 um at the first placement needs, and then as
+little as they can: moved for the least worst distance, they cost the
+partition's clock tree 0.22 mW. The top's clusters move for the least worst
+distance.
+
 Every spare input is tied through the cluster's tie cells, never to a rail:
 gate inputs and flop ``D`` to the eight ``sg13g2_tielo`` cells, flop
 ``RESET_B`` to the ``sg13g2_tiehi``, at most 8 pins on each tie. Gate
@@ -1120,13 +1138,31 @@ the first 2.3 top's clock wire lengths on ``Metal2`` to ``Metal5``),
 because the platform's ``Metal2`` values put the groups' routed means 0.1
 to 0.3 ns apart. The history gate has no inferred gate behind it.
 
+In release 2.4 two further steps hold the top's registers within 0.5 ns.
+The tree step builds two more levels below an inferred gate with more
+registers than a leaf takes, which put the registers of gates with 10 to
+21 registers up to 0.3 ns after those of eight-register gates on the same
+tap; each such gate is therefore copied, with the same clock, enable and
+test enable, until no copy drives more than eight registers (copies are
+named ``clockgate$_N`` like the gates that synthesis inferred). And the
+estimates still put the sets' routed arrivals early by 0.01 to 0.43 ns,
+differently by set (a tap's group, or one of the two buffers below the
+correlator gate), so the balance step adds to each set's estimated mean an
+offset measured on a routed top of the same placement: the routed midrange
+of the set's clock pins, memories included, less the estimate
+(``make aligner-balance-offsets``, ``flow/aligner/balance_offsets_150_lp.txt``).
+The step then lines up the sets' expected routed midranges at the latest
+set's, and at least at 2.2 ns.
+
 After the repair against the built tree, cells on paths with more than
 0.45 ns of setup slack are sized down in the partition. The margin keeps the
 flat check on the kit's Liberty, which reads the partition's paths about
 0.27 ns slower than sign-off, above 0.1 ns, and keeps the tenth-percentile
 setup slack of the registers that the spares serve above the 0.32 ns that
 the partition's spare distance bound needs. The top is not sized down,
-since its bound needs 1.28 ns at those registers.
+since its bound needs 1.28 ns at those registers; in release 2.4 its repair
+after the tree works to a setup margin of 1.4 ns, since at 0.5 ns the new
+correlator and LMS paths left 1.247 ns at the tenth percentile.
 
 Power analysis
 ~~~~~~~~~~~~~~
@@ -1149,9 +1185,14 @@ Release 2.4 is release 2.3 with the lower edge taken before the band's gain
 gain by ``sgn(Re Con - Pb)`` and ``sgn(Im Con)``, which converges only while
 a seam's phase is within 90 degrees. The sources are those in ``rtl/``,
 ``tb/`` and ``model/``, and the layout is built anew by the flow of release
-2.3 with its settings. Both levels keep the outline, pins, pin order and
-supply pins of release 2.3, which the floorplans copy from the footprints
-in ``flow/footprint/``. The spares are placed by the plans of release 2.1.
+2.3 with its settings, and with three changes to them: the spare clusters
+are placed together (`Placement, ties and clocks`_), the top's inferred
+gates over eight registers are copied and its balance step reads measured
+offsets (`Clock trees and sizing`_), and the top's repair after the tree
+works to a setup margin of 1.4 ns. Both levels keep the outline, pins, pin
+order and supply pins of release 2.3, which the floorplans copy from the
+footprints in ``flow/footprint/``. The spare plans (cells, mix, clocks and
+served registers) are those of release 2.1.
 
 The products ``gI Pb`` and ``gQ Pb`` are formed by one multiplier bit a
 cycle in the LMS, from the second result cycle of the seam's on-time pass,

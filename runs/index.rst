@@ -370,3 +370,13 @@ this table.
      - 0
      - power 13.14 and 78.83 mW; trunk skew 0.630 ns; spare distance 422.6 and 691.0 um; served slack 1.247 ns at p10 in the top
      - ``release-2.4.rst``
+   * - release 2.4, second layout, main checkout
+     - ``e38e961``
+     - sign-off of ``band-150-lp`` and ``aligner-150-lp``; every project check; hand-off
+     - +0.504 band-150-lp, +0.461 aligner-150-lp
+     - 0
+     - +0.125 band-150-lp, +0.120 aligner-150-lp
+     - 0
+     - 0
+     - power 13.17 and 79.25 mW; trunk skew 0.353 ns; spare distance 373.1 and 588.7 um; served slack 1.373 ns at p10 in the top; 25 hand-off views
+     - ``release-2.4.rst``

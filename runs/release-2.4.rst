@@ -98,19 +98,105 @@ Results
      - 0.718 ns (needs 0.32)
      - 1.247 ns (needs 1.28)
 
+Second layout: the four misses
+------------------------------
+
+The first layout (``ad08c7c``) left four of the project's checks open. The
+machine was replaced between sessions, so the first layout was first built
+again from ``7fca47d`` (same figures: spare check 422.6 and 691.0 um,
+served slack 1.247 ns at p10; top registers 2.025 to 2.628 ns in the flow's
+own extraction, where sign-off read 2.072 to 2.702 ns), and each miss was
+read before it was changed.
+
+Trunk. Arrivals by set in the flow's extraction, slow corner: the gates of
+the ungated logic with eight registers stood at 2.307 to 2.389 ns, those with
+10 to 21 registers at 2.394 to 2.628 ns, with two more levels of the tree
+below them; the same held behind the correlator gate (2.062 to 2.286 ns,
+the larger gates last). The balance step's estimates stood above the routed
+arrivals by 0.16 (gates, north) to 0.38 ns (middle), differently by set, so
+sets estimated equal came out 0.2 ns apart. Two changes went into one run:
+each inferred gate over eight registers is copied (21 gates, 23 copies), and
+the balance step adds each set's measured offset, the routed midrange less
+its estimate (``make aligner-balance-offsets``). The offsets follow the
+placement: measured on one placement and used on another (the partition had
+changed under it), they left 2.143 to 2.672 ns; measured on the placement
+they are used with, 2.089 to 2.358 ns in a first trial and 2.051 to
+2.394 ns in the build signed off below, whose own offsets lie within
+0.05 ns of the ones it read. A new placement of the top therefore needs
+``make aligner-balance-offsets`` and a rebuild from the tree stage.
+
+Spares. The check counts every cluster of a level, but each cluster stood
+at a point of its own registers. Placed together (``joint_targets.py``),
+the partition's clusters reached 341.6 um, but moved up to 110 um and cost
+the partition's clock tree 0.22 mW (13.465 mW against the 13.2 mW goal:
+clock tree 2.201 against 1.985 mW, logic 4.195 against 4.121 mW, in
+sign-off's power run of both layouts); moved only as far as an estimated
+340 um needs, 373.1 um at 13.172 mW. The top's clusters, moved for the least
+worst distance: 588.7 um.
+
+Served slack. Of the top's 2,972 served registers 312 stood under 1.28 ns
+against 297 allowed at the tenth percentile: the recombiner's 96 output
+registers (0.78 to 0.84 ns, set by the port budget), and the correlator's
+products, operands and sums and the LMS power and magnitude registers. The
+top's repair after the tree now works to 1.4 ns: 1.371 to 1.391 ns at p10 in
+the builds since.
+
+Second layout's sign-off (main checkout, layouts of ``e38e961``, runs with
+``--record``; records of ``dd758fa``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - band-150-lp
+     - aligner-150-lp
+   * - sign-off
+     - SIGNOFF PASS: power 13.172 mW, setup +0.504, hold +0.125 ns;
+       mutants 100 %, 85 % control; coverage 100 %, 100 %
+     - SIGNOFF PASS: power 79.245 mW, setup +0.461, hold +0.120 ns;
+       mutants 86.7 %, 85 % control; coverage 99.0 %, 98.7 %
+   * - footprint against 2.3
+     - equal
+     - equal
+   * - reset, scan shift, floorplan targets
+     - pass, 2 of 2 chains, pass
+     - pass, 16 of 16 chains, 28 of 28
+   * - equivalence (partition)
+     - EQUIVALENT
+     -
+   * - gate tables, gate enables
+     - pass
+     - pass, 676 of 676 (125 inferred gates, 23 of them copies)
+   * - SRAM hold, flat timing
+     -
+     - 30 of 30 (least +0.058 ns at the fast corner, pins under 0.1 ns listed by the check); 12 of 12 (setup +0.206, hold +0.058 ns)
+   * - trunk report
+     -
+     - 22 of 22: top registers and SRAM clock pins 2.079 to 2.431 ns,
+       skew 0.353 ns
+   * - spare check
+     - 7 of 7: 373.1 um
+     - 7 of 7: 588.7 um
+   * - served slack, tenth percentile
+     - 0.731 ns (needs 0.32)
+     - 1.373 ns (needs 1.28)
+   * - hand-off
+     - 25 views (``runs/release/2.4/MANIFEST``), ``handoff-compare`` 25 of 25 equal
+     -
+
+The sign-off runs' first attempts failed ``record`` only (the partition's
+wire length 2 % over its row), and were made again with ``--record``, which
+wrote the rows of ``runs/signoff.csv``. The top's synthesized netlist on
+this machine has 15,629 cells for sign-off against 15,617 in the first
+layout's runs; the sources are the same, and the difference was not
+looked into. The manifest names the tree as having uncommitted changes;
+they were the records and documents of ``dd758fa``.
+
 Open
 ----
 
-Four project checks miss and stand in ``signoff/pending`` with their
-causes. In the trunk report the banks behind the ungated inferred gates
-arrive about 0.2 ns after the balance step's estimate and the LMS
-registers on the correlator gate's direct buffer about 0.37 ns before it.
-In the partition the tap registers moved to the south-east corner and the
-gain registers to the north-east, some 650 um apart; one attempt, the
-taps cluster at the centre of their smallest Manhattan ball, gave 10
-registers and 424.7 um and was dropped. No fix of the trunk, the top's
-spare distance or the top's served slack was tried. The hand-off of 2.4
-was not written.
+Nothing stands in ``signoff/pending``. No run from a clean checkout under
+the release bars is recorded yet, so release 2.4 has no release commit.
 
 The CI of ``fce6a4d`` in a clean clone with an empty HOME passed 13 of 14
 steps; ``ci-gates`` failed because the gate tables' map still held the LMS
