@@ -1,7 +1,7 @@
 Releases
 ========
 
-The aligner has six releases and a seventh in progress. Releases 1.0 and
+The aligner has seven releases. Releases 1.0 and
 1.1 run at 133.0 MHz. Releases 2.0 to 2.4 form the 150.0 MHz grade, which
 drops into the place of release 1.0; 2.1 adds spare cells for metal-only
 fixes, 2.2 is the first such fix, 2.3 is a low-power build of 2.2, and 2.4
@@ -13,15 +13,18 @@ release bars, and ``make handoff`` wrote the integration views. Every such
 release run also rebuilt and signed off the releases before it. Release
 2.3 is ``f315bb7``, whose clean checkout signed off its two configurations;
 the full release run came from ``aa1f783``, which adds only records and
-documents to it, and covered all six releases. The newest release comes
-first below.
+documents to it, and covered all six releases. Release 2.4 is
+``dd758fa``, whose clean checkout rebuilt and signed off its two
+configurations under the release bars and wrote its hand-off; releases 1.0
+to 2.3 were not rebuilt in that run, since this tree no longer builds them.
+The newest release comes first below.
 The figures are at the slow corner (1.08 V, 125 C) with 5 % OCV unless
 stated.
 
 Release 2.4
 -----------
 
-:Commit: not yet released (figures from the runs in ``runs/release-2.4.rst``)
+:Commit: ``dd758fa`` (release run from its clean checkout; figures in ``runs/release-2.4.rst``)
 :Configurations: ``band-150-lp`` and ``aligner-150-lp``
 :Run records: ``runs/release-2.4.rst``
 
@@ -106,9 +109,6 @@ place of release 2.3.
 
 Limits of release 2.4:
 
-- The figures are those of runs in the main checkout on the layouts of
-  ``e38e961``; no release run from a clean checkout was made, and release
-  2.4 has no release commit yet.
 - The top's balance step reads offsets measured on a routed top of its own
   placement (``flow/aligner/balance_offsets_150_lp.txt``). A change ahead of
   the tree step (sources, partition views, placement settings) needs
@@ -121,6 +121,8 @@ Limits of release 2.4:
   ``GAIN_N`` write between the LMS's gain sample and its update.
 - The top's netlist has 23 inferred gates more than its synthesized
   netlist (copies of gates over eight registers, ``clockgate$_N``).
+- Sign-off (version 1.6d) ran 862 of the kit's KLayout rules on both
+  levels, the extra decks among them; density was not checked.
 
 Release 2.3
 -----------

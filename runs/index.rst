@@ -380,3 +380,13 @@ this table.
      - 0
      - power 13.17 and 79.25 mW; trunk skew 0.353 ns; spare distance 373.1 and 588.7 um; served slack 1.373 ns at p10 in the top; 25 hand-off views
      - ``release-2.4.rst``
+   * - release 2.4, clean checkout, release bars
+     - ``dd758fa``
+     - sign-off, SIGNOFF PASS on band-150-lp and aligner-150-lp; every project check passed; hand-off
+     - +0.504 band-150-lp, +0.461 aligner-150-lp
+     - 0
+     - +0.125 band-150-lp, +0.120 aligner-150-lp
+     - 0
+     - 0
+     - layouts byte for byte those of the main checkout; 25 hand-off views equal to the manifest
+     - ``release-2.4.rst``

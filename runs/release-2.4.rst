@@ -192,11 +192,28 @@ layout's runs; the sources are the same, and the difference was not
 looked into. The manifest names the tree as having uncommitted changes;
 they were the records and documents of ``dd758fa``.
 
+Release run
+-----------
+
+A clean clone of ``dd758fa`` outside the project's parent folder ran
+``make -j 2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6`` (61 minutes,
+status 0, beside the CI run below): SIGNOFF PASS on ``band-150-lp`` and
+``aligner-150-lp`` under the release bars, with every project check passing
+and the same figures as above (``lock`` not applicable outside the parent
+folder). Both routed DEFs were byte for byte those of the main checkout.
+``make handoff`` and ``make handoff-compare`` in that clone: 25 of 25 views
+as in the manifest of the main checkout, which was then replaced by the
+clone's (``runs/release/2.4/MANIFEST``, tree clean); the verdict lines,
+trunk report and spare checks in ``runs/release/2.4/`` are those of the
+release run.
+
+CI: ``.ci/run`` in a clean clone of ``dd758fa`` with an empty HOME, beside
+the release run: 14 passed, 0 failed (61 minutes).
+
 Open
 ----
 
-Nothing stands in ``signoff/pending``. No run from a clean checkout under
-the release bars is recorded yet, so release 2.4 has no release commit.
+Nothing stands in ``signoff/pending``.
 
 The CI of ``fce6a4d`` in a clean clone with an empty HOME passed 13 of 14
 steps; ``ci-gates`` failed because the gate tables' map still held the LMS

@@ -23,52 +23,49 @@ described in `doc/releases.rst`.
 
 ## Targets and results of release 2.4
 
-Every figure below is from the runs in the main checkout on the layouts
-built at `ad08c7c` with the flow of `64877e2`, recorded in
-`runs/release-2.4.rst` (verdict lines in `runs/release/2.4/`),
-at the slow corner with 5 % OCV unless stated. Power is at the typical
-corner on the benches' workloads.
+Every figure below is from the release run of release 2.4: a clean
+checkout of `dd758fa`, `make -j 2 signoff SIGNOFF_FLAGS=--release`, whose
+layouts equal those of the main checkout's runs on `e38e961`, recorded in
+`runs/release-2.4.rst` (verdict lines in `runs/release/2.4/`), at the slow
+corner with 5 % OCV unless stated. Power is at the typical corner on the
+benches' workloads.
 
 | target at 150 MHz | limit or goal | band-150-lp | aligner-150-lp | run |
 |---|---|---|---|---|
 | seams from the reset gain, 300 windows | within a few percent of 1 | | `seam_phase` 0.8, 0.7, 1.5 %; `seam_matched` 0.7, 2.2, 1.2 % (both fail on 2.3's RTL) | `tb/run.sh` |
-| power | 13.2 mW and 82.0 mW | 13.14 mW (2.3: 12.92) | 78.83 mW (2.3: 78.19) | sign-off |
-| clock | 6.667 ns | setup slack +0.440 ns | setup slack +0.447 ns | sign-off |
-| hold, both modes, slow and fast | 0 ns | +0.122 ns | +0.120 ns | sign-off |
+| power | 13.2 mW and 82.0 mW | 13.17 mW (2.3: 12.92) | 79.25 mW (2.3: 78.19) | sign-off |
+| clock | 6.667 ns | setup slack +0.504 ns | setup slack +0.461 ns | sign-off |
+| hold, both modes, slow and fast | 0 ns | +0.125 ns | +0.120 ns | sign-off |
 | ports, pins, pin order, outline | those of 2.3 | equal | equal | footprint comparison, sign-off (frozen) |
-| flat timing on the kit's Liberty | above +0.1 ns | | setup +0.177 ns, hold +0.085 ns | flat timing |
-| served registers' slack, tenth percentile | 0.32 ns and 1.28 ns | 0.718 ns | 1.247 ns (open) | `served-slack` |
-| spare check, distance to a spare | 400 um and 650 um | 6 of 7, 422.6 um (open) | 6 of 7, 691.0 um (open) | spare check |
-| top registers | 3.0 ns, skew 0.5 ns | | 2.702 ns, skew 0.630 ns (open) | trunk report (21 of 22) |
-| gate enables, SRAM hold | | | 584 of 584; 30 of 30 | project's checks |
+| flat timing on the kit's Liberty | 0 ns; the sizing aims at +0.1 ns of setup | | setup +0.206 ns, hold +0.058 ns | flat timing |
+| served registers' slack, tenth percentile | 0.32 ns and 1.28 ns | 0.731 ns | 1.373 ns | `served-slack` |
+| spare check, distance to a spare | 400 um and 650 um | 7 of 7, 373.1 um | 7 of 7, 588.7 um | spare check |
+| top registers | 3.0 ns, skew 0.5 ns | | 2.431 ns, skew 0.353 ns | trunk report (22 of 22) |
+| gate enables, SRAM hold | | | 676 of 676; 30 of 30 | project's checks |
 | DRC, LVS, antenna | no violation | clean | clean | sign-off |
 | mutants | 85 %, 70 % in control | 100 %, 85 % | 86.7 %, 85 % | sign-off |
 | coverage | 90 % lines and branches | 100 %, 100 % | 99.0 %, 98.7 % | sign-off |
 
 ## Status
 
-Release 2.4 is not yet a release: sign-off gives SIGNOFF PASS on
-`band-150-lp` and `aligner-150-lp`, but four of the project's own checks
-miss, and each stands in `signoff/pending` with its cause:
-
-- the trunk report: the top registers' skew is 0.630 ns against 0.5 ns;
-- the spare check: six partition tap registers lie 400.1 to 422.6 um from
-  a spare of some kinds against 400 um, and one top register 691.0 um
-  against 650 um;
-- served slack: the top's served registers have 1.247 ns at the tenth
-  percentile against 1.28 ns.
+Release 2.4 is released at `dd758fa`: from its clean checkout, `make
+signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS on `band-150-lp` and
+`aligner-150-lp`, and every project check passed (footprints, reset, scan
+shift, floorplan targets, spare check, partition equivalence, served slack,
+gate tables, trunk report, gate enables, SRAM hold, flat timing).
+`signoff/pending` is empty. `make handoff` wrote its 25 views, equal to the
+manifest in `runs/release/2.4/MANIFEST`.
 
 Closed are the specification and interface, the reference model, the RTL
 of both levels with the mended LMS, the benches with the two seam cases
 (`seam_phase`, `seam_matched`, which fail on the RTL of release 2.3),
 constraints for both modes, both levels through routing and GDS, the
-footprint comparison with release 2.3, and the integration notes
-(`doc/integration.rst`). The hand-off views of release 2.4 (`make handoff`)
-were not written in these runs.
+footprint comparison with release 2.3, the hand-off and the integration
+notes (`doc/integration.rst`).
 
-CI (`.ci/run`) passed in a clean clone of `64877e2` with an empty HOME:
-14 passed, 0 failed, in about 28 minutes; later commits touch records and
-documents only.
+CI (`.ci/run`) passed in a clean clone of `dd758fa` with an empty HOME:
+14 passed, 0 failed, in 61 minutes (beside the release run); later commits
+touch records and documents only.
 
 Releases 1.0 to 2.3 were signed off at `164b13a` and `aa1f783`
 (`runs/release-2.3.rst`). Their sources are the tree's sources before the
@@ -97,11 +94,18 @@ Each limit is given in full, with its record, in `doc/releases.rst`.
   generation must follow `doc/integration.rst`.
 - The project's timing checks use the kit's cell Liberty (revision 0.1.4),
   which is slower than the platform's copy that the flow and sign-off use.
-- Sign-off's DRC ran only the kit's main rules. The extra rules and the
-  density rules were not run.
+- Sign-off's DRC (version 1.6d) ran 862 of the kit's KLayout rules on both
+  2.4 levels, the extra decks among them; density was not checked. Releases
+  1.0 to 2.3 ran only the main rules.
 - The metal-only ECO stage has not been carried to release 2.4's build.
 - Placement and repair estimate wires with the platform's values; routed
   figures come from sign-off's extraction (`runs/flow-correlation.rst`).
+- The top's clock balance reads offsets measured on a routed top of its own
+  placement (`flow/aligner/balance_offsets_150_lp.txt`); any change ahead of
+  the tree step needs `make aligner-balance-offsets` and a build from the
+  tree stage again.
+- Thin margins: the partition's power is 13.172 mW against 13.2 mW, and the
+  flat check's fast-corner hold and the least SRAM input hold are +0.058 ns.
 
 ## Building and testing
 
@@ -130,8 +134,9 @@ with a line `N passed, N failed`.
 |---|---|
 | `make -j 2 signoff` | builds release 2.4 (`make GRADE=150 LP=1 ...`) on the footprints in `flow/footprint/`, signs off `band-150-lp` and `aligner-150-lp`, compares each routed level with its footprint and runs the project's checks on both levels |
 | `make signoff SIGNOFF_FLAGS=--release` | the same under the release bars |
+| `make GRADE=150 LP=1 aligner-balance-offsets` | writes the top clock balance's offsets from the routed top in `build/` into `flow/aligner/balance_offsets_150_lp.txt`, for the next build from the tree stage |
 | `make handoff` | the integration views of release 2.4 in `build/handoff-2.4/`, with the spare lists and a manifest of checksums |
-| `make handoff-compare` | compares the views that `make handoff` wrote with the manifest in `runs/release/2.4/`, once one is recorded |
+| `make handoff-compare` | compares the views that `make handoff` wrote with the manifest in `runs/release/2.4/` |
 | `make release-excerpts RELEASE_RECORD_DIR=DIR` | copies the sign-off runs' verdict lines into a record folder |
 | `TB_OUT=build/tb tb/run.sh [TEST ...]` | the top's own bench, every test or those named |
 
